@@ -1,0 +1,202 @@
+Rimbey-BP slice interface
+=========================
+
+``bp_slice`` has two AXI4-Stream ports in the compute clock domain, an
+AHB-Lite configuration port in the fabric clock domain, and the test ports. The
+function behind the ports, the number formats and the packet format are in the
+specification. This page gives what can be seen at the ports and registers, in
+enough detail to verify the block from.
+
+Ports
+-----
+
+=====================  ====  =====  ======  ==================================
+Port                   Dir   Width  Clock   Function
+=====================  ====  =====  ======  ==================================
+clk                    in    1              compute clock, 1.000 ns
+rst_n                  in    1              compute reset, active low, async
+hclk                   in    1              fabric clock, 2.000 ns
+hresetn                in    1              fabric reset, active low, async
+s_proj_tvalid          in    1      clk     projection stream valid
+s_proj_tready          out   1      clk     projection stream ready
+s_proj_tdata           in    128    clk     projection stream data
+s_proj_tlast           in    1      clk     last beat of a packet
+m_vox_tvalid           out   1      clk     voxel stream valid
+m_vox_tready           in    1      clk     voxel stream ready
+m_vox_tdata            out   128    clk     voxel stream data
+m_vox_tlast            out   1      clk     last beat of a tile
+s_ahb_hsel             in    1      hclk    AHB-Lite select
+s_ahb_haddr            in    12     hclk    byte address
+s_ahb_htrans           in    2      hclk    transfer type
+s_ahb_hwrite           in    1      hclk    write
+s_ahb_hsize            in    3      hclk    transfer size
+s_ahb_hwdata           in    32     hclk    write data
+s_ahb_hready           in    1      hclk    previous transfer done
+s_ahb_hrdata           out   32     hclk    read data
+s_ahb_hreadyout        out   1      hclk    this subordinate done
+s_ahb_hresp            out   1      hclk    ERROR response
+irq                    out   1      hclk    interrupt, active high
+scan_en                in    1              scan shift enable
+test_mode              in    1              test mode, bypasses the reset
+                                            synchronizers
+scan_in                in    9              scan chain inputs (0 to 7 clk,
+                                            8 hclk)
+scan_out               out   9              scan chain outputs
+=====================  ====  =====  ======  ==================================
+
+In functional use ``scan_en`` and ``test_mode`` are held low.
+
+Projection stream
+-----------------
+
+``s_proj`` is an AXI4-Stream subordinate. A beat is taken at a rising edge of
+``clk`` with ``s_proj_tvalid`` and ``s_proj_tready`` both high. The slice takes
+every beat of a packet that it does not keep at full rate. ``s_proj_tready`` is
+low:
+
+* while ``rst_n`` is asserted and until the compute reset synchronizer has
+  released, so no beat is taken in reset;
+* at a header beat of a used packet while the slot for that view is still being
+  walked;
+* for one cycle at a sample beat when the loader's buffer still holds the
+  previous column, and its writes wait for the lanes.
+
+A slice never waits for the sixteen slices to agree. The processor gives each
+slice its own ``s_proj_tvalid`` from a broadcaster with one taken flag per
+slice: a slice's valid falls once it has taken the beat, and the source moves
+to the next beat when all sixteen have taken it. Joining the sixteen ready
+outputs into one would let a ready slice take a beat twice.
+
+Voxel stream
+------------
+
+``m_vox`` is an AXI4-Stream manager. Once ``m_vox_tvalid`` is high, data, last
+and valid stay unchanged until the beat is taken. ``m_vox_tready`` may stay low
+for any time. The drain then waits, the walk of the next tile does not start,
+and the loader fills both slots and then holds ``s_proj_tready`` low at the
+next header. ``m_vox_tvalid`` is low while ``rst_n`` is asserted, and a reset
+abandons a drain in progress.
+
+Configuration port
+------------------
+
+``s_ahb`` is an AHB-Lite subordinate. An access is taken at a rising edge of
+``hclk`` with ``s_ahb_hsel``, ``s_ahb_htrans[1]`` and ``s_ahb_hready`` high
+(NONSEQ and SEQ are treated alike). Only aligned 32-bit accesses are accepted
+(``s_ahb_hsize`` = 2 and ``s_ahb_haddr[1:0]`` = 0). Each access crosses to the
+compute domain by a four-phase handshake, and its data phase is extended with
+``s_ahb_hreadyout`` low until the compute side has answered and two more
+``hclk`` cycles have passed. Those two cycles let a status flag that the access
+cleared reach the ``irq`` synchronizer first, whatever the flag's new value.
+
+An ERROR response is the usual two cycles: ``s_ahb_hresp`` high with
+``s_ahb_hreadyout`` low, then both high. An access gets ERROR and changes
+nothing when:
+
+* it is not an aligned 32-bit access;
+* its address is not in the register map;
+* it writes a read-only register;
+* it writes a geometry or table register while the slice is not disabled
+  (disabled means CTRL.ENABLE clear and STATUS.IDLE set);
+* the compute domain is in reset, or the compute-reset flag is set (see
+  Resets).
+
+Registers
+---------
+
+The registers sit in the compute domain. Unused bits read as zero and ignore
+writes. All registers reset to zero.
+
+=======  ==============  ======  ====================================================
+Offset   Name            Access  Content
+=======  ==============  ======  ====================================================
+0x000    CTRL            RW      bit 0 ENABLE
+0x004    STATUS          W1C/RO  bit 0 TILE_DONE (W1C), bit 1 PACKET_ERROR (W1C),
+                                 bit 8 IDLE (RO), bit 9 TILE_OPEN (RO)
+0x008    IRQ_ENABLE      RW      bit 0 TILE_DONE, bit 1 PACKET_ERROR
+0x00C    SLICE_INDEX     RW-G    bits 3:0
+0x010    TILE_X0         RW-G    bits 11:0, signed
+0x014    TILE_Y0         RW-G    bits 11:0, signed
+0x018    TILE_Z0         RW-G    bits 15:0, signed Q12.4
+0x01C    SOURCE_RADIUS   RW-G    bits 11:0
+0x020    COLUMN_SCALE    RW-G    bits 11:0
+0x024    ROW_SCALE       RW-G    bits 11:0
+0x028    CENTER_COLUMN   RW-G    bits 17:0, Q10.8
+0x02C    CENTER_ROW      RW-G    bits 17:0, Q10.8
+0x030    SLICE_PITCH     RW-G    bits 11:0, Q4.8
+0x034    ROW_TILT        RW-G    bits 11:0, signed Q0.12
+0x038    VIEW_COUNT      RO      bits 15:0, views accumulated since reset, wrapping
+0x03C    TILE_COUNT      RO      bits 15:0, tiles drained since reset, wrapping
+0x100    PI_TABLE[0..31] RW-G    entry i at 0x100 + 4i: bits 31:16 HI, 15:0 LO
+=======  ==============  ======  ====================================================
+
+RW-G registers can be written only while the slice is disabled, and read at any
+time. IDLE is set when no view is being loaded or walked and no drain is in
+progress. TILE_OPEN is set from the packet that opens a tile until the tile is
+drained or abandoned. TILE_DONE is set when the last beat of a drain is taken,
+and PACKET_ERROR when a malformed packet ends. Where a write clears a flag in
+the cycle that the hardware sets it, the set wins and the flag stays set.
+
+``irq`` is high while any flag of STATUS is set with its bit of IRQ_ENABLE.
+It is formed in the compute domain and synchronized to ``hclk`` in two stages,
+so it follows the flags within about two ``hclk`` cycles, and it is low when a
+write that cleared the last enabled flag completes.
+
+Contention and order
+--------------------
+
+=========================================  ===========================================
+Case                                       Outcome
+=========================================  ===========================================
+Two lanes request the same word of a bank  served together in one read, no stall
+Two lanes request different words of one   conflict: the lower row is read first, and
+bank                                       the stall holds the datapath one cycle for
+                                           each further word of that bank
+Loader write and lane read on one bank     the lane reads, and the loader writes in a
+                                           later free cycle, unless its buffer is full
+                                           and a beat is offered: then the loader
+                                           writes and the lane stalls
+Software clears a flag in the cycle the    the flag stays set and ``irq`` stays high;
+hardware sets it                           the write completes normally
+Software reads VIEW_COUNT or TILE_COUNT    the old or the new value: the order is free
+as it changes
+Write to a RW-G register while the slice   ERROR, nothing changes
+is not disabled
+CTRL.ENABLE cleared in a tile              the view being loaded or walked finishes,
+                                           later packets are discarded, the tile is
+                                           abandoned
+=========================================  ===========================================
+
+Resets
+------
+
+Each clock domain can be reset alone.
+
+``rst_n`` resets the whole compute domain: the registers (so the slice is
+disabled), the loader, the walk, the accumulator pipeline and the drain. It
+abandons any open tile and any drain in progress and frees both slots. The
+accumulator SRAMs are not cleared. ``s_proj_tready`` and ``m_vox_tvalid`` fall
+as soon as ``rst_n`` is asserted and rise no earlier than the third ``clk`` edge
+after it is released. The next beat after the reset is taken as a header.
+
+In the fabric domain, ``rst_n`` sets the compute-reset flag at once. The flag is
+released by ``hclk`` two cycles after ``rst_n`` rises and is then passed through
+two more ``hclk`` flip-flops before the bridge uses it. While the flag is set,
+the bridge ends an access in progress with ERROR and answers every new access
+with ERROR. A write that the compute side had already acknowledged before the
+reset has taken effect, and the reset then returned the register to zero. After
+the flag clears, the compute side takes a request only on a rising edge that it
+has seen after its own reset, so an old request is never served twice.
+
+``hresetn`` resets the bridge. ``s_ahb_hreadyout`` is high while ``hresetn`` is
+asserted. An access in progress is abandoned. A write whose request the compute
+side had taken before the reset takes effect, and one that it had not taken is
+lost. An access whose address phase falls after ``hresetn`` rises but before the
+fabric reset synchronizer has released is held, with ``s_ahb_hreadyout`` low,
+until the bridge can serve it, so no access is taken while the logic behind the
+port is in reset. After its reset, the bridge waits for the synchronized
+acknowledge to be low before it sends its first request, so an acknowledge of
+an access from before the reset is never taken as the answer to a new one. The
+compute domain keeps running.
+
+Neither reset changes the other domain's registers.

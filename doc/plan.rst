@@ -1,0 +1,324 @@
+Rimbey-BP slice specification
+=============================
+
+Rimbey-BP is one slice of a helical cone-beam backprojector. A slice holds a
+tile of 512 voxel columns by eight z-slices in two accumulator SRAMs. For every
+view of its projection stream it adds the weighted, bilinearly interpolated
+detector sample to each voxel of the tile that lies inside the Pi-window. A
+finished tile is read out on the voxel stream. The processor carries sixteen
+slices, which share one projection stream and reconstruct sixteen tiles side by
+side.
+
+The block ``bp_slice`` is hardened on ASAP7 as one flat macro of about 50,000
+standard cells and ten SRAM macros. It closes at 1.0 GHz at the SS corner
+(0.63 V, 100 C) with hold checked at FF. This page is the reference for the
+function, the number formats and the implementation. Ports and registers are in
+the interface specification, and the results of the plan review are in the
+review table.
+
+Notation
+--------
+
+Every quantity is a two's complement or unsigned integer of the stated width.
+A fixed-point value Qm.f has f fractional bits. ``a >>> k`` is an arithmetic
+shift right, which rounds towards minus infinity. ``clamp(a, lo, hi)`` limits a
+to the closed range. ``sat16``, ``sat24`` and ``sat32`` clamp to the signed
+range of that width. Intermediate products are exact, and every rounding or
+truncation is stated where it happens.
+
+Tile and voxels
+---------------
+
+A tile holds 512 columns, 32 in x by 16 in y, and eight z-slices. Column n
+(0 to 511) has x = n mod 32 and y = n div 32, so x runs fastest. Voxel (n, k)
+is z-slice k (0 to 7) of column n. The geometry is given in voxel units, in
+which the voxel pitch is 1 in x, y and z.
+
+The tile is placed by registers of the slice:
+
+=============  ======  ===========  ===============================================
+Register       Width   Format       Meaning
+=============  ======  ===========  ===============================================
+TILE_X0        12      signed       x of column x = 0, in voxels
+TILE_Y0        12      signed       y of column y = 0, in voxels
+TILE_Z0        16      signed Q12.4 z of slice 0, in voxels
+SLICE_PITCH    12      Q4.8         z distance between slices (DZ)
+SOURCE_RADIUS  12      unsigned     source to rotation axis (R), in voxels
+COLUMN_SCALE   12      unsigned     source to detector distance in column pitches
+                                    per voxel (DU)
+ROW_SCALE      12      unsigned     the same in row pitches per voxel (DV)
+CENTER_COLUMN  18      Q10.8        detector column of the central ray (UC)
+CENTER_ROW     18      Q10.8        detector row of the central ray (VC)
+ROW_TILT       12      signed Q0.12 detector rows per column of the helical tilt
+SLICE_INDEX    4       unsigned     which window column of the header is this
+                                    slice's
+=============  ======  ===========  ===============================================
+
+Projection stream
+-----------------
+
+A view is one packet on the projection stream, sent once for all sixteen
+slices. Beats are 128 bits wide. The packet has three header beats, then two
+beats for each of its C detector columns, with ``s_proj_tlast`` on the last
+beat, so a packet of C columns has exactly 3 + 2C beats.
+
+==========  ===========  ===================================================
+Beat        Bits         Field
+==========  ===========  ===================================================
+0           15:0         ANGLE, source angle, unsigned fraction of a turn
+0           31:16        SOURCE_Z, axial source position zs, signed Q12.4
+0           47:32        ROW_ORIGIN, detector row of packet row 0, unsigned
+0           63:48        C, number of detector columns in the packet
+0           64           FIRST, first view of a tile
+0           65           LAST, last view of a tile
+0           127:66       reserved, sent as zero and ignored
+1           16i+15:16i   WINDOW_COLUMN of slice i, for i = 0 to 7
+2           16i+15:16i   WINDOW_COLUMN of slice 8 + i
+3 + 2c      16r+15:16r   sample of row r (0 to 7) of packet column c
+4 + 2c      16r+15:16r   sample of row 8 + r of packet column c
+==========  ===========  ===================================================
+
+Samples are 16-bit signed. Packet column c is detector column c, and packet
+row r is detector row ROW_ORIGIN + r. The slice keeps the 65 packet columns
+WINDOW_COLUMN to WINDOW_COLUMN + 64 of its own SLICE_INDEX, and discards every
+other sample beat at full rate. Window column j (0 to 64) is packet column
+WINDOW_COLUMN + j, and S(r, j) is its sample of packet row r.
+
+A packet is well formed when 1 <= C <= 510, WINDOW_COLUMN + 65 <= C for this
+slice, and ``s_proj_tlast`` is set on beat 2 + 2C and on no earlier beat. The
+slice checks this itself. A malformed packet is discarded as a whole, sets
+STATUS.PACKET_ERROR and changes no accumulator:
+
+* C of 0 or above 510, or a window that ends beyond C: the packet is discarded
+  up to its ``s_proj_tlast``.
+* ``s_proj_tlast`` before beat 2 + 2C (short packet): the packet ends there.
+* no ``s_proj_tlast`` on beat 2 + 2C (long packet): the beats that follow are
+  discarded up to the next ``s_proj_tlast``.
+
+The slice keeps track of packet boundaries whenever it is out of reset,
+whether enabled or not. After the reset ends, the next beat is taken as a
+header. Every beat with ``s_proj_tlast`` ends a packet, so a slice whose reset
+fell inside a packet finds the boundary again at the next ``s_proj_tlast``,
+with at most one malformed packet on the way. At a system reset the source
+and all slices are reset together, so the first beat is a header.
+
+Views and tiles
+---------------
+
+A well formed packet is used only while CTRL.ENABLE is set when its header
+arrives. A tile is opened by a used packet with FIRST set. Used packets without
+FIRST are added to the open tile, and are discarded without an error when no
+tile is open. A packet with FIRST while a tile is open abandons that tile, whose
+sums are never sent. The view whose packet has LAST closes the tile. Once that
+view has been accumulated, the tile is drained, and STATUS.TILE_DONE is set when
+the drain's last beat has been accepted. A packet with both FIRST and LAST is a
+tile of one view.
+
+Clearing CTRL.ENABLE lets a view that is being loaded or walked finish,
+together with the drain that it may start. Packets whose header arrives while
+ENABLE is clear are discarded, and the open tile, if any, is abandoned. After
+ENABLE is set again the slice waits for a packet with FIRST.
+
+Column geometry
+---------------
+
+The column geometry unit computes the sine and cosine of the view's angle once
+per view, then the following quantities for each column, in this order.
+
+Sine and cosine
+~~~~~~~~~~~~~~~
+
+The quadrant is q = ANGLE[15:14] and the residual angle is a = ANGLE[13:0]. A
+16-step CORDIC in rotation mode turns a vector by a. The residual is held in
+units of 2^-20 turn and the vector has 16 fractional bits:
+
+* start: x = 39797 (the CORDIC gain 0.607253 times 2^16), y = 0, z = a * 16;
+* step i = 0 to 15: if z >= 0, then x, y, z become x - (y >>> i),
+  y + (x >>> i), z - T[i], else x + (y >>> i), y - (x >>> i), z + T[i],
+  where all three use the values from before the step;
+* T = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163,
+  81, 41, 20, 10, 5 (atan(2^-i) in units of 2^-20 turn, rounded).
+
+x and y fit in 18 bits signed, z in 19. The quarter-turn results are
+c = sat16(x >>> 1) and s = sat16(y >>> 1), in Q1.15. The quadrant then gives
+(cos, sin) = (c, s) for q = 0, (sat16(-s), c) for q = 1, (sat16(-c), sat16(-s))
+for q = 2 and (s, sat16(-c)) for q = 3.
+
+Per column
+~~~~~~~~~~
+
+======  ===================================================  ========  =======
+Name    Definition                                           Width     Format
+======  ===================================================  ========  =======
+X       TILE_X0 + x                                          13 s      integer
+Y       TILE_Y0 + y                                          13 s      integer
+d       (X * cos + Y * sin) >>> 7                            23 s      Q.8
+t       (Y * cos - X * sin) >>> 7                            23 s      Q.8
+L       clamp(R * 256 - d, 65536, 524287)                    20 u      Q.8
+q       floor(2^35 / L), the reciprocal source distance      20 u      Q.27
+mu      (DU * q) >>> 12                                      20 u      Q.15
+mv      (DV * q) >>> 12                                      20 u      Q.15
+u       sat24(UC + ((t * mu) >>> 15))                        24 s      Q.8
+step    min((DZ * mv) >>> 15, 65535), the row step           16 u      Q.8
+v0      sat24(VC + ((zd * mv) >>> 11)                        24 s      Q.8
+        + ((ROW_TILT * (u - UC)) >>> 12))
+rw      min((R * q) >>> 13, 65535)                           16 u      Q2.14
+w       min((rw * rw) >>> 14, 65535), the distance weight    16 u      Q2.14
+======  ===================================================  ========  =======
+
+Here zd = TILE_Z0 - SOURCE_Z (17 bits signed, Q.4). L is the distance from the
+source to the voxel column along the central ray, t is its lateral position,
+u is its detector column, v0 is the detector row of z-slice 0 including the
+helical tilt, and w = (R / L)^2. The clamp of L keeps the reciprocal within 20
+bits and is reached only by a geometry that puts a voxel within 256 voxels of
+the source, or beyond 2048.
+
+Pi-window table
+~~~~~~~~~~~~~~~
+
+The Pi-window bounds are a piecewise-linear function of the detector column,
+with 32 entries PI_TABLE[i] = {HI_i, LO_i} of two 16-bit unsigned Q8.8 detector
+rows, at columns 16i. For the column u:
+
+* uu = clamp(u, 0, 131071), 17 bits;
+* i = uu[16:12], j = min(i + 1, 31), f = uu[11:4] (8 bits);
+* lo = LO_i + (((LO_j - LO_i) * f) >>> 8) and
+  hi = HI_i + (((HI_j - HI_i) * f) >>> 8), each 17 bits signed.
+
+Lanes
+-----
+
+Each voxel (n, k) takes the values of its column and:
+
+* v = v0 + k * step (26 bits signed, Q.8);
+* vl = v - ROW_ORIGIN * 256 and ul = u - WINDOW_COLUMN * 256;
+* the voxel is kept when lo <= v <= hi, 0 <= vl < 3840 and 0 <= ul < 16384,
+  and is dropped otherwise;
+* for a kept voxel, r = vl >>> 8 (0 to 14), fv = vl[7:0], c = ul >>> 8 (0 to 63)
+  and fu = ul[7:0].
+
+The interpolation of a kept voxel uses the 2x2 neighbourhood of samples
+s00 = S(r, c), s01 = S(r, c + 1), s10 = S(r + 1, c) and s11 = S(r + 1, c + 1):
+
+* a = s00 * 256 + (s01 - s00) * fu, 24 bits signed;
+* b = s10 * 256 + (s11 - s10) * fu, 24 bits signed;
+* p = a * 256 + (b - a) * fv, 32 bits signed;
+* e = p * w, 48 bits signed;
+* the contribution is e / 2^24 rounded to the nearest integer, ties to even:
+  with g = e >>> 24 and m = e mod 2^24, it is g + 1 when m > 2^23 or when
+  m = 2^23 and g is odd, and g otherwise.
+
+a equals s00 * (256 - fu) + s01 * fu exactly, and the same holds for b and p, so
+no width is exceeded. The contribution always fits in 24 bits signed, because
+|p| <= 2^31 and w < 2^16. It is the sample times the weight with six fractional
+bits. A dropped voxel contributes 0.
+
+Accumulation and drain
+----------------------
+
+Every voxel of the tile has a 32-bit signed sum. The first view of a tile sets
+each sum to its contribution, sign-extended, so no clearing pass is needed. Every
+later view adds the contribution with saturation to the range -2^31 to
+2^31 - 1. A dropped voxel therefore writes 0 in the first view and leaves its
+sum unchanged afterwards.
+
+Column n lives in accumulator bank n mod 2 at address n div 2. Its 256-bit word
+holds z-slice k in bits 32k + 31 to 32k.
+
+The drain sends the 512 words in the order n = 0 to 511, each as two beats on
+the voxel stream: bits 127 to 0 (z-slices 0 to 3) first, then bits 255 to 128
+(z-slices 4 to 7). A tile is 1,024 beats, with ``m_vox_tlast`` on the last.
+
+Memories
+--------
+
+================  ================  ======  ===================================
+Memory            Macro             Count   Word
+================  ================  ======  ===================================
+Row bank b        fakeram_256x64    8       2x2 sample neighbourhood
+Accumulator bank  fakeram7_256x256  2       eight 32-bit sums of one column
+================  ================  ======  ===================================
+
+Both macros read and write one word per cycle on one port. A write replaces the
+word. Read data is valid in the cycle after the read. The design never reads and
+writes one macro in the same cycle, so read data during a write is never used.
+
+Word (r, c) of a view, for packet row r (0 to 15) and window column c (0 to 63),
+holds S(r, c) in bits 15 to 0, S(r, c + 1) in bits 31 to 16, S(r + 1, c) in bits
+47 to 32 and S(r + 1, c + 1) in bits 63 to 48, where row 16 reads as zero. It is
+stored in row bank r mod 8 at address slot * 128 + (r div 8) * 64 + c. The slot
+is the parity of the count of views loaded since reset. A view fills 1,024
+words, 128 in each bank.
+
+Data flow and pipeline
+----------------------
+
+The projection loader parses the stream, keeps the previous window column, and
+forms the 16 neighbourhood words of window column c once columns c and c + 1
+have arrived. A view may be loaded only into a free slot. A slot becomes free
+when the last column of the view that used it has passed the crossbar, so the
+loader holds ``s_proj_tready`` low at a header while the next slot is busy.
+
+The sequencer walks the 512 columns once per view, starting a column every
+8 / LANES cycles. In phase p of a column (0 to 8 / LANES - 1), lane l handles
+z-slice k = l + LANES * p. The column geometry unit delivers one column per
+cycle at most.
+
+Each lane computes v and the drop decision, and registers a bank request (bank,
+address, fractions). The crossbar compares the registered requests of all lanes
+in one cycle. Requests for the same word are served together. Requests for two
+different words of one bank conflict: the request of the lower row, which is
+the lower lane, is served first, and the stall raised in that cycle reaches every pipeline enable of the
+compute datapath in the same cycle. The stall drives the clock gates of the
+pipeline stages, so its fanout is tens of gates.
+
+The macro's output is valid only in the cycle after the read. Each lane has a
+capture register that loads in the cycle its word lands, stalled or not, and a
+served mask in the crossbar records which lanes hold their word. The capture
+registers and the served mask are clocked by gates that the stall does not
+close. The mask clears when the request stage advances.
+
+The loader writes a bank in a cycle in which no lane reads it. Its buffer holds
+one column of words. When the buffer is full and the stream offers the next
+beat, the loader's writes take priority, and a lane that needs a bank being
+written stalls as in a conflict. The loader therefore never holds the stream
+for more than one cycle per beat, and a 65-column window costs at most about
+130 stall cycles per view. If the next view is not loaded when the walk
+reaches it, the walk waits, which is a bubble and not a stall.
+
+The accumulator reads the column's word, adds the eight contributions and writes
+the word back. Reads are issued only on even and writes only on odd cycles of a
+free-running count of enabled cycles, and the walk starts a column only on an
+even count. A bubble of any length therefore never puts a read and a write on
+one bank in the same cycle, which an assertion in the accumulator bank wrapper
+checks. After the last view of a tile has been written, the drain reads the
+512 words and sends them. The walk of the next tile starts after the drain,
+while the loader may already load its first view.
+
+The stall is the conflict and never the domain's reset. Every clock-gate enable
+is the functional enable or the reset, so a synchronous reset reaches every
+register, even from an unknown start.
+
+Throughput
+----------
+
+A voxel visited for one view is one update, whether dropped or added. The rate
+is the number of updates divided by LANES and by the cycles from the first
+projection beat accepted to the last voxel beat sent. It must reach 0.7 on the
+sustained workload, which sends shared packets of sixteen slices with C = 256.
+
+Clocks and resets
+-----------------
+
+=========  ========  ===============================================
+Clock      Period    Logic
+=========  ========  ===============================================
+clk        1.000 ns  everything but the AHB-Lite bridge
+hclk       2.000 ns  the AHB-Lite bridge, ``irq``
+=========  ========  ===============================================
+
+The two clocks are asynchronous. Both resets are active low, asserted
+asynchronously and released synchronously through one reset synchronizer per
+domain. Every other flip-flop has a synchronous reset or none, because no ASAP7
+scan flop has an asynchronous reset. In ``test_mode`` the reset synchronizers
+are bypassed.
