@@ -1,0 +1,387 @@
+module bp_accum #(
+  parameter int LANES = 4
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic advance,
+
+  input  logic [LANES-1:0][23:0] contribution,
+  input  logic tag_valid,
+  input  logic [1:0] tag_phase,
+  input  logic [8:0] tag_column,
+  input  logic tag_first,
+  input  logic tag_last,
+
+  output logic [1:0] bank_read_enable,
+  output logic [7:0] bank_read_address,
+  output logic [1:0] bank_write_enable,
+  output logic [7:0] bank_write_address,
+  output logic [255:0] bank_write_data,
+  input  logic [1:0][255:0] bank_read_data,
+
+  output logic m_vox_tvalid,
+  input  logic m_vox_tready,
+  output logic [127:0] m_vox_tdata,
+  output logic m_vox_tlast,
+
+  output logic view_done,
+  output logic tile_done
+);
+
+  localparam int PHASES = 8 / LANES;
+  // the sum is formed this many cycles after phase 0 enters, and read two before
+  localparam int SUM_DELAY = PHASES < 2 ? 2 : PHASES;
+  localparam int READ_PHASE = SUM_DELAY - 2;
+
+  logic pipe_clk;
+
+  bp_clock_gate u_pipe_gate (
+    .clk(clk),
+    .enable(advance | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(pipe_clk)
+  );
+
+  // a bank is read only on the count parity given here and written only on
+  // the other. With one phase the two banks alternate every cycle.
+  function automatic logic read_parity(input logic bank);
+    read_parity = PHASES == 1 ? bank : 1'b0;
+  endfunction
+
+  // input stage
+  logic count_odd;
+  logic input_valid;
+  logic [1:0] input_phase;
+  logic [8:0] input_column;
+  logic input_first;
+  logic input_last;
+  logic [LANES-1:0][23:0] input_contribution;
+
+  always_ff @(posedge pipe_clk)
+    if (!rst_n) begin
+      count_odd <= 1'b0;
+      input_valid <= 1'b0;
+    end
+    else begin
+      count_odd <= !count_odd;
+      input_valid <= tag_valid;
+    end
+
+  always_ff @(posedge pipe_clk) begin
+    input_phase <= tag_phase;
+    input_column <= tag_column;
+    input_first <= tag_first;
+    input_last <= tag_last;
+    input_contribution <= contribution;
+  end
+
+  // contributions of one column, gathered over its phases
+  logic [7:0][23:0] gathered;
+  logic gathered_valid;
+  logic [8:0] gathered_column;
+  logic gathered_last;
+
+  for (genvar p = 0; p < PHASES; p++) begin : gen_phase
+    logic phase_clk;
+
+    bp_clock_gate u_phase_gate (
+      .clk(clk),
+      .enable((advance && input_valid && input_phase == 2'(p)) | !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(phase_clk)
+    );
+
+    logic [LANES-1:0][23:0] part;
+
+    always_ff @(posedge phase_clk)
+      part <= input_contribution;
+
+    assign gathered[LANES * p +: LANES] = part;
+
+    if (p == PHASES - 1) begin : gen_tag
+      always_ff @(posedge phase_clk) begin
+        gathered_column <= input_column;
+        gathered_last <= input_last;
+      end
+    end
+  end
+
+  always_ff @(posedge pipe_clk)
+    if (!rst_n)
+      gathered_valid <= 1'b0;
+    else
+      gathered_valid <= input_valid && input_phase == 2'(PHASES - 1);
+
+  // with one phase the next column arrives before the sum, so hold a copy
+  logic [7:0][23:0] addend;
+  logic addend_valid;
+  logic [8:0] addend_column;
+  logic addend_last;
+
+  if (PHASES == 1) begin : gen_hold
+    always_ff @(posedge pipe_clk)
+      if (!rst_n)
+        addend_valid <= 1'b0;
+      else
+        addend_valid <= gathered_valid;
+
+    always_ff @(posedge pipe_clk) begin
+      addend <= gathered;
+      addend_column <= gathered_column;
+      addend_last <= gathered_last;
+    end
+  end
+  else begin : gen_direct
+    assign addend = gathered;
+    assign addend_valid = gathered_valid;
+    assign addend_column = gathered_column;
+    assign addend_last = gathered_last;
+  end
+
+  // read of the column word
+  logic walk_read;
+  logic walk_first;
+  logic capture_zero;
+  logic drain_read;
+  logic read_pending;
+  logic [8:0] drain_column;
+  logic capture_load;
+  logic capture_bank;
+  logic [255:0] sum_base;
+  logic [255:0] drain_word;
+
+
+  assign walk_read = input_valid && input_phase == 2'(READ_PHASE) && !input_first
+                     && count_odd == read_parity(input_column[0]);
+  assign walk_first = input_valid && input_phase == 2'(READ_PHASE) && input_first;
+
+  always_comb begin
+    bank_read_enable = '0;
+    if (walk_read)
+      bank_read_enable[input_column[0]] = 1'b1;
+    if (drain_read)
+      bank_read_enable[drain_column[0]] = 1'b1;
+  end
+
+  assign bank_read_address = drain_read ? drain_column[8:1] : input_column[8:1];
+
+  // the word lands one cycle after its read, stalled or not. A read repeated
+  // in a stalled cycle is not captured, so the word stays until its sum. The
+  // first view of a tile reads nothing and captures zero in the same slot,
+  // which keeps that choice off the adders.
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      capture_load <= 1'b0;
+      capture_zero <= 1'b0;
+    end
+    else begin
+      capture_load <= ((walk_read || walk_first) && advance) || drain_read;
+      capture_zero <= walk_first && advance;
+    end
+
+  always_ff @(posedge clk)
+    capture_bank <= drain_read ? drain_column[0] : input_column[0];
+
+  // with one phase the next column's word lands before this column's sum, so
+  // each bank gets its own capture register.
+  if (PHASES == 1) begin : gen_two_captures
+    logic drain_bank;
+
+    for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
+      logic capture_clk;
+      logic [255:0] captured;
+
+      bp_clock_gate u_capture_gate (
+        .clk(clk),
+        .enable((capture_load && capture_bank == 1'(bank)) | !rst_n),
+        .test_enable(scan_en),
+        .gated_clk(capture_clk)
+      );
+
+      always_ff @(posedge capture_clk)
+        captured <= capture_zero ? '0 : bank_read_data[bank];
+    end
+
+    always_ff @(posedge clk)
+      if (read_pending)
+        drain_bank <= capture_bank;
+
+    assign sum_base = addend_column[0] ? gen_bank[1].captured : gen_bank[0].captured;
+    assign drain_word = drain_bank ? gen_bank[1].captured : gen_bank[0].captured;
+  end
+  else begin : gen_one_capture
+    logic capture_clk;
+    logic [255:0] captured;
+
+    bp_clock_gate u_capture_gate (
+      .clk(clk),
+      .enable(capture_load | !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(capture_clk)
+    );
+
+    always_ff @(posedge capture_clk)
+      captured <= capture_zero ? '0 : bank_read_data[capture_bank];
+
+    assign sum_base = captured;
+    assign drain_word = captured;
+  end
+
+  // saturating sums, written on the other parity
+  logic sum_valid;
+  logic [8:0] sum_column;
+  logic sum_last;
+
+  always_ff @(posedge pipe_clk)
+    if (!rst_n)
+      sum_valid <= 1'b0;
+    else
+      sum_valid <= addend_valid;
+
+  logic [7:0][31:0] sum;
+
+  // an overflow shows as two unlike top bits of the 33-bit total
+  always_comb
+    for (int k = 0; k < 8; k++) begin
+      logic signed [32:0] total;
+      total = 33'($signed(addend[k])) + 33'($signed(sum_base[32 * k +: 32]));
+      if (total[32] == total[31])
+        sum[k] = total[31:0];
+      else
+        sum[k] = {total[32], {31{!total[32]}}};
+    end
+
+  always_ff @(posedge pipe_clk) begin
+    sum_column <= addend_column;
+    sum_last <= addend_last;
+    bank_write_data <= sum;
+  end
+
+  always_comb begin
+    bank_write_enable = '0;
+    if (sum_valid && count_odd != read_parity(sum_column[0]))
+      bank_write_enable[sum_column[0]] = 1'b1;
+  end
+
+  assign bank_write_address = sum_column[8:1];
+
+  read_on_parity: assert property (@(posedge clk) disable iff (!rst_n)
+    input_valid && input_phase == 2'(READ_PHASE) |-> count_odd == read_parity(input_column[0]));
+
+  write_on_parity: assert property (@(posedge clk) disable iff (!rst_n)
+    sum_valid |-> count_odd != read_parity(sum_column[0]));
+
+  // view and tile events
+  logic view_end;
+  logic drain_start;
+
+  assign view_end = advance && sum_valid && sum_column == 9'd511;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      view_done <= 1'b0;
+      drain_start <= 1'b0;
+    end
+    else begin
+      view_done <= view_end;
+      drain_start <= view_end && sum_last;
+    end
+
+  // the drain moves the captured word to the output register half by half,
+  // and its upper half waits in upper_half so that the next read can land
+  logic draining;
+  logic read_pending_last;
+  logic captured_valid;
+  logic captured_last;
+  logic upper_valid;
+  logic upper_last;
+  logic output_valid;
+  logic output_ready;
+  logic move_captured;
+  logic move_upper;
+  logic upper_clk;
+  logic output_clk;
+  logic [127:0] upper_half;
+
+  assign output_ready = !output_valid || m_vox_tready;
+  assign move_upper = upper_valid && output_ready;
+  assign move_captured = captured_valid && !upper_valid && output_ready;
+  assign drain_read = draining && !read_pending && (!captured_valid || move_captured);
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      draining <= 1'b0;
+      drain_column <= '0;
+      read_pending <= 1'b0;
+      read_pending_last <= 1'b0;
+      captured_valid <= 1'b0;
+      captured_last <= 1'b0;
+      upper_valid <= 1'b0;
+      upper_last <= 1'b0;
+      output_valid <= 1'b0;
+      tile_done <= 1'b0;
+    end
+    else begin
+      if (drain_start) begin
+        draining <= 1'b1;
+        drain_column <= '0;
+      end
+      else if (drain_read) begin
+        drain_column <= drain_column + 9'd1;
+        if (drain_column == 9'd511)
+          draining <= 1'b0;
+      end
+      read_pending <= drain_read;
+      read_pending_last <= drain_read && drain_column == 9'd511;
+      if (read_pending) begin
+        captured_valid <= 1'b1;
+        captured_last <= read_pending_last;
+      end
+      else if (move_captured)
+        captured_valid <= 1'b0;
+      if (move_captured) begin
+        upper_valid <= 1'b1;
+        upper_last <= captured_last;
+      end
+      else if (move_upper)
+        upper_valid <= 1'b0;
+      output_valid <= (output_valid && !m_vox_tready) || move_captured || move_upper;
+      tile_done <= output_valid && m_vox_tready && m_vox_tlast;
+    end
+
+  bp_clock_gate u_upper_gate (
+    .clk(clk),
+    .enable(move_captured | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(upper_clk)
+  );
+
+  bp_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(move_captured | move_upper | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge upper_clk)
+    upper_half <= drain_word[255:128];
+
+  always_ff @(posedge output_clk)
+    if (!rst_n) begin
+      m_vox_tdata <= '0;
+      m_vox_tlast <= 1'b0;
+    end
+    else if (move_upper) begin
+      m_vox_tdata <= upper_half;
+      m_vox_tlast <= upper_last;
+    end
+    else begin
+      m_vox_tdata <= drain_word[127:0];
+      m_vox_tlast <= 1'b0;
+    end
+
+  // no beat is offered while the domain is in reset
+  assign m_vox_tvalid = output_valid && rst_n;
+
+endmodule

@@ -1,0 +1,16 @@
+module bp_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // kit cell, so that synthesis keeps the gate as drawn
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule

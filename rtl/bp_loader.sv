@@ -1,0 +1,307 @@
+module bp_loader (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic enable,
+  input  logic [3:0] slice_index,
+
+  input  logic s_proj_tvalid,
+  output logic s_proj_tready,
+  input  logic [127:0] s_proj_tdata,
+  input  logic s_proj_tlast,
+
+  input  logic load_slot,
+  input  logic load_slot_free,
+  output logic view_start,
+  output logic [15:0] view_angle,
+  output logic signed [15:0] view_source_z,
+  output logic view_commit,
+  output logic commit_first,
+  output logic commit_last,
+  output logic [15:0] commit_row_origin,
+  output logic [8:0] commit_window,
+  output logic busy,
+  output logic tile_open,
+  output logic packet_error,
+
+  input  logic [7:0] bank_requested,
+  output logic [7:0] bank_priority,
+  output logic [7:0] bank_write_enable,
+  output logic [7:0][7:0] bank_write_address,
+  output logic [7:0][63:0] bank_write_data
+);
+
+  typedef enum logic [2:0] {
+    HEADER0,
+    HEADER1,
+    HEADER2,
+    SAMPLES,
+    DISCARD
+  } position_t;
+
+  position_t position;
+  logic [8:0] column;
+  logic half;
+  logic ready;
+  logic transfer;
+
+  assign s_proj_tready = ready && rst_n;
+  assign transfer = s_proj_tvalid && s_proj_tready;
+
+  // header fields
+  logic header_clk;
+  logic [15:0] row_origin;
+  logic [8:0] count;
+  logic first;
+  logic last;
+  logic [15:0] window;
+  logic used;
+  logic checked;
+  logic tile_open_state;
+  logic count_ok;
+  logic [15:0] window_field;
+
+  assign count_ok = s_proj_tdata[63:48] != '0 && s_proj_tdata[63:48] <= 16'd510;
+  assign window_field = s_proj_tdata[16 * slice_index[2:0] +: 16];
+
+  bp_clock_gate u_header_gate (
+    .clk(clk),
+    .enable((transfer && (position == HEADER0 || position == HEADER1 || position == HEADER2)) | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk)
+    if (position == HEADER0) begin
+      view_angle <= s_proj_tdata[15:0];
+      view_source_z <= s_proj_tdata[31:16];
+      row_origin <= s_proj_tdata[47:32];
+      count <= s_proj_tdata[56:48];
+      first <= s_proj_tdata[64];
+      last <= s_proj_tdata[65];
+    end
+    else if ((position == HEADER1) != slice_index[3])
+      window <= window_field;
+
+  // window of this slice
+  logic [16:0] window_end;
+  logic window_bad;
+  logic kept;
+  logic last_beat;
+  logic [8:0] offset;
+
+  assign window_end = 17'(window) + 17'd64;
+  assign window_bad = window_end >= 17'(count);
+  assign kept = position == SAMPLES && used && !window_bad
+                && 16'(column) >= window && 17'(column) <= window_end;
+  assign last_beat = half && column == count - 9'd1;
+  assign offset = column - window[8:0];
+
+  // one column of samples, and the one before it
+  logic lower_clk;
+  logic column_clk;
+  logic [127:0] lower_rows;
+  logic [255:0] current;
+  logic [255:0] previous;
+
+  bp_clock_gate u_lower_gate (
+    .clk(clk),
+    .enable((transfer && kept && !half) | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(lower_clk)
+  );
+
+  bp_clock_gate u_column_gate (
+    .clk(clk),
+    .enable((transfer && kept && half) | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(column_clk)
+  );
+
+  always_ff @(posedge lower_clk)
+    lower_rows <= s_proj_tdata;
+
+  always_ff @(posedge column_clk) begin
+    current <= {s_proj_tdata, lower_rows};
+    previous <= current;
+  end
+
+  // word (r, c) goes to bank r mod 8, the lower row of a bank first
+  logic [15:0] pending;
+  logic [15:0] pending_after;
+  logic [15:0] pending_next;
+  logic [5:0] pending_column;
+  logic [7:0] pending_bank;
+  logic [15:0] written;
+  logic new_words;
+
+  function automatic logic [15:0] sample(input logic [255:0] samples, input int row);
+    sample = row > 15 ? 16'd0 : samples[16 * row +: 16];
+  endfunction
+
+  function automatic logic [63:0] neighbourhood(input int row, input logic [255:0] left,
+                                                input logic [255:0] right);
+    neighbourhood = {sample(right, row + 1), sample(left, row + 1), sample(right, row), sample(left, row)};
+  endfunction
+
+  always_comb
+    for (int b = 0; b < 8; b++) begin
+      pending_bank[b] = pending[b] || pending[b + 8];
+      bank_write_enable[b] = pending_bank[b] && (bank_priority[b] || !bank_requested[b]);
+      written[b] = bank_write_enable[b] && pending[b];
+      written[b + 8] = bank_write_enable[b] && !pending[b];
+      bank_write_address[b] = {load_slot, !pending[b], pending_column};
+      bank_write_data[b] = pending[b] ? neighbourhood(b, previous, current)
+                                      : neighbourhood(b + 8, previous, current);
+    end
+
+  assign new_words = transfer && kept && half && offset != '0;
+  assign pending_after = pending & ~written;
+  assign pending_next = new_words ? '1 : pending_after;
+
+  // ready and write priority
+  logic at_most_one;
+  logic header2_ok;
+  logic hold_needs_empty;
+  logic advance_needs_empty;
+  logic ready_hold;
+  logic ready_advance;
+  logic ready_next;
+  logic needs_empty_next;
+  logic commit_pending;
+  logic commit_pending_next;
+  logic finish;
+  logic priority_next;
+
+  assign at_most_one = (pending_after[7:0] & pending_after[15:8]) == '0;
+  assign header2_ok = !used || (load_slot_free && !commit_pending);
+  assign hold_needs_empty = kept && half;
+  assign advance_needs_empty = kept && !half;
+  assign ready_hold = position == HEADER2 ? header2_ok : !hold_needs_empty || at_most_one;
+  assign ready_advance = position == HEADER1 ? header2_ok : !advance_needs_empty || at_most_one;
+  assign ready_next = transfer ? s_proj_tlast || ready_advance : ready_hold;
+  assign needs_empty_next = transfer ? !s_proj_tlast && advance_needs_empty : hold_needs_empty;
+
+  // a column may be taken while each bank still holds one word, and the
+  // writes then take priority in that cycle so that none is overwritten.
+  assign priority_next = (needs_empty_next && (ready_next || s_proj_tvalid)) || commit_pending_next;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      ready <= 1'b0;
+      bank_priority <= '0;
+      pending <= '0;
+    end
+    else begin
+      ready <= ready_next;
+      for (int b = 0; b < 8; b++)
+        bank_priority[b] <= priority_next && (pending_next[b] || pending_next[b + 8]);
+      pending <= pending_next;
+    end
+
+  // loaded whenever the words run out, so that no stream handshake drives it
+  always_ff @(posedge clk)
+    if (pending_after == '0)
+      pending_column <= offset[5:0] - 6'd1;
+
+  // packet framing
+  logic packet_checked;
+  logic malformed;
+  logic packet_end;
+
+  assign packet_end = transfer && s_proj_tlast;
+  assign finish = packet_end && position == SAMPLES && last_beat && !window_bad && used;
+  assign packet_checked = position == HEADER0 ? enable : checked;
+
+  always_comb
+    case (position)
+      SAMPLES: malformed = !last_beat || window_bad;
+      DISCARD: malformed = 1'b1;
+      default: malformed = 1'b1;
+    endcase
+
+  logic discard_error;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      position <= HEADER0;
+      used <= 1'b0;
+      checked <= 1'b0;
+      discard_error <= 1'b0;
+      packet_error <= 1'b0;
+      view_start <= 1'b0;
+    end
+    else begin
+      packet_error <= packet_end && packet_checked
+                      && (position == DISCARD ? discard_error : malformed);
+      view_start <= transfer && position == HEADER2 && !s_proj_tlast && used;
+      if (transfer)
+        case (position)
+          HEADER0: begin
+            checked <= enable;
+            used <= enable && count_ok && (s_proj_tdata[64] || tile_open_state);
+            discard_error <= !count_ok;
+            if (s_proj_tlast)
+              position <= HEADER0;
+            else if (!enable || !count_ok)
+              position <= DISCARD;
+            else
+              position <= HEADER1;
+          end
+          HEADER1: position <= s_proj_tlast ? HEADER0 : HEADER2;
+          HEADER2: position <= s_proj_tlast ? HEADER0 : SAMPLES;
+          SAMPLES: begin
+            discard_error <= 1'b1;
+            if (s_proj_tlast)
+              position <= HEADER0;
+            else if (last_beat || window_bad)
+              position <= DISCARD;
+          end
+          default: if (s_proj_tlast) position <= HEADER0;
+        endcase
+    end
+
+  always_ff @(posedge clk)
+    if (transfer)
+      if (position == HEADER2) begin
+        column <= '0;
+        half <= 1'b0;
+      end
+      else if (position == SAMPLES) begin
+        column <= column + 9'(half);
+        half <= !half;
+      end
+
+  // views and tiles
+  assign commit_pending_next = finish || (commit_pending && !view_commit);
+  assign view_commit = commit_pending && pending == '0;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      commit_pending <= 1'b0;
+      tile_open_state <= 1'b0;
+    end
+    else begin
+      commit_pending <= commit_pending_next;
+      if (finish)
+        tile_open_state <= first ? !last : tile_open_state && !last;
+      else if (!enable && !(used && position != HEADER0))
+        tile_open_state <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (!commit_pending) begin
+      commit_first <= first;
+      commit_last <= last;
+      commit_row_origin <= row_origin;
+      commit_window <= window[8:0];
+    end
+
+  assign busy = (used && position != HEADER0) || pending != '0 || commit_pending;
+  assign tile_open = tile_open_state || (commit_pending && commit_last);
+
+  new_words_fit: assert property (@(posedge clk) disable iff (!rst_n)
+    new_words |-> pending_after == '0);
+
+endmodule

@@ -1,0 +1,368 @@
+module bp_regs (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic request,
+  input  logic [11:2] request_address,
+  input  logic request_write,
+  input  logic [31:0] request_write_data,
+  output logic acknowledge,
+  output logic [31:0] response_read_data,
+  output logic response_error,
+
+  output logic enable,
+  output logic [3:0] slice_index,
+  output logic signed [11:0] tile_x0,
+  output logic signed [11:0] tile_y0,
+  output logic signed [15:0] tile_z0,
+  output logic [11:0] source_radius,
+  output logic [11:0] column_scale,
+  output logic [11:0] row_scale,
+  output logic [11:0] slice_pitch,
+  output logic [17:0] center_column,
+  output logic [17:0] center_row,
+  output logic signed [11:0] row_tilt,
+  output logic [1023:0] pi_table,
+
+  input  logic idle,
+  input  logic tile_open,
+  input  logic tile_done,
+  input  logic packet_error,
+  input  logic view_done,
+  output logic interrupt_request
+);
+
+  // word index of each register below 0x040
+  localparam logic [3:0] CTRL = 4'd0;
+  localparam logic [3:0] STATUS = 4'd1;
+  localparam logic [3:0] IRQ_ENABLE = 4'd2;
+  localparam logic [3:0] SLICE_INDEX = 4'd3;
+  localparam logic [3:0] TILE_X0 = 4'd4;
+  localparam logic [3:0] TILE_Y0 = 4'd5;
+  localparam logic [3:0] TILE_Z0 = 4'd6;
+  localparam logic [3:0] SOURCE_RADIUS = 4'd7;
+  localparam logic [3:0] COLUMN_SCALE = 4'd8;
+  localparam logic [3:0] ROW_SCALE = 4'd9;
+  localparam logic [3:0] CENTER_COLUMN = 4'd10;
+  localparam logic [3:0] CENTER_ROW = 4'd11;
+  localparam logic [3:0] SLICE_PITCH = 4'd12;
+  localparam logic [3:0] ROW_TILT = 4'd13;
+  localparam logic [3:0] VIEW_COUNT = 4'd14;
+  localparam logic [3:0] TILE_COUNT = 4'd15;
+
+  // request handshake
+  logic request_synced;
+  logic request_previous;
+  logic take;
+  logic serving;
+  logic fresh;
+
+  // The synchronized request reads high in reset, so a request still held
+  // from before the reset never looks like a new rising edge.
+  bp_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b1)
+  ) u_request_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(request),
+    .q(request_synced)
+  );
+
+  assign take = request_synced & !request_previous;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      request_previous <= 1'b1;
+      serving <= 1'b0;
+      acknowledge <= 1'b0;
+      fresh <= 1'b1;
+    end
+    else begin
+      request_previous <= request_synced;
+      serving <= take;
+      if (serving)
+        acknowledge <= 1'b1;
+      else if (!request_synced)
+        acknowledge <= 1'b0;
+      if (serving)
+        fresh <= 1'b0;
+    end
+
+  // access taken from the bridge
+  logic access_clk;
+  logic [11:2] access_address;
+  logic access_write;
+  logic [31:0] access_data;
+
+  bp_clock_gate u_access_gate (
+    .clk(clk),
+    .enable(take),
+    .test_enable(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_address <= request_address;
+    access_write <= request_write;
+    access_data <= request_write_data;
+  end
+
+  // datapath status
+  logic idle_seen;
+  logic tile_open_seen;
+  logic tile_done_seen;
+  logic packet_error_seen;
+  logic view_done_seen;
+
+  always_ff @(posedge clk) begin
+    idle_seen <= idle;
+    tile_open_seen <= tile_open;
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      tile_done_seen <= 1'b0;
+      packet_error_seen <= 1'b0;
+      view_done_seen <= 1'b0;
+    end
+    else begin
+      tile_done_seen <= tile_done;
+      packet_error_seen <= packet_error;
+      view_done_seen <= view_done;
+    end
+
+  // decode
+  logic in_low_block;
+  logic in_table;
+  logic [3:0] index;
+  logic [4:0] entry;
+  logic read_only;
+  logic guarded;
+  logic disabled;
+  logic refused;
+  logic write_allowed;
+  logic [15:0] low_write;
+  logic [31:0] table_write;
+
+  assign in_low_block = access_address[11:6] == 6'd0;
+  assign in_table = access_address[11:7] == 5'b00010;
+  assign index = access_address[5:2];
+  assign entry = access_address[6:2];
+
+  assign read_only = in_low_block && (index == VIEW_COUNT || index == TILE_COUNT);
+  assign guarded = in_table || (index >= SLICE_INDEX && index <= ROW_TILT);
+  assign disabled = !enable && idle_seen;
+  assign refused = (!in_low_block && !in_table) || (access_write && (read_only || (guarded && !disabled)));
+  // The first request after a reset may have been sent before the bridge saw
+  // the reset, and the bridge will end it with ERROR. It is answered without
+  // effect, and the bridge sends a read of its own to use up this answer.
+  assign write_allowed = serving && access_write && !refused && !fresh;
+
+  assign low_write = write_allowed && in_low_block ? 16'd1 << index : 16'd0;
+  assign table_write = write_allowed && in_table ? 32'd1 << entry : 32'd0;
+
+  // control, status and interrupt
+  logic [1:0] irq_enable;
+  logic tile_done_flag;
+  logic packet_error_flag;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      enable <= 1'b0;
+      irq_enable <= 2'b00;
+      tile_done_flag <= 1'b0;
+      packet_error_flag <= 1'b0;
+      interrupt_request <= 1'b0;
+    end
+    else begin
+      if (low_write[CTRL])
+        enable <= access_data[0];
+      if (low_write[IRQ_ENABLE])
+        irq_enable <= access_data[1:0];
+
+      // a flag set in the cycle of its clearing write stays set
+      tile_done_flag <= tile_done_seen || (tile_done_flag && !(low_write[STATUS] && access_data[0]));
+      packet_error_flag <= packet_error_seen || (packet_error_flag && !(low_write[STATUS] && access_data[1]));
+
+      interrupt_request <= |({packet_error_flag, tile_done_flag} & irq_enable);
+    end
+
+  // geometry registers
+  logic [ROW_TILT:SLICE_INDEX] geometry_clk;
+
+  for (genvar g = int'(SLICE_INDEX); g <= int'(ROW_TILT); g++) begin : gen_geometry_gate
+    bp_clock_gate u_gate (
+      .clk(clk),
+      .enable(low_write[g] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(geometry_clk[g])
+    );
+  end
+
+  always_ff @(posedge geometry_clk[SLICE_INDEX])
+    if (!rst_n)
+      slice_index <= '0;
+    else
+      slice_index <= access_data[3:0];
+
+  always_ff @(posedge geometry_clk[TILE_X0])
+    if (!rst_n)
+      tile_x0 <= '0;
+    else
+      tile_x0 <= access_data[11:0];
+
+  always_ff @(posedge geometry_clk[TILE_Y0])
+    if (!rst_n)
+      tile_y0 <= '0;
+    else
+      tile_y0 <= access_data[11:0];
+
+  always_ff @(posedge geometry_clk[TILE_Z0])
+    if (!rst_n)
+      tile_z0 <= '0;
+    else
+      tile_z0 <= access_data[15:0];
+
+  always_ff @(posedge geometry_clk[SOURCE_RADIUS])
+    if (!rst_n)
+      source_radius <= '0;
+    else
+      source_radius <= access_data[11:0];
+
+  always_ff @(posedge geometry_clk[COLUMN_SCALE])
+    if (!rst_n)
+      column_scale <= '0;
+    else
+      column_scale <= access_data[11:0];
+
+  always_ff @(posedge geometry_clk[ROW_SCALE])
+    if (!rst_n)
+      row_scale <= '0;
+    else
+      row_scale <= access_data[11:0];
+
+  always_ff @(posedge geometry_clk[CENTER_COLUMN])
+    if (!rst_n)
+      center_column <= '0;
+    else
+      center_column <= access_data[17:0];
+
+  always_ff @(posedge geometry_clk[CENTER_ROW])
+    if (!rst_n)
+      center_row <= '0;
+    else
+      center_row <= access_data[17:0];
+
+  always_ff @(posedge geometry_clk[SLICE_PITCH])
+    if (!rst_n)
+      slice_pitch <= '0;
+    else
+      slice_pitch <= access_data[11:0];
+
+  always_ff @(posedge geometry_clk[ROW_TILT])
+    if (!rst_n)
+      row_tilt <= '0;
+    else
+      row_tilt <= access_data[11:0];
+
+  // pi-window table
+  for (genvar e = 0; e < 32; e++) begin : gen_table_entry
+    logic entry_clk;
+    logic [31:0] value;
+
+    bp_clock_gate u_gate (
+      .clk(clk),
+      .enable(table_write[e] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      if (!rst_n)
+        value <= '0;
+      else
+        value <= access_data;
+
+    assign pi_table[32*e +: 32] = value;
+  end
+
+  // view and tile counters
+  logic view_count_clk;
+  logic tile_count_clk;
+  logic [15:0] view_count;
+  logic [15:0] tile_count;
+
+  bp_clock_gate u_view_count_gate (
+    .clk(clk),
+    .enable(view_done_seen || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(view_count_clk)
+  );
+
+  bp_clock_gate u_tile_count_gate (
+    .clk(clk),
+    .enable(tile_done_seen || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(tile_count_clk)
+  );
+
+  always_ff @(posedge view_count_clk)
+    if (!rst_n)
+      view_count <= '0;
+    else
+      view_count <= view_count + 16'd1;
+
+  always_ff @(posedge tile_count_clk)
+    if (!rst_n)
+      tile_count <= '0;
+    else
+      tile_count <= tile_count + 16'd1;
+
+  // read data
+  logic [31:0] low_read;
+  logic [31:0] read_data;
+
+  always_comb begin
+    low_read = '0;
+    case (index)
+      CTRL: low_read[0] = enable;
+      STATUS: low_read[9:0] = {tile_open_seen, idle_seen, 6'd0, packet_error_flag, tile_done_flag};
+      IRQ_ENABLE: low_read[1:0] = irq_enable;
+      SLICE_INDEX: low_read[3:0] = slice_index;
+      TILE_X0: low_read[11:0] = tile_x0;
+      TILE_Y0: low_read[11:0] = tile_y0;
+      TILE_Z0: low_read[15:0] = tile_z0;
+      SOURCE_RADIUS: low_read[11:0] = source_radius;
+      COLUMN_SCALE: low_read[11:0] = column_scale;
+      ROW_SCALE: low_read[11:0] = row_scale;
+      CENTER_COLUMN: low_read[17:0] = center_column;
+      CENTER_ROW: low_read[17:0] = center_row;
+      SLICE_PITCH: low_read[11:0] = slice_pitch;
+      ROW_TILT: low_read[11:0] = row_tilt;
+      VIEW_COUNT: low_read[15:0] = view_count;
+      TILE_COUNT: low_read[15:0] = tile_count;
+    endcase
+  end
+
+  assign read_data = in_table ? pi_table[32*entry +: 32] : low_read;
+
+  // Held for the bridge, which samples them only after it has seen the
+  // acknowledge. They load at the answer alone and keep their value through
+  // a reset, so an answer already given stays readable.
+  logic response_clk;
+
+  bp_clock_gate u_response_gate (
+    .clk(clk),
+    .enable(serving),
+    .test_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_read_data <= read_data;
+    response_error <= refused || fresh;
+  end
+
+endmodule
