@@ -1,0 +1,117 @@
+module tb_projection_source (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [63:0] cycle,
+  output logic tvalid,
+  input  logic tready,
+  output logic [127:0] tdata,
+  output logic tlast
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int DEPTH = 65536;
+
+  // stream.hex word: 143 end, 141 event, 136 tlast, 135:128 idle cycles, 127:0 tdata
+  logic [143:0] words [0:DEPTH-1];
+  int count = 0;
+  int event_count = 0;
+  int idle_total = 0;
+  int position = 0;
+  int released_event = -1;
+  int errors = 0;
+
+  int taken = 0;
+  logic started = 1'b0;
+  logic [63:0] first_cycle = '0;
+  logic expect_header = 1'b1;
+  int last_headers = 0;
+
+  initial begin
+    tvalid = 1'b0;
+    tdata = '0;
+    tlast = 1'b0;
+  end
+
+  // handshake monitor
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expect_header <= 1'b1;
+    end else if (tvalid === 1'b1 && tready === 1'b1) begin
+      taken <= taken + 1;
+      if (!started) first_cycle <= cycle;
+      started <= 1'b1;
+      if (expect_header && tdata[65]) last_headers <= last_headers + 1;
+      expect_header <= tlast;
+    end
+  end
+
+  task automatic load(input string path);
+    count = -1;
+    $readmemh(path, words);
+    for (int i = 0; i < DEPTH; i++) begin
+      if (words[i][143] === 1'b1) begin
+        count = i;
+        break;
+      end
+    end
+    if (count < 0) begin
+      errors++;
+      $error("%s: no end marker", path);
+      count = 0;
+    end
+    for (int i = 0; i < count; i++) begin
+      idle_total += int'(words[i][135:128]);
+      if (words[i][141] === 1'b1) event_count++;
+    end
+  endtask
+
+  // Beats change at falling edges, because Verilator runs a nonblocking assignment in a task as a
+  // blocking one.
+  task automatic offer(input logic [127:0] data, input logic last);
+    int target;
+    target = taken + 1;
+    tdata = data;
+    tlast = last;
+    tvalid = 1'b1;
+    do @(negedge clk); while (taken != target);
+    tvalid = 1'b0;
+  endtask
+
+  task automatic send_beat(input logic [127:0] data, input logic last, input bit at_falling_edge = 1'b1);
+    if (!at_falling_edge) @(negedge clk);
+    offer(data, last);
+  endtask
+
+  // play to the end or the next event
+  task automatic play(input bit stop_at_events, output bit stopped);
+    stopped = 1'b0;
+    @(negedge clk);
+    while (position < count) begin
+      if (stop_at_events && words[position][141] === 1'b1 && released_event != position) begin
+        stopped = 1'b1;
+        return;
+      end
+      repeat (int'(words[position][135:128])) @(negedge clk);
+      offer(words[position][127:0], words[position][136]);
+      position++;
+    end
+  endtask
+
+  // marker beat offered in reset
+  task automatic hold_marker();
+    @(negedge clk);
+    tdata = words[position][127:0];
+    tlast = words[position][136];
+    tvalid = 1'b1;
+  endtask
+
+  task automatic withdraw();
+    @(negedge clk);
+    tvalid = 1'b0;
+  endtask
+
+  task automatic release_marker();
+    released_event = position;
+  endtask
+endmodule
