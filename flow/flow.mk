@@ -1,0 +1,76 @@
+include tools/tools.mk
+
+TOP ?= bp_slice
+BUILD ?= build/$(TOP)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+MACROS = fakeram_256x64 fakeram7_256x256
+
+# RTL in the order of the design description, else every file in rtl/
+RTL_FILES ?= $(or $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+LAYOUT_FILES = flow/setup.tcl flow/settings.tcl tools/tools.mk
+
+export PLATFORM_DIR
+export FLOW_BUILD = $(BUILD)
+export FLOW_NETLIST = $(BUILD)/1_synth.v
+export FLOW_SDC = constraints/flow.sdc
+
+.PHONY: synth floorplan place check-floorplan picture FORCE
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+
+# stages follow the content of their inputs, not their dates: a stamp holds each
+# input's hash and is rewritten only when that changes.
+STAMPS = $(BUILD)/stamps
+hashes = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/options: FORCE
+	@mkdir -p $(@D)
+	@echo '$(TOP) $(RTL_FILES) $(MACROS) $(TOOL_OPTIONS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PRECIOUS: $(STAMPS)/%
+FORCE:
+
+$(BUILD)/1_synth.v: $(call hashes,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk) $(STAMPS)/options
+	@mkdir -p $(BUILD)
+	$(call synthesize,$(TOP),$(RTL_FILES),constraints/flow.sdc,$(BUILD))
+
+$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: \
+		$(call hashes,$(BUILD)/1_synth.v flow/floorplan.tcl $(LAYOUT_FILES) $(SDC_FILES))
+	$(call layout_stage,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
+
+$(BUILD)/3_place.odb $(BUILD)/3_place.def &: \
+		$(call hashes,$(BUILD)/2_floorplan.odb flow/place.tcl flow/netlist_trace.tcl $(LAYOUT_FILES) $(SDC_FILES))
+	$(call layout_stage,flow/place.tcl,$(BUILD)/3_place.log)
+
+check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def
+	CHECK_DEF=$(BUILD)/2_floorplan.def CHECK_STAGE=floorplan openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+		> $(BUILD)/check_floorplan.log 2>&1 || (grep -v '^\[INFO' $(BUILD)/check_floorplan.log; exit 1)
+	CHECK_DEF=$(BUILD)/3_place.def CHECK_STAGE=place openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+		> $(BUILD)/check_place.log 2>&1 || (grep -v '^\[INFO' $(BUILD)/check_place.log; exit 1)
+	@grep -h 'floorplan check:' $(BUILD)/check_floorplan.log $(BUILD)/check_place.log
+
+picture: $(BUILD)/3_place.png
+$(BUILD)/3_place.png: $(BUILD)/3_place.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+
+# the floorplan check must fail on the bad layout of tests/cases/floorplan_bad
+BAD_LAYOUT = tests/cases/floorplan_bad
+.PHONY: test-check-floorplan
+test-check-floorplan:
+	@mkdir -p $(BUILD)
+	@CHECK_DEF=$(BAD_LAYOUT)/bp_slice.def CHECK_STAGE=place openroad -exit -no_init -no_splash \
+		scripts/check_floorplan.tcl > $(BUILD)/check_bad_layout.log 2>&1; \
+	status=$$?; missing=0; \
+	while IFS= read -r line; do \
+		grep -qxF -- "$$line" $(BUILD)/check_bad_layout.log || { echo "missing: $$line"; missing=1; }; \
+	done < $(BAD_LAYOUT)/expected.txt; \
+	if [ $$status -eq 1 ] && [ $$missing -eq 0 ]; then echo "floorplan check fails on the bad layout as expected"; \
+	else echo "floorplan check did not fail as expected (exit $$status)"; exit 1; fi

@@ -1,0 +1,67 @@
+set platform $::env(PLATFORM_DIR)
+set top bp_slice
+set macro_masters {fakeram_256x64 fakeram7_256x256}
+set signal_layers M2-M7
+set top_signal_layer M7
+set clock_layers M4-M7
+
+# floorplan
+set utilization 0.52
+set aspect 1.4
+set keepout_size {25 25}
+
+# the outline follows synthesis until it is frozen, and then both are given in um
+set die_width ""
+set die_height ""
+
+# macro places of the plan at its reference width, scaled with the computed one.
+# the index comes from the instance name.
+set reference_width 229.0
+set row_bank_pattern {gen_row_bank\[(\d+)\]}
+set acc_bank_pattern {gen_acc_bank\[(\d+)\]}
+set row_bank_x {0 32 58 90}
+set row_bank_orient {MY R0 MY R0}
+set acc_bank_x 130
+set macro_halo 2.0
+
+# gaps between the backs of two macros narrower than this get a placement blockage.
+set narrow_channel 12.0
+
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins by edge
+set west_ports {s_proj_*}
+set east_ports {m_vox_*}
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M5 M7}
+set pin_spacing_tracks 2
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set mesh_width 1.6
+set mesh_pitch_in_m6 4
+set m9_offset 5.0
+set m6_m8_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+
+# the platform gives M8 and M9 no resistance, which stops drop analysis.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# scan
+set reset_sync_pattern {u_reset_sync}
+set scan_swap {DFFHQNx SDFHx DFFLQNx SDFLx}
+set clk_chains {0 1 2 3 4 5 6 7}
+set hclk_chains {8}
+set chain_balance 0.05
+set chain_inverter INVx2_ASAP7_75t_L
+
+# place
+set place_density 0.62
+
+# repair keeps to the platform's cells above the weakest drives, RVT flip-flops
+# with a scan twin and logic in LVT or SLVT.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
