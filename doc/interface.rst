@@ -87,7 +87,11 @@ Configuration port
 compute domain by a four-phase handshake, and its data phase is extended with
 ``s_ahb_hreadyout`` low until the compute side has answered and two more
 ``hclk`` cycles have passed. Those two cycles let a status flag that the access
-cleared reach the ``irq`` synchronizer first, whatever the flag's new value.
+cleared reach the ``irq`` synchronizer first, whatever the flag's new value. An
+access takes about eight ``hclk`` cycles at the nominal clocks. An ERROR that the
+compute side gives ends one cycle later than an OKAY, and the first access after
+``hresetn`` rises takes about 46 ns, because of the bridge's own read after its
+reset.
 
 An ERROR response is the usual two cycles: ``s_ahb_hresp`` high with
 ``s_ahb_hreadyout`` low, then both high. An access gets ERROR and changes
@@ -105,7 +109,9 @@ Registers
 ---------
 
 The registers sit in the compute domain. Unused bits read as zero and ignore
-writes. All registers reset to zero.
+writes. All registers reset to zero, so STATUS reads 0x100 after a reset
+(IDLE set). Signed fields read back as written, without sign extension. Writes
+to STATUS are accepted, and its read-only bits ignore them.
 
 =======  ==============  ======  ====================================================
 Offset   Name            Access  Content
@@ -140,7 +146,10 @@ the cycle that the hardware sets it, the set wins and the flag stays set.
 ``irq`` is high while any flag of STATUS is set with its bit of IRQ_ENABLE.
 It is formed in the compute domain and synchronized to ``hclk`` in two stages,
 so it follows the flags within about two ``hclk`` cycles, and it is low when a
-write that cleared the last enabled flag completes.
+write that cleared the last enabled flag completes. STATUS follows the events of
+the datapath one ``clk`` cycle late. Where the hardware sets a flag again one
+``clk`` cycle after a write cleared it, ``irq`` can fall for one ``hclk`` cycle
+before that write completes, and is high again when it completes.
 
 Contention and order
 --------------------
@@ -162,9 +171,10 @@ Software reads VIEW_COUNT or TILE_COUNT    the old or the new value: the order i
 as it changes
 Write to a RW-G register while the slice   ERROR, nothing changes
 is not disabled
-CTRL.ENABLE cleared in a tile              the view being loaded or walked finishes,
-                                           later packets are discarded, the tile is
-                                           abandoned
+CTRL.ENABLE cleared in a tile              the packet in progress and every committed
+                                           view finish, later packets are skipped,
+                                           and the tile is abandoned unless the packet
+                                           in progress closed it
 =========================================  ===========================================
 
 Resets
@@ -183,10 +193,17 @@ In the fabric domain, ``rst_n`` sets the compute-reset flag at once. The flag is
 released by ``hclk`` two cycles after ``rst_n`` rises and is then passed through
 two more ``hclk`` flip-flops before the bridge uses it. While the flag is set,
 the bridge ends an access in progress with ERROR and answers every new access
-with ERROR. A write that the compute side had already acknowledged before the
-reset has taken effect, and the reset then returned the register to zero. After
-the flag clears, the compute side takes a request only on a rising edge that it
-has seen after its own reset, so an old request is never served twice.
+with ERROR. The flag reaches the bridge at the third ``hclk`` edge after
+``rst_n`` falls at the latest, so only an access that the compute side had
+acknowledged before the reset can still complete with OKAY in that time. A
+write acknowledged before the reset has taken effect, and the reset then
+returned the register to zero.
+
+After its own reset the compute side answers its first request without any
+effect. After every fabric reset, and every time the compute-reset flag clears,
+the bridge sends one read of its own to use up that answer, so a request that
+was in flight across a short ``rst_n`` pulse is never served, and an access
+that ends with ERROR has changed nothing.
 
 ``hresetn`` resets the bridge. ``s_ahb_hreadyout`` is high while ``hresetn`` is
 asserted. An access in progress is abandoned. A write whose request the compute
@@ -194,9 +211,11 @@ side had taken before the reset takes effect, and one that it had not taken is
 lost. An access whose address phase falls after ``hresetn`` rises but before the
 fabric reset synchronizer has released is held, with ``s_ahb_hreadyout`` low,
 until the bridge can serve it, so no access is taken while the logic behind the
-port is in reset. After its reset, the bridge waits for the synchronized
-acknowledge to be low before it sends its first request, so an acknowledge of
-an access from before the reset is never taken as the answer to a new one. The
-compute domain keeps running.
+port is in reset. A held address phase is dropped at the first ``hclk`` edge of
+a fabric reset if ``s_ahb_hready`` is low then. After its reset, and after the
+compute-reset flag clears, the bridge waits eight ``hclk`` cycles and for the
+synchronized acknowledge to be low before it sends its next request, so a late
+acknowledge of an access from before the reset is never taken as the answer to a
+new one. The compute domain keeps running.
 
 Neither reset changes the other domain's registers.

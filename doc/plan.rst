@@ -105,19 +105,30 @@ and all slices are reset together, so the first beat is a header.
 Views and tiles
 ---------------
 
-A well formed packet is used only while CTRL.ENABLE is set when its header
-arrives. A tile is opened by a used packet with FIRST set. Used packets without
-FIRST are added to the open tile, and are discarded without an error when no
-tile is open. A packet with FIRST while a tile is open abandons that tile, whose
-sums are never sent. The view whose packet has LAST closes the tile. Once that
-view has been accumulated, the tile is drained, and STATUS.TILE_DONE is set when
-the drain's last beat has been accepted. A packet with both FIRST and LAST is a
-tile of one view.
+A packet is every beat up to and including the next ``s_proj_tlast``. A packet
+whose header arrives while CTRL.ENABLE is clear is skipped to its
+``s_proj_tlast`` without any check. A packet whose header arrives while ENABLE
+is set is checked, and it is used when it is well formed and either has FIRST
+set or finds a tile open. FIRST, LAST and the abandoning of a tile act at the
+last beat of a used packet, so a malformed packet never opens, closes or
+abandons a tile.
 
-Clearing CTRL.ENABLE lets a view that is being loaded or walked finish,
-together with the drain that it may start. Packets whose header arrives while
-ENABLE is clear are discarded, and the open tile, if any, is abandoned. After
-ENABLE is set again the slice waits for a packet with FIRST.
+A used packet with FIRST opens a tile. A used packet with FIRST while a tile is
+open abandons that tile, whose sums are never sent. The view whose packet has
+LAST closes the tile. Once that view has been accumulated the tile is drained,
+and STATUS.TILE_DONE is set when the drain's last beat has been taken. A packet
+with both FIRST and LAST is a tile of one view. A well formed packet without
+FIRST that finds no tile open is discarded without an error. The walk of a new
+tile's first view starts after the previous tile's drain has ended.
+
+A view is committed to its slot, and the slot parity toggles, once its last
+words are written. Every committed view is walked, even when its tile is
+abandoned later, and VIEW_COUNT counts every walked view.
+
+Clearing ENABLE abandons the open tile as soon as no used packet is in progress,
+unless that packet closed the tile, which then drains as usual. Views already
+committed are still walked. After ENABLE is set again the slice waits for a
+used packet with FIRST.
 
 Column geometry
 ---------------
@@ -166,6 +177,9 @@ rw      min((R * q) >>> 13, 65535)                           16 u      Q2.14
 w       min((rw * rw) >>> 14, 65535), the distance weight    16 u      Q2.14
 ======  ===================================================  ========  =======
 
+The widths are upper bounds. d and t fit 22 bits, L fits 19 bits, cos and sin
+lie in -32767 to 32767, and step never exceeds 65503, so its clamp never acts.
+
 Here zd = TILE_Z0 - SOURCE_Z (17 bits signed, Q.4). L is the distance from the
 source to the voxel column along the central ray, t is its lateral position,
 u is its detector column, v0 is the detector row of z-slice 0 including the
@@ -183,7 +197,13 @@ rows, at columns 16i. For the column u:
 * uu = clamp(u, 0, 131071), 17 bits;
 * i = uu[16:12], j = min(i + 1, 31), f = uu[11:4] (8 bits);
 * lo = LO_i + (((LO_j - LO_i) * f) >>> 8) and
-  hi = HI_i + (((HI_j - HI_i) * f) >>> 8), each 17 bits signed.
+  hi = HI_i + (((HI_j - HI_i) * f) >>> 8), each 17 bits signed, although
+  both always lie in 0 to 65535.
+
+The sine and cosine of a view are computed when its last header beat is taken,
+and the geometry registers must not change from then until the view's last
+column has been computed. Both are ensured by the rules for slots and for
+writes to the geometry registers.
 
 Lanes
 -----
@@ -279,12 +299,22 @@ registers and the served mask are clocked by gates that the stall does not
 close. The mask clears when the request stage advances.
 
 The loader writes a bank in a cycle in which no lane reads it. Its buffer holds
-one column of words. When the buffer is full and the stream offers the next
-beat, the loader's writes take priority, and a lane that needs a bank being
-written stalls as in a conflict. The loader therefore never holds the stream
-for more than one cycle per beat, and a 65-column window costs at most about
-130 stall cycles per view. If the next view is not loaded when the walk
-reaches it, the walk waits, which is a bubble and not a stall.
+one column of words, at most two for each bank. When the buffer still holds
+words and the beat that completes the next column is offered, or was offered in
+the previous cycle, the loader takes priority for that cycle: it writes one
+word into every bank that holds one, and a lane that needs a bank being
+written stalls as in a conflict. The beat that completes a column is taken only
+when each bank holds at most one word after that cycle's writes. The loader
+therefore holds the stream for at most one cycle per column, and a 65-column
+window costs at most about 130 stall cycles per view. Header beats 0 and 1 are
+always taken. Header beat 2 of a used packet is held while the slot for its
+view is still being walked or the previous view is not yet committed. If the
+next view is not loaded when the walk reaches it, the walk waits, which is a
+bubble and not a stall.
+
+The slice is idle (STATUS.IDLE) when no used packet is in progress, no words are
+pending in the loader, no view is committed, being walked or in the pipeline,
+and no drain is pending or running.
 
 The accumulator reads the column's word, adds the eight contributions and writes
 the word back. Reads are issued only on even and writes only on odd cycles of a
@@ -304,8 +334,30 @@ Throughput
 
 A voxel visited for one view is one update, whether dropped or added. The rate
 is the number of updates divided by LANES and by the cycles from the first
-projection beat accepted to the last voxel beat sent. It must reach 0.7 on the
-sustained workload, which sends shared packets of sixteen slices with C = 256.
+projection beat accepted to the last voxel beat accepted. It must reach 0.7 on
+the sustained workload, which sends shared packets of sixteen slices with
+C = 256.
+
+The cycle model of the reference model counts the workload's cycles with the
+pipeline rules above, for the 16 views of the bench's workload (C = 256, row
+steps 1.23 to 1.38 rows):
+
+=====  ======  ========  ======  ======  =====  ======  =====  ======  =====
+LANES  Walk    Conflict  Loader  Parity  First  Bubble  Drain  Total   Rate
+=====  ======  ========  ======  ======  =====  ======  =====  ======  =====
+2      32,768  0         1,888   1       331    0       1,024  36,012  0.910
+4      16,384  0         1,890   1       331    6       1,024  19,636  0.834
+8      8,192   2,662     1,888   8,192   331    0       1,024  22,289  0.368
+=====  ======  ========  ======  ======  =====  ======  =====  ======  =====
+
+At LANES = 8 a column lasts one cycle, so the rule that columns start on an even
+count of enabled cycles costs a cycle for every column (the parity column), and
+the eight rows of a column span seven row steps, so two rows share a bank at
+every column. LANES = 2 and 4 reach 0.7. The first synthesis of the whole slice
+at LANES = 4 gives 47,851 cells, of which the four lanes take 20,748 (about
+5,190 each). Two lanes fewer would leave about 37,500 cells, by subtraction and
+not by synthesis, so LANES = 4, the value nearest 50,000
+cells, is chosen. The bench's workload run measures 0.8514 at LANES = 4.
 
 Clocks and resets
 -----------------
@@ -319,6 +371,10 @@ hclk       2.000 ns  the AHB-Lite bridge, ``irq``
 
 The two clocks are asynchronous. Both resets are active low, asserted
 asynchronously and released synchronously through one reset synchronizer per
-domain. Every other flip-flop has a synchronous reset or none, because no ASAP7
-scan flop has an asynchronous reset. In ``test_mode`` the reset synchronizers
-are bypassed.
+domain. A third reset synchronizer, clocked by ``hclk`` and cleared by
+``rst_n``, catches a compute reset for the bridge, and its output passes two
+more ``hclk`` flip-flops before use. The six flip-flops of the three reset
+synchronizers are the only ones with an asynchronous control, and the only
+ones that are not scan flops. Every other flip-flop has a synchronous reset or
+none, because no ASAP7 scan flop has an asynchronous reset. In ``test_mode`` the
+reset synchronizers are bypassed.

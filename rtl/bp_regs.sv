@@ -58,12 +58,7 @@ module bp_regs (
   logic serving;
   logic fresh;
 
-  // The synchronized request reads high in reset, so a request still held
-  // from before the reset never looks like a new rising edge.
-  bp_sync #(
-    .WIDTH(1),
-    .RESET_VALUE(1'b1)
-  ) u_request_sync (
+  bp_sync u_request_sync (
     .clk(clk),
     .rst_n(rst_n),
     .d(request),
@@ -74,7 +69,7 @@ module bp_regs (
 
   always_ff @(posedge clk)
     if (!rst_n) begin
-      request_previous <= 1'b1;
+      request_previous <= 1'b0;
       serving <= 1'b0;
       acknowledge <= 1'b0;
       fresh <= 1'b1;
@@ -155,6 +150,7 @@ module bp_regs (
   assign guarded = in_table || (index >= SLICE_INDEX && index <= ROW_TILT);
   assign disabled = !enable && idle_seen;
   assign refused = (!in_low_block && !in_table) || (access_write && (read_only || (guarded && !disabled)));
+
   // The first request after a reset may have been sent before the bridge saw
   // the reset, and the bridge will end it with ERROR. It is answered without
   // effect, and the bridge sends a read of its own to use up this answer.
@@ -362,7 +358,7 @@ module bp_regs (
 
   always_ff @(posedge response_clk) begin
     response_read_data <= read_data;
-    response_error <= refused || fresh;
+    response_error <= refused;
   end
 
 endmodule

@@ -1,0 +1,64 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, in
+three independent passes: ordinary operation; limits, errors and mode changes;
+and the budgets. A second review of the plan, by reading alone, added six
+cases (S1 to S6). Each finding below has its failing case, its severity, the
+fix taken into the plan and the specification, and the bench run or layout run
+that covers it. Bench runs are named by their ``+test`` argument.
+
+======  ==========================================  ========  ==========================================  ================================
+No.     Failing case                                Severity  Fix                                         Covered by
+======  ==========================================  ========  ==========================================  ================================
+R1      One 131-beat packet per slice and view      serious   One shared packet per view, each slice      ``workload`` (C = 256, slice 5),
+        gives 2,096 beats per view for sixteen                keeps 65 columns from its own window        rate held to 0.7 by the goal
+        slices against a 1,024-cycle walk, so the             column, C at most 510
+        rate falls to about 0.48
+R2      A one-cycle bubble at a view change puts    serious   Reads on even and writes on odd enabled     ``gaps`` (gaps of 1 to 8 cycles
+        column 0's read on column 510's write in              cycles, columns start on an even count,     at view boundaries), with the
+        accumulator bank 0                                    assertion in the bank wrapper               bank wrapper assertion
+R3      LANES = 8 misses 0.7 (rows 0 and 8 share   serious   LANES chosen among values whose modelled     cycle model for LANES = 2, 4, 8
+        bank 0 at row steps of 8/7 and more)                  rate reaches 0.7, then by cell count        in the specification, ``workload``
+R4      The word served first in a conflict is      serious   Capture registers that load when the word   ``conflict`` (row step near 2.7,
+        lost when the pipeline advances, and the              lands, a served mask cleared when the       with loader-priority stalls)
+        conflict repeats forever                              request stage advances, both on ungated
+                                                              clocks with respect to the stall
+R5      From an unknown start the stall is          serious   The stall is the conflict only, every       four-state simulation after
+        unknown, every gated clock is unknown and             clock-gate enable is the functional enable  reset, ``reset_compute`` (reset
+        the synchronous reset never acts                      or the reset                                during a conflict)
+R6      A reset of one side of the bridge corrupts  serious   Held fields without reset loaded only       ``reset_compute``,
+        held fields, returns reset read data,                 while idle, a compute-reset flag set        ``reset_fabric`` (each phase of
+        misses a short rst_n pulse or takes an old            asynchronously, the bridge waits for the    a handshake, access in the first
+        acknowledge                                           acknowledge to fall after its reset         cycle after each reset)
+R7      Rows, rails, straps and vias cross the      serious   Rows removed before taps and grid, straps   floorplan check in CI
+        keep-out                                              stop at its edge, only M8 and M9 cross it
+R8      ``s_proj_tready`` from a synchronously      minor     Stream handshakes gated by the reset        ``reset_compute`` checks that no
+        reset register takes a beat on the first              synchronizer's output                       beat is taken in reset
+        edge of a reset
+R9      ``scan_en`` fixed in the flow leaves shift  minor     The flow's constraints leave ``scan_en``    sign-off timing in mode
+        paths without hold repair                             and ``test_mode`` free                      ``shift`` at both corners
+R10     ``irq`` stays high after the clearing       minor     The clearing write completes after the      ``ahb``
+        write                                                 flag has passed the synchronizer
+R11     The die was sized without the keep-out      minor     Core = (cells + macros) / 0.52 + 625 um2    floorplan check in CI
+R12     Hold buffers at about 1,100 SRAM inputs     minor     SRAM clock pins placed about 40 ps early,   hold at FF at sign-off, buffer
+        were missing from the cell budget                     buffers counted after the tree              count in the run records
+S1      A flag set again in the cycle after its     serious   The access completes two ``hclk`` cycles    ``ahb`` (offset sweep of a
+        clear is never seen low by ``hclk``, so a             after the synchronized acknowledge,         malformed packet's end against
+        write waiting for it hangs the bus                    whatever the flag's value                   the clearing write)
+S2      A two-cycle stall lets a word of the        serious   Two capture entries per lane, one for the   ``conflict``
+        stalled request overwrite the frozen                  frozen request and one for the partly
+        request's word                                        served one
+S3      Joining sixteen ``s_proj_tready`` outputs   serious   The processor feeds each slice from a       integration notes; not testable
+        lets a ready slice take a beat twice                  broadcaster with a taken flag per slice     in a one-slice bench
+S4      An access in the reset synchronizer's       serious   An address-phase register without reset     ``reset_fabric`` (write in the
+        release delay gets OKAY and is lost                   holds it, with ``s_ahb_hreadyout`` low,     first cycle after ``hresetn``
+                                                              until the bridge serves it                  rises, read back)
+S5      A disabled or newly reset slice has no      serious   Framing is kept whenever out of reset and   ``malformed``, ``reset_compute``
+        defined behaviour on the shared stream                found again at each tlast; a disabled
+                                                              slice takes and discards beats; work
+                                                              starts at a packet with FIRST
+S6      The compute-reset flag changes inside the   serious   Its catcher's output passes two ordinary    ``reset_compute``; crossing check
+        running fabric domain, so its flip-flops              ``hclk`` flip-flops before use, and the     at sign-off
+        can disagree                                          catcher is a reset synchronizer
+======  ==========================================  ========  ==========================================  ================================
