@@ -132,6 +132,7 @@ module bp_slice_tb;
 
   tb_port_rules rules (
     .clk(clk),
+    .test_mode(test_mode),
     .hclk(hclk),
     .rst_n(rst_n),
     .hresetn(hresetn),
@@ -148,6 +149,8 @@ module bp_slice_tb;
   string case_directory;
   logic [63:0] config_words [0:255];
   int config_count = 0;
+  int config_end = 0;
+  int next_section = 0;
   logic [31:0] summary [0:15];
   int errors = 0;
 
@@ -214,17 +217,21 @@ module bp_slice_tb;
 
   task automatic load_cases();
     $readmemh({case_directory, "/config.hex"}, config_words);
-    config_count = -1;
+    config_end = -1;
     for (int i = 0; i < 256; i++) begin
       if (config_words[i][63] === 1'b1) begin
-        config_count = i;
+        config_end = i;
         break;
       end
     end
-    if (config_count < 0) begin
+    if (config_end < 0) begin
       fail({case_directory, "/config.hex: no end marker"});
-      config_count = 0;
+      config_end = 0;
     end
+    config_count = config_end;
+    for (int i = config_end - 1; i >= 0; i--)
+      if (config_words[i][62] === 1'b1) config_count = i;
+    next_section = config_count;
     $readmemh({case_directory, "/summary.hex"}, summary);
     source.load({case_directory, "/stream.hex"});
     sink.load({case_directory, "/expect.hex"});
@@ -234,7 +241,8 @@ module bp_slice_tb;
       fail($sformatf("summary.hex gives %0d events, stream.hex marks %0d", summary[5], source.event_count));
     $display("run %s: %0d configuration writes, %0d stream beats, %0d voxel beats, %0d events",
              test, config_count, source.count, sink.count, source.event_count);
-    if (source.event_count > 0 && test != "reset_compute") $display("event markers are played through in this run");
+    if (source.event_count > 0 && test != "reset_compute" && config_count == config_end)
+      $display("event markers are played through in this run");
   endtask
 
   function automatic real watchdog_limit();
@@ -274,6 +282,14 @@ module bp_slice_tb;
   task automatic apply_config();
     for (int i = 0; i < config_count; i++)
       ahb.write_expect(config_words[i][43:32], config_words[i][31:0], OKAY);
+  endtask
+
+  task automatic apply_next_section();
+    next_section++;
+    while (next_section < config_end && config_words[next_section][62] !== 1'b1) begin
+      ahb.write_expect(config_words[next_section][43:32], config_words[next_section][31:0], OKAY);
+      next_section++;
+    end
   endtask
 
   task automatic check_config();
@@ -359,6 +375,21 @@ module bp_slice_tb;
 
   // runs
 
+  // Closed tiles drain first, so the new geometry is written to an idle slice.
+  task automatic reconfiguration_event();
+    int waited;
+    logic [31:0] status;
+    waited = 0;
+    while (sink.tiles_received < source.last_headers && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    ahb.write_expect(CTRL, 32'h0, OKAY);
+    wait_idle(status);
+    apply_next_section();
+    source.release_marker();
+  endtask
+
   task automatic run_plain(input bit back_pressure);
     int seed;
     bit stopped;
@@ -368,7 +399,11 @@ module bp_slice_tb;
     end
     apply_config();
     check_config();
-    source.play(1'b0, stopped);
+    forever begin
+      source.play(next_section < config_end, stopped);
+      if (!stopped) break;
+      reconfiguration_event();
+    end
     wait_for_voxels();
     if (back_pressure) $display("m_vox_tready held a beat back in %0d cycles", sink.stall_cycles);
     if (test == "workload") report_throughput();
@@ -668,7 +703,7 @@ module bp_slice_tb;
   endtask
 
   // compute reset inside an access
-  task automatic compute_reset_in_access(input bit write, input int phase, input real length);
+  task automatic compute_reset_in_access(input bit write, input real start, input real length);
     int response;
     logic [31:0] read_data;
     logic [31:0] value;
@@ -679,7 +714,7 @@ module bp_slice_tb;
     fork
       ahb.transfer(write, IRQ_ENABLE, 3'd2, 32'h3, 1'b1, response, read_data);
       begin
-        #(0.3 + phase * HCLK_PERIOD);
+        #(start);
         rst_n = 1'b0;
         asserted_at = $realtime;
         if (length < HCLK_PERIOD) begin
@@ -690,17 +725,18 @@ module bp_slice_tb;
     join
     cut_responses[response]++;
     if (!write && response == OKAY && read_data !== 32'h2)
-      fail($sformatf("read cut by rst_n at phase %0d returned 0x%08h, expected 0x00000002", phase, read_data));
+      fail($sformatf("read cut by rst_n at %0.2f ns returned 0x%08h, expected 0x00000002", start, read_data));
     if (length >= HCLK_PERIOD) begin
       if ($realtime < asserted_at + length) #(asserted_at + length - $realtime);
       release_compute_reset();
     end
     wait_hclk(10);
 
-    // A short pulse can end before the bridge sees the flag, so the write may be served after the reset.
+    // A write served before the reset was cleared by it, and one that ended with ERROR changed nothing.
     ahb.read(IRQ_ENABLE, value);
-    if (value !== 32'h0 && !(write && length < HCLK_PERIOD && value === 32'h3))
-      fail($sformatf("IRQ_ENABLE 0x%08h after rst_n at phase %0d of a %s", value, phase, write ? "write" : "read"));
+    if (value !== 32'h0)
+      fail($sformatf("IRQ_ENABLE 0x%08h after rst_n at %0.2f ns into a %s that ended with %s", value, start,
+                     write ? "write" : "read", ahb.response_name(response)));
     ahb.write_expect(IRQ_ENABLE, 32'h1, OKAY);
     ahb.read_expect(IRQ_ENABLE, 32'h1, OKAY);
     ahb.write_expect(IRQ_ENABLE, 32'h0, OKAY);
@@ -725,15 +761,51 @@ module bp_slice_tb;
     // resets at handshake phases
     cut_responses = '{0, 0, 0, 0};
     for (int phase = 0; phase <= 8; phase++) begin
-      compute_reset_in_access(1'b1, phase, 8.0 * HCLK_PERIOD);
-      compute_reset_in_access(1'b0, phase, 8.0 * HCLK_PERIOD);
+      compute_reset_in_access(1'b1, 0.3 + phase * HCLK_PERIOD, 8.0 * HCLK_PERIOD);
+      compute_reset_in_access(1'b0, 0.3 + phase * HCLK_PERIOD, 8.0 * HCLK_PERIOD);
     end
-    compute_reset_in_access(1'b1, 1, 0.7);
-    compute_reset_in_access(1'b0, 2, 0.45);
+
+    // Where a short pulse ends just before the bridge raises its request, the
+    // compute side takes that request as its first after the reset, before the
+    // bridge has seen the flag, and it must change nothing.
+    for (int step = 0; step < 24; step++)
+      compute_reset_in_access(1'b1, 0.3 + 0.25 * step, 0.45);
+    compute_reset_in_access(1'b1, 2.3, 0.7);
+    compute_reset_in_access(1'b0, 4.3, 0.45);
     $display("rst_n inside an access: %0d ended OKAY, %0d ERROR", cut_responses[OKAY], cut_responses[ERROR]);
     ahb.read_expect(VIEW_COUNT, 32'h0, OKAY);
     ahb.read_expect(TILE_COUNT, 32'h0, OKAY);
     ahb.read_expect(STATUS, IDLE, OKAY);
+    compute_reset_in_test_mode();
+  endtask
+
+  // The reset synchronizers are bypassed, so s_proj_tready rises before the third clk edge.
+  task automatic compute_reset_in_test_mode();
+    int edges;
+    ahb.write_expect(IRQ_ENABLE, 32'h1, OKAY);
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_clk(2);
+    if (s_proj_tready !== 1'b1) fail("s_proj_tready low after test_mode rose");
+    #(0.3 * clk_period);
+    rst_n = 1'b0;
+    wait_clk(4);
+    rst_n = 1'b1;
+    edges = 0;
+    while (s_proj_tready !== 1'b1 && edges < 8) begin
+      @(posedge clk);
+      #0.05;
+      edges++;
+    end
+    if (edges == 0 || edges > 2)
+      fail($sformatf("s_proj_tready rose %0d clk edges after rst_n was released in test mode", edges));
+    wait_hclk(10);
+    ahb.read_expect(IRQ_ENABLE, 32'h0, OKAY);
+    @(negedge clk);
+    test_mode = 1'b0;
+    ahb.write_expect(IRQ_ENABLE, 32'h2, OKAY);
+    ahb.read_expect(IRQ_ENABLE, 32'h2, OKAY);
+    ahb.write_expect(IRQ_ENABLE, 32'h0, OKAY);
   endtask
 
   // fabric reset inside an access

@@ -1,5 +1,6 @@
 module tb_port_rules (
   input  logic clk,
+  input  logic test_mode,
   input  logic hclk,
   input  logic rst_n,
   input  logic hresetn,
@@ -63,12 +64,12 @@ module tb_port_rules (
     end
   end
 
-  // low until the third edge
+  // low until the third edge, unless test_mode bypasses the synchronizer
   int edges_since_release = 3;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      edges_since_release <= 0;
+      edges_since_release <= test_mode === 1'b1 ? 3 : 0;
     end else if (edges_since_release < 3) begin
       if (s_proj_tready !== 1'b0 || m_vox_tvalid !== 1'b0) begin
         errors++;

@@ -26,6 +26,8 @@ module tb_projection_source (
   logic [63:0] first_cycle = '0;
   logic expect_header = 1'b1;
   int last_headers = 0;
+  int packet_beat = 0;
+  int edges_since_reset = 0;
 
   initial begin
     tvalid = 1'b0;
@@ -37,12 +39,27 @@ module tb_projection_source (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_header <= 1'b1;
+      packet_beat <= 0;
     end else if (tvalid === 1'b1 && tready === 1'b1) begin
       taken <= taken + 1;
       if (!started) first_cycle <= cycle;
       started <= 1'b1;
       if (expect_header && tdata[65]) last_headers <= last_headers + 1;
       expect_header <= tlast;
+      packet_beat <= tlast ? 0 : packet_beat + 1;
+    end
+  end
+
+  // header beats 0 and 1 are never held
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) edges_since_reset <= 0;
+    else if (edges_since_reset < 3) edges_since_reset <= edges_since_reset + 1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && edges_since_reset >= 3 && tvalid === 1'b1 && packet_beat < 2 && tready !== 1'b1) begin
+      errors++;
+      $error("header beat %0d offered at cycle %0d and held by s_proj_tready", packet_beat, cycle);
     end
   end
 

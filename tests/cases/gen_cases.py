@@ -175,6 +175,7 @@ class Case:
     geometry: model.Geometry
     beats: list = field(default_factory=list)
     reset_at_event: bool = False
+    later_geometries: list = field(default_factory=list)
     irq_enable: int = 0x3
     check: object = None
     result: model.SliceModel = None
@@ -188,14 +189,23 @@ class Case:
     def add(self, beats):
         self.beats += beats
 
+    def later_sections(self):
+        return [model.geometry_writes(geometry) + [(model.CTRL, 1)]
+                for geometry in self.later_geometries]
+
     def run_model(self, keep_view_results=False):
         slice_model = model.SliceModel()
         slice_model.keep_view_results = keep_view_results
         self.apply_configuration(slice_model)
+        sections = iter(self.later_sections())
         for beat in self.beats:
             if beat.event and self.reset_at_event:
                 slice_model.reset()
                 self.apply_configuration(slice_model)
+            elif beat.event and self.later_geometries:
+                assert slice_model.write_register(model.CTRL, 0) == model.OKAY
+                for address, data in next(sections):
+                    assert slice_model.write_register(address, data) == model.OKAY
             slice_model.receive_beat(beat.data, beat.last)
         self.result = slice_model
         return slice_model
@@ -242,7 +252,7 @@ class ViewMaker:
         return max(int(round((v_low + v_high) / 2 - 7.5)), 0)
 
     def view(self, angle, first=False, last=False, source_z=None, window=None,
-             row_origin=None, packet_columns=None, row_policy="center"):
+             row_origin=None, packet_columns=None, row_policy="center", row_shift=0):
         if source_z is None:
             source_z = self.geometry.tile_z0
         if packet_columns is None:
@@ -253,7 +263,7 @@ class ViewMaker:
             for slice_index, column in enumerate(windows):
                 windows[slice_index] = min(column, packet_columns - model.WINDOW_COLUMNS)
         if row_origin is None:
-            row_origin = self.row_origin(angle, source_z, row_policy)
+            row_origin = max(self.row_origin(angle, source_z, row_policy) + row_shift, 0)
         header = model.ViewHeader(angle & 0xFFFF, source_z, row_origin, packet_columns,
                                   first, last, windows)
         samples = self.projection.samples(angle, source_z / 16, row_origin, packet_columns)
@@ -281,13 +291,15 @@ def helical_source_z(angle_turns, middle_turns, pitch, z_middle):
     return to_q(z_middle + pitch * (angle_turns - middle_turns), 4)
 
 
-def tile_views(maker, start_turns, span_turns, count, pitch=12.0, **options):
+def tile_views(maker, start_turns, span_turns, count, pitch=12.0, row_shifts=None, **options):
     beats = []
     middle = start_turns + span_turns / 2
     z_middle = maker.geometry.tile_z0 / 16 + 3.5 * maker.geometry.slice_pitch / 256
     for view in range(count):
         angle_turns = start_turns + span_turns * view / max(count - 1, 1)
         source_z = helical_source_z(angle_turns, middle, pitch, z_middle)
+        if row_shifts is not None:
+            options["row_shift"] = row_shifts[view]
         beats += maker.view(turns(angle_turns), first=view == 0, last=view == count - 1,
                             source_z=source_z, **options)
     return beats
@@ -321,6 +333,11 @@ def conflict_case():
     maker = standard_maker(CONFLICT_DETECTOR, 10, seed=703, pi_table=pi_table)
     case = Case("conflict", maker.geometry)
     case.add(tile_views(maker, 0.35, 0.45, 4, row_policy="bottom"))
+
+    # Moving the row origin puts a lane's row on either word of a bank while a
+    # lower lane is dropped or reads the other word.
+    shifts = (-3, -4, -2, -1, 1, -3)
+    case.add(tile_views(maker, 0.0, 0.25, len(shifts), row_policy="bottom", row_shifts=shifts))
     return case
 
 
@@ -368,7 +385,25 @@ def edges_case():
     window = maker.window_columns(angle, z0 - 16, 256)[6] + 20
     case.add(maker.view(angle, first=True, last=True, source_z=z0 - 16, window=window,
                         packet_columns=window + 65))
+    case.add(extreme_tile(case))
     return case
+
+
+def extreme_tile(case):
+    # A tile far off the axis with the largest scales. Two views pass within
+    # 256 voxels of the source, where u and v0 saturate both ways, and the other
+    # two lie beyond 2048 voxels.
+    detector = replace(LARGE_DETECTOR, column_scale=4095, row_scale=4095, row_tilt=1024,
+                       center_row=24.0)
+    maker = standard_maker(detector, 6, seed=805, tile=(-1000, 2000),
+                           pi_table=pi_band(detector, 40.0, 0.0))
+    case.later_geometries.append(maker.geometry)
+    beats = maker.view(turns(0.82), first=True, source_z=0)
+    beats[0].event = True
+    beats += maker.view(turns(0.125), source_z=-25600)
+    beats += maker.view(turns(0.53125), source_z=25600)
+    beats += maker.view(turns(0.823), last=True, source_z=40)
+    return beats
 
 
 def boundary_hits(case):
@@ -484,7 +519,18 @@ def malformed_case():
     case.add(packet_beats(narrow, narrow_samples))
 
     case.add(flagged(good[4]))
-    case.add(short_packet(header_of(good[5], first=True), 1))
+
+    # This packet ends on the lower half of a column inside its window. The
+    # short packets after it come with idle cycles while the loader still holds
+    # its words, and their header beats must still be taken at once.
+    inside = header_of(good[5])
+    inside_column = inside.window_columns[maker.geometry.slice_index] + 12
+    case.add(short_packet(inside, 3 + 2 * inside_column + 1))
+    for length, idle in ((2, (1, 1)), (3, (2, 1, 1)), (1, (1,))):
+        packet = short_packet(header_of(good[5], first=True), length)
+        for beat, cycles in zip(packet, idle):
+            beat.idle = cycles
+        case.add(packet)
     case.add(flagged(good[5]))
     case.add(flagged(good[6], last=True))
     return case
@@ -574,6 +620,9 @@ def write_case(case, directory):
     directory.mkdir(parents=True, exist_ok=True)
 
     config = [address << 32 | data for address, data in case.configuration()]
+    for section in case.later_sections():
+        config.append(1 << 62)
+        config += [address << 32 | data for address, data in section]
     config.append(1 << 63)
     write_lines(directory / "config.hex", hex_lines(config, 16))
 
