@@ -1,0 +1,46 @@
+TOP = bp_slice
+CONFIG = signoff/$(TOP).toml
+SIGNOFF_OUT = build/signoff
+
+include flow/flow.mk
+include tools/equiv.mk
+-include scripts/checks.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all test model-test check-cases function early check-placed test-check-placed signoff
+
+all: gds
+
+# the test command of CI
+test:
+	bash scripts/ci.sh
+
+model-test:
+	python3 tests/model/test_model.py
+
+# the committed cases equal what the model generates now
+check-cases:
+	python3 tests/cases/gen_cases.py > build/check_cases.log
+	git diff --exit-code --stat -- tests/cases
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+early: $(BUILD)/3_place.def
+	signoff run $(CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/early
+
+check-placed: $(BUILD)/3_place.def
+	CHECK_DESIGN=$(BUILD)/3_place.def openroad -exit -no_init -no_splash scripts/check_placed.tcl \
+		> $(BUILD)/check_placed.log 2>&1 || (grep -v '^\[INFO' $(BUILD)/check_placed.log | tail -20; exit 1)
+	@tail -1 $(BUILD)/check_placed.log
+
+# the placed check must fail on constraints without port budgets
+test-check-placed: $(BUILD)/3_place.def
+	@CHECK_SDC=tests/cases/placed_bad/clocks_only.sdc CHECK_DESIGN=$(BUILD)/3_place.def openroad -exit -no_init -no_splash \
+		scripts/check_placed.tcl > $(BUILD)/check_placed_bad.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'FAIL unconstrained endpoints' $(BUILD)/check_placed_bad.log \
+		&& grep -q 'match nothing' $(BUILD)/check_placed_bad.log; then echo "placed check fails on the bad constraints as expected"; \
+	else echo "placed check did not fail as expected (exit $$status)"; exit 1; fi
+
+signoff: gds
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/$(TOP)

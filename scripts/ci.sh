@@ -1,0 +1,20 @@
+#!/bin/bash
+# every step runs, so that one report lists all misses
+set -u
+mkdir -p build/ci
+steps="model-test check-cases function place check-floorplan test-check-floorplan check-placed test-check-placed equiv-place test-equiv early"
+passed=0
+failed=0
+for step in $steps; do
+    start=$(date +%s)
+    if make --no-print-directory $step > build/ci/$step.log 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $step ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $step ($(( $(date +%s) - start )) s)"
+        tail -20 build/ci/$step.log | sed 's/^/    /'
+    fi
+done
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
