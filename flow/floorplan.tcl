@@ -97,7 +97,10 @@ foreach inst [$block getInsts] {
         set x [snap_down [expr {[lindex $row_bank_x $slot] * $scale}] $site_width]
         set orient [lindex $row_bank_orient $slot]
         if {$bank < 4} {
-            set y [snap_down [expr {$height - [[$inst getMaster] getHeight] / double($dbu)}] $row_height]
+            # the macro's M4 pins must sit on the M4 tracks, not on the row grid, or the
+            # router finds no access point on them
+            set pin_pitch [expr {[[[$db getTech] findLayer M4] getPitch] / double($dbu)}]
+            set y [snap_down [expr {$height - [[$inst getMaster] getHeight] / double($dbu)}] $pin_pitch]
         } else {
             set y 0
         }

@@ -3,6 +3,7 @@ include tools/tools.mk
 TOP ?= bp_slice
 BUILD ?= build/$(TOP)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 MACROS = fakeram_256x64 fakeram7_256x256
 
 # RTL in the order of the design description, else every file in rtl/
@@ -15,10 +16,16 @@ export FLOW_BUILD = $(BUILD)
 export FLOW_NETLIST = $(BUILD)/1_synth.v
 export FLOW_SDC = constraints/flow.sdc
 
-.PHONY: synth floorplan place check-floorplan picture FORCE
+.PHONY: synth floorplan place cts route eco vt finish gds check-floorplan picture FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_1_eco.odb
+vt: $(BUILD)/5_2_vt.odb
+finish: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # stages follow the content of their inputs, not their dates: a stamp holds each
 # input's hash and is rewritten only when that changes.
@@ -50,6 +57,34 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def &: \
 		$(call hashes,$(BUILD)/2_floorplan.odb flow/place.tcl flow/netlist_trace.tcl $(LAYOUT_FILES) $(SDC_FILES))
 	$(call layout_stage,flow/place.tcl,$(BUILD)/3_place.log)
 
+# stages behind placement time setup at ss and hold at ff together
+CORNER_FILES = flow/corners.tcl flow/settings.tcl tools/tools.mk tools/hooks.tcl
+
+$(BUILD)/4_cts.odb: $(call hashes,$(BUILD)/3_place.odb flow/cts.tcl $(CORNER_FILES) $(SDC_FILES))
+	$(call layout_stage,flow/cts.tcl,$(BUILD)/4_cts.log)
+
+$(BUILD)/5_route.odb $(BUILD)/5_route.def $(BUILD)/5_route.spef &: $(call hashes,$(BUILD)/4_cts.odb flow/route.tcl $(CORNER_FILES) $(SDC_FILES))
+	$(call layout_stage,flow/route.tcl,$(BUILD)/5_route.log)
+
+$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.spef &: $(call hashes,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl $(CORNER_FILES) $(SDC_FILES))
+	$(call layout_stage,flow/eco.tcl,$(BUILD)/5_1_eco.log)
+
+$(BUILD)/5_2_vt.odb: $(call hashes,$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.spef flow/vt_recovery.tcl $(CORNER_FILES) $(SDC_FILES))
+	$(call layout_stage,flow/vt_recovery.tcl,$(BUILD)/5_2_vt.log)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: \
+		$(call hashes,$(BUILD)/5_2_vt.odb flow/finish.tcl $(CORNER_FILES) $(SDC_FILES))
+	$(call layout_stage,flow/finish.tcl,$(BUILD)/6_final.log)
+
+# the cells' layouts are merged into the routed DEF. The kit has no layout of the
+# SRAMs, so they stay empty cells.
+CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/stream_gds.py
+	STREAM_DEF=$(BUILD)/6_final.def STREAM_GDS=$@ STREAM_TOP=$(TOP) STREAM_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		STREAM_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+		STREAM_CELLS="$(CELL_GDS)" STREAM_EMPTY='fakeram.*' \
+		$(PYTHON_EXE) flow/stream_gds.py > $(BUILD)/6_final_gds.log 2>&1 || (tail -20 $(BUILD)/6_final_gds.log; exit 1)
+
 check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def
 	CHECK_DEF=$(BUILD)/2_floorplan.def CHECK_STAGE=floorplan openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
 		> $(BUILD)/check_floorplan.log 2>&1 || (grep -v '^\[INFO' $(BUILD)/check_floorplan.log; exit 1)
@@ -57,9 +92,13 @@ check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def
 		> $(BUILD)/check_place.log 2>&1 || (grep -v '^\[INFO' $(BUILD)/check_place.log; exit 1)
 	@grep -h 'floorplan check:' $(BUILD)/check_floorplan.log $(BUILD)/check_place.log
 
-picture: $(BUILD)/3_place.png
+picture: $(BUILD)/3_place.png doc/layout.png
 $(BUILD)/3_place.png: $(BUILD)/3_place.def scripts/layout_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+
+doc/layout.png: $(BUILD)/6_final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(BUILD)/picture_final.log 2>&1
 
 # the floorplan check must fail on the bad layout of tests/cases/floorplan_bad
 BAD_LAYOUT = tests/cases/floorplan_bad

@@ -65,3 +65,45 @@ set place_density 0.62
 # repair keeps to the platform's cells above the weakest drives, RVT flip-flops
 # with a scan twin and logic in LVT or SLVT.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_max_skew 40
+
+# SRAM clock pins hang on the register tree this far ahead of the mean register
+# arrival at ff, because every SRAM input needs 50 ps of hold at every corner. At
+# ss the lead is nearly twice as long.
+set sram_clock_lead 40
+set sram_clock_corner ff
+set sram_clock_reach 150.0
+set sram_clock_buffer BUFx8_ASAP7_75t_R
+set sram_clock_tolerance 8
+set sram_clock_passes 3
+
+# rough delays at ff of an SRAM clock buffer with its share of wire, in ps, and of
+# the wire between a pair, in ps per um
+set sram_buffer_delay 25
+set sram_wire_delay 0.1
+
+# repair margins, in ps. At global route hold is mended only where it fails,
+# without padding the ends that meet it narrowly, and what routing then breaks
+# is left to the ECO stage.
+set setup_margin 15
+set hold_margin 2
+set route_hold_margin -0.5
+
+# route
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+
+# threshold voltage recovery
+set slvt_ceiling 0.35
+set rvt_floor 0.30
+set recovery_setup_margin 10
+set recovery_hold_margin 5
+set recovery_round 2000
+
+# RVT is raised a little past its floor, because a later fix adds LVT cells
+set recovery_cushion 0.01

@@ -1,0 +1,118 @@
+source [file join [file dirname [info script]] corners.tcl]
+set build $::env(FLOW_BUILD)
+
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+read_wire_values
+set_propagated_clock [all_clocks]
+bar_cells $dont_use_cells
+
+set block [ord::get_db_block]
+
+proc read_parasitics {spef} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc misses {} {
+    list [expr {[sta::worst_slack -max -scene ss] < 0}] [expr {[sta::worst_slack -min -scene ff] < 0}] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+}
+
+proc figures {} {
+    format "setup at ss %.1f ps, total %.1f ps, hold at ff %.1f ps, total %.1f ps, slew %d, capacitance %d" \
+        [sta::worst_slack -max -scene ss] [sta::total_negative_slack -max -scene ss] \
+        [sta::worst_slack -min -scene ff] [sta::total_negative_slack -min -scene ff] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+}
+
+# the routing stage's extraction, because extraction here would drop the
+# router's patches from the database
+read_parasitics $build/5_route.spef
+set lines [list "before: [figures]"]
+
+if {[misses] eq {0 0 0 0}} {
+    lappend lines "nothing to mend"
+    write_db $build/5_1_eco.odb
+    # the copy takes the date of its making, or make would take it as stale
+    file copy -force $build/5_route.spef $build/5_1_eco.spef
+    file mtime $build/5_1_eco.spef [clock seconds]
+} else {
+    # cells, places and connections before the edits
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    }
+    set net_pins {}
+    foreach net [$block getNets] {
+        dict set net_pins [$net getName] [llength [$net getITerms]]
+    }
+
+    # edits
+    remove_fillers
+    global_route -start_incremental
+    # each repair runs only where its check fails, since hold repair also pads
+    # the ends that meet hold narrowly
+    lassign [misses] setup_missed hold_missed slews capacitances
+    if {$slews || $capacitances} { repair_design }
+    if {$setup_missed} { repair_timing -setup -setup_margin 0 }
+    if {$hold_missed} { repair_timing -hold -hold_margin $hold_margin }
+
+    # only new and resized cells move in legalization
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]
+                && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # wires of every net whose pins changed are taken out and routed anew
+    set rerouted {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set rerouted [$net getName] $net }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net isSpecial]} continue
+        if {![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]]} {
+            dict set rerouted $name $net
+        }
+    }
+    dict for {name net} $rerouted {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $build/5_1_eco_congestion.rpt
+    lappend lines "cells added or resized: [llength $changed], nets routed anew: [dict size $rerouted]"
+
+    detailed_route -output_drc $build/5_1_eco_drc.rpt -verbose 1
+    lappend lines "router violations: [detailed_route_num_drvs]"
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+    write_db $build/5_1_eco.odb
+
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/5_1_eco.spef
+    read_parasitics $build/5_1_eco.spef
+    lappend lines "after: [figures]"
+}
+lappend lines [vt_mix_text]
+set report [open $build/5_1_eco.rpt w]
+puts $report [join $lines "\n"]
+close $report
+puts [join $lines "\n"]
