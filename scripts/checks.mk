@@ -1,0 +1,83 @@
+ifndef SIM_TOOL
+include tools/tools.mk
+endif
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+CHECKS = build/checks
+CHECK_THREADS = 2
+OPENROAD_CHECK = timeout 1800 openroad -threads $(CHECK_THREADS) -exit -no_init -no_splash
+
+# the latest stage that the layout has reached
+STAGES = 6_final 5_route 4_cts 3_place
+LATEST_DESIGN = $(firstword $(wildcard $(foreach stage,$(STAGES),build/bp_slice/$(stage).def)))
+CHECK_DESIGN ?= $(LATEST_DESIGN)
+
+# $(call openroad_check,script,design,log,environment): runs the script, prints its
+# own lines and keeps the exit status
+openroad_check = mkdir -p $(dir $(3)); \
+	$(4) CHECK_DESIGN=$(2) $(OPENROAD_CHECK) $(1) > $(3) 2>&1; status=$$?; \
+	grep -v -e '^\[' -e '^  [A-Za-z0-9_]*$$' $(3); \
+	[ $$status -eq 0 ] || { [ $$status -ne 124 ] || echo "timed out: $(1)"; exit 1; }
+
+.PHONY: check-scan check-xprop check-vt check-clock report-leakage test-checks
+
+check-scan:
+	SIMULATE='$(SIMULATE)' scripts/scan_shift $(CHECK_DESIGN) $(CHECKS)/scan
+
+check-xprop:
+	SIMULATE='$(SIMULATE)' scripts/xprop_reset rtl $(CHECKS)/xprop
+
+check-vt:
+	@$(call openroad_check,scripts/vt_mix.tcl,$(CHECK_DESIGN),$(CHECKS)/vt/vt_mix.log)
+
+check-clock:
+	@$(call openroad_check,scripts/clock_tree.tcl,$(CHECK_DESIGN),$(CHECKS)/clock/clock_tree.log)
+
+report-leakage:
+	@$(call openroad_check,scripts/leakage.tcl,$(CHECK_DESIGN),$(CHECKS)/leakage/$(basename $(notdir $(CHECK_DESIGN))).log,CHECK_WORK=$(CHECKS)/leakage)
+
+# Each check must fail on its bad input with the reason given. A check that
+# passes there, or fails for another reason, fails this target.
+# $(call expect_failure,case,command,output,expected line)
+expect_failure = ( $(2) ) > $(3) 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q -e '$(4)' $(3); then echo "$(1): fails as expected"; \
+	else echo "$(1): did not fail as expected (exit $$status, $(3))"; tail -3 $(3); exit 1; fi
+
+TEST = $(CHECKS)/test
+PLACED_DESIGN = build/bp_slice/3_place.def
+
+SCAN_CUT = SIMULATE='$(SIMULATE)' scripts/scan_shift $(TEST)/scan_faults/cut.v $(TEST)/scan_cut
+SCAN_CUT_FAILURE = ^scan shift: FAIL, chain [0-9]*: cut after
+SCAN_SWAP = SIMULATE='$(SIMULATE)' scripts/scan_shift $(TEST)/scan_faults/swap.v $(TEST)/scan_swap
+SCAN_SWAP_FAILURE = ^scan shift: FAIL, chain [0-9]* lost
+XPROP = SIMULATE='$(SIMULATE)' scripts/xprop_reset $(TEST)/xprop_no_reset/rtl $(TEST)/xprop_no_reset
+XPROP_FAILURE = ^four-state reset: FAIL, m_vox_tvalid unknown
+VT = $(call openroad_check,scripts/vt_mix.tcl,tests/cases/vt_mix_bad/bp_slice.def,$(TEST)/vt_mix.log)
+VT_FAILURE = ^Vt mix: FAIL, SLVT 40.0% over 35%, RVT 20.0% under 30%
+CLOCK = $(call openroad_check,scripts/clock_tree.tcl,tests/cases/timing_small/bp_slice.v,$(TEST)/clock_tree.log)
+CLOCK_FAILURE = ^clock tree: FAIL, bp_slice.v is from before the clock tree
+LEAKAGE = $(call openroad_check,scripts/leakage.tcl,tests/cases/timing_small/bp_slice.v,$(TEST)/leakage.log)
+ROUTED_DESIGN = $(firstword $(wildcard build/bp_slice/6_final.def build/bp_slice/5_route.def))
+CLOCK_TARGETS = $(call openroad_check,scripts/clock_tree.tcl,$(ROUTED_DESIGN),$(TEST)/clock_targets.log,CLOCK_INSERTION_PS=100 CLOCK_SKEW_PS=5)
+CLOCK_TARGETS_FAILURE = ^clock tree: FAIL, clk insertion [0-9.]* ps over 100, clk skew [0-9.]* ps over 5
+LEAKAGE_FAILURE = ^leakage: FAIL, .* setup -[0-9.]* ps at SS
+
+test-checks:
+	@mkdir -p $(TEST)/scan_faults $(TEST)/xprop_no_reset
+	@FAULT_DESIGN=$(PLACED_DESIGN) FAULT_FOLDER=$(TEST)/scan_faults $(OPENROAD_CHECK) tests/cases/scan_faults/faults.tcl \
+		> $(TEST)/scan_faults/faults.log 2>&1 || { tail -5 $(TEST)/scan_faults/faults.log; exit 1; }
+	@$(call expect_failure,scan shift on a cut chain,$(SCAN_CUT),$(TEST)/scan_cut.out,$(SCAN_CUT_FAILURE))
+	@$(call expect_failure,scan shift with D and SE swapped,$(SCAN_SWAP),$(TEST)/scan_swap.out,$(SCAN_SWAP_FAILURE))
+	@rm -rf $(TEST)/xprop_no_reset/rtl && cp -r rtl $(TEST)/xprop_no_reset/rtl
+	@patch -s -p1 -d $(TEST)/xprop_no_reset < tests/cases/xprop_no_reset/output_valid.patch
+	@$(call expect_failure,four-state reset with output_valid not reset,$(XPROP),$(TEST)/xprop.out,$(XPROP_FAILURE))
+	@$(call expect_failure,Vt mix of a small layout,$(VT),$(TEST)/vt_mix.out,$(VT_FAILURE))
+	@$(call expect_failure,clock tree of a netlist without a tree,$(CLOCK),$(TEST)/clock_tree.out,$(CLOCK_FAILURE))
+	@$(call expect_failure,leakage report of a path that misses setup,$(LEAKAGE),$(TEST)/leakage.out,$(LEAKAGE_FAILURE))
+ifneq ($(ROUTED_DESIGN),)
+	@$(call expect_failure,clock tree of $(notdir $(ROUTED_DESIGN)) against 100 and 5 ps,$(CLOCK_TARGETS),$(TEST)/clock_targets.out,$(CLOCK_TARGETS_FAILURE))
+else
+	@echo "clock tree against low targets: not run, no routed layout yet"
+endif
