@@ -24,7 +24,7 @@ check-cases:
 	git diff --exit-code --stat -- tests/cases
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 early: $(BUILD)/3_place.def
 	signoff run $(CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/early

@@ -378,3 +378,77 @@ synchronizers are the only ones with an asynchronous control, and the only
 ones that are not scan flops. Every other flip-flop has a synchronous reset or
 none, because no ASAP7 scan flop has an asynchronous reset. In ``test_mode`` the
 reset synchronizers are bypassed.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times as wide as it is high, sized so that the
+standard cells and the macros fill 52% of the core less the keep-out. Core and
+die are one. At RTL freeze the synthesized cells, with every flip-flop counted
+at the area of its scan twin, took 7,683 um2 and the ten macros 11,204 um2, so
+the core is 18,887 / 0.52 + 625 = 36,946 um2. Its width, sqrt(36,946 x 1.4),
+snapped to the 0.054 um site, is 227.448 um, and its height, snapped to the
+0.270 um row, is 162.540 um (36,969 um2). The outline is fixed at these values.
+
+The 25 by 25 um keep-out at the north-east corner has no rows, a placement
+blockage, and obstructions on M1 to M7. Only the M8 and M9 straps cross it.
+
+========================  ============  ===========  ==========================
+Macro                     Lower left    Orientation  Pins face
+========================  ============  ===========  ==========================
+Row banks 0, 2            north edge    MY           east, into their channel
+Row banks 1, 3            north edge    R0           west, into their channel
+Row banks 4, 6            south edge    MY           east, into their channel
+Row banks 5, 7            south edge    R0           west, into their channel
+Accumulator bank 0        (129.1, 0)    MY           east
+Accumulator bank 1        east edge     R0           west
+========================  ============  ===========  ==========================
+
+The plan's places are scaled with the width (x = 0, 31.8, 57.6 and 89.4 um for
+the row banks), snapped to the placement grid, and the north banks are placed
+on the M4 track pitch so that the router reaches their M4 pins. Each facing
+pair of row banks leaves a 15.0 um channel for its wrappers, and the two
+accumulator banks leave a 31.8 um channel for the accumulator. The 9.1 um gaps
+between the backs of two row banks have no rows and are blocked. The stream
+pins are on the west and east edges, the voxel pins between accumulator bank 1
+and the keep-out, and the configuration, clock, reset and test pins on the
+south edge, on M5 to M7 where a macro lies under them.
+
+Power grid
+----------
+
+The standard-cell rails are on M1 and M2. M5 straps (0.12 um every 5.4 um) and
+M6 straps (0.288 um every 5.4 um) cover the core and the macros and reach the
+macros' M4 supply pins. M8 and M9 form a mesh of 1.6 um straps every 21.6 um,
+with the block's supply pins on M9. M6 and M8 both run east to west, so narrow
+M7 straps (0.544 um every 21.6 um) cross both and join them. A via stack along
+the whole overlap of an M6 and an M8 strap would leave an M7 shape wider than
+the 640 nm that the kit's rules allow on M7. The straps stop at the keep-out.
+
+The static drop must stay within 3% of 0.70 V (21 mV) on each rail at TT, with
+the workload's power and 1.5 mW for each row bank and 4 mW for each accumulator
+bank added to the macros' own figures. Because the block's drop adds to the
+chip's, the processor must budget its own grid to the rest.
+
+Clocks and test
+---------------
+
+The clock trees are built of RVT buffers from the south clock pins. The SRAM
+clock pins hang on the register tree about 40 ps early at FF, so that every
+SRAM input meets its 50 ps hold time with few buffers. The planning targets are
+300 ps of insertion delay and 40 ps of skew at SS. Every pipeline group has a
+clock gate whose test enable is ``scan_en``.
+
+Every flip-flop but the six of the three reset synchronizers is a scan flop.
+The chains are stitched by placement after a first global placement: chains 0
+to 7 in the ``clk`` domain, balanced within 5%, and chain 8 in the ``hclk``
+domain. No chain ends on the first stage of a synchronizer.
+
+Threshold voltages
+------------------
+
+Flip-flops and the clock tree are RVT. Logic starts in LVT, with SLVT only
+where timing needs it. After timing closes, a recovery step returns SLVT and
+then LVT cells with slack to RVT until SLVT is at most 35% and RVT at least 30%
+of the standard cells (fill, taps and decaps aside), with setup and hold still
+met.

@@ -202,21 +202,21 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap] {
         -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 
-# M6 and M8 both run east to west and M7 holds only their vias. Each M8 strap is
-# therefore centred over an M6 strap of its own net, the second net one M6 pitch
-# further, so that every M8 strap is joined along its whole length.
+# M6 and M8 both run east to west. Narrow M7 straps cross both and join them,
+# because a via stack along a whole M6 strap leaves an M7 pad wider than the
+# deck's 640 nm limit for M7 (M7.W.2).
 set m6_pitch [dict get $m6_strap pitch]
-set m6_width [dict get $m6_strap width]
-set m6_step [expr {$m6_width + [dict get $m6_strap spacing]}]
-set m8_offset [expr {[dict get $m6_strap offset] + $m6_pitch + ($m6_width - $mesh_width) / 2}]
-set m8_spacing [expr {$m6_pitch + $m6_step - $mesh_width}]
 set mesh_pitch [expr {$mesh_pitch_in_m6 * $m6_pitch}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $m8_spacing -pitch $mesh_pitch -offset $m8_offset
+set m8_offset [expr {[dict get $m6_strap offset] + $m6_pitch}]
+add_pdn_stripe -grid core -layer M7 -width [dict get $m7_strap width] -spacing [dict get $m7_strap spacing] \
+    -pitch $mesh_pitch -offset [dict get $m7_strap offset]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $m6_m8_cut_pitch
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 define_pdn_grid -name sram -voltage_domains Core -macro -cells [join $macro_masters |] -halo $macro_halo

@@ -10,9 +10,10 @@ set utilization 0.52
 set aspect 1.4
 set keepout_size {25 25}
 
-# the outline follows synthesis until it is frozen, and then both are given in um
-set die_width ""
-set die_height ""
+# the outline followed synthesis until RTL freeze, which fixed it at the size
+# that 52% of the core less the keep-out gave then
+set die_width 227.448
+set die_height 162.540
 
 # macro places of the plan at its reference width, scaled with the computed one.
 # the index comes from the instance name.
@@ -44,7 +45,8 @@ set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set mesh_width 1.6
 set mesh_pitch_in_m6 4
 set m9_offset 5.0
-set m6_m8_cut_pitch {0.34 0.08}
+set m7_strap {width 0.544 spacing 4.0 pitch 21.6 offset 8.0}
+set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 
 # the platform gives M8 and M9 no resistance, which stops drop analysis.
