@@ -9,7 +9,7 @@ include tools/equiv.mk
 .DEFAULT_GOAL := all
 .PHONY: all test model-test check-cases function early check-placed test-check-placed signoff
 
-all: gds
+all: gds views
 
 # the test command of CI
 test:
@@ -42,5 +42,5 @@ test-check-placed: $(BUILD)/3_place.def
 		&& grep -q 'match nothing' $(BUILD)/check_placed_bad.log; then echo "placed check fails on the bad constraints as expected"; \
 	else echo "placed check did not fail as expected (exit $$status)"; exit 1; fi
 
-signoff: gds
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
+signoff: gds views
+	bash scripts/signoff.sh

@@ -1,10 +1,29 @@
 Integration notes
 =================
 
-``bp_slice`` is delivered as a hard macro with its GDS, LEF, Liberty views for
-each corner, the routed netlist, SPEF and the sign-off constraints. The
-processor places sixteen copies. This page lists what the top level must
-provide and what it can rely on.
+``bp_slice`` is delivered as a hard macro. The processor places sixteen
+copies. This page lists what the top level must provide and what it can rely
+on. ``make views`` writes the hand-off views of the final layout into
+``build/bp_slice/views/``:
+
+====================  ========================================================
+File                  Content
+====================  ========================================================
+``bp_slice.gds``      layout, with the ASAP7 cells as instances and the SRAMs
+                      as empty cells of the kit's abstract
+``bp_slice.lef``      abstract with pins and obstructions
+``bp_slice_ss.lib``   timing view at SS, 0.63 V, 100 C
+``bp_slice_tt.lib``   timing view at TT
+``bp_slice_ff.lib``   timing view at FF
+``bp_slice.v``        routed netlist, without fill and taps
+``bp_slice.spef``     extracted parasitics
+``bp_slice.sdc``      the constraints of mode ``func``
+====================  ========================================================
+
+Each timing view is written in a session with its corner alone, from
+constraints without the block's drivers, loads and derates, because the top
+applies its own. The SRAMs have typical timing views only, so paths through them
+are estimates at every corner.
 
 Clocks and resets
 -----------------

@@ -8,7 +8,7 @@ MACROS = fakeram_256x64 fakeram7_256x256
 
 # RTL in the order of the design description, else every file in rtl/
 RTL_FILES ?= $(or $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
-SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+SDC_FILES = $(filter-out constraints/views.sdc,$(sort $(wildcard constraints/*.sdc)))
 LAYOUT_FILES = flow/setup.tcl flow/settings.tcl tools/tools.mk
 
 export PLATFORM_DIR
@@ -99,6 +99,7 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.def scripts/layout_picture.tcl
 doc/layout.png: $(BUILD)/6_final.def scripts/layout_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(BUILD)/picture_final.log 2>&1
+	convert $@ -colors 64 PNG8:$@
 
 # the floorplan check must fail on the bad layout of tests/cases/floorplan_bad
 BAD_LAYOUT = tests/cases/floorplan_bad
@@ -113,3 +114,34 @@ test-check-floorplan:
 	done < $(BAD_LAYOUT)/expected.txt; \
 	if [ $$status -eq 1 ] && [ $$missing -eq 0 ]; then echo "floorplan check fails on the bad layout as expected"; \
 	else echo "floorplan check did not fail as expected (exit $$status)"; exit 1; fi
+
+# hand-off views of the final layout: abstract, one timing view a corner, each
+# written in a session with that corner alone, so that no view takes another
+# corner's delays
+VIEWS = $(BUILD)/views
+.PHONY: views
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_tt.lib $(VIEWS)/$(TOP)_ff.lib \
+	$(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).sdc
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib &: $(BUILD)/6_final.def flow/views.tcl constraints/views.sdc
+	@mkdir -p $(VIEWS)
+	CHECK_DESIGN=$(BUILD)/6_final.def VIEW_CORNER=ss VIEW_LIB=$(VIEWS)/$(TOP)_ss.lib VIEW_LEF=$(VIEWS)/$(TOP).lef \
+		openroad -exit -no_init -no_splash flow/views.tcl > $(VIEWS)/ss.log 2>&1 || (tail -20 $(VIEWS)/ss.log; exit 1)
+
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/6_final.def flow/views.tcl constraints/views.sdc
+	@mkdir -p $(VIEWS)
+	CHECK_DESIGN=$(BUILD)/6_final.def VIEW_CORNER=$* VIEW_LIB=$@ \
+		openroad -exit -no_init -no_splash flow/views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; exit 1)
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/$(TOP).v: $(BUILD)/6_final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/$(TOP).spef: $(BUILD)/6_final.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/$(TOP).sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@

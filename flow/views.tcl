@@ -1,0 +1,9 @@
+set corner $::env(VIEW_CORNER)
+set corners [list $corner]
+set sdc_file [file join [file dirname [info script]] .. constraints views.sdc]
+source [file join [file dirname [info script]] .. scripts read_design.tcl]
+
+write_timing_model -library_name bp_slice_[string toupper $corner] $::env(VIEW_LIB)
+if {[info exists ::env(VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}

@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is a run of the layout that decided something. Setup is the worst
+slack at SS in mode ``func``, hold the worst at FF, both from the flow's final
+report unless the row names sign-off. Area is the standard-cell area without
+fill and taps. Each run has a record beside this table.
+
+===  =======  =============  ==========  ========  ==========  ========  ===  ========  ====================================
+Run  Commit   Stage reached  Setup (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  Area um2  Record
+===  =======  =============  ==========  ========  ==========  ========  ===  ========  ====================================
+1    9e1f108  placement      +35.5       0         +9.4 ideal  n/a       n/a  7,956     ``01_first_placement.rst``
+2    c951408  GDS            +10.0       0         +1.5        0         0    8,280     ``02_first_route.rst``
+3    975f1f3  sign-off       +12.5 s/o   0         +9.1 s/o    0         15   8,219     ``03_first_signoff.rst``
+4    c1f3cb4  sign-off PASS  +14.2 s/o   0         +3.1 s/o    0         0    8,134     ``04_signoff_pass.rst``
+===  =======  =============  ==========  ========  ==========  ========  ===  ========  ====================================
+
+"s/o" marks the sign-off command's figure. The DRC column counts markers in
+rules that stock blocks do not break. ``signoff.csv`` holds the main figures of
+run 4, written by ``signoff run --record``.

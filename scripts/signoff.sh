@@ -1,0 +1,31 @@
+#!/bin/bash
+# the whole sign-off of the final layout, then the project's own checks of the
+# targets that the command does not measure
+set -u
+config=signoff/bp_slice.toml
+out=build/signoff/bp_slice
+mkdir -p build/signoff
+
+signoff run $config --out $out | tee build/signoff/bp_slice.log
+verdict=$(tail -1 build/signoff/bp_slice.log)
+
+design=build/bp_slice/6_final.def
+passed=0
+failed=0
+for check in check-scan check-xprop check-vt check-clock report-leakage; do
+    if make --no-print-directory -f scripts/checks.mk $check CHECK_DESIGN=$design > build/signoff/$check.log 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $check"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $check"
+    fi
+    grep -h -E '^[a-z ]+: (PASS|FAIL)' build/signoff/$check.log | sed 's/^/    /'
+done
+
+echo "$verdict"
+echo "own checks: $passed passed, $failed failed"
+case "$verdict" in
+    "SIGNOFF PASS"*) [ $failed -eq 0 ] ;;
+    *) false ;;
+esac
