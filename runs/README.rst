@@ -13,6 +13,7 @@ Run  Commit   Stage reached  Setup (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  Ar
 2    c951408  GDS            +10.0       0         +1.5        0         0    8,280     ``02_first_route.rst``
 3    975f1f3  sign-off       +12.5 s/o   0         +9.1 s/o    0         15   8,219     ``03_first_signoff.rst``
 4    c1f3cb4  sign-off PASS  +14.2 s/o   0         +3.1 s/o    0         0    8,134     ``04_signoff_pass.rst``
+5    db49394  clock tree     +15.6       0         +6.1        n/a       n/a  n/a       ``05_clock_insertion.rst``
 ===  =======  =============  ==========  ========  ==========  ========  ===  ========  ====================================
 
 "s/o" marks the sign-off command's figure. The DRC column counts markers in
