@@ -1,5 +1,3 @@
-# the placed design against the flow's constraints: endpoints, constraint
-# objects, macros and supplies
 set corners {ss}
 set sdc_file ""
 source [file join [file dirname [info script]] read_design.tcl]

@@ -1,6 +1,4 @@
 #!/bin/bash
-# the whole sign-off of the final layout, then the project's own checks of the
-# targets that the command does not measure
 set -u
 config=signoff/bp_slice.toml
 out=build/signoff/bp_slice

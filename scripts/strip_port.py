@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a flat netlist with one output port turned into an internal wire."""
 import re
 import sys
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Cells of each unit below the top, from the synthesis cell report."""
 import re
 import sys
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a flat netlist with the first AND gate of the AHB bridge by instance name made an OR gate."""
 import re
 import sys
 
