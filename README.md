@@ -5,7 +5,7 @@ tile of 512 voxel columns by eight z-slices in two accumulator SRAMs, and for
 every view of a shared, filtered projection stream it adds the weighted,
 bilinearly interpolated detector sample to each voxel inside the Pi-window.
 Finished tiles leave on a voxel stream, and configuration sits behind AHB-Lite.
-The block is one flat ASAP7 macro of about 53,000 standard cells and ten SRAM
+The block is one flat ASAP7 macro of about 51,000 standard cells and ten SRAM
 macros, laid out to GDS at 1.0 GHz at the SS corner.
 
 ![bp_slice, routed](doc/layout.png)
