@@ -59,4 +59,5 @@ The tree meets its skew target (27.6 ps) but not the plan's 300 ps of
 insertion delay (322.9 ps mean, 337.8 ps max), which stays open in
 ``signoff/pending``. The SRAM clock pins arrive 38 to 85 ps ahead of the
 registers at SS. Sign-off's DRC reads 79 of the 391 windows of 10 um of the
-die, so 80% of the die was not checked by the deck in this run.
+die. Two more draws of 79 windows (``--only drc --seed 2`` and ``--seed 3``)
+passed too, so up to 237 windows were checked, and at least 154 were not.

@@ -45,7 +45,7 @@ the die at 227.448 by 162.540 um (36,969 um2).
 | Clock skew (plan) | 40 ps at SS | 27.6 ps | `scripts/clock_tree.tcl`, run 4 |
 | Coverage, lines and branches | at least 90% | 100% and 100% | sign-off, run 4 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off, run 4 |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on 79 of 391 windows) | sign-off, run 4 |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on three draws of 79 of the 391 windows) | sign-off, run 4 |
 
 Figures that rest on the SRAMs' typical-only timing and power views are
 estimates, as are power and IR drop, which take the macros' power from their
