@@ -61,3 +61,11 @@ insertion delay (322.9 ps mean, 337.8 ps max), which stays open in
 registers at SS. Sign-off's DRC reads 79 of the 391 windows of 10 um of the
 die. Two more draws of 79 windows (``--only drc --seed 2`` and ``--seed 3``)
 passed too, so up to 237 windows were checked, and at least 154 were not.
+
+``make signoff`` at commit bf50a5a, on the same layout (nothing was rebuilt),
+ran the command with the recorded figures and then the project's own checks in
+32 minutes, and ends as it must while the clock target is open::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: 4 passed, 1 failed

@@ -13,7 +13,8 @@ macros, laid out to GDS at 1.0 GHz at the SS corner.
 ## Status
 
 The whole sign-off of the frozen outline gives **SIGNOFF PASS** (run 4 in
-[runs/](runs/README.rst): flow of commit c1f3cb4, RTL frozen at c686d82). Of
+[runs/](runs/README.rst): flow of commit c1f3cb4, RTL frozen at c686d82;
+`make signoff` repeated it at bf50a5a with the recorded figures). Of
 the project's own checks, the scan shift, the four-state reset simulation and
 the Vt mix pass. The clock tree meets its skew target but misses the plan's
 300 ps of insertion delay (322.9 ps mean, 337.8 ps max at SS), which stays open
