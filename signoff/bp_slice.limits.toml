@@ -76,3 +76,8 @@ macro_mw = { fakeram_256x64 = 1.5, fakeram7_256x256 = 4.0 }
 [[goal]]
 figure = "bench_updates_per_lane_cycle"   # FIGURE updates_per_lane_cycle, sustained workload run
 min = 0.7
+
+# outline frozen with the RTL: 227.448 x 162.540 um, 1.4:1, 52% of the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 36970
