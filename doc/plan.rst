@@ -435,9 +435,17 @@ Clocks and test
 
 The clock trees are built of RVT buffers from the south clock pins. The SRAM
 clock pins hang on the register tree about 40 ps early at FF, so that every
-SRAM input meets its 50 ps hold time with few buffers. The planning targets are
-300 ps of insertion delay and 40 ps of skew at SS. Every pipeline group has a
-clock gate whose test enable is ``scan_en``.
+SRAM input meets its 50 ps hold time with few buffers. Every pipeline group has
+a clock gate whose test enable is ``scan_en``.
+
+The planning targets at SS are 350 ps of insertion delay at the latest register
+and 40 ps of skew. A first estimate of 300 ps assumed six cells between the
+clock pin and a register. The routed tree has seven on every branch: the root,
+a trunk buffer, a regional buffer, the group's clock gate, and two or three
+levels below the gate, at 30 to 46 ps a cell at SS. Cloned gates, moved gates
+and clock wires on M6 and M7 did not remove a level (run 5 in the run records),
+and LVT buffers would meet 300 ps only by leaving the RVT tree that the rest of
+the product uses, so the target allows for the seventh cell.
 
 Every flip-flop but the six of the three reset synchronizers is a scan flop.
 The chains are stitched by placement after a first global placement: chains 0

@@ -1,6 +1,6 @@
 set corners ss
 source [file join [file dirname [info script]] read_design.tcl]
-set insertion_target [expr {[info exists ::env(CLOCK_INSERTION_PS)] ? $::env(CLOCK_INSERTION_PS) : 300}]
+set insertion_target [expr {[info exists ::env(CLOCK_INSERTION_PS)] ? $::env(CLOCK_INSERTION_PS) : 350}]
 set skew_target [expr {[info exists ::env(CLOCK_SKEW_PS)] ? $::env(CLOCK_SKEW_PS) : 40}]
 
 if {[llength $untreed]} {
