@@ -7,7 +7,7 @@ include tools/equiv.mk
 -include scripts/checks.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all test model-test check-cases function early check-placed test-check-placed signoff
+.PHONY: all test model-test check-cases function xbar-unit early check-placed test-check-placed signoff
 
 all: gds views
 
@@ -25,6 +25,26 @@ check-cases:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# crossbar alone, through a conflict and two cycles of loader priority
+XBAR_UNIT = build/xbar_unit
+XBAR_UNIT_FILES = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	rtl/bp_clock_gate.sv rtl/bp_row_bank.sv rtl/bp_xbar.sv tb/models/fakeram_256x64.sv tb/xbar_tb.sv
+
+xbar-unit:
+	@mkdir -p $(XBAR_UNIT)
+	@for file in $(XBAR_UNIT_FILES); do \
+		[ -f $$file ] || { echo "xbar-unit: missing $$file" >&2; exit 1; }; echo $$file; \
+	done > $(XBAR_UNIT)/files.f
+	@list=$(XBAR_UNIT)/files.f; top=xbar_tb; plusargs=; \
+	timeout 300 $(SIMULATE) > $(XBAR_UNIT)/xbar_tb.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(XBAR_UNIT)/xbar_tb.log; then \
+		grep -e '^step' -e '^words' -e '^BENCH' $(XBAR_UNIT)/xbar_tb.log; \
+	else \
+		cat $(XBAR_UNIT)/xbar_tb.log; \
+		[ $$status -ne 124 ] || echo "xbar-unit: timed out after 300 s"; \
+		echo "xbar-unit: FAIL, simulator exit $$status ($(XBAR_UNIT)/xbar_tb.log)"; exit 1; \
+	fi
 
 early: $(BUILD)/3_place.def
 	signoff run $(CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/early

@@ -46,9 +46,9 @@ R12     Hold buffers at about 1,100 SRAM inputs     minor     SRAM clock pins pl
 S1      A flag set again in the cycle after its     serious   The access completes two ``hclk`` cycles    ``ahb`` (offset sweep of a
         clear is never seen low by ``hclk``, so a             after the synchronized acknowledge,         malformed packet's end against
         write waiting for it hangs the bus                    whatever the flag's value                   the clearing write)
-S2      A two-cycle stall lets a word of the        serious   Two capture entries per lane, one for the   ``conflict``
-        stalled request overwrite the frozen                  frozen request and one for the partly
-        request's word                                        served one
+S2      A two-cycle stall lets a word of the        serious   Two capture entries per lane, one for the   ``conflict``, and ``xbar-unit``
+        stalled request overwrite the frozen                  frozen request and one for the partly       (the exact sequence, on the
+        request's word                                        served one                                  crossbar alone)
 S3      Joining sixteen ``s_proj_tready`` outputs   serious   The processor feeds each slice from a       integration notes; not testable
         lets a ready slice take a beat twice                  broadcaster with a taken flag per slice     in a one-slice bench
 S4      An access in the reset synchronizer's       serious   An address-phase register without reset     ``reset_fabric`` (write in the
