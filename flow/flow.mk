@@ -92,13 +92,18 @@ check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def
 		> $(BUILD)/check_place.log 2>&1 || (grep -v '^\[INFO' $(BUILD)/check_place.log; exit 1)
 	@grep -h 'floorplan check:' $(BUILD)/check_floorplan.log $(BUILD)/check_place.log
 
-picture: $(BUILD)/3_place.png doc/layout.png
+picture: $(BUILD)/3_place.png doc/layout.png runs/layout_routed.png
 $(BUILD)/3_place.png: $(BUILD)/3_place.def scripts/layout_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 
 doc/layout.png: $(BUILD)/6_final.def scripts/layout_picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(BUILD)/picture_final.log 2>&1
+	convert $@ -colors 64 PNG8:$@
+
+runs/layout_routed.png: $(BUILD)/6_final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(BUILD)/picture_routed.log 2>&1
 	convert $@ -colors 64 PNG8:$@
 
 # the floorplan check must fail on the bad layout of tests/cases/floorplan_bad
