@@ -17,7 +17,8 @@ proc read_parasitics {spef} {
 }
 
 proc misses {} {
-    list [expr {[sta::worst_slack -max -scene ss] < 0}] [expr {[sta::worst_slack -min -scene ff] < 0}] \
+    global eco_hold_target
+    list [expr {[sta::worst_slack -max -scene ss] < 0}] [expr {[sta::worst_slack -min -scene ff] < $eco_hold_target}] \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
 
@@ -36,6 +37,7 @@ set lines [list "before: [figures]"]
 if {[misses] eq {0 0 0 0}} {
     lappend lines "nothing to mend"
     write_db $build/5_1_eco.odb
+    write_def $build/5_1_eco.def
     # the copy takes the date of its making, or make would take it as stale
     file copy -force $build/5_route.spef $build/5_1_eco.spef
     file mtime $build/5_1_eco.spef [clock seconds]
@@ -58,7 +60,7 @@ if {[misses] eq {0 0 0 0}} {
     lassign [misses] setup_missed hold_missed slews capacitances
     if {$slews || $capacitances} { repair_design }
     if {$setup_missed} { repair_timing -setup -setup_margin 0 }
-    if {$hold_missed} { repair_timing -hold -hold_margin $hold_margin }
+    if {$hold_missed} { repair_timing -hold -hold_margin $eco_hold_target }
 
     # only new and resized cells move in legalization
     set changed {}
@@ -105,6 +107,7 @@ if {[misses] eq {0 0 0 0}} {
     global_connect
     check_placement
     write_db $build/5_1_eco.odb
+    write_def $build/5_1_eco.def
 
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/5_1_eco.spef

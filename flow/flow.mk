@@ -66,7 +66,7 @@ $(BUILD)/4_cts.odb: $(call hashes,$(BUILD)/3_place.odb flow/cts.tcl $(CORNER_FIL
 $(BUILD)/5_route.odb $(BUILD)/5_route.def $(BUILD)/5_route.spef &: $(call hashes,$(BUILD)/4_cts.odb flow/route.tcl $(CORNER_FILES) $(SDC_FILES))
 	$(call layout_stage,flow/route.tcl,$(BUILD)/5_route.log)
 
-$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.spef &: $(call hashes,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl $(CORNER_FILES) $(SDC_FILES))
+$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.def $(BUILD)/5_1_eco.spef &: $(call hashes,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl $(CORNER_FILES) $(SDC_FILES))
 	$(call layout_stage,flow/eco.tcl,$(BUILD)/5_1_eco.log)
 
 $(BUILD)/5_2_vt.odb: $(call hashes,$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.spef flow/vt_recovery.tcl $(CORNER_FILES) $(SDC_FILES))

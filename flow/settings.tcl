@@ -96,6 +96,11 @@ set setup_margin 15
 set hold_margin 2
 set route_hold_margin -0.5
 
+# the ECO pads hold at ff to this. Flat timing at the top reads hold inside a
+# block 4 to 6 ps worse than the block alone, so the block keeps at least 5 ps,
+# and the stage's own reading is 0.4 ps below sign-off's.
+set eco_hold_target 6
+
 # route
 set route_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
