@@ -62,5 +62,7 @@ test-check-placed: $(BUILD)/3_place.def
 		&& grep -q 'match nothing' $(BUILD)/check_placed_bad.log; then echo "placed check fails on the bad constraints as expected"; \
 	else echo "placed check did not fail as expected (exit $$status)"; exit 1; fi
 
-signoff: gds views
-	bash scripts/signoff.sh
+# the views are written side by side, each in a session of one thread
+signoff: gds
+	$(MAKE) --no-print-directory -j 4 views
+	bash scripts/signoff.sh $(SIGNOFF_ARGS)

@@ -124,19 +124,33 @@ test-check-floorplan:
 # written in a session with that corner alone, so that no view takes another
 # corner's delays
 VIEWS = $(BUILD)/views
-.PHONY: views
+VIEW_SESSION = $(PINNED) openroad -threads 1 -exit -no_init -no_splash
+.PHONY: views check-views test-check-views
 views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_tt.lib $(VIEWS)/$(TOP)_ff.lib \
-	$(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).sdc
+	$(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
+	$(VIEWS)/$(TOP)_vt_leakage.rst
 
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib &: $(BUILD)/6_final.def flow/views.tcl constraints/views.sdc
 	@mkdir -p $(VIEWS)
 	CHECK_DESIGN=$(BUILD)/6_final.def VIEW_CORNER=ss VIEW_LIB=$(VIEWS)/$(TOP)_ss.lib VIEW_LEF=$(VIEWS)/$(TOP).lef \
-		openroad -exit -no_init -no_splash flow/views.tcl > $(VIEWS)/ss.log 2>&1 || (tail -20 $(VIEWS)/ss.log; exit 1)
+		$(VIEW_SESSION) flow/views.tcl > $(VIEWS)/ss.log 2>&1 || (tail -20 $(VIEWS)/ss.log; exit 1)
 
 $(VIEWS)/$(TOP)_%.lib: $(BUILD)/6_final.def flow/views.tcl constraints/views.sdc
 	@mkdir -p $(VIEWS)
 	CHECK_DESIGN=$(BUILD)/6_final.def VIEW_CORNER=$* VIEW_LIB=$@ \
-		openroad -exit -no_init -no_splash flow/views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; exit 1)
+		$(VIEW_SESSION) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; exit 1)
+
+# one self-contained constraint file a mode, with the port budgets resolved
+# against the tree of this layout
+$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/6_final.def $(BUILD)/6_final.spef flow/views_sdc.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS)
+	CHECK_DESIGN=$(BUILD)/6_final.def VIEW_MODE=$* VIEW_SDC=$@ \
+		$(VIEW_SESSION) flow/views_sdc.tcl > $(VIEWS)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS)/sdc_$*.log; exit 1)
+
+$(VIEWS)/$(TOP)_vt_leakage.rst: $(BUILD)/5_1_eco.def $(BUILD)/6_final.def
+	@mkdir -p $(VIEWS)
+	$(MAKE) --no-print-directory -f scripts/checks.mk vt-leakage-report VT_LEAKAGE_BEFORE=$(BUILD)/5_1_eco.def \
+		VT_LEAKAGE_AFTER=$(BUILD)/6_final.def VT_LEAKAGE_REPORT=$@
 
 $(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
@@ -147,6 +161,25 @@ $(VIEWS)/$(TOP).v: $(BUILD)/6_final.v
 $(VIEWS)/$(TOP).spef: $(BUILD)/6_final.spef
 	@mkdir -p $(VIEWS)
 	cp $< $@
-$(VIEWS)/$(TOP).sdc: constraints/func.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
+
+# the netlist, parasitics, constraints and Liberty of the views, read alone in a
+# fresh timer session for each mode and corner
+check-views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+	@status=0; for session in func:ss func:ff shift:ss shift:ff; do \
+		mode=$${session%%:*}; corner=$${session##*:}; \
+		VIEWS=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PINNED) sta -no_init -exit scripts/read_views.tcl \
+			> $(VIEWS)/read_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -h '^views: ' $(VIEWS)/read_$${mode}_$$corner.log || { echo "views: FAIL, $$mode at $$corner did not finish"; status=1; }; \
+	done; exit $$status
+
+# the views check must fail on constraints without port budgets
+test-check-views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef
+	@mkdir -p $(BUILD)/views_bad
+	@ln -sf $(abspath $(VIEWS)/$(TOP).v) $(BUILD)/views_bad/$(TOP).v
+	@ln -sf $(abspath $(VIEWS)/$(TOP).spef) $(BUILD)/views_bad/$(TOP).spef
+	@cp tests/cases/placed_bad/clocks_only.sdc $(BUILD)/views_bad/$(TOP)_func.sdc
+	@VIEWS=$(BUILD)/views_bad VIEW_MODE=func VIEW_CORNER=ss $(PINNED) sta -no_init -exit scripts/read_views.tcl \
+		> $(BUILD)/views_bad/read.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^views: FAIL, .* unconstrained endpoints [1-9]' $(BUILD)/views_bad/read.log; then \
+		echo "views check fails on constraints without port budgets as expected"; \
+	else echo "views check did not fail as expected (exit $$status)"; exit 1; fi

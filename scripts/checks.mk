@@ -21,7 +21,7 @@ openroad_check = mkdir -p $(dir $(3)); \
 	grep -v -e '^\[' -e '^  [A-Za-z0-9_]*$$' $(3); \
 	[ $$status -eq 0 ] || { [ $$status -ne 124 ] || echo "timed out: $(1)"; exit 1; }
 
-.PHONY: check-scan check-xprop check-vt check-clock report-leakage test-checks
+.PHONY: check-scan check-xprop check-vt check-clock report-leakage vt-leakage-report test-checks
 
 check-scan:
 	SIMULATE='$(SIMULATE)' scripts/scan_shift $(CHECK_DESIGN) $(CHECKS)/scan
@@ -37,6 +37,15 @@ check-clock:
 
 report-leakage:
 	@$(call openroad_check,scripts/leakage.tcl,$(CHECK_DESIGN),$(CHECKS)/leakage/$(basename $(notdir $(CHECK_DESIGN))).log,CHECK_WORK=$(CHECKS)/leakage)
+
+# the databases before and after Vt recovery, read side by side
+VT_LEAKAGE_BEFORE ?= build/bp_slice/5_1_eco.def
+VT_LEAKAGE_AFTER ?= build/bp_slice/6_final.def
+VT_LEAKAGE_REPORT ?= build/bp_slice/views/bp_slice_vt_leakage.rst
+
+vt-leakage-report:
+	@OPENROAD_CHECK='$(OPENROAD_CHECK)' python3 scripts/vt_leakage_report.py --work $(CHECKS)/vt_leakage \
+		$(VT_LEAKAGE_BEFORE) $(VT_LEAKAGE_AFTER) $(VT_LEAKAGE_REPORT)
 
 # Each check must fail on its bad input with the reason given. A check that
 # passes there, or fails for another reason, fails this target.
@@ -63,6 +72,9 @@ ROUTED_DESIGN = $(firstword $(wildcard build/bp_slice/6_final.def build/bp_slice
 CLOCK_TARGETS = $(call openroad_check,scripts/clock_tree.tcl,$(ROUTED_DESIGN),$(TEST)/clock_targets.log,CLOCK_INSERTION_PS=100 CLOCK_SKEW_PS=5)
 CLOCK_TARGETS_FAILURE = ^clock tree: FAIL, clk insertion [0-9.]* ps over 100, clk skew [0-9.]* ps over 5
 LEAKAGE_FAILURE = ^leakage: FAIL, .* setup -[0-9.]* ps at SS
+VT_LEAKAGE = OPENROAD_CHECK='$(OPENROAD_CHECK)' python3 scripts/vt_leakage_report.py --work $(TEST)/vt_leakage \
+	tests/cases/vt_mix_bad/bp_slice.def tests/cases/vt_mix_bad/bp_slice.def $(TEST)/vt_leakage/report.rst
+VT_LEAKAGE_FAILURE = ^Vt and leakage report: FAIL, after recovery SLVT 40.0% over 35%, RVT 20.0% under 30%
 
 test-checks:
 	@mkdir -p $(TEST)/scan_faults $(TEST)/xprop_no_reset
@@ -76,6 +88,7 @@ test-checks:
 	@$(call expect_failure,Vt mix of a small layout,$(VT),$(TEST)/vt_mix.out,$(VT_FAILURE))
 	@$(call expect_failure,clock tree of a netlist without a tree,$(CLOCK),$(TEST)/clock_tree.out,$(CLOCK_FAILURE))
 	@$(call expect_failure,leakage report of a path that misses setup,$(LEAKAGE),$(TEST)/leakage.out,$(LEAKAGE_FAILURE))
+	@$(call expect_failure,Vt and leakage report with a small layout after recovery,$(VT_LEAKAGE),$(TEST)/vt_leakage.out,$(VT_LEAKAGE_FAILURE))
 ifneq ($(ROUTED_DESIGN),)
 	@$(call expect_failure,clock tree of $(notdir $(ROUTED_DESIGN)) against 100 and 5 ps,$(CLOCK_TARGETS),$(TEST)/clock_targets.out,$(CLOCK_TARGETS_FAILURE))
 else

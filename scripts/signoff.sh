@@ -4,14 +4,15 @@ config=signoff/bp_slice.toml
 out=build/signoff/bp_slice
 mkdir -p build/signoff
 
-signoff run $config --out $out | tee build/signoff/bp_slice.log
+# extra arguments, such as --record or --release, go to the command
+signoff run $config --out $out "$@" | tee build/signoff/bp_slice.log
 verdict=$(tail -1 build/signoff/bp_slice.log)
 
 design=build/bp_slice/6_final.def
 passed=0
 failed=0
-for check in check-scan check-xprop check-vt check-clock report-leakage; do
-    if make --no-print-directory -f scripts/checks.mk $check CHECK_DESIGN=$design > build/signoff/$check.log 2>&1; then
+for check in check-scan check-xprop check-vt check-clock report-leakage check-views; do
+    if make --no-print-directory $check CHECK_DESIGN=$design > build/signoff/$check.log 2>&1; then
         passed=$((passed + 1))
         echo "PASS $check"
     else

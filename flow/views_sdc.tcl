@@ -1,0 +1,59 @@
+set mode $::env(VIEW_MODE)
+set output $::env(VIEW_SDC)
+set corners {ss tt ff}
+set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
+set sdc_file [file join $constraints $mode.sdc]
+source [file join [file dirname [info script]] .. scripts read_design.tcl]
+
+if {!$::clock_tree_built} {
+    puts "FAIL [file tail $design] has no clock tree: [join $untreed {, }]"
+    exit 1
+}
+
+# the constraints as the timer holds them, with every helper resolved: port
+# delays as numbers from the reference pins that the budgets chose
+set body_file $output.body
+write_sdc -no_timestamp $body_file
+set handle [open $body_file]
+set body [read $handle]
+close $handle
+file delete $body_file
+
+set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $body]]
+if {![llength $references]} {
+    puts "FAIL no port delay counts from a register clock pin"
+    exit 1
+}
+
+# reasons of the exceptions and of the mode's case analysis, from the sources
+proc comments {file} {
+    set handle [open $file]
+    set lines [lmap line [split [read $handle] "\n"] { expr {[string match "#*" $line] ? $line : [continue]} }]
+    close $handle
+    return $lines
+}
+set handle [open $sdc_file]
+set sources [read $handle]
+close $handle
+set reasons [comments $sdc_file]
+foreach file {resets.sdc crossings.sdc} {
+    if {[string match "*$file*" $sources]} { lappend reasons {*}[comments [file join $constraints $file]] }
+}
+
+set commit [exec git rev-parse --short HEAD]
+if {[exec git status --porcelain --untracked-files=no] ne ""} { append commit " with uncommitted changes" }
+
+set handle [open $output w]
+puts $handle "# bp_slice, $mode mode, for the routed layout [file tail $design] of commit $commit"
+puts $handle "# written by flow/views_sdc.tcl from constraints/$mode.sdc; times in ps, loads in fF"
+puts $handle "#"
+puts $handle "# Port budgets count from the register clock pin whose arrival lies nearest the"
+puts $handle "# mean arrival of its clock at SS, TT and FF, so they follow the tree's latency:"
+foreach reference $references { puts $handle "#   $reference" }
+puts $handle "#"
+foreach line $reasons { puts $handle $line }
+puts $handle ""
+puts -nonewline $handle $body
+close $handle
+
+puts "view sdc: $mode, [llength [regexp -all -inline {\nset_input_delay } $body]] input and [llength [regexp -all -inline {\nset_output_delay } $body]] output delays, [llength $references] reference pins, [file tail $output]"
