@@ -447,6 +447,11 @@ and clock wires on M6 and M7 did not remove a level (run 5 in the run records),
 and LVT buffers would meet 300 ps only by leaving the RVT tree that the rest of
 the product uses, so the target allows for the seventh cell.
 
+Hold at FF is padded to 6 ps after routing. Flat timing at the top reads hold
+inside an ASAP7 block 4 to 6 ps worse than the block alone, so the block keeps
+at least 5 ps at sign-off, and the layout's own timing reads about 0.4 ps less
+than sign-off's.
+
 Every flip-flop but the six of the three reset synchronizers is a scan flop.
 The chains are stitched by placement after a first global placement: chains 0
 to 7 in the ``clk`` domain, balanced within 5%, and chain 8 in the ``hclk``
