@@ -10,6 +10,12 @@ if {!$::clock_tree_built} {
     exit 1
 }
 
+# OpenSTA passes no clock edge through a clock gate whose test enable is held
+# at 1, which would leave every gated register of the shift mode untimed. The
+# view leaves scan_en free instead, so each flip-flop's functional input is
+# timed at the shift period beside its scan input.
+if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
+
 # the constraints as the timer holds them, with every helper resolved: port
 # delays as numbers from the reference pins that the budgets chose
 set body_file $output.body
@@ -51,6 +57,12 @@ puts $handle "# Port budgets count from the register clock pin whose arrival lie
 puts $handle "# mean arrival of its clock at SS, TT and FF, so they follow the tree's latency:"
 foreach reference $references { puts $handle "#   $reference" }
 puts $handle "#"
+if {$mode eq "shift"} {
+    puts $handle "# scan_en is left free, although the tester holds it high while it shifts,"
+    puts $handle "# because OpenSTA passes no clock edge through a clock gate whose test enable"
+    puts $handle "# is held at 1. The functional inputs are then timed at the shift period too."
+    puts $handle "#"
+}
 foreach line $reasons { puts $handle $line }
 puts $handle ""
 puts -nonewline $handle $body

@@ -19,7 +19,7 @@ for check in check-scan check-xprop check-vt check-clock report-leakage check-vi
         failed=$((failed + 1))
         echo "FAIL $check"
     fi
-    grep -h -E '^[a-z ]+: (PASS|FAIL)' build/signoff/$check.log | sed 's/^/    /'
+    grep -h -E '^[A-Za-z -]+: (PASS|FAIL)' build/signoff/$check.log | sed 's/^/    /'
 done
 
 echo "$verdict"
