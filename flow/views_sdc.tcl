@@ -13,8 +13,12 @@ if {!$::clock_tree_built} {
 # OpenSTA passes no clock edge through a clock gate whose test enable is held
 # at 1, which would leave every gated register of the shift mode untimed. The
 # view leaves scan_en free instead, so each flip-flop's functional input is
-# timed at the shift period beside its scan input.
-if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
+# timed at the shift period beside its scan input. scan_en stays high for the
+# whole shift, so paths from it are false, as the case analysis had them.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+}
 
 # the constraints as the timer holds them, with every helper resolved: port
 # delays as numbers from the reference pins that the budgets chose
@@ -61,6 +65,7 @@ if {$mode eq "shift"} {
     puts $handle "# scan_en is left free, although the tester holds it high while it shifts,"
     puts $handle "# because OpenSTA passes no clock edge through a clock gate whose test enable"
     puts $handle "# is held at 1. The functional inputs are then timed at the shift period too."
+    puts $handle "# Paths from scan_en are false, because it does not change during the shift."
     puts $handle "#"
 }
 foreach line $reasons { puts $handle $line }
