@@ -12,12 +12,16 @@ if {!$::clock_tree_built} {
 
 # OpenSTA passes no clock edge through a clock gate whose test enable is held
 # at 1, which would leave every gated register of the shift mode untimed. The
-# view leaves scan_en free instead, so each flip-flop's functional input is
-# timed at the shift period beside its scan input. scan_en stays high for the
-# whole shift, so paths from it are false, as the case analysis had them.
+# view holds the scan enable of each flip-flop at 1 instead of the port, so
+# the clock gates pass the clock. The port's budget is given against both
+# clocks, but it stays high for the whole shift, so it has no crossing.
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
+    set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input"]
+    set scan_enables [lsearch -all -inline -glob [lmap pin $scan_enables { get_full_name $pin }] */SE]
+    set_case_analysis 1 [get_pins $scan_enables]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+    set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # the constraints as the timer holds them, with every helper resolved: port
@@ -62,10 +66,10 @@ puts $handle "# mean arrival of its clock at SS, TT and FF, so they follow the t
 foreach reference $references { puts $handle "#   $reference" }
 puts $handle "#"
 if {$mode eq "shift"} {
-    puts $handle "# scan_en is left free, although the tester holds it high while it shifts,"
-    puts $handle "# because OpenSTA passes no clock edge through a clock gate whose test enable"
-    puts $handle "# is held at 1. The functional inputs are then timed at the shift period too."
-    puts $handle "# Paths from scan_en are false, because it does not change during the shift."
+    puts $handle "# The tester holds scan_en high while it shifts. The case analysis is set on"
+    puts $handle "# the scan enable pin of every flip-flop, not on the port, because OpenSTA"
+    puts $handle "# passes no clock edge through a clock gate whose test enable is held at 1."
+    puts $handle "# scan_en does not change during the shift, so it has no crossing."
     puts $handle "#"
 }
 foreach line $reasons { puts $handle $line }
