@@ -6,7 +6,7 @@ Commit 36c38a4, from a clean checkout with ``build/`` empty, 8 threads:
 views 15, the sign-off command 22, the project's own checks 17). The command
 gave SIGNOFF PASS on the outline of the locked limits, and five of the six own
 checks passed. The sixth, the new read-back of the hand-off views, failed in
-mode ``shift`` and was mended at 0ece800 (below). Run 7 repeats the whole run
+mode ``shift`` and was mended at f4bb9d6 (below). Run 7 repeats the whole run
 on the mended commit.
 
 ::
@@ -148,9 +148,23 @@ itself, which explains the 5.7 ps of setup at SS. In ``shift`` the session
 found 16,257 endpoints without a constraint. The shift SDC holds ``scan_en`` at
 1 by case analysis, and OpenSTA passes no clock edge through a clock gate whose
 test enable is held at 1, so every gated register lost its clock. Sign-off
-times those registers. From 0ece800 the shift view leaves ``scan_en`` free and
-says why in its head, so the functional inputs are timed at the shift period
-too. Run 7 reads the mended view.
+times those registers. Two changes to the view did not serve:
+
+==========  ===========================================  ==========================================
+Commit      Shift view                                   Read back at SS
+==========  ===========================================  ==========================================
+0ece800     ``scan_en`` free                             setup -1,745 ps, from ``scan_en`` launched
+                                                         on ``hclk`` to a ``clk`` register's ``SE``,
+                                                         against the 1 ns crossing bound
+52b2453     ``scan_en`` free, paths from it false        9,207 scan enable inputs unconstrained
+f4bb9d6     case analysis on the ``SE`` pin of each of   no unconstrained endpoint, setup
+            the 9,120 scan flip-flops, ``scan_en``'s     +785.8 ps, hold +31.3 ps
+            crossings false
+==========  ===========================================  ==========================================
+
+The last form matches the mode: every flip-flop takes its scan input, the clock
+gates pass the clock, and the port stays high for the whole shift, so it has no
+crossing. Its head says why. Run 7 reads it.
 
 Not checked
 -----------
