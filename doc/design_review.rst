@@ -18,7 +18,7 @@ R1      One 131-beat packet per slice and view      serious   One shared packet 
 R2      A one-cycle bubble at a view change puts    serious   Reads on even and writes on odd enabled     ``gaps`` (gaps of 1 to 8 cycles
         column 0's read on column 510's write in              cycles, columns start on an even count,     at view boundaries), with the
         accumulator bank 0                                    assertion in the bank wrapper               bank wrapper assertion
-R3      LANES = 8 misses 0.7 (rows 0 and 8 share   serious   LANES chosen among values whose modelled     cycle model for LANES = 2, 4, 8
+R3      LANES = 8 misses 0.7 (rows 0 and 8 share    serious   LANES chosen among values whose modelled    cycle model for LANES = 2, 4, 8
         bank 0 at row steps of 8/7 and more)                  rate reaches 0.7, then by cell count        in the specification, ``workload``
 R4      The word served first in a conflict is      serious   Capture registers that load when the word   ``conflict`` (row step near 2.7,
         lost when the pipeline advances, and the              lands, a served mask cleared when the       with loader-priority stalls)

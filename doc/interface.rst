@@ -113,28 +113,28 @@ writes. All registers reset to zero, so STATUS reads 0x100 after a reset
 (IDLE set). Signed fields read back as written, without sign extension. Writes
 to STATUS are accepted, and its read-only bits ignore them.
 
-=======  ==============  ======  ====================================================
-Offset   Name            Access  Content
-=======  ==============  ======  ====================================================
-0x000    CTRL            RW      bit 0 ENABLE
-0x004    STATUS          W1C/RO  bit 0 TILE_DONE (W1C), bit 1 PACKET_ERROR (W1C),
-                                 bit 8 IDLE (RO), bit 9 TILE_OPEN (RO)
-0x008    IRQ_ENABLE      RW      bit 0 TILE_DONE, bit 1 PACKET_ERROR
-0x00C    SLICE_INDEX     RW-G    bits 3:0
-0x010    TILE_X0         RW-G    bits 11:0, signed
-0x014    TILE_Y0         RW-G    bits 11:0, signed
-0x018    TILE_Z0         RW-G    bits 15:0, signed Q12.4
-0x01C    SOURCE_RADIUS   RW-G    bits 11:0
-0x020    COLUMN_SCALE    RW-G    bits 11:0
-0x024    ROW_SCALE       RW-G    bits 11:0
-0x028    CENTER_COLUMN   RW-G    bits 17:0, Q10.8
-0x02C    CENTER_ROW      RW-G    bits 17:0, Q10.8
-0x030    SLICE_PITCH     RW-G    bits 11:0, Q4.8
-0x034    ROW_TILT        RW-G    bits 11:0, signed Q0.12
-0x038    VIEW_COUNT      RO      bits 15:0, views accumulated since reset, wrapping
-0x03C    TILE_COUNT      RO      bits 15:0, tiles drained since reset, wrapping
-0x100    PI_TABLE[0..31] RW-G    entry i at 0x100 + 4i: bits 31:16 HI, 15:0 LO
-=======  ==============  ======  ====================================================
+=======  ===============  ======  ====================================================
+Offset   Name             Access  Content
+=======  ===============  ======  ====================================================
+0x000    CTRL             RW      bit 0 ENABLE
+0x004    STATUS           W1C/RO  bit 0 TILE_DONE (W1C), bit 1 PACKET_ERROR (W1C),
+                                  bit 8 IDLE (RO), bit 9 TILE_OPEN (RO)
+0x008    IRQ_ENABLE       RW      bit 0 TILE_DONE, bit 1 PACKET_ERROR
+0x00C    SLICE_INDEX      RW-G    bits 3:0
+0x010    TILE_X0          RW-G    bits 11:0, signed
+0x014    TILE_Y0          RW-G    bits 11:0, signed
+0x018    TILE_Z0          RW-G    bits 15:0, signed Q12.4
+0x01C    SOURCE_RADIUS    RW-G    bits 11:0
+0x020    COLUMN_SCALE     RW-G    bits 11:0
+0x024    ROW_SCALE        RW-G    bits 11:0
+0x028    CENTER_COLUMN    RW-G    bits 17:0, Q10.8
+0x02C    CENTER_ROW       RW-G    bits 17:0, Q10.8
+0x030    SLICE_PITCH      RW-G    bits 11:0, Q4.8
+0x034    ROW_TILT         RW-G    bits 11:0, signed Q0.12
+0x038    VIEW_COUNT       RO      bits 15:0, views accumulated since reset, wrapping
+0x03C    TILE_COUNT       RO      bits 15:0, tiles drained since reset, wrapping
+0x100    PI_TABLE[0..31]  RW-G    entry i at 0x100 + 4i: bits 31:16 HI, 15:0 LO
+=======  ===============  ======  ====================================================
 
 RW-G registers can be written only while the slice is disabled, and read at any
 time. IDLE is set when no view is being loaded or walked and no drain is in
