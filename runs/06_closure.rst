@@ -44,20 +44,20 @@ Changes since run 4
 * The README picture shows the floorplan, and ``layout_routed.png`` here keeps
   the routed view.
 
-============================================  ==================  ==================
-Figure                                        Run 4               Run 6
-============================================  ==================  ==================
-Setup at SS, ``func``, sign-off               +14.2 ps            +16.1 ps
-Hold at FF, ``func`` and ``shift``, sign-off  +3.1 ps             +10.5 ps
-Setup at SS, ``shift``, sign-off              +772.8 ps           +786.7 ps
-Cells placed                                  51,319              52,836
-Standard-cell area                            8,133.7 um2         8,251.5 um2
-SLVT and RVT shares                           9.2% and 31.0%     6.3% and 31.0%
-Standard-cell leakage at TT, after recovery   66.1 uW             53.1 uW
-Clock insertion, latest register at SS        337.8 ps (fail)     339 ps (pass)
-Power at the workload, estimate               70.4 mW             70.5 mW
-IR drop, VDD and VSS, estimate                1.53% and 1.29%    1.53% and 1.29%
-============================================  ==================  ==================
+============================================  ===============  ===============
+Figure                                        Run 4            Run 6
+============================================  ===============  ===============
+Setup at SS, ``func``, sign-off               +14.2 ps         +16.1 ps
+Hold at FF, ``func`` and ``shift``, sign-off  +3.1 ps          +10.5 ps
+Setup at SS, ``shift``, sign-off              +772.8 ps        +786.7 ps
+Cells placed                                  51,319           52,836
+Standard-cell area                            8,133.7 um2      8,251.5 um2
+SLVT and RVT shares                           9.2% and 31.0%   6.3% and 31.0%
+Standard-cell leakage at TT, after recovery   66.1 uW          53.1 uW
+Clock insertion, latest register at SS        337.8 ps (fail)  339 ps (pass)
+Power at the workload, estimate               70.4 mW          70.5 mW
+IR drop, VDD and VSS, estimate                1.53% and 1.29%  1.53% and 1.29%
+============================================  ===============  ===============
 
 Recovery moved 2,641 SLVT and 3,951 LVT cells to RVT, against 1,233 and 4,888 in
 run 4. The hold buffers left more setup slack on the short paths, so more SLVT

@@ -14,8 +14,12 @@ Run  Commit   Stage reached  Setup (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  Ar
 3    975f1f3  sign-off       +12.5 s/o   0         +9.1 s/o    0         15   8,219     ``03_first_signoff.rst``
 4    c1f3cb4  sign-off PASS  +14.2 s/o   0         +3.1 s/o    0         0    8,134     ``04_signoff_pass.rst``
 5    db49394  clock tree     +15.6       0         +6.1        n/a       n/a  n/a       ``05_clock_insertion.rst``
+6    36c38a4  sign-off PASS  +16.1 s/o   0         +10.5 s/o   0         0    8,251     ``06_closure.rst``
+7    954d5c7  release        +16.1 s/o   0         +10.5 s/o   0         0    8,251     ``07_release.rst``
 ===  =======  =============  ==========  ========  ==========  ========  ===  ========  ====================================
 
 "s/o" marks the sign-off command's figure. The DRC column counts markers in
 rules that stock blocks do not break. ``signoff.csv`` holds the main figures of
-run 4, written by ``signoff run --record``.
+run 7, written by ``signoff run --record``. Run 6 passed sign-off but one own
+check, and run 7 repeated it whole. ``layout_routed.png`` is the routed view of
+the layout of runs 6 and 7.
