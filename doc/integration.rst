@@ -1,36 +1,164 @@
 Integration notes
 =================
 
-``bp_slice`` is delivered as a hard macro. The processor places sixteen
-copies. This page lists what the top level must provide and what it can rely
-on. ``make views`` writes the hand-off views of the final layout into
-``build/bp_slice/views/``:
+``bp_slice`` is delivered as a hard macro, and the processor places sixteen
+copies. This page gives what the top level must provide and what it can rely
+on, for the layout of release 1.0 (commit 954d5c7, run 7 in the run
+records). Every figure below comes from that run unless another source is
+named.
 
-====================  ========================================================
-File                  Content
-====================  ========================================================
-``bp_slice.gds``      layout, with the ASAP7 cells as instances and the SRAMs
-                      as empty cells of the kit's abstract
-``bp_slice.lef``      abstract with pins and obstructions
-``bp_slice_ss.lib``   timing view at SS, 0.63 V, 100 C
-``bp_slice_tt.lib``   timing view at TT
-``bp_slice_ff.lib``   timing view at FF
-``bp_slice.v``        routed netlist, without fill and taps
-``bp_slice.spef``     extracted parasitics
-``bp_slice.sdc``      the constraints of mode ``func``
-====================  ========================================================
+Hand-off views
+--------------
 
-Each timing view is written in a session with its corner alone, from
-constraints without the block's drivers, loads and derates, because the top
-applies its own. The SRAMs have typical timing views only, so paths through them
-are estimates at every corner.
+``make views`` writes the views of the final layout into
+``build/bp_slice/views/``. None of them is committed.
 
-Clocks and resets
------------------
+===========================  ==================================================
+File                         Content
+===========================  ==================================================
+``bp_slice.gds``             layout, with the ASAP7 cells as instances and the
+                             SRAMs as the kit's empty cells
+``bp_slice.lef``             abstract with pins, obstructions and the keep-out
+``bp_slice_ss.lib``          timing view at SS (0.63 V, 100 C)
+``bp_slice_tt.lib``          timing view at TT
+``bp_slice_ff.lib``          timing view at FF
+``bp_slice.v``               routed netlist, without fill and taps
+``bp_slice.spef``            extracted parasitics of the routed layout
+``bp_slice_func.sdc``        constraints of mode ``func``, self-contained
+``bp_slice_shift.sdc``       constraints of mode ``shift``, self-contained
+``bp_slice_vt_leakage.rst``  Vt mix and standard-cell leakage before and after
+                             Vt recovery, with the worst slack at each point
+===========================  ==================================================
+
+Each timing view is written in a session with its corner alone, so that no view
+takes another corner's delays. Its constraints leave out the block's drivers,
+loads and derates, because the top applies its own, and in particular no
+driving cell is counted into the clock arcs. The two SDC files name no other
+file and no helper. Their port delays are numbers counted from a register clock
+pin given with ``-reference_pin``, and their head lists the reasons of every
+exception. ``make check-views`` reads the netlist, the SPEF, each SDC and the
+kit's Liberty in a fresh timer session for each mode at SS and FF.
+
+Outline and pins
+----------------
+
+The outline is 227.448 by 162.540 um (36,969 um2), with core and die equal and
+the origin at the lower-left corner. Signal pins lie on M4 to M7:
+
+=======================  =====  =========  =====  ======  =============
+Pins                     Edge   Direction  Count  Layers  Position (um)
+=======================  =====  =========  =====  ======  =============
+``s_proj_tdata[127:0]``  west   input      128    M4, M6  45.8 to 118.5
+``s_proj_tready``        west   output     1      M4      79.5
+``s_proj_tvalid``        west   input      1      M4      80.5
+``s_proj_tlast``         west   input      1      M4      82.0
+``m_vox_tdata[127:0]``   east   output     128    M4, M6  86.1 to 95.0
+``m_vox_tlast``          east   output     1      M6      95.1
+``m_vox_tready``         east   input      1      M4      95.1
+``m_vox_tvalid``         east   output     1      M6      95.2
+``s_ahb_htrans[1:0]``    south  input      2      M7      16.7 to 26.6
+``scan_in[8:0]``         south  input      9      M5, M7  16.8 to 194.1
+``s_ahb_hrdata[31:0]``   south  output     32     M5, M7  21.6 to 30.0
+``s_ahb_hwdata[31:0]``   south  input      32     M5, M7  23.6 to 27.0
+``s_ahb_haddr[11:0]``    south  input      12     M5, M7  23.6 to 27.1
+``s_ahb_hwrite``         south  input      1      M7      25.9
+``s_ahb_hsel``           south  input      1      M5      26.7
+``s_ahb_hready``         south  input      1      M7      26.7
+``s_ahb_hsize[2:0]``     south  input      3      M7      26.8 to 27.3
+``hclk``                 south  input      1      M5      26.8
+``hresetn``              south  input      1      M5      27.9
+``s_ahb_hresp``          south  output     1      M7      28.1
+``s_ahb_hreadyout``      south  output     1      M5      28.3
+``rst_n``                south  input      1      M5      28.7
+``irq``                  south  output     1      M7      29.4
+``test_mode``            south  input      1      M5      29.4
+``clk``                  south  input      1      M7      56.0
+``scan_out[8:0]``        south  output     9      M5, M7  82.3 to 83.3
+``scan_en``              south  input      1      M5      89.3
+=======================  =====  =========  =====  ======  =============
+
+Positions are y on the west and east edges and x on the south edge. No pin is
+on the north edge.
+
+The 25 by 25 um square at the north-east corner (x from 202.448 to 227.448 um,
+y from 137.540 to 162.540 um) is kept for the chip's process and thermal
+monitor. It holds no cell, no row and no shape on M1 to M7, supply included, as
+the floorplan check in CI confirms on every placement. The abstract obstructs
+M1 to M7 over the whole outline, and writes the square's own M1 to M7
+obstructions out as well, so a top that places the monitor in the square must
+let it overlap the block there, for example by cutting the square out of the
+obstructions in its copy of the abstract.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M9: upright straps 1.6 um wide over the whole
+height, ``VSS`` at x = 4.2 + 21.6 k um (eleven straps) and ``VDD`` at
+x = 15.0 + 21.6 k um (ten straps), so the two rails alternate every 10.8 um.
+Below them the block's M8 straps, also 1.6 um wide, run east to west at
+y = 5.113 + 10.8 k um and alternate between the rails. The M8 and M9 mesh is the
+only metal that crosses the keep-out. The top must land its supply on every M9
+pin over its length. The abstract obstructs M8 only along the block's straps,
+and M9 only by its pins.
+
+Clocks
+------
 
 ``clk`` (1.000 ns) and ``hclk`` (2.000 ns) enter at the south edge and are
-asynchronous to each other. The block's own tree starts at each clock pin, so
-the top must balance to the clock latencies given in the block's Liberty views.
+asynchronous to each other. Each has its own tree of RVT buffers inside the
+block. The insertion delay from the clock pin to the registers, read from the
+Liberty views, is:
+
+========  ======  =============  ===========
+Clock     Corner  Earliest (ps)  Latest (ps)
+========  ======  =============  ===========
+``clk``   SS      192.0          303.9
+``clk``   TT      138.0          218.8
+``clk``   FF      107.0          171.4
+``hclk``  SS      86.0           99.5
+``hclk``  TT      61.2           70.5
+``hclk``  FF      47.4           54.5
+========  ======  =============  ===========
+
+These views are written without derates. Sign-off, with 5% derates, measures
+the mean arrival at the registers, from which the port budgets count, at
+316.9 ps (SS), 226.1 ps (TT) and 174.8 ps (FF) for ``clk``, and at 108.0, 75.7
+and 57.6 ps for ``hclk``. The top balances its own tree to the block's clock
+pins so that the arrival at the block's registers (the arrival at its pin plus
+the figures above) matches the arrival at the top registers that talk to the
+block.
+
+Port budgets
+------------
+
+Each budget is the part of the clock period that the block's own logic may use
+at a port, counted from the clock arrival at the block's registers. The
+constraints take that arrival at the register whose latency lies nearest the
+mean of its clock's registers (``-reference_pin`` in the SDC), so a budget moves
+with the block's tree and not with its clock pin.
+
+=========================  =============  =========  ==========  ===========
+Ports                      Clock          Mode       Input (ps)  Output (ps)
+=========================  =============  =========  ==========  ===========
+``s_proj_*``               ``clk``        ``func``   500         500
+``m_vox_*``                ``clk``        ``func``   400         400
+``s_ahb_*``, ``irq``       ``hclk``       ``func``   900         900
+``scan_in``, ``scan_out``  chain's clock  ``func``   200         200
+every port                 both           ``shift``  2,000       2,000
+=========================  =============  =========  ==========  ===========
+
+Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF in the
+block's own sign-off. The minimum delay at every port is 0 ps, so the block
+meets hold with a top register clocked at the same arrival as its own.
+
+Inside the block hold at FF has 10.5 ps of slack at sign-off. Flat timing
+at the top reads hold inside an ASAP7 block 4 to 6 ps worse than the block
+alone (the sign-off command's closing notes, ASAP7 blocks at size), and the
+block keeps at least 5 ps for that.
+
+Resets
+------
+
 Both resets are asserted asynchronously and released inside the block by its
 reset synchronizers, so they need no timing at the top beyond a maximum delay
 of 1.0 ns. ``rst_n`` and ``hresetn`` can be asserted independently, with the
@@ -45,8 +173,7 @@ keeps one taken flag per slice: a slice's valid falls once that slice has taken
 the current beat, and the source moves to the next beat when every slice has
 taken it. The sixteen ``s_proj_tready`` outputs must not be joined into one
 ready, because a slice that was ready would then take a repeated beat twice.
-The budgets (500 ps in and out, counted from the mean clock arrival at the
-block's registers) leave no time for a sixteen-way AND between a ready and a
+The 500 ps budgets leave no time for a sixteen-way AND between a ready and a
 valid in one cycle.
 
 After a system reset the source sends a header first. A slice that is reset
@@ -60,28 +187,72 @@ slices whose window ends beyond C discard it and flag a packet error.
 Voxel stream and configuration
 ------------------------------
 
-The voxel stream is an ordinary AXI4-Stream manager, with 400 ps budgets. The
-AHB-Lite port is a subordinate with 900 ps budgets on ``hclk``, and ``irq`` is a
-level output in the ``hclk`` domain.
+The voxel stream is an ordinary AXI4-Stream manager. The AHB-Lite port is a
+subordinate on ``hclk``, and ``irq`` is a level output in the ``hclk`` domain.
 
-Floorplan and power
--------------------
+Power and IR drop
+-----------------
 
-The block reserves a 25 by 25 um square at its north-east corner for the chip's
-process and thermal monitor. It holds no cell and no shape on M1 to M7, and only
-the M8 and M9 supply mesh crosses it. Signal pins are on M4 to M7, on the edges
-given in the interface specification. Supply pins ``VDD`` and ``VSS`` are on M9.
-The top must connect its M9 or upper mesh to them over the whole block.
+At the workload run (``workload`` of the testbench, 1.0 GHz, TT) the block
+draws 70.5 mW, of which 48.9 mW is the SRAMs' (their Liberty figures plus the
+specification's 1.5 mW for each row bank and 4 mW for each accumulator bank)
+and 1.35 mW is leakage, nearly all of it the SRAMs'. These figures are estimates, because the SRAMs' views are
+typical only.
 
-The static drop inside the block stays within 3% of the supply on each rail at
-the workload's power with 1.5 mW for each row bank and 4 mW for each
-accumulator bank. The top's own drop adds to it, so the chip's budget must
-allow for both.
+With the supply ideal at every M9 pin, the static drop inside the block at that
+power is:
 
-Test
+====  ==========  ======  ============================  ==============================
+Rail  Drop        Share   Worst place                   Left to the top of the 3%
+====  ==========  ======  ============================  ==============================
+VDD   10.7 mV     1.53%   row bank 4, (8.4, 21.2) um    1.47% (10.3 mV)
+VSS   9.05 mV     1.29%   row bank 1, (40.1, 141.3) um  1.71% (11.9 mV)
+====  ==========  ======  ============================  ==============================
+
+The drops add, so the chip's grid from its bumps down to these pins must stay
+within the share left to the top on each rail.
+
+Scan
 ----
 
-Nine scan chains: chains 0 to 7 in the ``clk`` domain and chain 8 in the
-``hclk`` domain, shifted at 100 MHz with ``scan_en`` and ``test_mode`` high.
-In ``test_mode`` the reset synchronizers are bypassed, so the resets are
-controlled directly from their pins.
+Every flip-flop but the six of the three reset synchronizers is on one of
+nine scan chains, stitched by placement:
+
+======  ========  ==========  ================================  ==================================
+Chains  Clock     Flip-flops  Scan inputs                       Scan outputs
+======  ========  ==========  ================================  ==================================
+0 to 7  ``clk``   1,127 each  ``scan_in[0]`` to ``scan_in[7]``  ``scan_out[0]`` to ``scan_out[7]``
+8       ``hclk``  104         ``scan_in[8]``                    ``scan_out[8]``
+======  ========  ==========  ================================  ==================================
+
+To shift, the tester holds ``test_mode`` high, which bypasses the reset
+synchronizers, keeps ``rst_n`` and ``hresetn`` high, raises ``scan_en``, and
+clocks ``clk`` and ``hclk`` at up to 100 MHz. The scan flip-flops give their
+state inverted on QN, so the flip-flops along a chain hold the shifted bit and
+its complement in turn. Each chain of odd length ends in an inverter, so after
+as many shifts as it has flip-flops a chain gives back at its output exactly
+the bits that entered it. ``scan_en`` low returns every flip-flop to its
+functional input for the capture cycle. The project's scan shift check
+simulates this on the routed netlist (run 7).
+
+Estimates and what was not checked
+----------------------------------
+
+* The SRAMs have typical timing and power views only. Paths through them are
+  timed at every corner from the typical view with a 10% derate, and their power
+  and leakage come from that view, so these figures are estimates.
+* The kit holds no layout of the SRAMs. They are empty cells in the GDS, black
+  boxes to DRC and LVS, and only their place, pins and supply connections are
+  checked.
+* DRC runs the flow's deck on the sign-off command's draw of 10 um windows
+  (79 of the die's 391 windows), not on the whole die.
+* Power is that of the workload run at TT, with activity from a simulation
+  without cell delays, so glitch power is left out.
+* The static IR drop is computed with the supply ideal at every M9 pin.
+* The hand-off shift constraints hold the scan enable pin of every scan
+  flip-flop at 1, in place of the ``scan_en`` port that sign-off's shift mode
+  holds, because OpenSTA passes no clock edge through a clock gate whose test
+  enable is held at 1.
+* The hold margin left for the top rests on the sign-off command's note that
+  flat timing reads hold inside an ASAP7 block 4 to 6 ps worse than the block
+  alone. No top level was timed with this block.

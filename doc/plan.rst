@@ -36,23 +36,23 @@ which the voxel pitch is 1 in x, y and z.
 
 The tile is placed by registers of the slice:
 
-=============  ======  ===========  ===============================================
-Register       Width   Format       Meaning
-=============  ======  ===========  ===============================================
-TILE_X0        12      signed       x of column x = 0, in voxels
-TILE_Y0        12      signed       y of column y = 0, in voxels
-TILE_Z0        16      signed Q12.4 z of slice 0, in voxels
-SLICE_PITCH    12      Q4.8         z distance between slices (DZ)
-SOURCE_RADIUS  12      unsigned     source to rotation axis (R), in voxels
-COLUMN_SCALE   12      unsigned     source to detector distance in column pitches
-                                    per voxel (DU)
-ROW_SCALE      12      unsigned     the same in row pitches per voxel (DV)
-CENTER_COLUMN  18      Q10.8        detector column of the central ray (UC)
-CENTER_ROW     18      Q10.8        detector row of the central ray (VC)
-ROW_TILT       12      signed Q0.12 detector rows per column of the helical tilt
-SLICE_INDEX    4       unsigned     which window column of the header is this
-                                    slice's
-=============  ======  ===========  ===============================================
+=============  ======  ============  ===============================================
+Register       Width   Format        Meaning
+=============  ======  ============  ===============================================
+TILE_X0        12      signed        x of column x = 0, in voxels
+TILE_Y0        12      signed        y of column y = 0, in voxels
+TILE_Z0        16      signed Q12.4  z of slice 0, in voxels
+SLICE_PITCH    12      Q4.8          z distance between slices (DZ)
+SOURCE_RADIUS  12      unsigned      source to rotation axis (R), in voxels
+COLUMN_SCALE   12      unsigned      source to detector distance in column pitches
+                                     per voxel (DU)
+ROW_SCALE      12      unsigned      the same in row pitches per voxel (DV)
+CENTER_COLUMN  18      Q10.8         detector column of the central ray (UC)
+CENTER_ROW     18      Q10.8         detector row of the central ray (VC)
+ROW_TILT       12      signed Q0.12  detector rows per column of the helical tilt
+SLICE_INDEX    4       unsigned      which window column of the header is this
+                                     slice's
+=============  ======  ============  ===============================================
 
 Projection stream
 -----------------
@@ -230,8 +230,8 @@ s00 = S(r, c), s01 = S(r, c + 1), s10 = S(r + 1, c) and s11 = S(r + 1, c + 1):
 
 a equals s00 * (256 - fu) + s01 * fu exactly, and the same holds for b and p, so
 no width is exceeded. The contribution always fits in 24 bits signed, because
-|p| <= 2^31 and w < 2^16. It is the sample times the weight with six fractional
-bits. A dropped voxel contributes 0.
+the magnitude of p is at most 2^31 and w < 2^16. It is the sample times the
+weight with six fractional bits. A dropped voxel contributes 0.
 
 Accumulation and drain
 ----------------------
@@ -357,7 +357,8 @@ every column. LANES = 2 and 4 reach 0.7. The first synthesis of the whole slice
 at LANES = 4 gives 47,851 cells, of which the four lanes take 20,748 (about
 5,190 each). Two lanes fewer would leave about 37,500 cells, by subtraction and
 not by synthesis, so LANES = 4, the value nearest 50,000
-cells, is chosen. The bench's workload run measures 0.8514 at LANES = 4.
+cells, is chosen. The bench's workload run measures 0.8514 at LANES = 4
+(sign-off, run 7).
 
 Clocks and resets
 -----------------
