@@ -245,7 +245,7 @@ Estimates and what was not checked
   boxes to DRC and LVS, and only their place, pins and supply connections are
   checked.
 * DRC runs the flow's deck on the sign-off command's draw of 10 um windows
-  (79 of the die's 391 windows), not on the whole die.
+  (three draws of 79 of the die's 391 windows), not on the whole die.
 * Power is that of the workload run at TT, with activity from a simulation
   without cell delays, so glitch power is left out.
 * The static IR drop is computed with the supply ideal at every M9 pin.

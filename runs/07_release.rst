@@ -79,6 +79,8 @@ and 1.29% on VSS, both estimates.
 Not checked
 -----------
 
-DRC ran on 79 of the 391 windows of 10 um. The SRAMs have no layout, and their
+DRC ran on 79 of the 391 windows of 10 um. Two further draws on the same GDS
+(``signoff run --only drc --seed 2`` and ``--seed 3``) also passed, with no
+judged marker. How far the three draws overlap was not counted. The SRAMs have no layout, and their
 timing and power views are typical only. No top level was timed with the
 block's views.

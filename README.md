@@ -29,7 +29,7 @@ signed off at 1.0 GHz at the SS corner.
 | Hold margin for the top (plan) | at least 5 ps at FF | +10.5 ps | sign-off, run 7 |
 | Coverage, lines and branches | at least 90% | 100% and 100% | sign-off, run 7 |
 | Mutants, all and control | 85% and 70% | 28 of 30, 20 of 20 | sign-off, run 7 |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on 79 of the 391 windows) | sign-off, run 7 |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on three draws of 79 of the 391 windows) | sign-off, run 7 |
 
 Power at the workload is 70.5 mW at TT (run 7). Figures that rest on the
 SRAMs' typical-only timing and power views are estimates: power, IR drop,
