@@ -456,7 +456,61 @@ than sign-off's.
 Every flip-flop but the six of the three reset synchronizers is a scan flop.
 The chains are stitched by placement after a first global placement: chains 0
 to 7 in the ``clk`` domain, balanced within 5%, and chain 8 in the ``hclk``
-domain. No chain ends on the first stage of a synchronizer.
+domain. The spare flip-flops are on the chains of their domain. No chain ends on the first stage of a synchronizer.
+
+Spare cells
+-----------
+
+Clusters of spare cells let a logic fix be made in metal alone once the base
+layers are fixed. They are inserted after the first global placement, before
+the scan chains are stitched, and stay in place while the rest of the logic
+spreads around them.
+
+One cluster is placed in every 30 um square that holds at least a quarter of
+the mean logic of a square, at the logic cell nearest the square's centre. A
+cluster is then added at the logic cell farthest from any cluster until every
+logic cell lies within 21 um of one. The plan allows 25 um, and the rest is
+left for legalization and the buffers that later repair adds. Because a site is
+always the place of a logic cell, no cluster starts in the keep-out, a macro
+halo or a blocked channel, and legalization keeps the cells out of them.
+
+=====  ===================  =====  =========================================
+Kind   Cell                 Count  Use
+=====  ===================  =====  =========================================
+inv    ``INVx2`` RVT        5      polarity fixes, and a pair as a delay
+buf    ``BUFx2`` RVT        3      buffering and delay
+nand2  ``NAND2x1`` RVT      4      enables and decodes
+nor2   ``NOR2x1`` RVT       4      enables and decodes
+ao22   ``AO22x1`` RVT       3      multiplexers and AND-OR terms
+oa22   ``OA22x2`` RVT       2      OR-AND terms
+xor2   ``XOR2x1`` RVT       1      comparators and parity
+xnor2  ``XNOR2x1`` RVT      1      comparators and parity
+dff    ``SDFHx1`` RVT       4      a new state bit or a retimed signal
+=====  ===================  =====  =========================================
+
+The mix follows what the control units (bridge, registers, loader, sequencer
+and crossbar) map to. Apart from the configuration registers, their logic is
+mostly inverters, AND-OR and OR-AND gates of two to three terms, and two-input
+gates, with few exclusive ORs. A fix to a control unit rarely needs more than a
+few gates and a bit or two of state near where it applies, so four flip-flops
+and 23 gates a cluster serve, at about 2% of the placed cells. Every cell is
+RVT at drive 1 or 2 and outside the cells that the flow bars.
+
+The gates' inputs are tied through tie cells of their own cluster, each with at
+most 16 loads (high for NAND2 and OA22, low for the others), and their outputs
+are left open. Gates, tie cells and tie nets are ``dont_touch``, so that repair,
+Vt recovery and the ECO stages leave them alone. The spare flip-flops have
+their data inputs tied low and are clocked from the tree of their domain. The
+two clusters nearest the flip-flops of the ``hclk`` domain take ``hclk`` and
+all others ``clk``. The flip-flops are not ``dont_touch``, since the clock tree
+builder stops on one that is.
+
+The spare flip-flops join the scan chains like any other. A spare that a fix
+puts to use is then already on a chain, so it stays testable without a change
+to the chains, and the cost is a few more shift cycles. Each spare is named
+``spare_c<cluster>_<kind>_<index>`` (``spare_c07_nand2_1``), so that an ECO
+script finds the nearest free cell of a kind by name and place. The metal-only
+ECO procedure is described in the Rimbey-BP slice ECO procedure.
 
 Threshold voltages
 ------------------

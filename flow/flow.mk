@@ -54,7 +54,7 @@ $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: \
 	$(call layout_stage,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: \
-		$(call hashes,$(BUILD)/2_floorplan.odb flow/place.tcl flow/netlist_trace.tcl $(LAYOUT_FILES) $(SDC_FILES))
+		$(call hashes,$(BUILD)/2_floorplan.odb flow/place.tcl flow/spares.tcl flow/netlist_trace.tcl $(LAYOUT_FILES) $(SDC_FILES))
 	$(call layout_stage,flow/place.tcl,$(BUILD)/3_place.log)
 
 # stages behind placement time setup at ss and hold at ff together

@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 global_placement -timing_driven -density $place_density
+source [file join [file dirname [info script]] spares.tcl]
 
 # scan chains
 # each flop is traced to its clock port, through clock gates and buffers, and
@@ -168,7 +169,10 @@ dict for {chain entry} [lsort -stride 2 -integer -index 0 $stitched] {
 }
 close $chain_report
 
+# the clusters stay where they were put while the logic spreads around them
+foreach inst $spare_insts { $inst setPlacementStatus FIRM }
 global_placement -timing_driven -incremental -density $place_density
+foreach inst $spare_insts { $inst setPlacementStatus PLACED }
 
 # repair and legalize
 estimate_parasitics -placement

@@ -64,6 +64,32 @@ set chain_inverter INVx2_ASAP7_75t_L
 # place
 set place_density 0.62
 
+# spare cells, RVT at drive 1 or 2, as {kind master count} a cluster. The mix
+# follows what the control units map to, and the reasons are in the plan.
+set spare_mix {
+    inv   INVx2_ASAP7_75t_R   5
+    buf   BUFx2_ASAP7_75t_R   3
+    nand2 NAND2x1_ASAP7_75t_R 4
+    nor2  NOR2x1_ASAP7_75t_R  4
+    ao22  AO22x1_ASAP7_75t_R  3
+    oa22  OA22x2_ASAP7_75t_R  2
+    xor2  XOR2x1_ASAP7_75t_R  1
+    xnor2 XNOR2x1_ASAP7_75t_R 1
+    dff   SDFHx1_ASAP7_75t_R  4
+}
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_level {nand2 high oa22 high}
+set spare_tie_fanout 16
+set spare_rows 4
+
+# one cluster a 30 um square holds every cell within 21 um, and 4 um of margin
+# is left to the 25 um of the plan for legalization and repair
+set spare_pitch 30.0
+set spare_reach 21.0
+set spare_square_fill 0.25
+set spare_hclk_clusters 2
+
 # repair keeps to the platform's cells above the weakest drives, RVT flip-flops
 # with a scan twin and logic in LVT or SLVT.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}

@@ -93,6 +93,24 @@ proc draw_floorplan {file} {
         stacked_label $x $y center white [list keep-out $size]
     }
 
+    # spare cell clusters, highlighted, with their index beside them
+    set clusters {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_c(\d+)_} [$inst getName] -> cluster]} continue
+        set box [$inst getBBox]
+        dict lappend clusters $cluster [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    }
+    if {[dict size $clusters]} {
+        select -type Inst -name spare_c* -highlight 1
+    }
+    dict for {cluster points} $clusters {
+        set xs [lmap {x y} $points { set x }]
+        set ys [lmap {x y} $points { set y }]
+        set x [expr {[tcl::mathfunc::max {*}$xs] + 1.0}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        gui::add_label $x $y [scan $cluster %d] "left center" yellow 7
+    }
+
     # pin groups, labelled outside their edge
     set margin 5.0
     foreach {pattern lines} [list $west_ports {projection stream} $east_ports {voxel stream} s_ahb_* AHB-Lite] {

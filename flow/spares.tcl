@@ -1,0 +1,209 @@
+# spare cells
+# sourced by the placement stage after the first global placement, so that the
+# clusters follow where the logic went and the spare flops join the scan chains.
+
+proc spare_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# placed logic cells, as {x y} in database units
+set spare_logic {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    lappend spare_logic [spare_center $inst]
+}
+
+# cluster sites
+# one site a grid square, at the logic cell nearest the square's centre, so that
+# every site lies where cells can go. Squares with little logic are left to the
+# coverage pass below.
+set pitch [expr {round($spare_pitch * $dbu)}]
+set die [$block getDieArea]
+set squares {}
+foreach point $spare_logic {
+    lassign $point x y
+    set column [expr {($x - [$die xMin]) / $pitch}]
+    set row [expr {($y - [$die yMin]) / $pitch}]
+    set square "$column,$row"
+    set center_x [expr {[$die xMin] + $column * $pitch + $pitch / 2}]
+    set center_y [expr {[$die yMin] + $row * $pitch + $pitch / 2}]
+    set distance [expr {hypot($x - $center_x, $y - $center_y)}]
+    dict incr square_count $square
+    if {![dict exists $squares $square] || $distance < [lindex [dict get $squares $square] 0]} {
+        dict set squares $square [list $distance $x $y]
+    }
+}
+set least [expr {round($spare_square_fill * [llength $spare_logic] * $pitch * $pitch \
+    / double([$die dx]) / [$die dy])}]
+set sites {}
+dict for {square entry} $squares {
+    if {[dict get $square_count $square] >= $least} { lappend sites [lrange $entry 1 2] }
+}
+
+# coverage
+# a site is added at the logic cell farthest from any site until every cell is
+# within reach. The reach is kept below the limit of the plan, because
+# legalization and later repair move and add cells.
+set reach [expr {$spare_reach * $dbu}]
+set nearest [lmap point $spare_logic { expr {1e12} }]
+proc spare_update_nearest {site} {
+    global spare_logic nearest
+    lassign $site site_x site_y
+    set updated {}
+    foreach point $spare_logic distance $nearest {
+        lassign $point x y
+        lappend updated [expr {min($distance, hypot($x - $site_x, $y - $site_y))}]
+    }
+    set nearest $updated
+}
+foreach site $sites { spare_update_nearest $site }
+while {1} {
+    set worst [tcl::mathfunc::max {*}$nearest]
+    if {$worst <= $reach} break
+    set site [lindex $spare_logic [lsearch -exact -real $nearest $worst]]
+    lappend sites $site
+    spare_update_nearest $site
+}
+set sites [lsort -integer -index 0 [lsort -integer -index 1 $sites]]
+puts [format "spares: %d cluster sites, farthest logic cell %.1f um from a site" \
+    [llength $sites] [expr {[tcl::mathfunc::max {*}$nearest] / $dbu}]]
+
+# clock domain of each site's flops
+# the sites nearest the flops of the fabric clock take hclk
+set hclk_x 0.0
+set hclk_y 0.0
+set hclk_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    if {[clock_port $inst] ne "hclk"} continue
+    lassign [spare_center $inst] x y
+    set hclk_x [expr {$hclk_x + $x}]
+    set hclk_y [expr {$hclk_y + $y}]
+    incr hclk_count
+}
+set hclk_x [expr {$hclk_x / $hclk_count}]
+set hclk_y [expr {$hclk_y / $hclk_count}]
+set by_distance [lsort -real -index 1 [lmap site $sites {
+    lassign $site x y
+    list $site [expr {hypot($x - $hclk_x, $y - $hclk_y)}]
+}]]
+set hclk_sites [lmap entry [lrange $by_distance 0 [expr {$spare_hclk_clusters - 1}]] { lindex $entry 0 }]
+
+# rows by height, for the orientation of each placed spare
+set site_width 0
+set row_height 0
+foreach row [$block getRows] {
+    set row_orient([lindex [$row getOrigin] 1]) [$row getOrient]
+    set site_width [[$row getSite] getWidth]
+    set row_height [[$row getSite] getHeight]
+}
+set row_origin_y [tcl::mathfunc::min {*}[array names row_orient]]
+
+set clock_nets [dict create clk [[$block findBTerm clk] getNet] hclk [[$block findBTerm hclk] getNet]]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set cluster_width 0
+set spare_mix_masters {}
+foreach {kind master count} $spare_mix {
+    dict set spare_mix_masters $kind $master
+    incr cluster_width [expr {$count * [[$db findMaster $master] getWidth]}]
+}
+set row_fill [expr {$cluster_width / $spare_rows}]
+
+# inputs on the cluster's own tie cells, each tie cell with a bounded fanout
+proc spare_tie {cluster level} {
+    upvar ties ties tie_loads tie_loads members members x x y y
+    global block db row_orient spare_tie_high spare_tie_low spare_tie_fanout
+    if {[dict exists $ties $level]} {
+        set net [dict get $ties $level]
+        if {[dict get $tie_loads [$net getName]] < $spare_tie_fanout} {
+            dict incr tie_loads [$net getName]
+            return $net
+        }
+    }
+    set master [$db findMaster [expr {$level eq "high" ? $spare_tie_high : $spare_tie_low}]]
+    set kind [expr {$level eq "high" ? "tiehi" : "tielo"}]
+    set number 0
+    while {[$block findInst "${cluster}_${kind}_$number"] ne "NULL"} { incr number }
+    set tie [odb::dbInst_create $block $master "${cluster}_${kind}_$number"]
+    if {[info exists row_orient($y)]} { $tie setOrient $row_orient($y) }
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    incr x [$master getWidth]
+    set net [odb::dbNet_create $block "${cluster}_${kind}_${number}_net"]
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
+    lappend members $tie
+    dict set ties $level $net
+    dict set tie_loads [$net getName] 1
+    return $net
+}
+
+set spare_insts {}
+set kind_totals {}
+set index 0
+foreach site $sites {
+    set cluster [format "spare_c%02d" $index]
+    set flop_domain [expr {$site in $hclk_sites ? "hclk" : "clk"}]
+    lassign $site site_x site_y
+
+    # cells of the cluster, packed in rows around the site
+    set first_row [expr {$row_origin_y + (($site_y - $row_origin_y) / $row_height - $spare_rows / 2) * $row_height}]
+    set left [expr {$site_x - $row_fill / 2}]
+    set left [expr {[$die xMin] + (($left - [$die xMin]) / $site_width) * $site_width}]
+    set x $left
+    set y $first_row
+    set ties {}
+    set tie_loads {}
+    set members {}
+    foreach {kind master count} $spare_mix {
+        for {set number 0} {$number < $count} {incr number} {
+            set inst [odb::dbInst_create $block [$db findMaster $master] "${cluster}_${kind}_$number"]
+            if {$x - $left >= $row_fill} {
+                set x $left
+                incr y $row_height
+            }
+            set orient R0
+            if {[info exists row_orient($y)]} { set orient $row_orient($y) }
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr x [[$inst getMaster] getWidth]
+            lappend members $inst
+            dict incr kind_totals $kind
+        }
+    }
+
+    foreach inst $members {
+        set kind [lindex [split [string range [$inst getName] [string length $cluster] end] _] 1]
+        if {$kind eq "dff"} {
+            [$inst findITerm D] connect [spare_tie $cluster low]
+            [$inst findITerm SE] connect $scan_enable
+            [$inst findITerm CLK] connect [dict get $clock_nets $flop_domain]
+            continue
+        }
+        set level [expr {[dict exists $spare_tie_level $kind] ? [dict get $spare_tie_level $kind] : "low"}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect [spare_tie $cluster $level] }
+        }
+    }
+
+    # a dont_touch net takes no new pin, so the ties are set once the cluster is wired
+    foreach inst $members {
+        if {[[$inst getMaster] getName] eq [dict get $spare_mix_masters dff]} continue
+        $inst setDoNotTouch 1
+    }
+    foreach name [dict keys $tie_loads] { [$block findNet $name] setDoNotTouch 1 }
+    foreach inst $members {
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            dict incr kind_totals [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "tiehi" : "tielo"}]
+        }
+    }
+    lappend spare_insts {*}$members
+    puts [format "spares: %s at (%.1f, %.1f) um, %d cells, flops on %s" $cluster \
+        [expr {double($site_x) / $dbu}] [expr {double($site_y) / $dbu}] [llength $members] $flop_domain]
+    incr index
+}
+puts "spares: [llength $spare_insts] cells in $index clusters, [join [lmap {kind count} $kind_totals { string cat $count " " $kind }] {, }]"
