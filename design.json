@@ -34,7 +34,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=gaps +seed=1", "+test=gaps +seed=2", "+test=conflict", "+test=edges", "+test=saturate",
-                 "+test=malformed", "+test=twotiles", "+test=ahb", "+test=reset_compute", "+test=reset_fabric"]
+                 "+test=malformed", "+test=twotiles", "+test=ahb", "+test=reset_compute", "+test=reset_fabric",
+                 "+test=pause"]
   },
   "spec": "doc/plan.rst",
   "model": "model/bp_model.py",

@@ -156,6 +156,47 @@ module bp_slice_tb;
 
   int cut_responses [0:3];
 
+  // timing.hex word: 31 end, 30:0 the cycle count, then each change of s_proj_tready
+  localparam int TIMING_DEPTH = 4096;
+  localparam int TIMING_REPORT_LIMIT = 20;
+  logic [31:0] timing_words [0:TIMING_DEPTH-1];
+  int timing_count = 0;
+  bit timing_watch = 1'b0;
+  bit timing_started = 1'b0;
+  logic [63:0] timing_start = '0;
+  int ready_change = 1;
+  logic ready_expected = 1'b1;
+  int ready_mismatches = 0;
+  logic [63:0] release_cycle = '0;
+
+  // first clk edge after the last release of rst_n
+  always @(posedge rst_n) begin
+    @(posedge clk);
+    release_cycle = cycle;
+  end
+
+  // s_proj_tready against timing.hex
+  always @(posedge clk) begin
+    longint offset;
+    if (timing_watch && !timing_started && s_proj_tvalid === 1'b1 && s_proj_tready === 1'b1) begin
+      timing_started = 1'b1;
+      timing_start = cycle;
+    end
+    if (timing_started) begin
+      offset = longint'(cycle - timing_start);
+      while (ready_change < timing_count && longint'(timing_words[ready_change]) == offset) begin
+        ready_expected = !ready_expected;
+        ready_change++;
+      end
+      if (offset < longint'(timing_words[0]) && s_proj_tready !== ready_expected) begin
+        ready_mismatches++;
+        if (ready_mismatches <= TIMING_REPORT_LIMIT)
+          fail($sformatf("s_proj_tready %b at cycle %0d after the first projection beat, expected %b",
+                         s_proj_tready, offset, ready_expected));
+      end
+    end
+  end
+
   // register model for the ahb run
   logic [31:0] shadow [0:REGISTERS-1];
 
@@ -365,6 +406,45 @@ module bp_slice_tb;
     $display("FIGURE cycles %0d", cycles);
   endtask
 
+  // The walk starts a column only on an even count of enabled cycles since
+  // the compute reset, so the stream starts an even number of clk edges after
+  // the release, as timing.hex assumes.
+  task automatic start_timing();
+    $readmemh({case_directory, "/timing.hex"}, timing_words);
+    timing_count = -1;
+    for (int i = 0; i < TIMING_DEPTH; i++) begin
+      if (timing_words[i][31] === 1'b1) begin
+        timing_count = i;
+        break;
+      end
+    end
+    if (timing_count < 1) begin
+      fail({case_directory, "/timing.hex: no cycle count or no end marker"});
+      timing_count = 0;
+      return;
+    end
+    @(negedge clk);
+    if ((cycle - release_cycle) % 2 == 0) @(negedge clk);
+    timing_watch = 1'b1;
+  endtask
+
+  task automatic check_timing();
+    longint cycles;
+    if (timing_count < 1) return;
+    if (!timing_started || sink.received == 0) begin
+      fail("no timing: no beat was taken");
+      return;
+    end
+    cycles = longint'(sink.last_cycle - timing_start) + 1;
+    $display("%0d cycles from the first projection beat to the last voxel beat, s_proj_tready checked in each",
+             cycles);
+    if (cycles != longint'(timing_words[0]))
+      fail($sformatf("%0d cycles from the first projection beat to the last voxel beat, timing.hex gives %0d",
+                     cycles, timing_words[0]));
+    if (ready_mismatches > 0)
+      fail($sformatf("s_proj_tready differs from timing.hex in %0d cycles", ready_mismatches));
+  endtask
+
   // release, then an access at once
   task automatic release_compute_reset();
     @(negedge hclk);
@@ -399,6 +479,7 @@ module bp_slice_tb;
     end
     apply_config();
     check_config();
+    if (test == "pause") start_timing();
     forever begin
       source.play(next_section < config_end, stopped);
       if (!stopped) break;
@@ -407,6 +488,7 @@ module bp_slice_tb;
     wait_for_voxels();
     if (back_pressure) $display("m_vox_tready held a beat back in %0d cycles", sink.stall_cycles);
     if (test == "workload") report_throughput();
+    if (test == "pause") check_timing();
     check_end_state();
     check_interrupt();
   endtask
@@ -931,7 +1013,7 @@ module bp_slice_tb;
 
     power_up();
     case (test)
-      "workload", "conflict", "edges", "saturate", "malformed", "twotiles": run_plain(1'b0);
+      "workload", "conflict", "edges", "saturate", "malformed", "twotiles", "pause": run_plain(1'b0);
       "gaps": run_plain(1'b1);
       "ahb": run_ahb();
       "reset_compute": run_reset_compute();

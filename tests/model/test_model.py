@@ -9,6 +9,7 @@ sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "tests" / "cases"))
 
 import bp_model as model  # noqa: E402
+import cycles  # noqa: E402
 import gen_cases  # noqa: E402
 
 
@@ -269,6 +270,25 @@ def test_reset_takes_next_beat_as_header():
     assert slice_model.voxel_beats == []
     feed(slice_model, packet)
     assert len(slice_model.voxel_beats) == 1024
+
+
+# port timing
+
+def test_timing_of_workload():
+    # the workload run of the bench prints FIGURE cycles 19243
+    case = gen_cases.workload_case()
+    timing = cycles.port_timing(case, case.run_model(keep_view_results=True))
+    assert timing.cycles == 19243, timing.cycles
+
+
+def test_timing_of_lone_view():
+    # no lane reads a bank while the only view loads, so no beat is held
+    case = gen_cases.Case("tiny", tiny_geometry(), tiny_packet(first=True, last=True))
+    slice_model = tiny_slice()
+    slice_model.keep_view_results = True
+    feed(slice_model, case.beats)
+    timing = cycles.port_timing(case, slice_model)
+    assert timing.ready_changes == [], timing.ready_changes
 
 
 # registers
