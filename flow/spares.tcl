@@ -15,6 +15,31 @@ foreach inst [$block getInsts] {
     lappend spare_logic [spare_center $inst]
 }
 
+# the clock tree later puts a buffer beside each SRAM clock pin, so a point just
+# outside the macro's halo at each such pin is covered as well
+set spare_margin [expr {round(($macro_halo + 3.0) * $dbu)}]
+set spare_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [[$inst findITerm clk] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set macro [$inst getBBox]
+    set edges [list \
+        [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $spare_margin}] $y] \
+        [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $spare_margin}] $y] \
+        [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $spare_margin}]] \
+        [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $spare_margin}]]]
+    foreach edge [lsort -integer -index 0 $edges] {
+        lassign $edge distance x y
+        if {$x > [[$block getDieArea] xMin] && $x < [[$block getDieArea] xMax]
+                && $y > [[$block getDieArea] yMin] && $y < [[$block getDieArea] yMax]} {
+            lappend spare_pins [list $x $y]
+            break
+        }
+    }
+}
+
 # cluster sites
 # one site a grid square, at the logic cell nearest the square's centre, so that
 # every site lies where cells can go. Squares with little logic are left to the
@@ -47,6 +72,7 @@ dict for {square entry} $squares {
 # within reach. The reach is kept below the limit of the plan, because
 # legalization and later repair move and add cells.
 set reach [expr {$spare_reach * $dbu}]
+lappend spare_logic {*}$spare_pins
 set nearest [lmap point $spare_logic { expr {1e12} }]
 proc spare_update_nearest {site} {
     global spare_logic nearest
