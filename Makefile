@@ -5,9 +5,10 @@ SIGNOFF_OUT = build/signoff
 include flow/flow.mk
 include tools/equiv.mk
 -include scripts/checks.mk
+include scripts/spares.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all test model-test check-cases function xbar-unit early check-placed test-check-placed signoff
+.PHONY: all test model-test check-cases function xbar-unit early check-placed test-check-placed check-spares-placed signoff
 
 all: gds views
 
@@ -61,6 +62,10 @@ test-check-placed: $(BUILD)/3_place.def
 	if [ $$status -eq 1 ] && grep -q 'FAIL unconstrained endpoints' $(BUILD)/check_placed_bad.log \
 		&& grep -q 'match nothing' $(BUILD)/check_placed_bad.log; then echo "placed check fails on the bad constraints as expected"; \
 	else echo "placed check did not fail as expected (exit $$status)"; exit 1; fi
+
+# the spare check and its bad layouts on the placed layout, which CI reaches
+check-spares-placed: $(BUILD)/3_place.def
+	@$(MAKE) --no-print-directory check-spares test-check-spares CHECK_DESIGN=$(BUILD)/3_place.def
 
 # the views are written side by side, each in a session of one thread
 signoff: gds

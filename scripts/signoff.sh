@@ -11,7 +11,7 @@ verdict=$(tail -1 build/signoff/bp_slice.log)
 design=build/bp_slice/6_final.def
 passed=0
 failed=0
-for check in check-scan check-xprop check-vt check-clock report-leakage check-views; do
+for check in check-scan check-xprop check-vt check-clock check-spares report-leakage check-views; do
     if make --no-print-directory $check CHECK_DESIGN=$design > build/signoff/$check.log 2>&1; then
         passed=$((passed + 1))
         echo "PASS $check"
