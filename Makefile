@@ -3,6 +3,7 @@ CONFIG = signoff/$(TOP).toml
 SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
+include flow/eco.mk
 include tools/equiv.mk
 -include scripts/checks.mk
 include scripts/spares.mk
@@ -67,7 +68,10 @@ test-check-placed: $(BUILD)/3_place.def
 check-spares-placed: $(BUILD)/3_place.def
 	@$(MAKE) --no-print-directory check-spares test-check-spares CHECK_DESIGN=$(BUILD)/3_place.def
 
-# the views are written side by side, each in a session of one thread
+# the views are written side by side, each in a session of one thread. The
+# metal-only ECO rehearsal is built and judged beside the release.
 signoff: gds
 	$(MAKE) --no-print-directory -j 4 views
+	$(MAKE) --no-print-directory eco-metal
+	$(MAKE) --no-print-directory -j 4 eco-views
 	bash scripts/signoff.sh $(SIGNOFF_ARGS)

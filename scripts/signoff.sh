@@ -1,11 +1,9 @@
 #!/bin/bash
 set -u
-config=signoff/bp_slice.toml
-out=build/signoff/bp_slice
 mkdir -p build/signoff
 
 # extra arguments, such as --record or --release, go to the command
-signoff run $config --out $out "$@" | tee build/signoff/bp_slice.log
+signoff run signoff/bp_slice.toml --out build/signoff/bp_slice "$@" | tee build/signoff/bp_slice.log
 verdict=$(tail -1 build/signoff/bp_slice.log)
 
 design=build/bp_slice/6_final.def
@@ -22,9 +20,26 @@ for check in check-scan check-xprop check-vt check-clock check-spares report-lea
     grep -h -E '^[A-Za-z -]+: (PASS|FAIL)' build/signoff/$check.log | sed 's/^/    /'
 done
 
+# the metal-only ECO rehearsal, a variant beside the release
+signoff run signoff/bp_slice-eco.toml --out build/signoff/bp_slice-eco "$@" | tee build/signoff/bp_slice-eco.log
+eco_verdict=$(tail -1 build/signoff/bp_slice-eco.log)
+if make --no-print-directory test-eco-refusals > build/signoff/test-eco-refusals.log 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS test-eco-refusals"
+else
+    failed=$((failed + 1))
+    echo "FAIL test-eco-refusals"
+fi
+sed 's/^/    /' build/signoff/test-eco-refusals.log
+
 echo "$verdict"
+echo "$eco_verdict"
 echo "own checks: $passed passed, $failed failed"
 case "$verdict" in
+    "SIGNOFF PASS"*) ;;
+    *) exit 1 ;;
+esac
+case "$eco_verdict" in
     "SIGNOFF PASS"*) [ $failed -eq 0 ] ;;
     *) false ;;
 esac
