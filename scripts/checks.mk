@@ -36,7 +36,7 @@ check-clock:
 	@$(call openroad_check,scripts/clock_tree.tcl,$(CHECK_DESIGN),$(CHECKS)/clock/clock_tree.log)
 
 report-leakage:
-	@$(call openroad_check,scripts/leakage.tcl,$(CHECK_DESIGN),$(CHECKS)/leakage/$(basename $(notdir $(CHECK_DESIGN))).log,CHECK_WORK=$(CHECKS)/leakage)
+	@$(call openroad_check,scripts/leakage.tcl,$(CHECK_DESIGN),$(CHECKS)/leakage/$(basename $(notdir $(CHECK_DESIGN))).log,CHECK_WORK=$(CHECKS)/leakage OPENROAD_CHECK='$(OPENROAD_CHECK)')
 
 # the databases before and after Vt recovery, read side by side
 VT_LEAKAGE_BEFORE ?= build/bp_slice/5_1_eco.def

@@ -95,11 +95,9 @@ def leakage_figures(status, lines, log):
     figures["sram"] = float(match(rf"^SRAM leakage at TT, aside\s+{number} uW", lines, "SRAM leakage", log).group(1))
     figures["setup"] = float(match(rf"^worst setup slack at SS\s+{number} ps", lines, "setup slack", log).group(1))
     figures["hold"] = float(match(rf"^worst hold slack at FF\s+{number} ps", lines, "hold slack", log).group(1))
+    for key in ("mode", "constraints", "clocks", "parasitics"):
+        figures[key] = match(rf"^{key}\s+(\S.*)$", lines, f"{key} line", log).group(1).strip()
     verdict = match(r"^leakage: (PASS|FAIL), (.*)$", lines, "leakage verdict", log)
-    context = re.search(r"\((ideal clocks|propagated clocks), (.+), [^,]+\)$", verdict.group(2))
-    if not context:
-        raise Missing(f"no clock and parasitics note ({log})")
-    figures["clocks"], figures["parasitics"] = context.groups()
 
     if figures["cells"] <= 0.0 or figures["sram"] <= 0.0:
         raise Missing(f"a leakage of zero ({log})")
@@ -168,13 +166,8 @@ def missed_bars(vt):
     return missed
 
 
-def parasitics_text(leakage):
-    sources = {stage: leakage[stage]["parasitics"] for stage in STAGES}
-    if all(source.startswith("SPEF ") for source in sources.values()):
-        return ["They read the parasitics that the layout flow wrote beside each database",
-                f"({sources['before'][5:]} before and {sources['after'][5:]} after recovery), as the flow's own timing does."]
-    return [f"They read these parasitics: {sources['before']} before and {sources['after']} after recovery,",
-            "because the layout flow left no SPEF beside the database."]
+def either(leakage, key):
+    return " and ".join(sorted({leakage[stage][key] for stage in STAGES}))
 
 
 def write_report(path, designs, vt, leakage):
@@ -234,12 +227,16 @@ def write_report(path, designs, vt, leakage):
                   leakage["before"]["sram"], leakage["after"]["sram"]),
               "because the SRAMs have a typical view only. It is not part of the standard-cell figures above.", ""]
 
-    clocks = " and ".join(sorted({leakage[stage]["clocks"] for stage in STAGES}))
+    sources = [leakage[stage]["parasitics"].replace("extracted from ", "") for stage in STAGES]
     lines += ["Timing figures", "--------------", "",
-              f"The slack figures are the project's own static timing of each database, with {clocks}",
-              "and one session per corner."]
-    lines += parasitics_text(leakage)
-    lines += ["Sign-off extracts and times the layout itself, and its figures are in the run records.", ""]
+              f"The figures are read as sign-off reads a layout: in mode {either(leakage, 'mode')} "
+              f"({either(leakage, 'constraints')}),",
+              f"with {either(leakage, 'clocks')}, in one timer session per corner, and with parasitics extracted",
+              f"from each DEF itself ({sources[0]} before and {sources[1]} after recovery). The scan shift mode",
+              "is not read here. The leakage of each cell is weighted by the probability of each state of its",
+              "inputs, which follows from the timer's default activity and the constants of the mode. Sign-off's",
+              "power check weights the states by a simulated workload instead. Sign-off's own figures are in the",
+              "run records.", ""]
 
     partial = path + ".part"
     with open(partial, "w") as handle:
@@ -286,6 +283,9 @@ def main():
             print(f"{stage}: {[line for line in result[1] if line.startswith('leakage: ')][-1]}")
         except Missing as error:
             reasons.append(f"{stage} recovery: {error}")
+    for stage, figures in leakage.items():
+        if not figures["parasitics"].startswith("extracted from "):
+            reasons.append(f"{stage} recovery: parasitics {figures['parasitics']}, not extracted from {os.path.basename(designs[stage])}")
     if "after" in leakage:
         late = [f"{check} {leakage['after'][check]:+.1f} ps" for check in ("setup", "hold") if leakage["after"][check] < 0.0]
         if late:
