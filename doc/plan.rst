@@ -469,10 +469,14 @@ spreads around them.
 One cluster is placed in every 30 um square that holds at least a quarter of
 the mean logic of a square, at the logic cell nearest the square's centre. A
 cluster is then added at the logic cell farthest from any cluster until every
-logic cell lies within 21 um of one. The plan allows 25 um, and the rest is
-left for legalization and the buffers that later repair adds. Because a site is
-always the place of a logic cell, no cluster starts in the keep-out, a macro
-halo or a blocked channel, and legalization keeps the cells out of them.
+logic cell lies within 21 um of one. The clock tree later puts a buffer beside
+each SRAM clock pin, so a point just outside each macro's halo at that pin is
+covered too. Every standard cell must lie within 25 um of a cluster's centre,
+and the rest is left for legalization and the buffers that later repair adds.
+Because a site is the place of a logic cell or lies outside a halo, no cluster
+starts in the keep-out, a macro halo or a blocked channel, and legalization
+keeps the cells out of them. The layout of release 1.1 has 40 clusters with
+1,240 cells, 2.3% of its standard cells.
 
 =====  ===================  =====  =========================================
 Kind   Cell                 Count  Use

@@ -16,6 +16,7 @@ Run  Commit   Stage reached  Setup (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  Ar
 5    db49394  clock tree     +15.6       0         +6.1        n/a       n/a  n/a       ``05_clock_insertion.rst``
 6    36c38a4  sign-off PASS  +16.1 s/o   0         +10.5 s/o   0         0    8,251     ``06_closure.rst``
 7    954d5c7  release        +16.1 s/o   0         +10.5 s/o   0         0    8,251     ``07_release.rst``
+8    4f4ddb0  sign-off part  +7.0 s/o    0         +9.4 s/o    0         0    8,455     ``08_spares.rst``
 ===  =======  =============  ==========  ========  ==========  ========  ===  ========  ====================================
 
 "s/o" marks the sign-off command's figure. The DRC column counts markers in
