@@ -3,7 +3,7 @@ Integration notes
 
 ``bp_slice`` is delivered as a hard macro, and the processor places sixteen
 copies. This page gives what the top level must provide and what it can rely
-on, for the layout of release 1.0 (commit 954d5c7, run 7 in the run
+on, for the layout of release 1.1 (commit 74a149e, run 9 in the run
 records). Every figure below comes from that run unless another source is
 named.
 
@@ -112,18 +112,18 @@ Liberty views, is:
 ========  ======  =============  ===========
 Clock     Corner  Earliest (ps)  Latest (ps)
 ========  ======  =============  ===========
-``clk``   SS      192.0          303.9
-``clk``   TT      138.0          218.8
-``clk``   FF      107.0          171.4
-``hclk``  SS      86.0           99.5
-``hclk``  TT      61.2           70.5
-``hclk``  FF      47.4           54.5
+``clk``   SS      208.8          313.2
+``clk``   TT      151.0          224.5
+``clk``   FF      117.9          177.0
+``hclk``  SS      86.0           97.6
+``hclk``  TT      60.8           68.7
+``hclk``  FF      46.6           52.7
 ========  ======  =============  ===========
 
 These views are written without derates. Sign-off, with 5% derates, measures
 the mean arrival at the registers, from which the port budgets count, at
-316.9 ps (SS), 226.1 ps (TT) and 174.8 ps (FF) for ``clk``, and at 108.0, 75.7
-and 57.6 ps for ``hclk``. The top balances its own tree to the block's clock
+321.7 ps (SS), 229.7 ps (TT) and 177.9 ps (FF) for ``clk``, and at 109.9, 76.8
+and 58.2 ps for ``hclk``. The top balances its own tree to the block's clock
 pins so that the arrival at the block's registers (the arrival at its pin plus
 the figures above) matches the arrival at the top registers that talk to the
 block.
@@ -194,7 +194,7 @@ Power and IR drop
 -----------------
 
 At the workload run (``workload`` of the testbench, 1.0 GHz, TT) the block
-draws 70.5 mW, of which 48.9 mW is the SRAMs' (their Liberty figures plus the
+draws 71.1 mW, of which 48.9 mW is the SRAMs' (their Liberty figures plus the
 specification's 1.5 mW for each row bank and 4 mW for each accumulator bank)
 and 1.35 mW is leakage, nearly all of it the SRAMs'. These figures are estimates, because the SRAMs' views are
 typical only.
@@ -221,8 +221,8 @@ nine scan chains, stitched by placement:
 ======  ========  ==========  ================================  ==================================
 Chains  Clock     Flip-flops  Scan inputs                       Scan outputs
 ======  ========  ==========  ================================  ==================================
-0 to 7  ``clk``   1,127 each  ``scan_in[0]`` to ``scan_in[7]``  ``scan_out[0]`` to ``scan_out[7]``
-8       ``hclk``  104         ``scan_in[8]``                    ``scan_out[8]``
+0 to 7  ``clk``   1,146 each  ``scan_in[0]`` to ``scan_in[7]``  ``scan_out[0]`` to ``scan_out[7]``
+8       ``hclk``  112         ``scan_in[8]``                    ``scan_out[8]``
 ======  ========  ==========  ================================  ==================================
 
 To shift, the tester holds ``test_mode`` high, which bypasses the reset
@@ -233,7 +233,27 @@ its complement in turn. Each chain of odd length ends in an inverter, so after
 as many shifts as it has flip-flops a chain gives back at its output exactly
 the bits that entered it. ``scan_en`` low returns every flip-flop to its
 functional input for the capture cycle. The project's scan shift check
-simulates this on the routed netlist (run 7).
+simulates this on the routed netlist (run 9). The chains include the 160 spare
+flip-flops.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 1.1 the layout carries 40 clusters of spare cells, 1,240 cells in
+all, spread so that every standard cell lies within 25 um of a cluster. Each
+cluster holds RVT inverters, buffers, NAND2, NOR2, AO22, OA22, XOR2 and XNOR2
+gates with inputs tied and outputs open, four scan flip-flops and its own tie
+cells. The flip-flops of the two clusters nearest the ``hclk`` flip-flops are
+clocked by ``hclk``, and all others by ``clk``. They are on the scan chains, so
+the chains are longer than in release 1.0. The specification gives the mix and
+its reasons, in section Spare cells.
+
+A logic fix after the base layers are fixed is made in metal alone, by the
+procedure of the Rimbey-BP slice ECO procedure. The patched layout is a
+variant of the release with its own sign-off, in which the base layers, the
+outline, the pins and their order, and the wires of M6 to M9 must be those of
+the release. A top that already holds the release's abstract keeps it after
+such an ECO, and takes the variant's GDS, netlist, parasitics and timing views.
 
 Estimates and what was not checked
 ----------------------------------
@@ -253,6 +273,11 @@ Estimates and what was not checked
   flip-flop at 1, in place of the ``scan_en`` port that sign-off's shift mode
   holds, because OpenSTA passes no clock edge through a clock gate whose test
   enable is held at 1.
+* ``bp_slice.spef`` is the layout flow's extraction. On the database before Vt
+  recovery it holds about 9% more net capacitance than the extraction that
+  sign-off and the Vt and leakage report make, so the views read back setup
+  +10.9 ps at SS where sign-off reads +15.2 ps. The difference is on the safe
+  side and was not traced further.
 * The hold margin left for the top rests on the sign-off command's note that
   flat timing reads hold inside an ASAP7 block 4 to 6 ps worse than the block
   alone. No top level was timed with this block.

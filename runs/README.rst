@@ -17,10 +17,13 @@ Run  Commit   Stage reached  Setup (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  Ar
 6    36c38a4  sign-off PASS  +16.1 s/o   0         +10.5 s/o   0         0    8,251     ``06_closure.rst``
 7    954d5c7  release        +16.1 s/o   0         +10.5 s/o   0         0    8,251     ``07_release.rst``
 8    4f4ddb0  sign-off part  +7.0 s/o    0         +9.4 s/o    0         0    8,455     ``08_spares.rst``
+9    74a149e  release        +15.2 s/o   0         +10.5 s/o   0         0    8,441     ``09_release_1_1.rst``
 ===  =======  =============  ==========  ========  ==========  ========  ===  ========  ====================================
 
 "s/o" marks the sign-off command's figure. The DRC column counts markers in
 rules that stock blocks do not break. ``signoff.csv`` holds the main figures of
-run 7, written by ``signoff run --record``. Run 6 passed sign-off but one own
-check, and run 7 repeated it whole. ``layout_routed.png`` is the routed view of
-the layout of runs 6 and 7.
+run 9 for the release (``bp_slice``) and for its metal-only ECO rehearsal
+(``bp_slice-eco``), written by ``signoff run --record``. Run 6 passed sign-off
+but one own check, and run 7 repeated it whole. Run 8 ran the logic, timing,
+layout and decks groups only. ``layout_routed.png`` is the routed view of the
+layout of run 9.
