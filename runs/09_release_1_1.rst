@@ -229,7 +229,10 @@ still the acknowledge crossing into the bridge.
 Not checked
 -----------
 
-DRC ran on the command's draw of 79 of the 391 windows of 10 um. The SRAMs have
+DRC ran on the command's draw of 79 of the 391 windows of 10 um. Two further
+draws on the release GDS (``signoff run signoff/bp_slice.toml --only drc
+--seed 2`` and ``--seed 3``, each with its own ``--out``) also passed, with no
+judged marker. How far the three draws overlap was not counted. The SRAMs have
 no layout, and their timing and power views are typical only. No top level was
 timed with the block's views. The ECO stage was run on a patch that keeps the
 function. A change of function, with its RTL patch synthesized again, was not

@@ -31,7 +31,7 @@ SS corner.
 | Spare cells (plan) | about 2% of the cells, every cell within 25 um of a cluster | 1,240 cells (2.3%) in 40 clusters, farthest cell 22.3 um | `scripts/check_spares.tcl`, run 9 |
 | Coverage, lines and branches | at least 90% | 100% and 100% | sign-off, run 9 |
 | Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | sign-off, run 9 |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on draws of 79 of the 391 windows) | sign-off, run 9 |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on three draws of 79 of the 391 windows) | sign-off, run 9 |
 
 Power at the workload is 71.1 mW at TT (run 9). Figures that rest on the
 SRAMs' typical-only timing and power views are estimates: power, IR drop,
@@ -53,7 +53,8 @@ Release 1.1 is the layout of commit 74a149e, judged by run 9 in
 `make signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** for the release
 with every own check passing, and **SIGNOFF PASS** for the metal-only ECO
 rehearsal beside it. `signoff run signoff/bp_slice.toml --release` then gave
-**SIGNOFF PASS** on 29 checks, the record of the first run's figures included. [signoff/pending](signoff/pending) is empty.
+**SIGNOFF PASS** on 29 checks, the record of the first run's figures included.
+[signoff/pending](signoff/pending) is empty.
 
 Closed: timing at SS and FF in both modes, the port budgets, the outline and
 keep-out, the Vt mix with setup and hold met, IR drop, the sustained
