@@ -196,8 +196,15 @@ Power and IR drop
 At the workload run (``workload`` of the testbench, 1.0 GHz, TT) the block
 draws 71.1 mW, of which 48.9 mW is the SRAMs' (their Liberty figures plus the
 specification's 1.5 mW for each row bank and 4 mW for each accumulator bank)
-and 1.35 mW is leakage, nearly all of it the SRAMs'. These figures are estimates, because the SRAMs' views are
-typical only.
+and 1.35 mW is leakage, nearly all of it the SRAMs'. These figures are
+estimates, because the SRAMs' views are typical only.
+
+The Vt and leakage report reads the standard cells as sign-off reads a layout,
+in mode ``func`` with each corner in a session of its own and parasitics
+extracted from each database. It gives 73.9 uW at TT before Vt recovery, with
+setup +43.4 ps at SS and hold +9.0 ps at FF, and 54.2 uW after it, with
++15.2 ps and +10.5 ps. Its leakage weights each cell's states by the timer's
+default activity, where sign-off's power figure above uses the workload.
 
 With the supply ideal at every M9 pin, the static drop inside the block at that
 power is:
