@@ -118,8 +118,10 @@ Offset   Name             Access  Content
 =======  ===============  ======  ====================================================
 0x000    CTRL             RW      bit 0 ENABLE
 0x004    STATUS           W1C/RO  bit 0 TILE_DONE (W1C), bit 1 PACKET_ERROR (W1C),
+                                  bit 2 SATURATED (W1C, from release 1.2),
                                   bit 8 IDLE (RO), bit 9 TILE_OPEN (RO)
-0x008    IRQ_ENABLE       RW      bit 0 TILE_DONE, bit 1 PACKET_ERROR
+0x008    IRQ_ENABLE       RW      bit 0 TILE_DONE, bit 1 PACKET_ERROR,
+                                  bit 2 SATURATED (from release 1.2)
 0x00C    SLICE_INDEX      RW-G    bits 3:0
 0x010    TILE_X0          RW-G    bits 11:0, signed
 0x014    TILE_Y0          RW-G    bits 11:0, signed
@@ -142,6 +144,16 @@ progress. TILE_OPEN is set from the packet that opens a tile until the tile is
 drained or abandoned. TILE_DONE is set when the last beat of a drain is taken,
 and PACKET_ERROR when a malformed packet ends. Where a write clears a flag in
 the cycle that the hardware sets it, the set wins and the flag stays set.
+
+SATURATED is set when a sum that is written to an accumulator bank saturated,
+that is, when the exact 33-bit total of the stored partial sum and the
+contribution lay outside -2^31 to 2^31 - 1, in either direction. Only written
+sums count, and each sets the flag once. The flag is set two ``clk`` cycles
+after the clock edge at which the accumulator registers the sum for its write,
+which is one cycle after the write. A STATUS read that returns TILE_DONE for a
+tile therefore also returns SATURATED for every saturating sum of that tile,
+because the drain starts only after the tile's last write. In releases 1.0
+and 1.1, bit 2 of STATUS and of IRQ_ENABLE reads as zero and ignores writes.
 
 ``irq`` is high while any flag of STATUS is set with its bit of IRQ_ENABLE.
 It is formed in the compute domain and synchronized to ``hclk`` in two stages,

@@ -242,6 +242,18 @@ later view adds the contribution with saturation to the range -2^31 to
 2^31 - 1. A dropped voxel therefore writes 0 in the first view and leaves its
 sum unchanged afterwards.
 
+From release 1.2, a saturating sum sets STATUS.SATURATED. The overflow of each
+of the eight adders is the difference of the top two bits of its 33-bit total.
+It is captured on the free-running ``clk`` in every cycle, together with the
+sum's valid and the parity of the count of enabled cycles, and is used only in
+the cycle after an enabled edge with a valid sum, which is the cycle in which
+the parity differs from its capture. The result is registered once more and
+reaches STATUS one cycle later, two ``clk`` cycles after the edge that
+registered the sum for its write. A total formed while the pipeline waits is
+never counted, and a sum that waits is counted once. The change is made in
+metal on the release 1.1 layout, through its spare cells (see the ECO
+procedure).
+
 Column n lives in accumulator bank n mod 2 at address n div 2. Its 256-bit word
 holds z-slice k in bits 32k + 31 to 32k.
 
