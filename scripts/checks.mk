@@ -35,16 +35,26 @@ check-vt:
 check-clock:
 	@$(call openroad_check,scripts/clock_tree.tcl,$(CHECK_DESIGN),$(CHECKS)/clock/clock_tree.log)
 
-report-leakage:
-	@$(call openroad_check,scripts/leakage.tcl,$(CHECK_DESIGN),$(CHECKS)/leakage/$(basename $(notdir $(CHECK_DESIGN))).log,CHECK_WORK=$(CHECKS)/leakage OPENROAD_CHECK='$(OPENROAD_CHECK)')
+# leakage at the workload activity of the full sign-off run of a layout
+LEAKAGE_RUN ?= build/signoff/bp_slice
+LEAKAGE_LAYOUT ?= build/bp_slice/6_final.def
+leakage_activity = CHECK_ACTIVITY_RUN=$(1) CHECK_ACTIVITY_LAYOUT=$(2)
 
-# the databases before and after Vt recovery, read side by side
+report-leakage:
+	@$(call openroad_check,scripts/leakage.tcl,$(CHECK_DESIGN),$(CHECKS)/leakage/$(basename $(notdir $(CHECK_DESIGN))).log,CHECK_WORK=$(CHECKS)/leakage OPENROAD_CHECK='$(OPENROAD_CHECK)' $(call leakage_activity,$(LEAKAGE_RUN),$(LEAKAGE_LAYOUT)))
+
+# the databases before and after Vt recovery, read side by side, each with the
+# activity of a sign-off run and the layout that run judged
 VT_LEAKAGE_BEFORE ?= build/bp_slice/5_1_eco.def
+VT_LEAKAGE_BEFORE_RUN ?= build/signoff/bp_slice
+VT_LEAKAGE_BEFORE_LAYOUT ?= build/bp_slice/6_final.def
 VT_LEAKAGE_AFTER ?= build/bp_slice/6_final.def
+VT_LEAKAGE_AFTER_RUN ?= build/signoff/bp_slice
 VT_LEAKAGE_REPORT ?= build/bp_slice/views/bp_slice_vt_leakage.rst
 
 vt-leakage-report:
 	@OPENROAD_CHECK='$(OPENROAD_CHECK)' python3 scripts/vt_leakage_report.py --work $(CHECKS)/vt_leakage \
+		--before-run $(VT_LEAKAGE_BEFORE_RUN) --before-layout $(VT_LEAKAGE_BEFORE_LAYOUT) --after-run $(VT_LEAKAGE_AFTER_RUN) \
 		$(VT_LEAKAGE_BEFORE) $(VT_LEAKAGE_AFTER) $(VT_LEAKAGE_REPORT)
 
 # Each check must fail on its bad input with the reason given. A check that
@@ -67,7 +77,11 @@ VT = $(call openroad_check,scripts/vt_mix.tcl,tests/cases/vt_mix_bad/bp_slice.de
 VT_FAILURE = ^Vt mix: FAIL, SLVT 40.0% over 35%, RVT 20.0% under 30%
 CLOCK = $(call openroad_check,scripts/clock_tree.tcl,tests/cases/timing_small/bp_slice.v,$(TEST)/clock_tree.log)
 CLOCK_FAILURE = ^clock tree: FAIL, bp_slice.v is from before the clock tree
-LEAKAGE = $(call openroad_check,scripts/leakage.tcl,tests/cases/timing_small/bp_slice.v,$(TEST)/leakage.log)
+LEAKAGE = $(call openroad_check,scripts/leakage.tcl,tests/cases/timing_small/bp_slice.v,$(TEST)/leakage.log,$(call leakage_activity,$(LEAKAGE_RUN),$(LEAKAGE_LAYOUT)))
+LEAKAGE_PARTIAL = $(call openroad_check,scripts/leakage.tcl,$(LEAKAGE_LAYOUT),$(TEST)/leakage_partial.log,$(call leakage_activity,tests/cases/signoff_runs/partial,$(LEAKAGE_LAYOUT)))
+LEAKAGE_PARTIAL_FAILURE = ^leakage: FAIL, no workload activity (no tests/cases/signoff_runs/partial/activity/activity.tcl)
+LEAKAGE_OTHER = $(call openroad_check,scripts/leakage.tcl,$(LEAKAGE_LAYOUT),$(TEST)/leakage_other.log,$(call leakage_activity,tests/cases/signoff_runs/other_layout,$(LEAKAGE_LAYOUT)))
+LEAKAGE_OTHER_FAILURE = ^leakage: FAIL, the workload activity of tests/cases/signoff_runs/other_layout is not of $(LEAKAGE_LAYOUT) as it is now
 ROUTED_DESIGN = $(firstword $(wildcard build/bp_slice/6_final.def build/bp_slice/5_route.def))
 CLOCK_TARGETS = $(call openroad_check,scripts/clock_tree.tcl,$(ROUTED_DESIGN),$(TEST)/clock_targets.log,CLOCK_INSERTION_PS=100 CLOCK_SKEW_PS=5)
 CLOCK_TARGETS_FAILURE = ^clock tree: FAIL, clk insertion [0-9.]* ps over 100, clk skew [0-9.]* ps over 5
@@ -88,6 +102,8 @@ test-checks:
 	@$(call expect_failure,Vt mix of a small layout,$(VT),$(TEST)/vt_mix.out,$(VT_FAILURE))
 	@$(call expect_failure,clock tree of a netlist without a tree,$(CLOCK),$(TEST)/clock_tree.out,$(CLOCK_FAILURE))
 	@$(call expect_failure,leakage report of a path that misses setup,$(LEAKAGE),$(TEST)/leakage.out,$(LEAKAGE_FAILURE))
+	@$(call expect_failure,leakage report with a sign-off run that has no activity,$(LEAKAGE_PARTIAL),$(TEST)/leakage_partial.out,$(LEAKAGE_PARTIAL_FAILURE))
+	@$(call expect_failure,leakage report with the activity of another layout,$(LEAKAGE_OTHER),$(TEST)/leakage_other.out,$(LEAKAGE_OTHER_FAILURE))
 	@$(call expect_failure,Vt and leakage report with a small layout after recovery,$(VT_LEAKAGE),$(TEST)/vt_leakage.out,$(VT_LEAKAGE_FAILURE))
 ifneq ($(ROUTED_DESIGN),)
 	@$(call expect_failure,clock tree of $(notdir $(ROUTED_DESIGN)) against 100 and 5 ps,$(CLOCK_TARGETS),$(TEST)/clock_targets.out,$(CLOCK_TARGETS_FAILURE))

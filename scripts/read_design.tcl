@@ -18,8 +18,11 @@ foreach macro $macro_masters {
 }
 
 # Liberty of each corner that the caller names in $corners. The SRAMs have one
-# typical view, which serves every corner.
+# typical view, which serves every corner, unless CHECK_MACRO_LIBERTY names
+# other files for them.
 set nldm $platform/lib/NLDM
+set macro_liberty [lmap macro $macro_masters { file join $nldm $macro.lib }]
+if {[info exists ::env(CHECK_MACRO_LIBERTY)]} { set macro_liberty $::env(CHECK_MACRO_LIBERTY) }
 define_corners {*}$corners
 foreach corner $corners {
     set name [string toupper $corner]
@@ -30,8 +33,8 @@ foreach corner $corners {
             read_liberty -corner $corner $nldm/asap7sc7p5t_${group}_${vt}_${name}_nldm_211120.lib.gz
         }
     }
-    foreach macro $macro_masters {
-        read_liberty -corner $corner $nldm/$macro.lib
+    foreach file $macro_liberty {
+        read_liberty -corner $corner $file
     }
 }
 

@@ -25,7 +25,7 @@ def fail(reasons):
     sys.exit(1)
 
 
-def run_side_by_side(script, designs, work, environment=None):
+def run_side_by_side(script, designs, work, environment=None, stage_environment=None):
     command = shlex.split(os.environ.get("OPENROAD_CHECK",
                                          "timeout 1800 openroad -threads 2 -exit -no_init -no_splash"))
     runs = {}
@@ -34,7 +34,8 @@ def run_side_by_side(script, designs, work, environment=None):
             folder = os.path.join(work, stage)
             os.makedirs(folder, exist_ok=True)
             log = os.path.join(folder, os.path.basename(script).replace(".tcl", ".log"))
-            settings = dict(os.environ, CHECK_DESIGN=design, CHECK_WORK=folder, **(environment or {}))
+            settings = dict(os.environ, CHECK_DESIGN=design, CHECK_WORK=folder, **(environment or {}),
+                            **((stage_environment or {}).get(stage, {})))
             with open(log, "w") as handle:
                 process = subprocess.Popen(command + [script], env=settings, stdout=handle,
                                            stderr=subprocess.STDOUT, start_new_session=True)
@@ -95,8 +96,10 @@ def leakage_figures(status, lines, log):
     figures["sram"] = float(match(rf"^SRAM leakage at TT, aside\s+{number} uW", lines, "SRAM leakage", log).group(1))
     figures["setup"] = float(match(rf"^worst setup slack at SS\s+{number} ps", lines, "setup slack", log).group(1))
     figures["hold"] = float(match(rf"^worst hold slack at FF\s+{number} ps", lines, "hold slack", log).group(1))
-    for key in ("mode", "constraints", "clocks", "parasitics"):
+    for key in ("activity", "mode", "constraints", "clocks", "parasitics"):
         figures[key] = match(rf"^{key}\s+(\S.*)$", lines, f"{key} line", log).group(1).strip()
+    pins = match(r"^pins with workload activity\s+(\d+) of (\d+)$", lines, "activity pin count", log)
+    figures["annotated"], figures["pins"] = int(pins.group(1)), int(pins.group(2))
     verdict = match(r"^leakage: (PASS|FAIL), (.*)$", lines, "leakage verdict", log)
 
     if figures["cells"] <= 0.0 or figures["sram"] <= 0.0:
@@ -170,7 +173,7 @@ def either(leakage, key):
     return " and ".join(sorted({leakage[stage][key] for stage in STAGES}))
 
 
-def write_report(path, designs, vt, leakage):
+def write_report(path, designs, runs, vt, leakage):
     name = design_name(designs["after"])
     title = f"Vt mix and leakage of {name}"
     written = stamp(datetime.datetime.now().timestamp())
@@ -209,7 +212,8 @@ def write_report(path, designs, vt, leakage):
         lines += ["The layout meets both bars before and after recovery.", ""]
 
     lines += ["Leakage and slack", "-----------------", "",
-              "Fill, tap and decap cells have no timing view, so the leakage covers the same cells as the counts.", ""]
+              "The leakage is read at TT (0.7 V, 25 C), the corner of sign-off's power check. Fill, tap and decap",
+              "cells have no timing view, so the leakage covers the same cells as the counts.", ""]
     rows = [["Standard-cell leakage at TT (uW)"] + [f"{leakage[stage]['cells']:.3f}" for stage in STAGES]]
     rows += [[f"Of which {flavor} (uW)"] + [f"{leakage[stage][flavor]:.3f}" for stage in STAGES] for flavor in FLAVORS]
     rows += [["Worst setup slack at SS (ps)"] + [f"{leakage[stage]['setup']:+.1f}" for stage in STAGES],
@@ -227,16 +231,26 @@ def write_report(path, designs, vt, leakage):
                   leakage["before"]["sram"], leakage["after"]["sram"]),
               "because the SRAMs have a typical view only. It is not part of the standard-cell figures above.", ""]
 
+    lines += ["Activity", "--------", "",
+              "The leakage of each cell is weighted by the probability of each state of its inputs, which is",
+              "taken from the workload that sign-off's power check simulated on the final netlist of a layout.",
+              "Each database takes the activity of the sign-off run below by instance and pin name, with the",
+              "SRAMs' power view of that run, as the power check reads them. The simulation has no cell delays,",
+              "so the activity does not depend on the Vt of the cells. The database before recovery has the same",
+              "instances and nets as the layout after it, with other masters, so it takes that layout's activity.",
+              ""]
+    lines += table(["Database", "Activity", "Sign-off run of", "Pins with activity"],
+                   [[f"{stage.capitalize()} recovery", shown_path(os.path.join(runs[stage][0], "activity", "activity.tcl")),
+                     shown_path(runs[stage][1]), f"{leakage[stage]['annotated']:,} of {leakage[stage]['pins']:,}"]
+                    for stage in STAGES])
+
     sources = [leakage[stage]["parasitics"].replace("extracted from ", "") for stage in STAGES]
     lines += ["Timing figures", "--------------", "",
-              f"The figures are read as sign-off reads a layout: in mode {either(leakage, 'mode')} "
+              f"The slack is read as sign-off reads a layout: in mode {either(leakage, 'mode')} "
               f"({either(leakage, 'constraints')}),",
               f"with {either(leakage, 'clocks')}, in one timer session per corner, and with parasitics extracted",
               f"from each DEF itself ({sources[0]} before and {sources[1]} after recovery). The scan shift mode",
-              "is not read here. The leakage of each cell is weighted by the probability of each state of its",
-              "inputs, which follows from the timer's default activity and the constants of the mode. Sign-off's",
-              "power check weights the states by a simulated workload instead. Sign-off's own figures are in the",
-              "run records.", ""]
+              "is not read here. Sign-off's own figures are in the run records.", ""]
 
     partial = path + ".part"
     with open(partial, "w") as handle:
@@ -250,6 +264,9 @@ def main():
     parser.add_argument("after", help="DEF after Vt recovery")
     parser.add_argument("report", help="reStructuredText report to write")
     parser.add_argument("--work", default="build/checks/vt_leakage")
+    parser.add_argument("--before-run", required=True, help="full sign-off run whose activity the database before recovery takes")
+    parser.add_argument("--before-layout", required=True, help="DEF that the run of --before-run judged")
+    parser.add_argument("--after-run", required=True, help="full sign-off run of the DEF after recovery")
     options = parser.parse_args()
 
     # a report left from an earlier run must not pass for this one
@@ -276,8 +293,11 @@ def main():
     if reasons:
         fail(reasons)
 
+    runs = {"before": (options.before_run, options.before_layout), "after": (options.after_run, options.after)}
+    activity = {stage: {"CHECK_ACTIVITY_RUN": run, "CHECK_ACTIVITY_LAYOUT": layout} for stage, (run, layout) in runs.items()}
     leakage = {}
-    for stage, result in run_side_by_side(os.path.join(HERE, "leakage.tcl"), designs, options.work).items():
+    for stage, result in run_side_by_side(os.path.join(HERE, "leakage.tcl"), designs, options.work,
+                                          stage_environment=activity).items():
         try:
             leakage[stage] = read_leakage(*result)
             print(f"{stage}: {[line for line in result[1] if line.startswith('leakage: ')][-1]}")
@@ -295,7 +315,7 @@ def main():
 
     os.makedirs(os.path.dirname(os.path.abspath(options.report)), exist_ok=True)
     try:
-        write_report(options.report, designs, vt, leakage)
+        write_report(options.report, designs, runs, vt, leakage)
     except Missing as error:
         fail([str(error)])
     print(f"Vt and leakage report: PASS, {shown_path(options.report)}")
