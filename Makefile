@@ -68,10 +68,9 @@ test-check-placed: $(BUILD)/3_place.def
 check-spares-placed: $(BUILD)/3_place.def
 	@$(MAKE) --no-print-directory check-spares test-check-spares CHECK_DESIGN=$(BUILD)/3_place.def
 
-# the views are written side by side, each in a session of one thread. The
-# metal-only ECO rehearsal is built and judged beside the release.
+# The metal-only ECO rehearsal is built and judged beside the release. The
+# views of each layout are written after its sign-off run, whose extraction and
+# workload activity they read.
 signoff: gds
-	$(MAKE) --no-print-directory -j 4 views
 	$(MAKE) --no-print-directory eco-metal
-	$(MAKE) --no-print-directory -j 4 eco-views
 	bash scripts/signoff.sh $(SIGNOFF_ARGS)

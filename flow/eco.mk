@@ -11,7 +11,7 @@ ifeq ($(abspath $(ECO_BUILD)),$(abspath $(ECO_RELEASE)))
 $(error ECO_BUILD must differ from the release folder $(ECO_RELEASE))
 endif
 
-.PHONY: eco-metal eco-views test-eco-refusals
+.PHONY: eco-metal test-eco-refusals
 eco-metal: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds
 
 # the release's files are hashed in the recipe and are no prerequisites, since
@@ -36,42 +36,10 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def flow/stream_gds.py
 		STREAM_CELLS="$(CELL_GDS)" STREAM_EMPTY='fakeram.*' \
 		$(PYTHON_EXE) flow/stream_gds.py > $(ECO_BUILD)/6_final_gds.log 2>&1 || (tail -20 $(ECO_BUILD)/6_final_gds.log; exit 1)
 
-# hand-off views of the variant, written as the release writes its own
-eco-views: $(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP)_ss.lib $(ECO_VIEWS)/$(TOP)_tt.lib $(ECO_VIEWS)/$(TOP)_ff.lib \
-	$(ECO_VIEWS)/$(TOP).gds $(ECO_VIEWS)/$(TOP).v $(ECO_VIEWS)/$(TOP).spef $(ECO_VIEWS)/$(TOP)_func.sdc \
-	$(ECO_VIEWS)/$(TOP)_shift.sdc $(ECO_VIEWS)/$(TOP)_vt_leakage.rst
-
-$(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP)_ss.lib &: $(ECO_BUILD)/6_final.def flow/views.tcl constraints/views.sdc
-	@mkdir -p $(ECO_VIEWS)
-	CHECK_DESIGN=$(ECO_BUILD)/6_final.def VIEW_CORNER=ss VIEW_LIB=$(ECO_VIEWS)/$(TOP)_ss.lib VIEW_LEF=$(ECO_VIEWS)/$(TOP).lef \
-		$(VIEW_SESSION) flow/views.tcl > $(ECO_VIEWS)/ss.log 2>&1 || (tail -20 $(ECO_VIEWS)/ss.log; exit 1)
-
-$(ECO_VIEWS)/$(TOP)_%.lib: $(ECO_BUILD)/6_final.def flow/views.tcl constraints/views.sdc
-	@mkdir -p $(ECO_VIEWS)
-	CHECK_DESIGN=$(ECO_BUILD)/6_final.def VIEW_CORNER=$* VIEW_LIB=$@ \
-		$(VIEW_SESSION) flow/views.tcl > $(ECO_VIEWS)/$*.log 2>&1 || (tail -20 $(ECO_VIEWS)/$*.log; exit 1)
-
-$(ECO_VIEWS)/$(TOP)_%.sdc: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.spef flow/views_sdc.tcl $(SDC_FILES)
-	@mkdir -p $(ECO_VIEWS)
-	CHECK_DESIGN=$(ECO_BUILD)/6_final.def VIEW_MODE=$* VIEW_SDC=$@ \
-		$(VIEW_SESSION) flow/views_sdc.tcl > $(ECO_VIEWS)/sdc_$*.log 2>&1 || (tail -20 $(ECO_VIEWS)/sdc_$*.log; exit 1)
-
-# the mix before recovery is the release's, read in place like its final database
-$(ECO_VIEWS)/$(TOP)_vt_leakage.rst: $(ECO_BUILD)/6_final.def
-	@mkdir -p $(ECO_VIEWS)
-	@test -f $(ECO_RELEASE)/5_1_eco.def || { echo "eco: no $(ECO_RELEASE)/5_1_eco.def"; exit 1; }
-	$(MAKE) --no-print-directory -f scripts/checks.mk vt-leakage-report CHECKS=$(ECO_BUILD)/checks \
-		VT_LEAKAGE_BEFORE=$(ECO_RELEASE)/5_1_eco.def VT_LEAKAGE_AFTER=$(ECO_BUILD)/6_final.def VT_LEAKAGE_REPORT=$@
-
-$(ECO_VIEWS)/$(TOP).gds: $(ECO_BUILD)/6_final.gds
-	@mkdir -p $(ECO_VIEWS)
-	cp $< $@
-$(ECO_VIEWS)/$(TOP).v: $(ECO_BUILD)/6_final.v
-	@mkdir -p $(ECO_VIEWS)
-	cp $< $@
-$(ECO_VIEWS)/$(TOP).spef: $(ECO_BUILD)/6_final.spef
-	@mkdir -p $(ECO_VIEWS)
-	cp $< $@
+# hand-off views of the variant, written as the release writes its own from
+# the variant's sign-off run. The report's database before recovery is the
+# release's, with the activity of the release's run.
+$(eval $(call layout_views,eco-,$(ECO_BUILD),$(ECO_VIEWS),$(SIGNOFF_OUT)/$(TOP)-eco,$(ECO_RELEASE),$(SIGNOFF_OUT)/$(TOP)))
 
 # every patch in tests/cases/eco_refused is run on the variant, where the rehearsal's spares
 # are in use, and must be refused with the reason on its 'expect:' line

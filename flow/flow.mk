@@ -120,66 +120,119 @@ test-check-floorplan:
 	if [ $$status -eq 1 ] && [ $$missing -eq 0 ]; then echo "floorplan check fails on the bad layout as expected"; \
 	else echo "floorplan check did not fail as expected (exit $$status)"; exit 1; fi
 
-# hand-off views of the final layout: abstract, one timing view a corner, each
+# Hand-off views of a layout folder: abstract, one timing view a corner, each
 # written in a session with that corner alone, so that no view takes another
-# corner's delays
-VIEWS = $(BUILD)/views
+# corner's delays. The parasitics, the workload activity of the leakage report
+# and the figures that the read-back must meet come from the full sign-off run
+# of the same layout, so the views are written after that run.
+# $(call layout_views,prefix,layout,views,sign-off run,release,release's sign-off run)
+# The release gives the Vt and leakage report its database before recovery.
 VIEW_SESSION = $(PINNED) openroad -threads 1 -exit -no_init -no_splash
-.PHONY: views check-views test-check-views
-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_tt.lib $(VIEWS)/$(TOP)_ff.lib \
-	$(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
-	$(VIEWS)/$(TOP)_vt_leakage.rst
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib &: $(BUILD)/6_final.def flow/views.tcl constraints/views.sdc
-	@mkdir -p $(VIEWS)
-	CHECK_DESIGN=$(BUILD)/6_final.def VIEW_CORNER=ss VIEW_LIB=$(VIEWS)/$(TOP)_ss.lib VIEW_LEF=$(VIEWS)/$(TOP).lef \
-		$(VIEW_SESSION) flow/views.tcl > $(VIEWS)/ss.log 2>&1 || (tail -20 $(VIEWS)/ss.log; exit 1)
+# $(call signoff_run_of,run,DEF): fails unless the run is a full one of the DEF as it is now
+signoff_run_of = test -f $(1)/report.json && ! grep -q '"verdict": "PARTIAL"' $(1)/report.json \
+	&& grep -qF "\"$(2)\": \"$$(sha256sum < $(2) | cut -c1-64)\"" $(1)/report.json \
+	|| { echo "views: FAIL, $(1) holds no full sign-off run of $(2) as it is now"; exit 1; }
 
-$(VIEWS)/$(TOP)_%.lib: $(BUILD)/6_final.def flow/views.tcl constraints/views.sdc
-	@mkdir -p $(VIEWS)
-	CHECK_DESIGN=$(BUILD)/6_final.def VIEW_CORNER=$* VIEW_LIB=$@ \
-		$(VIEW_SESSION) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; exit 1)
+# $(call read_views,views,sign-off run,DEF): each mode at SS and FF in a fresh timer session
+read_views = status=0; for session in func:ss func:ff shift:ss shift:ff; do \
+		mode=$${session%%:*}; corner=$${session\#\#*:}; \
+		VIEWS=$(1) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SIGNOFF=$(2) VIEW_LAYOUT=$(3) \
+			$(PINNED) sta -no_init -exit scripts/read_views.tcl > $(1)/read_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -h '^views: ' $(1)/read_$${mode}_$$corner.log || { echo "views: FAIL, $$mode at $$corner did not finish"; status=1; }; \
+	done; exit $$status
+
+define layout_views
+.PHONY: $(1)views $(1)check-views
+$(1)views: $(3)/$(TOP).lef $(3)/$(TOP)_ss.lib $(3)/$(TOP)_tt.lib $(3)/$(TOP)_ff.lib \
+	$(3)/$(TOP).gds $(3)/$(TOP).v $(3)/$(TOP).spef $(3)/$(TOP)_func.sdc $(3)/$(TOP)_shift.sdc \
+	$(3)/$(TOP)_vt_leakage.rst
+
+# Sign-off's extraction of each corner, linked so that a later run, which
+# empties its folder, leaves the views whole. The links keep the run's dates,
+# which follow the DEF's, so they wait only on the DEF.
+$(3)/parasitics/SS.spef $(3)/parasitics/TT.spef $(3)/parasitics/FF.spef &: $(2)/6_final.def
+	@$$(call signoff_run_of,$(4),$(2)/6_final.def)
+	@rm -rf $(3)/parasitics && mkdir -p $(3)/parasitics
+	@for corner in SS TT FF; do \
+		ln -f $(4)/parasitics/$$$$corner.spef $(3)/parasitics/ 2> /dev/null || cp $(4)/parasitics/$$$$corner.spef $(3)/parasitics/ \
+			|| { rm -rf $(3)/parasitics; exit 1; }; \
+	done
+
+# The kit has one set of extraction rules, so sign-off's three corners hold the
+# same parasitics and one file is handed over. It waits on SS.spef alone,
+# because the links keep the run's dates and the other two were written later.
+$(3)/$(TOP).spef: $(3)/parasitics/SS.spef
+	@cmp -s $(3)/parasitics/SS.spef $(3)/parasitics/TT.spef && cmp -s $(3)/parasitics/SS.spef $(3)/parasitics/FF.spef \
+		|| { echo "views: FAIL, the corners' extractions differ, so one SPEF serves no view"; exit 1; }
+	ln -f $(3)/parasitics/SS.spef $$@ 2> /dev/null || cp $(3)/parasitics/SS.spef $$@
+
+$(3)/$(TOP).lef $(3)/$(TOP)_ss.lib &: $(2)/6_final.def $(3)/parasitics/SS.spef flow/views.tcl constraints/views.sdc
+	@mkdir -p $(3)
+	CHECK_DESIGN=$(2)/6_final.def CHECK_SPEF=$(3)/parasitics VIEW_CORNER=ss VIEW_LIB=$(3)/$(TOP)_ss.lib VIEW_LEF=$(3)/$(TOP).lef \
+		$$(VIEW_SESSION) flow/views.tcl > $(3)/ss.log 2>&1 || (tail -20 $(3)/ss.log; exit 1)
+
+$(3)/$(TOP)_%.lib: $(2)/6_final.def $(3)/parasitics/SS.spef flow/views.tcl constraints/views.sdc
+	@mkdir -p $(3)
+	CHECK_DESIGN=$(2)/6_final.def CHECK_SPEF=$(3)/parasitics VIEW_CORNER=$$* VIEW_LIB=$$@ \
+		$$(VIEW_SESSION) flow/views.tcl > $(3)/$$*.log 2>&1 || (tail -20 $(3)/$$*.log; exit 1)
 
 # one self-contained constraint file a mode, with the port budgets resolved
 # against the tree of this layout
-$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/6_final.def $(BUILD)/6_final.spef flow/views_sdc.tcl $(SDC_FILES)
-	@mkdir -p $(VIEWS)
-	CHECK_DESIGN=$(BUILD)/6_final.def VIEW_MODE=$* VIEW_SDC=$@ \
-		$(VIEW_SESSION) flow/views_sdc.tcl > $(VIEWS)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS)/sdc_$*.log; exit 1)
+$(3)/$(TOP)_%.sdc: $(2)/6_final.def $(3)/parasitics/SS.spef flow/views_sdc.tcl $(SDC_FILES)
+	@mkdir -p $(3)
+	CHECK_DESIGN=$(2)/6_final.def CHECK_SPEF=$(3)/parasitics VIEW_MODE=$$* VIEW_SDC=$$@ \
+		$$(VIEW_SESSION) flow/views_sdc.tcl > $(3)/sdc_$$*.log 2>&1 || (tail -20 $(3)/sdc_$$*.log; exit 1)
 
-$(VIEWS)/$(TOP)_vt_leakage.rst: $(BUILD)/5_1_eco.def $(BUILD)/6_final.def
-	@mkdir -p $(VIEWS)
-	$(MAKE) --no-print-directory -f scripts/checks.mk vt-leakage-report VT_LEAKAGE_BEFORE=$(BUILD)/5_1_eco.def \
-		VT_LEAKAGE_AFTER=$(BUILD)/6_final.def VT_LEAKAGE_REPORT=$@
+# The database before recovery is the release's and is no prerequisite here,
+# so that a variant never runs the release's stages.
+$(3)/$(TOP)_vt_leakage.rst: $(2)/6_final.def $(wildcard $(4)/report.json $(6)/report.json)
+	@mkdir -p $(3)
+	@test -f $(5)/5_1_eco.def || { echo "views: FAIL, no $(5)/5_1_eco.def"; exit 1; }
+	$$(MAKE) --no-print-directory -f scripts/checks.mk vt-leakage-report CHECKS=$(2)/checks \
+		VT_LEAKAGE_BEFORE=$(5)/5_1_eco.def VT_LEAKAGE_BEFORE_RUN=$(6) VT_LEAKAGE_BEFORE_LAYOUT=$(5)/6_final.def \
+		VT_LEAKAGE_AFTER=$(2)/6_final.def VT_LEAKAGE_AFTER_RUN=$(4) VT_LEAKAGE_REPORT=$$@
 
-$(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
-	@mkdir -p $(VIEWS)
-	cp $< $@
-$(VIEWS)/$(TOP).v: $(BUILD)/6_final.v
-	@mkdir -p $(VIEWS)
-	cp $< $@
-$(VIEWS)/$(TOP).spef: $(BUILD)/6_final.spef
-	@mkdir -p $(VIEWS)
-	cp $< $@
+$(3)/$(TOP).gds: $(2)/6_final.gds
+	@mkdir -p $(3)
+	cp $$< $$@
+$(3)/$(TOP).v: $(2)/6_final.v
+	@mkdir -p $(3)
+	cp $$< $$@
 
 # the netlist, parasitics, constraints and Liberty of the views, read alone in a
-# fresh timer session for each mode and corner
-check-views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
-	@status=0; for session in func:ss func:ff shift:ss shift:ff; do \
-		mode=$${session%%:*}; corner=$${session##*:}; \
-		VIEWS=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(PINNED) sta -no_init -exit scripts/read_views.tcl \
-			> $(VIEWS)/read_$${mode}_$$corner.log 2>&1 || status=1; \
-		grep -h '^views: ' $(VIEWS)/read_$${mode}_$$corner.log || { echo "views: FAIL, $$mode at $$corner did not finish"; status=1; }; \
-	done; exit $$status
+# fresh timer session for each mode and corner, and held to sign-off's figures
+$(1)check-views: $(3)/$(TOP).v $(3)/$(TOP).spef $(3)/$(TOP)_func.sdc $(3)/$(TOP)_shift.sdc
+	@$$(call read_views,$(3),$(4),$(2)/6_final.def)
+endef
 
-# the views check must fail on constraints without port budgets
-test-check-views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef
-	@mkdir -p $(BUILD)/views_bad
+VIEWS = $(BUILD)/views
+$(eval $(call layout_views,,$(BUILD),$(VIEWS),$(SIGNOFF_OUT)/$(TOP),$(BUILD),$(SIGNOFF_OUT)/$(TOP)))
+$(VIEWS)/$(TOP)_vt_leakage.rst: $(BUILD)/5_1_eco.def
+
+# The views check must fail on constraints without port budgets, on the flow's
+# own SPEF, whose setup at SS lies 4 ps from sign-off's, and on sign-off runs
+# that are partial or of another layout.
+# $(call expect_views_failure,case,description,views,sign-off run,expected line)
+expect_views_failure = VIEWS=$(3) VIEW_MODE=func VIEW_CORNER=ss VIEW_SIGNOFF=$(4) VIEW_LAYOUT=$(BUILD)/6_final.def \
+	$(PINNED) sta -no_init -exit scripts/read_views.tcl > $(3)/read_$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q -e '$(5)' $(3)/read_$(1).log; then echo "views check fails on $(2) as expected"; \
+	else echo "views check did not fail on $(2) as expected (exit $$status, $(3)/read_$(1).log)"; exit 1; fi
+NO_BUDGETS_FAILURE = ^views: FAIL, .* unconstrained endpoints [1-9]
+FLOW_SPEF_FAILURE = ^views: FAIL, .* setup [-+][0-9.]* ps from sign-off
+PARTIAL_RUN_FAILURE = ^views: FAIL, .* is not of a full sign-off run
+OTHER_LAYOUT_FAILURE = ^views: FAIL, .* is not of $(BUILD)/6_final.def as it is now
+
+.PHONY: test-check-views
+test-check-views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func.sdc $(BUILD)/6_final.spef
+	@mkdir -p $(BUILD)/views_bad $(BUILD)/views_flow_spef
 	@ln -sf $(abspath $(VIEWS)/$(TOP).v) $(BUILD)/views_bad/$(TOP).v
 	@ln -sf $(abspath $(VIEWS)/$(TOP).spef) $(BUILD)/views_bad/$(TOP).spef
 	@cp tests/cases/placed_bad/clocks_only.sdc $(BUILD)/views_bad/$(TOP)_func.sdc
-	@VIEWS=$(BUILD)/views_bad VIEW_MODE=func VIEW_CORNER=ss $(PINNED) sta -no_init -exit scripts/read_views.tcl \
-		> $(BUILD)/views_bad/read.log 2>&1; status=$$?; \
-	if [ $$status -ne 0 ] && grep -q '^views: FAIL, .* unconstrained endpoints [1-9]' $(BUILD)/views_bad/read.log; then \
-		echo "views check fails on constraints without port budgets as expected"; \
-	else echo "views check did not fail as expected (exit $$status)"; exit 1; fi
+	@$(call expect_views_failure,no_budgets,constraints without port budgets,$(BUILD)/views_bad,$(SIGNOFF_OUT)/$(TOP),$(NO_BUDGETS_FAILURE))
+	@ln -sf $(abspath $(VIEWS)/$(TOP).v) $(BUILD)/views_flow_spef/$(TOP).v
+	@ln -sf $(abspath $(BUILD)/6_final.spef) $(BUILD)/views_flow_spef/$(TOP).spef
+	@ln -sf $(abspath $(VIEWS)/$(TOP)_func.sdc) $(BUILD)/views_flow_spef/$(TOP)_func.sdc
+	@$(call expect_views_failure,flow_spef,the flow's SPEF,$(BUILD)/views_flow_spef,$(SIGNOFF_OUT)/$(TOP),$(FLOW_SPEF_FAILURE))
+	@$(call expect_views_failure,partial_run,a partial sign-off run,$(BUILD)/views_bad,tests/cases/signoff_runs/partial,$(PARTIAL_RUN_FAILURE))
+	@$(call expect_views_failure,other_layout,a run of another layout,$(BUILD)/views_bad,tests/cases/signoff_runs/other_layout,$(OTHER_LAYOUT_FAILURE))

@@ -50,7 +50,8 @@ switch -glob -- $design {
 set block [ord::get_db_block]
 
 # parasitics: the SPEF named in CHECK_SPEF or beside the design, else an
-# extraction of the routed wires, else an estimate from placement
+# extraction of the routed wires, else an estimate from placement. A folder
+# in CHECK_SPEF holds one SPEF a corner, named as sign-off names them (SS.spef).
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "[file rootname $design].spef"}]
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
@@ -62,7 +63,17 @@ foreach net [$block getNets] {
         break
     }
 }
-if {[file exists $spef]} {
+if {[file isdirectory $spef]} {
+    set files [lmap corner $corners { file join $spef [string toupper $corner].spef }]
+    foreach corner $corners file $files {
+        if {![file exists $file]} {
+            puts "FAIL no SPEF '$file' for corner $corner"
+            exit 1
+        }
+        read_spef -corner $corner $file
+    }
+    set parasitics "SPEF [join [lmap file $files { file tail $file }] {, }] of [file tail $spef]"
+} elseif {[file exists $spef]} {
     foreach corner $corners { read_spef -corner $corner $spef }
     set parasitics "SPEF [file tail $spef]"
 } elseif {$routed} {

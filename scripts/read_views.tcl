@@ -11,6 +11,36 @@ foreach file [list $views/$top.v $views/$top.spef $views/${top}_$mode.sdc] {
     }
 }
 
+# sign-off's own reading of the same layout, from its full run
+set run $::env(VIEW_SIGNOFF)
+set layout $::env(VIEW_LAYOUT)
+set report $run/report.json
+if {![file exists $report]} {
+    puts "views: FAIL, $mode at $corner, no sign-off report $report"
+    exit 1
+}
+set handle [open $report]
+set text [read $handle]
+close $handle
+if {![regexp {"verdict": "(\w+)"} $text -> verdict] || $verdict eq "PARTIAL"} {
+    puts "views: FAIL, $mode at $corner, $report is not of a full sign-off run"
+    exit 1
+}
+set key "\"$layout\": \""
+set at [string first $key $text]
+set recorded [expr {$at < 0 ? "" : [string range $text [expr {$at + [string length $key]}] [expr {$at + [string length $key] + 63}]]}]
+if {![file exists $layout] || $recorded ne [lindex [exec sha256sum $layout] 0]} {
+    puts "views: FAIL, $mode at $corner, $report is not of $layout as it is now"
+    exit 1
+}
+foreach check {setup hold} {
+    if {![regexp [format {"%s_slack_%s_%s_ns": ([-+0-9.eE]+)} $check $mode [string toupper $corner]] $text -> value]} {
+        puts "views: FAIL, $mode at $corner, no $check figure in $report"
+        exit 1
+    }
+    set signoff($check) [expr {$value * 1000.0}]
+}
+
 # cells and SRAMs of the one corner, as the views were written for
 set nldm $platform/lib/NLDM
 set name [string toupper $corner]
@@ -53,7 +83,22 @@ with_output_to_variable unconstrained_text { check_setup -unconstrained_endpoint
 set unconstrained 0
 regexp {There (?:are|is) (\d+) unconstrained endpoint} $unconstrained_text -> unconstrained
 
-set failed [expr {$setup < 0 || $hold < 0 || $unannotated || $unconstrained}]
-puts [format "views: %s, %s at %s, setup %+.1f ps, hold %+.1f ps, nets without parasitics %d, unconstrained endpoints %d" \
-    [expr {$failed ? "FAIL" : "PASS"}] $mode $corner $setup $hold $unannotated $unconstrained]
+# The views must read what sign-off read. Sign-off counts the port budgets
+# from the register nearest the mean clock arrival at each corner, where the
+# views' constraints name one register for all three corners, so port paths
+# may move by the distance between the two. That distance is 0.2 ps in func and
+# 2.0 ps in shift at SS on release 1.1, against 4.3 ps of setup that the flow's
+# own SPEF cost.
+set tolerance [dict get {func 1.0 shift 3.0} $mode]
+set apart {}
+foreach check {setup hold} {
+    set difference [expr {[set $check] - $signoff($check)}]
+    if {abs($difference) > $tolerance} { lappend apart [format "%s %+.1f ps from sign-off's" $check $difference] }
+}
+
+set failed [expr {$setup < 0 || $hold < 0 || $unannotated || $unconstrained || [llength $apart]}]
+set line [format "views: %s, %s at %s, setup %+.1f ps, hold %+.1f ps (sign-off %+.1f and %+.1f ps), nets without parasitics %d, unconstrained endpoints %d" \
+    [expr {$failed ? "FAIL" : "PASS"}] $mode $corner $setup $hold $signoff(setup) $signoff(hold) $unannotated $unconstrained]
+if {[llength $apart]} { append line [format ", %s, over %.1f ps" [join $apart ", "] $tolerance] }
+puts $line
 exit $failed

@@ -9,6 +9,18 @@ verdict=$(tail -1 build/signoff/bp_slice.log)
 design=build/bp_slice/6_final.def
 passed=0
 failed=0
+
+# the views read the run's extraction and workload activity, so they follow it,
+# side by side in sessions of one thread
+if make --no-print-directory -j 4 views > build/signoff/views.log 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS views"
+else
+    failed=$((failed + 1))
+    echo "FAIL views"
+fi
+grep -h -E '^[A-Za-z -]+: (PASS|FAIL)' build/signoff/views.log | sed 's/^/    /'
+
 for check in check-scan check-xprop check-vt check-clock check-spares report-leakage check-views; do
     if make --no-print-directory $check CHECK_DESIGN=$design > build/signoff/$check.log 2>&1; then
         passed=$((passed + 1))
@@ -23,6 +35,16 @@ done
 # the metal-only ECO rehearsal, a variant beside the release
 signoff run signoff/bp_slice-eco.toml --out build/signoff/bp_slice-eco "$@" | tee build/signoff/bp_slice-eco.log
 eco_verdict=$(tail -1 build/signoff/bp_slice-eco.log)
+for step in eco-views eco-check-views; do
+    if make --no-print-directory -j 4 $step > build/signoff/$step.log 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $step"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $step"
+    fi
+    grep -h -E '^[A-Za-z -]+: (PASS|FAIL)' build/signoff/$step.log | sed 's/^/    /'
+done
 if make --no-print-directory test-eco-refusals > build/signoff/test-eco-refusals.log 2>&1; then
     passed=$((passed + 1))
     echo "PASS test-eco-refusals"
