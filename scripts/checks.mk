@@ -87,6 +87,7 @@ CLOCK_TARGETS = $(call openroad_check,scripts/clock_tree.tcl,$(ROUTED_DESIGN),$(
 CLOCK_TARGETS_FAILURE = ^clock tree: FAIL, clk insertion [0-9.]* ps over 100, clk skew [0-9.]* ps over 5
 LEAKAGE_FAILURE = ^leakage: FAIL, .* setup -[0-9.]* ps at SS
 VT_LEAKAGE = OPENROAD_CHECK='$(OPENROAD_CHECK)' python3 scripts/vt_leakage_report.py --work $(TEST)/vt_leakage \
+	--before-run $(LEAKAGE_RUN) --before-layout $(LEAKAGE_LAYOUT) --after-run $(LEAKAGE_RUN) \
 	tests/cases/vt_mix_bad/bp_slice.def tests/cases/vt_mix_bad/bp_slice.def $(TEST)/vt_leakage/report.rst
 VT_LEAKAGE_FAILURE = ^Vt and leakage report: FAIL, after recovery SLVT 40.0% over 35%, RVT 20.0% under 30%
 
