@@ -11,7 +11,11 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the final layout into
-``build/bp_slice/views/``. None of them is committed.
+``build/bp_slice/views/`` once the layout's full sign-off run is in
+``build/signoff/bp_slice``, because their parasitics and the workload activity
+of the leakage report come from that run. The run must be a full one, and its
+report must record the hash that ``6_final.def`` has now. None of the views is
+committed.
 
 ===========================  ==================================================
 File                         Content
@@ -23,7 +27,8 @@ File                         Content
 ``bp_slice_tt.lib``          timing view at TT
 ``bp_slice_ff.lib``          timing view at FF
 ``bp_slice.v``               routed netlist, without fill and taps
-``bp_slice.spef``            extracted parasitics of the routed layout
+``bp_slice.spef``            sign-off's extraction of the routed layout, which
+                             serves all three corners
 ``bp_slice_func.sdc``        constraints of mode ``func``, self-contained
 ``bp_slice_shift.sdc``       constraints of mode ``shift``, self-contained
 ``bp_slice_vt_leakage.rst``  Vt mix and standard-cell leakage before and after
@@ -36,8 +41,39 @@ loads and derates, because the top applies its own, and in particular no
 driving cell is counted into the clock arcs. The two SDC files name no other
 file and no helper. Their port delays are numbers counted from a register clock
 pin given with ``-reference_pin``, and their head lists the reasons of every
-exception. ``make check-views`` reads the netlist, the SPEF, each SDC and the
-kit's Liberty in a fresh timer session for each mode at SS and FF.
+exception.
+
+The SPEF, the timing views and the port budgets of the SDC files all read
+sign-off's own extraction of the layout (``parasitics/SS.spef``, ``TT.spef`` and
+``FF.spef`` of its run), so the top sees the block that was signed off. The kit
+has one set of extraction rules, so the three files are equal and one of them
+is handed over. The views fail if they ever differ. The layout flow's own SPEF
+is not used, because it holds about 9% more net capacitance than sign-off's
+extraction and read back setup +10.9 ps at SS where sign-off reads +15.2 ps.
+Sign-off's ``--only parasitics`` run writes the same three files without a
+full run, but that check also times both modes at every corner to count the
+annotated nets. On the release 1.1 layout it took 12 minutes on four threads,
+of which the extraction was 40 s, and the leakage report needs the full run's
+workload activity in any case, so the views take the full run's files.
+
+``make check-views`` reads the netlist, the SPEF, each SDC and the kit's
+Liberty in a fresh timer session for each mode at SS and FF, and compares the
+worst setup and hold slack with sign-off's figures in the ``report.json`` of
+the same run. Sign-off counts the port budgets from the register nearest the
+mean clock arrival at each corner, where the views' constraints name one
+register for all three corners, so a port path can move by the distance
+between the two. The check allows 1.0 ps in ``func`` and 3.0 ps in ``shift``,
+against measured differences of 0.2 and 2.0 ps. The flow's SPEF, 4.3 ps
+away, fails it. On release 1.1 (run 9) it reads:
+
+=====  ======  ==========  ===================  =========  ==================
+Mode   Corner  Setup (ps)  Sign-off setup (ps)  Hold (ps)  Sign-off hold (ps)
+=====  ======  ==========  ===================  =========  ==================
+func   SS      +15.2       +15.2                +23.4      +23.2
+func   FF      +60.7       +60.7                +10.5      +10.5
+shift  SS      +789.4      +789.4               +25.2      +23.2
+shift  FF      +899.4      +899.4               +10.5      +10.5
+=====  ======  ==========  ===================  =========  ==================
 
 Outline and pins
 ----------------
@@ -112,12 +148,12 @@ Liberty views, is:
 ========  ======  =============  ===========
 Clock     Corner  Earliest (ps)  Latest (ps)
 ========  ======  =============  ===========
-``clk``   SS      208.8          313.2
-``clk``   TT      151.0          224.5
-``clk``   FF      117.9          177.0
-``hclk``  SS      86.0           97.6
-``hclk``  TT      60.8           68.7
-``hclk``  FF      46.6           52.7
+``clk``   SS      210.6          313.7
+``clk``   TT      152.6          225.8
+``clk``   FF      119.5          179.0
+``hclk``  SS      85.4           96.8
+``hclk``  TT      60.4           68.2
+``hclk``  FF      46.4           52.6
 ========  ======  =============  ===========
 
 These views are written without derates. Sign-off, with 5% derates, measures
@@ -199,12 +235,18 @@ specification's 1.5 mW for each row bank and 4 mW for each accumulator bank)
 and 1.35 mW is leakage, nearly all of it the SRAMs'. These figures are
 estimates, because the SRAMs' views are typical only.
 
-The Vt and leakage report reads the standard cells as sign-off reads a layout,
+The Vt and leakage report times the standard cells as sign-off times a layout,
 in mode ``func`` with each corner in a session of its own and parasitics
-extracted from each database. It gives 73.9 uW at TT before Vt recovery, with
-setup +43.4 ps at SS and hold +9.0 ps at FF, and 54.2 uW after it, with
-+15.2 ps and +10.5 ps. Its leakage weights each cell's states by the timer's
-default activity, where sign-off's power figure above uses the workload.
+extracted from each database. Its leakage is read at TT (0.7 V, 25 C) and
+weights the states of each cell by the workload activity of the layout's
+sign-off run (``activity/activity.tcl``), with the SRAMs' power view of the
+same run, as sign-off's power check does. After Vt recovery it gives 58.96 uW,
+the standard-cell leakage of that check, with setup +15.2 ps at SS and hold
++10.5 ps at FF. The database before recovery takes the same activity by
+instance and pin name, because it has the same instances and nets with other
+masters, and the workload simulation has no cell delays. It gives 81.58 uW,
+with +43.4 ps and +9.0 ps. With the timer's default activity the report read
+73.9 and 54.2 uW, 9% and 8% below these figures.
 
 With the supply ideal at every M9 pin, the static drop inside the block at that
 power is:
@@ -280,11 +322,6 @@ Estimates and what was not checked
   flip-flop at 1, in place of the ``scan_en`` port that sign-off's shift mode
   holds, because OpenSTA passes no clock edge through a clock gate whose test
   enable is held at 1.
-* ``bp_slice.spef`` is the layout flow's extraction. On the database before Vt
-  recovery it holds about 9% more net capacitance than the extraction that
-  sign-off and the Vt and leakage report make, so the views read back setup
-  +10.9 ps at SS where sign-off reads +15.2 ps. The difference is on the safe
-  side and was not traced further.
 * The hold margin left for the top rests on the sign-off command's note that
   flat timing reads hold inside an ASAP7 block 4 to 6 ps worse than the block
   alone. No top level was timed with this block.
