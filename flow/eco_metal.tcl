@@ -60,11 +60,12 @@ foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# spares and their state in the start database
-set spare_masters {
-    inv INVx2_ASAP7_75t_R buf BUFx2_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R
-    ao22 AO22x1_ASAP7_75t_R oa22 OA22x2_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R xnor2 XNOR2x1_ASAP7_75t_R
-    dff SDFH*_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R
+# spares and their state in the start database, with the masters of the flow
+# settings. Repair may size a spare flop, which is not dont_touch, so any drive
+# of its master is taken.
+set spare_masters [dict create tiehi $spare_tie_high tielo $spare_tie_low]
+foreach {kind master count} $spare_mix {
+    dict set spare_masters $kind [expr {$kind eq "dff" ? [regsub {x\d+_} $master {x*_}] : $master}]
 }
 
 proc spare_kind {inst} {
