@@ -94,6 +94,30 @@ if {![dict size $clusters]} {
     exit 1
 }
 
+# On a layout after a metal-only ECO, the spares that its patch connects are in
+# use. They keep every check of place, clock, scan enable and scan chain, but
+# their inputs leave the tie nets and their outputs drive logic. Every other
+# spare must still be free.
+set used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    if {[catch {open $::env(SPARES_USED)} handle]} {
+        puts "spares: FAIL, no ECO patch '$::env(SPARES_USED)'"
+        exit 1
+    }
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*connect\s+(spare_[^/\s]+)/} $line -> name]} { dict set used $name 1 }
+    }
+    close $handle
+    if {![dict size $used]} { miss used "the ECO patch $::env(SPARES_USED) connects no spare" }
+    dict for {name value} $used {
+        if {[$block findInst $name] eq "NULL"} { miss used "$name of the ECO patch is no cell of $design" }
+    }
+}
+proc in_use {inst} {
+    global used
+    dict exists $used [$inst getName]
+}
+
 # cluster numbers run from 00 without a gap
 set numbers [lsort -integer [lmap cluster [dict keys $clusters] { scan $cluster %d }]]
 set missing {}
@@ -173,6 +197,7 @@ set gate_kinds {inv buf nand2 nor2 ao22 oa22 xor2 xnor2}
 foreach kind $gate_kinds {
     if {![dict exists $spares $kind]} continue
     foreach inst [dict get $spares $kind] {
+        if {[in_use $inst]} continue
         regexp {^spare_c(\d\d)_} [$inst getName] -> cluster
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -183,6 +208,7 @@ foreach kind $gate_kinds {
 }
 set flops [expr {[dict exists $spares dff] ? [dict get $spares dff] : {}}]
 foreach inst $flops {
+    if {[in_use $inst]} continue
     regexp {^spare_c(\d\d)_} [$inst getName] -> cluster
     set fault [tie_fault [$inst findITerm D] $cluster]
     if {$fault ne ""} { miss ties "[$inst getName]/D $fault" }
@@ -269,7 +295,7 @@ dict for {cluster ports} $domains {
 # A flop output may reach scan inputs and scan output ports only. Repair puts
 # buffers and inverter pairs on the chains, and buffers the ports, so the
 # search goes on through repeaters.
-proc scan_only {net depth} {
+proc scan_only {net depth {others 0}} {
     if {$depth > 32} { return [list -1 "[$net getName] after 32 repeaters"] }
     set scan_loads 0
     foreach bterm [$net getBTerms] {
@@ -285,10 +311,10 @@ proc scan_only {net depth} {
         } elseif {[repeater $inst]} {
             set output [[$inst findITerm Y] getNet]
             if {$output eq "NULL"} continue
-            lassign [scan_only $output [expr {$depth + 1}]] deeper detail
+            lassign [scan_only $output [expr {$depth + 1}] $others] deeper detail
             if {$deeper < 0} { return [list -1 $detail] }
             incr scan_loads $deeper
-        } else {
+        } elseif {!$others} {
             return [list -1 "[$inst getName]/$pin"]
         }
     }
@@ -298,6 +324,7 @@ proc scan_only {net depth} {
 foreach kind $gate_kinds {
     if {![dict exists $spares $kind]} continue
     foreach inst [dict get $spares $kind] {
+        if {[in_use $inst]} continue
         set net [[$inst findITerm Y] getNet]
         if {$net eq "NULL"} continue
         set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
@@ -310,7 +337,8 @@ foreach inst $flops {
         miss flops "[$inst getName]/QN is open, so the flop ends no scan chain"
         continue
     }
-    lassign [scan_only $net 0] scan_loads detail
+    # a flop in use keeps its place in the chain beside its new loads
+    lassign [scan_only $net 0 [in_use $inst]] scan_loads detail
     if {$scan_loads < 0} {
         miss loads "[$inst getName]/QN reaches $detail"
     } elseif {$scan_loads == 0} {
@@ -354,13 +382,20 @@ dict for {cluster members} $clusters {
 }
 
 # table
-puts [format "%-8s %8s %8s %6s  %-6s %s" cluster "x um" "y um" cells clock kinds]
+puts [format "%-8s %8s %8s %6s %5s  %-6s %s" cluster "x um" "y um" cells used clock "free kinds"]
+set used_total 0
 foreach cluster [lsort [dict keys $clusters]] {
     set count {}
+    set in_cluster 0
     foreach inst [dict get $clusters $cluster] {
         regexp {^spare_c\d\d_([a-z0-9]+)_} [$inst getName] -> kind
+        if {[in_use $inst]} {
+            incr in_cluster
+            continue
+        }
         dict incr count $kind
     }
+    incr used_total $in_cluster
     set kinds [join [lmap kind [concat [dict keys $kind_masters] [dict keys $count]] {
         if {![dict exists $count $kind]} continue
         set text "$kind [dict get $count $kind]"
@@ -376,7 +411,7 @@ foreach cluster [lsort [dict keys $clusters]] {
         set x -
         set y -
     }
-    puts [format "c%-7s %8s %8s %6d  %-6s %s" $cluster $x $y [llength [dict get $clusters $cluster]] $clock $kinds]
+    puts [format "c%-7s %8s %8s %6d %5d  %-6s %s" $cluster $x $y [llength [dict get $clusters $cluster]] $in_cluster $clock $kinds]
 }
 set totals [join [lmap kind [dict keys $kind_masters] {
     if {![dict exists $spares $kind]} continue
@@ -393,8 +428,9 @@ set labels [list \
     ties "spare inputs off the tie nets of their cluster" \
     flops "spare flop pins off their clock, scan enable or scan chain" \
     loads "spare outputs with loads beyond a scan chain" \
-    placement "spares unplaced or in the keep-out, a macro halo or a placement blockage"]
-foreach group {kinds clusters distance ties flops loads placement} {
+    placement "spares unplaced or in the keep-out, a macro halo or a placement blockage" \
+    used "names of the ECO patch"]
+foreach group {kinds clusters distance ties flops loads placement used} {
     if {![dict exists $misses $group]} continue
     set entries [dict get $misses $group]
     if {[dict exists $labels $group]} {
@@ -406,5 +442,5 @@ foreach group {kinds clusters distance ties flops loads placement} {
     }
 }
 if {[dict size $misses]} { exit 1 }
-puts [format "spares: PASS, %d clusters, %d cells (%s), farthest cell %.1f um from a cluster centre" \
-    [dict size $clusters] $cell_count $totals [expr {$worst_distance / $dbu}]]
+puts [format "spares: PASS, %d clusters, %d cells (%s), %d in use and %d free, farthest cell %.1f um from a cluster centre" \
+    [dict size $clusters] $cell_count $totals $used_total [expr {$cell_count - $used_total}] [expr {$worst_distance / $dbu}]]

@@ -3,10 +3,11 @@ SPARES_DESIGN = $(if $(filter command line environment,$(origin CHECK_DESIGN)),$
 SPARES_CHECKS ?= $(CHECKS)/spares
 SPARES_BAD = tests/cases/spares_bad
 
-.PHONY: check-spares test-check-spares
+.PHONY: check-spares test-check-spares test-check-spares-used
 
+# SPARES_USED names the ECO patch of a layout whose spares are partly in use
 check-spares:
-	@$(call openroad_check,scripts/check_spares.tcl,$(SPARES_DESIGN),$(SPARES_CHECKS)/$(basename $(notdir $(SPARES_DESIGN))).log)
+	@$(call openroad_check,scripts/check_spares.tcl,$(SPARES_DESIGN),$(SPARES_CHECKS)/$(basename $(notdir $(SPARES_DESIGN))).log,SPARES_USED=$(SPARES_USED))
 
 # Each bad layout is written from the checked one. The check must exit 1 on it
 # with every line that expected.txt gives for it.
@@ -28,3 +29,12 @@ test-check-spares:
 		else echo "spare check did not fail as expected on $$layout.def (exit $$status, $$log)"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# on a layout after the ECO, the check must fail when it is not told which
+# spares the patch took
+test-check-spares-used:
+	@log=$(SPARES_CHECKS)/unlisted.log; mkdir -p $(SPARES_CHECKS); \
+	CHECK_DESIGN=$(SPARES_DESIGN) $(OPENROAD_CHECK) scripts/check_spares.tcl > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^spares: FAIL, ties: ' $$log && grep -q '^spares: FAIL, loads: ' $$log; then \
+		echo "spare check fails on $(SPARES_DESIGN) without the ECO patch as expected"; \
+	else echo "spare check did not fail as expected on $(SPARES_DESIGN) without the ECO patch (exit $$status, $$log)"; exit 1; fi
