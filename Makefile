@@ -11,7 +11,8 @@ include scripts/spares.mk
 .DEFAULT_GOAL := all
 .PHONY: all test model-test check-cases function xbar-unit early check-placed test-check-placed check-spares-placed signoff
 
-all: gds views
+# the views take sign-off's extraction and activity, so make signoff writes them
+all: gds
 
 # the test command of CI
 test:
@@ -72,5 +73,5 @@ check-spares-placed: $(BUILD)/3_place.def
 # views of each layout are written after its sign-off run, whose extraction and
 # workload activity they read.
 signoff: gds
-	$(MAKE) --no-print-directory eco-metal
+	$(MAKE) --no-print-directory eco-metal eco-synth eco-cells
 	bash scripts/signoff.sh $(SIGNOFF_ARGS)

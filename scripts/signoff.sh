@@ -1,58 +1,51 @@
 #!/bin/bash
 set -u
 mkdir -p build/signoff
-
-# extra arguments, such as --record or --release, go to the command
-signoff run signoff/bp_slice.toml --out build/signoff/bp_slice "$@" | tee build/signoff/bp_slice.log
-verdict=$(tail -1 build/signoff/bp_slice.log)
-
-design=build/bp_slice/6_final.def
 passed=0
 failed=0
 
+# $1 name of the step, the rest its command; the log goes to build/signoff/NAME.log
+step() {
+    local name=$1
+    shift
+    if "$@" > build/signoff/$name.log 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name"
+    fi
+    grep -h -E '^[A-Za-z -]+: (PASS|FAIL)' build/signoff/$name.log | sed 's/^/    /'
+}
+
+# release 1.1. Extra arguments, such as --record, go to the command.
+signoff run signoff/bp_slice.toml --out build/signoff/bp_slice "$@" | tee build/signoff/bp_slice.log
+verdict=$(tail -1 build/signoff/bp_slice.log)
+
 # the views read the run's extraction and workload activity, so they follow it,
 # side by side in sessions of one thread
-if make --no-print-directory -j 4 views > build/signoff/views.log 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS views"
-else
-    failed=$((failed + 1))
-    echo "FAIL views"
-fi
-grep -h -E '^[A-Za-z -]+: (PASS|FAIL)' build/signoff/views.log | sed 's/^/    /'
-
+step views make --no-print-directory -j 4 views
+design=build/bp_slice/6_final.def
 for check in check-scan check-xprop check-vt check-clock check-spares report-leakage check-views; do
-    if make --no-print-directory $check CHECK_DESIGN=$design > build/signoff/$check.log 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $check"
-    else
-        failed=$((failed + 1))
-        echo "FAIL $check"
-    fi
-    grep -h -E '^[A-Za-z -]+: (PASS|FAIL)' build/signoff/$check.log | sed 's/^/    /'
+    step $check make --no-print-directory $check CHECK_DESIGN=$design
 done
 
-# the metal-only ECO rehearsal, a variant beside the release
-signoff run signoff/bp_slice-eco.toml --out build/signoff/bp_slice-eco "$@" | tee build/signoff/bp_slice-eco.log
-eco_verdict=$(tail -1 build/signoff/bp_slice-eco.log)
-for step in eco-views eco-check-views; do
-    if make --no-print-directory -j 4 $step > build/signoff/$step.log 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $step"
-    else
-        failed=$((failed + 1))
-        echo "FAIL $step"
-    fi
-    grep -h -E '^[A-Za-z -]+: (PASS|FAIL)' build/signoff/$step.log | sed 's/^/    /'
+# release 1.2, the saturation flag made in metal on release 1.1
+signoff run signoff/bp_slice-saturation.toml --out build/signoff/bp_slice-saturation "$@" \
+    | tee build/signoff/bp_slice-saturation.log
+eco_verdict=$(tail -1 build/signoff/bp_slice-saturation.log)
+step eco-views make --no-print-directory -j 4 eco-views
+design=build/bp_slice_saturation/6_final.def
+for check in check-scan check-vt check-clock; do
+    step eco-$check make --no-print-directory $check CHECK_DESIGN=$design CHECKS=build/bp_slice_saturation/checks
 done
-if make --no-print-directory test-eco-refusals > build/signoff/test-eco-refusals.log 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS test-eco-refusals"
-else
-    failed=$((failed + 1))
-    echo "FAIL test-eco-refusals"
-fi
-sed 's/^/    /' build/signoff/test-eco-refusals.log
+step eco-check-spares make --no-print-directory check-spares test-check-spares-used CHECK_DESIGN=$design \
+    CHECKS=build/bp_slice_saturation/checks SPARES_USED=build/bp_slice_saturation/saturation.eco
+step eco-report-leakage make --no-print-directory report-leakage CHECK_DESIGN=$design CHECKS=build/bp_slice_saturation/checks \
+    LEAKAGE_RUN=build/signoff/bp_slice-saturation LEAKAGE_LAYOUT=$design
+for check in eco-check-xprop eco-check-views eco-lef test-eco-refusals; do
+    step $check make --no-print-directory $check
+done
 
 echo "$verdict"
 echo "$eco_verdict"
