@@ -34,7 +34,7 @@ test-check-spares:
 # spares the patch took
 test-check-spares-used:
 	@log=$(SPARES_CHECKS)/unlisted.log; mkdir -p $(SPARES_CHECKS); \
-	CHECK_DESIGN=$(SPARES_DESIGN) $(OPENROAD_CHECK) scripts/check_spares.tcl > $$log 2>&1; status=$$?; \
+	SPARES_USED= CHECK_DESIGN=$(SPARES_DESIGN) $(OPENROAD_CHECK) scripts/check_spares.tcl > $$log 2>&1; status=$$?; \
 	if [ $$status -eq 1 ] && grep -q '^spares: FAIL, ties: ' $$log && grep -q '^spares: FAIL, loads: ' $$log; then \
 		echo "spare check fails on $(SPARES_DESIGN) without the ECO patch as expected"; \
 	else echo "spare check did not fail as expected on $(SPARES_DESIGN) without the ECO patch (exit $$status, $$log)"; exit 1; fi
