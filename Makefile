@@ -73,5 +73,5 @@ check-spares-placed: $(BUILD)/3_place.def
 # views of each layout are written after its sign-off run, whose extraction and
 # workload activity they read.
 signoff: gds
-	$(MAKE) --no-print-directory eco-metal eco-synth eco-cells
+	$(MAKE) --no-print-directory eco-metal eco-synth
 	bash scripts/signoff.sh $(SIGNOFF_ARGS)

@@ -181,6 +181,7 @@ proc rewire {iterm net} {
     lappend changes "$pin: [net_name $old] -> [net_name $net]"
 }
 
+set_routing_layers -signal $eco_signal_layers
 global_route -start_incremental
 
 set handle [open $patch]

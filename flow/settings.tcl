@@ -5,6 +5,9 @@ set signal_layers M2-M7
 set top_signal_layer M7
 set clock_layers M4-M7
 
+# a metal-only ECO routes its nets below M6, which it keeps with M7 to M9
+set eco_signal_layers M2-M5
+
 # floorplan
 set utilization 0.52
 set aspect 1.4

@@ -18,23 +18,25 @@ step() {
     grep -h -E '^[A-Za-z -]+: (PASS|FAIL)' build/signoff/$name.log | sed 's/^/    /'
 }
 
-# release 1.1. Extra arguments, such as --record, go to the command.
-signoff run signoff/bp_slice.toml --out build/signoff/bp_slice "$@" | tee build/signoff/bp_slice.log
+# release 1.1 and release 1.2 side by side. Extra arguments, such as
+# --record, go to the command.
+signoff run signoff/bp_slice.toml --out build/signoff/bp_slice "$@" > build/signoff/bp_slice.log 2>&1 &
+signoff run signoff/bp_slice-saturation.toml --out build/signoff/bp_slice-saturation "$@" \
+    > build/signoff/bp_slice-saturation.log 2>&1 &
+wait
+cat build/signoff/bp_slice.log build/signoff/bp_slice-saturation.log
 verdict=$(tail -1 build/signoff/bp_slice.log)
+eco_verdict=$(tail -1 build/signoff/bp_slice-saturation.log)
 
 # the views read the run's extraction and workload activity, so they follow it,
 # side by side in sessions of one thread
-step views make --no-print-directory -j 4 views
+step views make --no-print-directory -j 8 views eco-views
 design=build/bp_slice/6_final.def
 for check in check-scan check-xprop check-vt check-clock check-spares report-leakage check-views; do
     step $check make --no-print-directory $check CHECK_DESIGN=$design
 done
 
 # release 1.2, the saturation flag made in metal on release 1.1
-signoff run signoff/bp_slice-saturation.toml --out build/signoff/bp_slice-saturation "$@" \
-    | tee build/signoff/bp_slice-saturation.log
-eco_verdict=$(tail -1 build/signoff/bp_slice-saturation.log)
-step eco-views make --no-print-directory -j 4 eco-views
 design=build/bp_slice_saturation/6_final.def
 for check in check-scan check-vt check-clock; do
     step eco-$check make --no-print-directory $check CHECK_DESIGN=$design CHECKS=build/bp_slice_saturation/checks
@@ -43,7 +45,7 @@ step eco-check-spares make --no-print-directory check-spares test-check-spares-u
     CHECKS=build/bp_slice_saturation/checks SPARES_USED=build/bp_slice_saturation/saturation.eco
 step eco-report-leakage make --no-print-directory report-leakage CHECK_DESIGN=$design CHECKS=build/bp_slice_saturation/checks \
     LEAKAGE_RUN=build/signoff/bp_slice-saturation LEAKAGE_LAYOUT=$design
-for check in eco-check-xprop eco-check-views eco-lef test-eco-refusals; do
+for check in eco-cells eco-check-xprop test-eco-check-xprop eco-check-views eco-lef eco-taps test-eco-refusals; do
     step $check make --no-print-directory $check
 done
 

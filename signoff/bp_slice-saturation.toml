@@ -15,8 +15,8 @@ gds = "$variant/6_final.gds"
 [frozen]
 start = "$release/6_final.def"
 keep = ["base_layers", "outline", "pins", "pin_order"]
-layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the saturation flag is made in metal on the signed-off release 1.1 layout: every cell, tie and fill cell stays in place, the patched nets are routed anew on M1 to M5, and the wires above M5 and the supply mesh on M6 to M9 stay as they were"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the saturation flag is made in metal on the signed-off release 1.1 layout: every cell, tie and fill cell stays in place and the patched nets are routed anew on the signal layers, while V7 to M9, which carry only the supply mesh, stay as they were"
 
 [[mode]]
 name = "func"
