@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, in
 three independent passes: ordinary operation; limits, errors and mode changes;
 and the budgets. A second review of the plan, by reading alone, added six
-cases (S1 to S6). Each finding below has its failing case, its severity, the
+cases (S1 to S6). The release 1.2 change was reviewed in one pass that looked
+for all three kinds of failure (R13 to R15). Each finding below has its failing case, its severity, the
 fix taken into the plan and the specification, and the bench run or layout run
 that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -61,4 +62,16 @@ S5      A disabled or newly reset slice has no      serious   Framing is kept wh
 S6      The compute-reset flag changes inside the   serious   Its catcher's output passes two ordinary    ``reset_compute``; crossing check
         running fabric domain, so its flip-flops              ``hclk`` flip-flops before use, and the     at sign-off
         can disagree                                          catcher is a reset synchronizer
+R13     The overflow taps add wire to the           serious   Each tap timed on the release 1.1           sign-off setup at SS in both
+        tightest paths, a branch of up to 25 um               parasitics at SS with its pin and route     modes on
+        costing 5 to 20 ps against +15 ps of                  as load, at a leaf of the word's select     ``bp_slice-saturation``, and the
+        slack, and nothing can be upsized in                  tree with slack; a base-layer ECO if        tap table of the release 1.2 run
+        metal                                                 metal alone cannot meet setup               record
+R14     A flag register on an ``hclk`` spare        serious   Every new register on a ``clk`` spare       crossings and equivalence on
+        sees a one-cycle ``clk`` set or clear                 flip-flop, and the mapping names each       ``bp_slice-saturation``; the
+        only half of the time                                 one with its cluster                        ``saturated`` run (lone columns,
+                                                                                                          clearing writes)
+R15     Registers cannot keep their RTL names in    minor     Dropped; sign-off matches renamed           equivalence of the layout with
+        a stage that changes connections only                 registers, and the mapping from register    the resynthesized patched RTL on
+                                                              to spare is written down                    ``bp_slice-saturation``
 ======  ==========================================  ========  ==========================================  ================================
