@@ -18,6 +18,23 @@ keep = ["base_layers", "outline", "pins", "pin_order"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "the saturation flag is made in metal on the signed-off release 1.1 layout: every cell, tie and fill cell stays in place and the patched nets are routed anew on the signal layers, while V7 to M9, which carry only the supply mesh, stay as they were"
 
+# a metal-only ECO adds, removes, resizes and moves no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

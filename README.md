@@ -125,13 +125,15 @@ scan, spare cells and the rules for the top.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI (`.ci/run`): model tests, case check, four-state reset simulation, the crossbar unit bench, sign-off's lock, design, bench, coverage and mutant groups, the flow through placement with its floorplan, placed-design and spare-cell checks, scan shift of the placed netlist, equivalence of that netlist with the RTL, and sign-off's early checks |
-| `make` | the layout to GDS and the hand-off views in `build/bp_slice/` (stages are redone when the content of their inputs changes) |
-| `make signoff` | the layout and views, the metal-only ECO rehearsal and its views, then the whole sign-off of both with the installed `signoff` command and the project's own checks, ending with the verdicts; `SIGNOFF_ARGS=--record` or `--release` go to the command |
-| `make eco-metal eco-views test-eco-refusals` | the metal-only ECO variant of `eco/rehearsal.eco` in `build/bp_slice_eco/`, its views, and the patches that the stage must refuse |
-| `make check-views test-check-views` | the hand-off views read back in a fresh timer session, each mode at SS and FF, and the read-back on constraints without port budgets, where it must fail |
+| `make test` | the test command of CI (`.ci/run`): model tests, case check, four-state reset simulation, the crossbar unit bench, sign-off's lock, design, bench, coverage and mutant groups, the release 1.2 patch applied to a copy of the source with its bench run through sign-off and its four-state reset check, the flow through placement with its floorplan, placed-design and spare-cell checks, scan shift of the placed netlist, equivalence of that netlist with the RTL, and sign-off's early checks |
+| `make` | the layout to GDS in `build/bp_slice/` (stages are redone when the content of their inputs changes) |
+| `make signoff` | the layout of release 1.1 and its saturation ECO (release 1.2), the whole sign-off of both side by side with the installed `signoff` command, the hand-off views of both from sign-off's extraction, and the project's own checks, ending with the verdicts; `SIGNOFF_ARGS=--record` or `--release` go to the command |
+| `make eco-source eco-synth eco-cells eco-metal` | release 1.2: the patched copy of the source in `patched/saturation/`, its synthesis and cell count against 1.1, and the metal-only ECO variant in `build/bp_slice_saturation/` |
+| `make eco-function eco-check-xprop test-eco-check-xprop` | the patched RTL through sign-off's design and bench checks, and its four-state reset check, also on the bad input where it must fail |
+| `make eco-views eco-check-views eco-lef eco-taps test-eco-refusals` | after the variant's sign-off: its views, their read-back, the abstract against 1.1's, the tap timing table, and the patches that the ECO stage must refuse |
+| `make views check-views test-check-views` | after the release's sign-off: the hand-off views, read back in a fresh timer session for each mode at SS and FF and held to sign-off's figures, and the read-back on four bad inputs, where it must fail |
 | `make -f scripts/checks.mk check-scan check-xprop check-vt check-clock report-leakage test-checks` | the project's own checks of what `signoff` does not measure, and each of them on its bad input |
-| `make check-spares test-check-spares` | the spare cells of the final layout (`CHECK_DESIGN=` another), and the check on two bad layouts, where it must fail |
+| `make check-spares test-check-spares` | the spare cells of the final layout (`CHECK_DESIGN=` another, `SPARES_USED=` the ECO patch of a variant), and the check on bad layouts, where it must fail |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's case files from the reference model |
 
 The sign-off command `signoff` (configuration `signoff/bp_slice.toml`, with the
@@ -154,7 +156,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`).
 | `constraints/` | the constraints of modes `func` and `shift` and of the flow |
 | `flow/` | the layout stages, settings by stage, the hand-off views, make rules |
 | `scripts/` | the project's checks, reports, pictures and CI steps |
-| `signoff/` | sign-off configurations of the release and of the ECO variant, locked limits, open items |
-| `eco/` | the patches of metal-only ECOs |
+| `signoff/` | sign-off configurations of release 1.1 and of its saturation ECO (release 1.2), locked limits, open items |
+| `eco/` | metal-only ECOs: for the saturation flag, the function patch of the source and its gates |
+| `patched/` | not committed: the patched copy of the source that make writes for an ECO |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools |
