@@ -18,25 +18,29 @@ step() {
     grep -h -E '^[A-Za-z -]+: (PASS|FAIL)' build/signoff/$name.log | sed 's/^/    /'
 }
 
-# release 1.1 and release 1.2 side by side. Extra arguments, such as
-# --record, go to the command.
-signoff run signoff/bp_slice.toml --out build/signoff/bp_slice "$@" > build/signoff/bp_slice.log 2>&1 &
+# Release 1.1, then release 1.2 beside the release's views and checks. Two
+# sign-off runs together need more than the machine's 48 GB. Extra arguments,
+# such as --record, go to the command.
+signoff run signoff/bp_slice.toml --out build/signoff/bp_slice "$@" | tee build/signoff/bp_slice.log
+verdict=$(tail -1 build/signoff/bp_slice.log)
 signoff run signoff/bp_slice-saturation.toml --out build/signoff/bp_slice-saturation "$@" \
     > build/signoff/bp_slice-saturation.log 2>&1 &
-wait
-cat build/signoff/bp_slice.log build/signoff/bp_slice-saturation.log
-verdict=$(tail -1 build/signoff/bp_slice.log)
-eco_verdict=$(tail -1 build/signoff/bp_slice-saturation.log)
+eco_run=$!
 
 # the views read the run's extraction and workload activity, so they follow it,
 # side by side in sessions of one thread
-step views make --no-print-directory -j 8 views eco-views
+step views make --no-print-directory -j 4 views
 design=build/bp_slice/6_final.def
 for check in check-scan check-xprop check-vt check-clock check-spares report-leakage check-views; do
     step $check make --no-print-directory $check CHECK_DESIGN=$design
 done
 
+wait $eco_run
+cat build/signoff/bp_slice-saturation.log
+eco_verdict=$(tail -1 build/signoff/bp_slice-saturation.log)
+
 # release 1.2, the saturation flag made in metal on release 1.1
+step eco-views make --no-print-directory -j 4 eco-views
 design=build/bp_slice_saturation/6_final.def
 for check in check-scan check-vt check-clock; do
     step eco-$check make --no-print-directory $check CHECK_DESIGN=$design CHECKS=build/bp_slice_saturation/checks
