@@ -23,7 +23,7 @@ ifeq ($(abspath $(ECO_BUILD)),$(abspath $(ECO_RELEASE)))
 $(error ECO_BUILD must differ from the release folder $(ECO_RELEASE))
 endif
 
-.PHONY: eco-source eco-synth eco-cells eco-map eco-metal eco-check-xprop test-eco-check-xprop eco-function eco-lef eco-taps test-eco-refusals
+.PHONY: eco-source eco-synth eco-cells eco-map eco-metal eco-check-xprop test-eco-check-xprop eco-function eco-lef eco-taps eco-picture test-eco-refusals
 eco-source: $(ECO_SOURCE)/design.json
 eco-synth: $(ECO_SYNTH)/1_synth.v
 eco-map: $(ECO_PATCH)
@@ -144,3 +144,9 @@ test-eco-check-xprop: $(ECO_SOURCE)/design.json
 # the patched RTL and its bench, as sign-off runs them
 eco-function: $(ECO_SOURCE)/design.json
 	signoff run signoff/bp_slice-saturation.toml --only lock,design,bench --out $(SIGNOFF_OUT)/saturation-function
+
+# the routed variant with the change's new nets highlighted
+eco-picture: runs/layout_saturation.png
+runs/layout_saturation.png: $(ECO_BUILD)/6_final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_ROUTED=1 PICTURE_NETS='sat_*' QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(ECO_BUILD)/picture.log 2>&1

@@ -37,6 +37,11 @@ proc draw_routed {file} {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
+
+    # the nets of an ECO, highlighted over the rest
+    if {[info exists ::env(PICTURE_NETS)]} {
+        select -type Net -name $::env(PICTURE_NETS) -highlight 1
+    }
     save_image -resolution $resolution $file
 }
 
