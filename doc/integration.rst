@@ -3,9 +3,32 @@ Integration notes
 
 ``bp_slice`` is delivered as a hard macro, and the processor places sixteen
 copies. This page gives what the top level must provide and what it can rely
-on, for the layout of release 1.1 (commit 74a149e, run 9 in the run
-records). Every figure below comes from that run unless another source is
-named.
+on, for release 1.2 (commit d870450, run 10 in the run records): the layout of
+release 1.1 with the saturation flag wired from its spare cells. Every figure
+below comes from run 10 unless another source is named. Release 1.2 keeps the
+cells, places, clock tree, pins and supply mesh of release 1.1, so the figures
+of the outline, pins, keep-out, clock insertion and scan chains are those of
+release 1.1 (run 9) as well.
+
+Release 1.2
+-----------
+
+========================  =====================================================
+View                      Change from release 1.1
+========================  =====================================================
+register map              STATUS bit 2 SATURATED (W1C) and IRQ_ENABLE bit 2
+                          (RW); ``irq`` includes the flag by the existing rule.
+                          In releases 1.0 and 1.1 both bits read as zero
+LEF                       none, byte for byte
+GDS                       the base layers and the supply-only layers V7 to M9
+                          unchanged; wires of the rerouted nets on M1 to M7
+Liberty                   the same pins and arcs with new values
+netlist                   50 spare cells connected, two register inputs moved
+SPEF, SDC                 new with the layout, from sign-off's extraction
+========================  =====================================================
+
+The views of release 1.2 are written into ``build/bp_slice_saturation/views/``
+with the same names as those of release 1.1 in ``build/bp_slice/views/``.
 
 Hand-off views
 --------------

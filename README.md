@@ -6,34 +6,38 @@ every view of a shared, filtered projection stream it adds the weighted,
 bilinearly interpolated detector sample to each voxel inside the Pi-window.
 Finished tiles leave on a voxel stream, and configuration sits behind AHB-Lite.
 The block is one flat ASAP7 macro of 54,261 standard cells, 1,240 of them spare
-cells for metal-only fixes, and ten SRAM macros, signed off at 1.0 GHz at the
-SS corner.
+cells for metal-only changes, and ten SRAM macros, signed off at 1.0 GHz at the
+SS corner. Release 1.2 adds a sticky saturation flag to STATUS, made in metal
+on the release 1.1 layout with 50 of the spare cells.
 
 ![bp_slice floorplan: eight row banks, two accumulator banks, the keep-out at the north-east corner and the 40 spare-cell clusters in yellow](doc/layout.png)
 
+The figures are those of the delivered layout, release 1.2, in run 10.
+
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock, setup at SS, mode func | 1.0 GHz, slack >= 0 | +15.2 ps | sign-off, run 9 |
-| Hold at FF, modes func and shift | slack >= 0 | +10.5 ps | sign-off, run 9 |
-| Fabric clock and port budgets | 500 MHz; 500, 400 and 900 ps | met (slack, clocks and sdc pass) | sign-off, run 9 |
-| Scan shift, setup at SS | 100 MHz | +789.4 ps | sign-off, run 9 |
-| Outline | 1.4:1, 52% of the core less the keep-out, at most 36,970 um2 | 227.448 x 162.540 um, 36,969 um2 | sign-off goal, run 9 |
-| Keep-out, north-east | 25 x 25 um, no cells, no M1 to M7 | empty | floorplan check, CI at a2dd296 (same placement); spare check, run 9 |
-| Layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7 | sign-off routing, run 9 |
-| Static IR drop, each rail | at most 3% | VDD 1.53%, VSS 1.29%, estimate | sign-off, run 9 |
-| Vt mix | SLVT at most 35%, RVT at least 30% | 6.1% and 31.0% | `scripts/vt_mix.tcl`, run 9 |
-| Sustained throughput | at least 0.7 updates per lane per cycle | 0.8514 | sign-off goal (bench `workload`), run 9 |
-| Cells | at most 100,000 | 47,457 synthesized, 54,261 placed | sign-off, run 9 |
-| Standard-cell leakage at TT, with worst slack | reported before and after Vt recovery | 73.9 uW (setup +43.4, hold +9.0 ps) before, 54.2 uW (+15.2, +10.5 ps) after | Vt and leakage report, run 9 |
-| Clock insertion delay (plan) | 350 ps at the latest register at SS | 349 ps (333 ps mean) | `scripts/clock_tree.tcl`, run 9 |
-| Clock skew (plan) | 40 ps at SS | 34 ps | `scripts/clock_tree.tcl`, run 9 |
-| Hold margin for the top (plan) | at least 5 ps at FF | +10.5 ps | sign-off, run 9 |
-| Spare cells (plan) | about 2% of the cells, every cell within 25 um of a cluster | 1,240 cells (2.3%) in 40 clusters, farthest cell 22.3 um | `scripts/check_spares.tcl`, run 9 |
-| Coverage, lines and branches | at least 90% | 100% and 100% | sign-off, run 9 |
-| Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | sign-off, run 9 |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on three draws of 79 of the 391 windows) | sign-off, run 9 |
+| Compute clock, setup at SS, mode func | 1.0 GHz, slack >= 0 | +7.0 ps (release 1.1: +15.2) | sign-off, run 10 |
+| Hold at FF, modes func and shift | slack >= 0 | +10.0 ps | sign-off, run 10 |
+| Fabric clock and port budgets | 500 MHz; 500, 400 and 900 ps | met (slack, clocks and sdc pass) | sign-off, run 10 |
+| Scan shift, setup at SS | 100 MHz | +789.4 ps | sign-off, run 10 |
+| Metal-only change | no cell added, removed, resized or moved; base layers, outline, pins, pin order and the supply-only layers V7 to M9 unchanged | 0, 0, 0, 0; frozen check passes, 110 nets rerouted | sign-off goals and frozen check, run 10 |
+| Outline | 1.4:1, 52% of the core less the keep-out, at most 36,970 um2 | 227.448 x 162.540 um, 36,969 um2 | sign-off goal, run 10 |
+| Keep-out, north-east | 25 x 25 um, no cells, no M1 to M7 | empty | floorplan check in CI; spare check, run 10 |
+| Layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7 | sign-off routing, run 10 |
+| Static IR drop, each rail | at most 3% | VDD 1.53%, VSS 1.29%, estimate | sign-off, run 10 |
+| Vt mix | SLVT at most 35%, RVT at least 30% | 6.1% and 31.0% | `scripts/vt_mix.tcl`, run 10 |
+| Sustained throughput | at least 0.7 updates per lane per cycle | 0.8514 | sign-off goal (bench `workload`), run 10 |
+| Cells | at most 100,000 | 47,478 synthesized (patched copy), 54,261 placed | sign-off, run 10 |
+| Standard-cell leakage at TT, workload activity | reported before and after Vt recovery | 81.6 uW (setup +43.4, hold +9.0 ps) before, 59.0 uW (+7.0, +10.0 ps) after, the release 1.1 database before recovery against the release 1.2 layout | Vt and leakage report, run 10 |
+| Clock insertion delay (plan) | 350 ps at the latest register at SS | 349 ps (333 ps mean) | `scripts/clock_tree.tcl`, run 10 |
+| Clock skew (plan) | 40 ps at SS | 34 ps | `scripts/clock_tree.tcl`, run 10 |
+| Hold margin for the top (plan) | at least 5 ps at FF | +10.0 ps | sign-off, run 10 |
+| Spare cells (plan) | about 2% of the cells, every cell within 25 um of a cluster | 1,240 cells (2.3%) in 40 clusters, 50 in use and 1,190 free, farthest cell 22.3 um | `scripts/check_spares.tcl`, run 10 |
+| Coverage, lines and branches | at least 90% | 100% and 100% | sign-off, run 10 |
+| Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | sign-off, run 10 |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on the draw of 79 of the 391 windows) | sign-off, run 10 |
 
-Power at the workload is 71.1 mW at TT (run 9). Figures that rest on the
+Power at the workload is 71.1 mW at TT (run 10). Figures that rest on the
 SRAMs' typical-only timing and power views are estimates: power, IR drop,
 leakage of the SRAMs and the paths through them.
 
@@ -43,48 +47,66 @@ leakage of the SRAMs and the paths through them.
 |---|---|---|---|
 | 1.0 | 954d5c7 | run 7 | first release: timing, Vt mix, IR drop and throughput closed, hand-off views |
 | 1.1 | 74a149e | run 9 | 40 clusters of spare cells, a rehearsed metal-only ECO stage, a bench run that catches every mutant, the leakage report read as sign-off reads a layout |
+| 1.2 | d870450 | run 10 | STATUS.SATURATED and its enable, made in metal on the release 1.1 layout with 50 spare cells; hand-off views from sign-off's extraction; leakage at the workload's activity |
 
-Release 1.0 stays buildable from its commit.
+Release 1.0 stays buildable from its commit. Release 1.1 is built and signed
+off beside release 1.2 by every `make signoff`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the layout of commit 74a149e, judged by run 9 in
-[runs/](runs/README.rst). From a clean checkout with `build/` empty,
-`make signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** for the release
-with every own check passing, and **SIGNOFF PASS** for the metal-only ECO
-rehearsal beside it. `signoff run signoff/bp_slice.toml --release` then gave
-**SIGNOFF PASS** on 29 checks, the record of the first run's figures included.
-[signoff/pending](signoff/pending) is empty.
+Release 1.2 is the layout of `build/bp_slice_saturation/` at commit d870450,
+judged by run 10 in [runs/](runs/README.rst): the release 1.1 layout with the
+saturation flag wired from its spare cells. From a clean checkout with
+`build/` empty, `make signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** for
+release 1.1 (`bp_slice`) and for release 1.2 (`bp_slice-saturation`). Of the
+project's own checks 20 passed and one failed, the read-back of release 1.2's
+views (below). `signoff run signoff/bp_slice-saturation.toml --release` then
+gave **SIGNOFF PASS** on 30 checks, the record of the first run's figures
+included. [signoff/pending](signoff/pending) is empty.
 
-Closed: timing at SS and FF in both modes, the port budgets, the outline and
-keep-out, the Vt mix with setup and hold met, IR drop, the sustained
-throughput, the clock tree against the plan's targets, the spare cells against
-the plan, the metal-only ECO stage on a patch that keeps the function, and the
-hand-off views, which `make check-views` reads back in a fresh timer session.
+The change is a patch of the source (`eco/saturation/function.patch`), which
+make applies to a copy and synthesizes with the release's script, and its
+gates (`eco/saturation/gates.txt`), which make maps onto the nearest free spares
+and wires into the release's database. Sign-off proves the layout equal to the
+resynthesized patched RTL. [doc/eco.rst](doc/eco.rst) gives the procedure, the
+mapping and why the release 1.1 rehearsal was retired.
 
-Open: nothing is on the pending list. The known limits below stay with the
+Closed: everything of release 1.1, and for the flag: the function against the
+patched bench (12 runs, lines and branches fully covered, every drawn mutant
+caught), equivalence with the patched RTL, crossings, timing at SS and FF in
+both modes, the frozen base layers and supply-only layers, and the used
+spares keeping their scan places. The hand-off views now read sign-off's own
+extraction; those of release 1.1 agree with sign-off within the stated
+tolerance.
+
+Open: nothing is on the pending list. One own check fails: the views of
+release 1.2 read hold at SS +23.8 ps in mode func where sign-off reads
++21.9 ps, on the input port `s_proj_tdata[56]`, 1.9 ps apart against the
+stated 1.0 ps (3.3 against 3.0 ps in mode shift). The view SDC counts the port
+budgets of all three corners from one register, while sign-off takes the
+register nearest the mean arrival at each corner. Setup agrees to 0.1 ps and
+hold at FF, where hold binds, to 0.5 ps. The known limits below stay with the
 release.
 
-### What changed for the top-level team since 1.0
+### What changed for the top-level team since 1.1
 
 | View | Change |
 |---|---|
-| Pins and outline | none: the LEF abstract is byte for byte that of release 1.0 |
-| LEF | none, as above |
-| GDS | new: 1,240 spare cells in 40 clusters, and the placement and routing that follow from them |
-| Liberty | the same pins and arcs with new values: the median arc moves by 12 ps at SS and 7 ps at FF, the largest is the setup time of `s_proj_tdata[80]` at SS (from -74 to +68 ps, within the 500 ps budget), and the latest `clk` insertion at SS is 313 ps (304 ps in 1.0) |
-| Netlist, SPEF, SDC | new with the layout; the scan chains are longer (8 of 1,146 and 1 of 112 flip-flops, against 1,127 and 104) |
-| Vt and leakage report | read in mode `func` with parasitics extracted from each database, as sign-off reads a layout |
-
-A metal-only fix to release 1.1 keeps this abstract: the ECO configuration
-freezes the base layers, outline, pins, pin order and the wires of M6 to M9,
-and the variant's abstract from the rehearsal equals the release's. The
-procedure is in [doc/eco.rst](doc/eco.rst).
+| Register map | STATUS bit 2 SATURATED (W1C) and IRQ_ENABLE bit 2 (RW), from release 1.2; `irq` includes the flag by the existing rule ([doc/interface.rst](doc/interface.rst)) |
+| Pins and outline | none |
+| LEF | none: the abstract is byte for byte that of release 1.1 (and 1.0) |
+| GDS | the base layers are those of release 1.1; the 110 rerouted nets gained about 1.4 mm of wire on M2 to M5 and lost 146 um on M6 and 50 um on M7, where the release had routed tapped nets |
+| Liberty | the same 1,132 arcs; the median moves by 0.04 ps at SS and 0.03 ps at FF, and the largest is the setup of `rst_n` at SS, from 394.1 to 404.9 ps, because the flag's logic taps the compute reset's buffer nets |
+| Netlist | 50 spare cells connected (13 flip-flops, 37 gates), two register inputs moved; no cell added or removed |
+| SPEF | new, and now sign-off's own extraction, which holds about 9% less net capacitance than the layout flow's that 1.1 handed over |
+| SDC | the same constraints; their port budgets now read sign-off's extraction |
 
 ### What the top-level team receives
 
-`make views` (also part of `make` and `make signoff`) writes into
-`build/bp_slice/views/`:
+`make signoff` writes the views of release 1.2 into
+`build/bp_slice_saturation/views/`, and those of release 1.1 into
+`build/bp_slice/views/`, each after its layout's sign-off run, whose extraction
+and workload activity they read:
 
 | View | File |
 |---|---|
@@ -92,7 +114,7 @@ procedure is in [doc/eco.rst](doc/eco.rst).
 | LEF abstract with pins, obstructions and the keep-out | `bp_slice.lef` |
 | Liberty at SS, TT and FF, each written with its corner alone | `bp_slice_ss.lib`, `bp_slice_tt.lib`, `bp_slice_ff.lib` |
 | Routed netlist without fill and taps | `bp_slice.v` |
-| Extracted parasitics | `bp_slice.spef` |
+| Parasitics, sign-off's extraction | `bp_slice.spef` |
 | Self-contained constraints of modes func and shift | `bp_slice_func.sdc`, `bp_slice_shift.sdc` |
 | Vt-mix and leakage report | `bp_slice_vt_leakage.rst` |
 
@@ -109,17 +131,31 @@ scan, spare cells and the rules for the top.
 - The hand-off shift constraints hold the scan enable pin of every scan
   flip-flop at 1 in place of the `scan_en` port, because OpenSTA stops the clock
   at a clock gate whose test enable is held at 1.
-- The hand-off SPEF is the layout flow's extraction, which holds about 9% more
-  net capacitance than sign-off's, so the views read back setup +10.9 ps at SS
-  where sign-off reads +15.2 ps.
+- The views are written only after the layout's full sign-off run, whose
+  extraction and workload activity they read, so plain `make` stops at the
+  GDS and `make signoff` writes them.
+- Release 1.2 has 7.0 ps of setup slack at SS, against 15.2 ps in release 1.1.
+  The worst path is a new one, from the select of accumulator word 5 through
+  its overflow gate to its capture, because that word's selects have no
+  inverter leaf and its nearest cluster lies 17 um away.
+- The ECO's tapped nets that release 1.1 routed partly on M6 and M7 were routed
+  again on M2 to M5, so the M6, V6 and M7 masks change by those removed wires
+  and one via. Only V7 to M9 are frozen.
+- The set of STATUS.SATURATED in the cycle of a clearing write, and the count
+  parity that keeps a waiting sum from counting twice, are judged by the
+  design's assertions (`saturated_set_wins`, `saturated_written`), because the
+  ports cannot show them. The patched bench holds twelve runs, the sign-off
+  command's limit, so `gaps` with seed 2 left it.
 - The abstract obstructs M1 to M7 over the keep-out too, so a top that places
   the process and thermal monitor there must let it overlap the block.
 - No top level was timed with the block's views. The hold margin left for the
   top rests on the sign-off command's note on ASAP7 blocks.
 - The clock insertion delay is 349 ps against the plan's 350 ps at the latest
   register, 1 ps inside it.
-- The ECO stage rewires spare cells and reroutes; a change of function also
-  needs its RTL patch synthesized again, a step that the flow does not script.
+- The gate-level form of a change (`eco/saturation/gates.txt`) is written by
+  hand from the patched netlist's cones, in the polarities that the release's
+  netlist offers; sign-off's equivalence with the resynthesized patched RTL
+  proves it.
 
 ## Using the repository
 
