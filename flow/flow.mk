@@ -128,6 +128,7 @@ test-check-floorplan:
 # $(call layout_views,prefix,layout,views,sign-off run,release,release's sign-off run)
 # The release gives the Vt and leakage report its database before recovery.
 VIEW_SESSION = $(PINNED) openroad -threads 1 -exit -no_init -no_splash
+VIEW_SDCS = $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(corner)))
 
 # $(call signoff_run_of,run,DEF): fails unless the run is a full one of the DEF as it is now
 signoff_run_of = test -f $(1)/report.json && ! grep -q '"verdict": "PARTIAL"' $(1)/report.json \
@@ -145,7 +146,7 @@ read_views = status=0; for session in func:ss func:ff shift:ss shift:ff; do \
 define layout_views
 .PHONY: $(1)views $(1)check-views
 $(1)views: $(3)/$(TOP).lef $(3)/$(TOP)_ss.lib $(3)/$(TOP)_tt.lib $(3)/$(TOP)_ff.lib \
-	$(3)/$(TOP).gds $(3)/$(TOP).v $(3)/$(TOP).spef $(3)/$(TOP)_func.sdc $(3)/$(TOP)_shift.sdc \
+	$(3)/$(TOP).gds $(3)/$(TOP).v $(3)/$(TOP).spef $(foreach view,$(VIEW_SDCS),$(3)/$(TOP)_$(view).sdc) \
 	$(3)/$(TOP)_vt_leakage.rst
 
 # Sign-off's extraction of each corner, linked so that a later run, which
@@ -177,11 +178,13 @@ $(3)/$(TOP)_%.lib: $(2)/6_final.def $(3)/parasitics/SS.spef flow/views.tcl const
 	CHECK_DESIGN=$(2)/6_final.def CHECK_SPEF=$(3)/parasitics VIEW_CORNER=$$* VIEW_LIB=$$@ \
 		$$(VIEW_SESSION) flow/views.tcl > $(3)/$$*.log 2>&1 || (tail -20 $(3)/$$*.log; exit 1)
 
-# one self-contained constraint file a mode, with the port budgets resolved
-# against the tree of this layout
+# one self-contained constraint file a mode and corner, with the port budgets
+# resolved against the tree of this layout at that corner, as sign-off resolves
+# them
 $(3)/$(TOP)_%.sdc: $(2)/6_final.def $(3)/parasitics/SS.spef flow/views_sdc.tcl $(SDC_FILES)
 	@mkdir -p $(3)
-	CHECK_DESIGN=$(2)/6_final.def CHECK_SPEF=$(3)/parasitics VIEW_MODE=$$* VIEW_SDC=$$@ \
+	CHECK_DESIGN=$(2)/6_final.def CHECK_SPEF=$(3)/parasitics VIEW_MODE=$$(word 1,$$(subst _, ,$$*)) \
+		VIEW_CORNER=$$(word 2,$$(subst _, ,$$*)) VIEW_SDC=$$@ \
 		$$(VIEW_SESSION) flow/views_sdc.tcl > $(3)/sdc_$$*.log 2>&1 || (tail -20 $(3)/sdc_$$*.log; exit 1)
 
 # The database before recovery is the release's and is no prerequisite here,
@@ -202,7 +205,7 @@ $(3)/$(TOP).v: $(2)/6_final.v
 
 # the netlist, parasitics, constraints and Liberty of the views, read alone in a
 # fresh timer session for each mode and corner, and held to sign-off's figures
-$(1)check-views: $(3)/$(TOP).v $(3)/$(TOP).spef $(3)/$(TOP)_func.sdc $(3)/$(TOP)_shift.sdc
+$(1)check-views: $(3)/$(TOP).v $(3)/$(TOP).spef $(foreach view,$(VIEW_SDCS),$(3)/$(TOP)_$(view).sdc)
 	@$$(call read_views,$(3),$(4),$(2)/6_final.def)
 endef
 
@@ -224,15 +227,15 @@ PARTIAL_RUN_FAILURE = ^views: FAIL, .* is not of a full sign-off run
 OTHER_LAYOUT_FAILURE = ^views: FAIL, .* is not of $(BUILD)/6_final.def as it is now
 
 .PHONY: test-check-views
-test-check-views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func.sdc $(BUILD)/6_final.spef
+test-check-views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func_ss.sdc $(BUILD)/6_final.spef
 	@mkdir -p $(BUILD)/views_bad $(BUILD)/views_flow_spef
 	@ln -sf $(abspath $(VIEWS)/$(TOP).v) $(BUILD)/views_bad/$(TOP).v
 	@ln -sf $(abspath $(VIEWS)/$(TOP).spef) $(BUILD)/views_bad/$(TOP).spef
-	@cp tests/cases/placed_bad/clocks_only.sdc $(BUILD)/views_bad/$(TOP)_func.sdc
+	@cp tests/cases/placed_bad/clocks_only.sdc $(BUILD)/views_bad/$(TOP)_func_ss.sdc
 	@$(call expect_views_failure,no_budgets,constraints without port budgets,$(BUILD)/views_bad,$(SIGNOFF_OUT)/$(TOP),$(NO_BUDGETS_FAILURE))
 	@ln -sf $(abspath $(VIEWS)/$(TOP).v) $(BUILD)/views_flow_spef/$(TOP).v
 	@ln -sf $(abspath $(BUILD)/6_final.spef) $(BUILD)/views_flow_spef/$(TOP).spef
-	@ln -sf $(abspath $(VIEWS)/$(TOP)_func.sdc) $(BUILD)/views_flow_spef/$(TOP)_func.sdc
+	@ln -sf $(abspath $(VIEWS)/$(TOP)_func_ss.sdc) $(BUILD)/views_flow_spef/$(TOP)_func_ss.sdc
 	@$(call expect_views_failure,flow_spef,the flow's SPEF,$(BUILD)/views_flow_spef,$(SIGNOFF_OUT)/$(TOP),$(FLOW_SPEF_FAILURE))
 	@$(call expect_views_failure,partial_run,a partial sign-off run,$(BUILD)/views_bad,tests/cases/signoff_runs/partial,$(PARTIAL_RUN_FAILURE))
 	@$(call expect_views_failure,other_layout,a run of another layout,$(BUILD)/views_bad,tests/cases/signoff_runs/other_layout,$(OTHER_LAYOUT_FAILURE))

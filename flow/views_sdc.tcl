@@ -1,6 +1,6 @@
 set mode $::env(VIEW_MODE)
 set output $::env(VIEW_SDC)
-set corners {ss tt ff}
+set corners [list $::env(VIEW_CORNER)]
 set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
 set sdc_file [file join $constraints $mode.sdc]
 source [file join [file dirname [info script]] .. scripts read_design.tcl]
@@ -58,11 +58,11 @@ set commit [exec git rev-parse --short HEAD]
 if {[exec git status --porcelain --untracked-files=no] ne ""} { append commit " with uncommitted changes" }
 
 set handle [open $output w]
-puts $handle "# bp_slice, $mode mode, for the routed layout [file tail $design] of commit $commit"
+puts $handle "# bp_slice, $mode mode, [string toupper [lindex $corners 0]] corner, for the routed layout [file tail $design] of commit $commit"
 puts $handle "# written by flow/views_sdc.tcl from constraints/$mode.sdc; times in ps, loads in fF"
 puts $handle "#"
 puts $handle "# Port budgets count from the register clock pin whose arrival lies nearest the"
-puts $handle "# mean arrival of its clock at SS, TT and FF, so they follow the tree's latency:"
+puts $handle "# mean arrival of its clock at this corner, so they follow the tree's latency:"
 foreach reference $references { puts $handle "#   $reference" }
 puts $handle "#"
 if {$mode eq "shift"} {
@@ -77,4 +77,4 @@ puts $handle ""
 puts -nonewline $handle $body
 close $handle
 
-puts "view sdc: $mode, [llength [regexp -all -inline {\nset_input_delay } $body]] input and [llength [regexp -all -inline {\nset_output_delay } $body]] output delays, [llength $references] reference pins, [file tail $output]"
+puts "view sdc: $mode at [lindex $corners 0], [llength [regexp -all -inline {\nset_input_delay } $body]] input and [llength [regexp -all -inline {\nset_output_delay } $body]] output delays, [llength $references] reference pins, [file tail $output]"

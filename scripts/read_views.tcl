@@ -4,7 +4,7 @@ set corner $::env(VIEW_CORNER)
 set platform $::env(PLATFORM_DIR)
 set top bp_slice
 
-foreach file [list $views/$top.v $views/$top.spef $views/${top}_$mode.sdc] {
+foreach file [list $views/$top.v $views/$top.spef $views/${top}_${mode}_$corner.sdc] {
     if {![file exists $file]} {
         puts "views: FAIL, no $file"
         exit 1
@@ -58,7 +58,7 @@ foreach macro {fakeram_256x64 fakeram7_256x256} {
 read_verilog $views/$top.v
 link_design $top
 read_spef $views/$top.spef
-read_sdc $views/${top}_$mode.sdc
+read_sdc $views/${top}_${mode}_$corner.sdc
 
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1 > $views/read_${mode}_${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1 > $views/read_${mode}_${corner}_hold.rpt
