@@ -52,8 +52,9 @@ File                         Content
 ``bp_slice.v``               routed netlist, without fill and taps
 ``bp_slice.spef``            sign-off's extraction of the routed layout, which
                              serves all three corners
-``bp_slice_func.sdc``        constraints of mode ``func``, self-contained
-``bp_slice_shift.sdc``       constraints of mode ``shift``, self-contained
+``bp_slice_func_ss.sdc``     constraints of mode ``func`` at SS, self-contained,
+                             and likewise ``_tt`` and ``_ff``
+``bp_slice_shift_ss.sdc``    constraints of mode ``shift`` at SS, likewise
 ``bp_slice_vt_leakage.rst``  Vt mix and standard-cell leakage before and after
                              Vt recovery, with the worst slack at each point
 ===========================  ==================================================
@@ -61,10 +62,11 @@ File                         Content
 Each timing view is written in a session with its corner alone, so that no view
 takes another corner's delays. Its constraints leave out the block's drivers,
 loads and derates, because the top applies its own, and in particular no
-driving cell is counted into the clock arcs. The two SDC files name no other
-file and no helper. Their port delays are numbers counted from a register clock
-pin given with ``-reference_pin``, and their head lists the reasons of every
-exception.
+driving cell is counted into the clock arcs. There is one SDC file for each
+mode and corner, and none names another file or a helper. Their port delays are
+numbers counted from a register clock pin given with ``-reference_pin``, the
+register whose arrival lies nearest its clock's mean arrival at that corner, as
+sign-off takes it, and their head lists the reasons of every exception.
 
 The SPEF, the timing views and the port budgets of the SDC files all read
 sign-off's own extraction of the layout (``parasitics/SS.spef``, ``TT.spef`` and
@@ -79,24 +81,31 @@ annotated nets. On the release 1.1 layout it took 12 minutes on four threads,
 of which the extraction was 40 s, and the leakage report needs the full run's
 workload activity in any case, so the views take the full run's files.
 
-``make check-views`` reads the netlist, the SPEF, each SDC and the kit's
-Liberty in a fresh timer session for each mode at SS and FF, and compares the
-worst setup and hold slack with sign-off's figures in the ``report.json`` of
-the same run. Sign-off counts the port budgets from the register nearest the
-mean clock arrival at each corner, where the views' constraints name one
-register for all three corners, so a port path can move by the distance
-between the two. The check allows 1.0 ps in ``func`` and 3.0 ps in ``shift``,
-against measured differences of 0.2 and 2.0 ps. The flow's SPEF, 4.3 ps
-away, fails it. On release 1.1 (run 9) it reads:
+``make check-views`` reads the netlist, the SPEF, the SDC of each mode and
+corner and the kit's Liberty in a fresh timer session for each mode at SS and
+FF, and compares the worst setup and hold slack with sign-off's figures in the
+``report.json`` of the same run. It allows 1.0 ps in ``func`` and 3.0 ps in
+``shift``. The flow's SPEF, 4.3 ps away, fails it. In mode ``shift`` the view
+holds the scan enable pin of every flip-flop at 1 in place of the port (see
+below), so its port paths count from a mean arrival over another set of
+clocked registers than sign-off's. After run 10, with the SDC of each corner,
+it reads on the two layouts of run 10:
 
-=====  ======  ==========  ===================  =========  ==================
-Mode   Corner  Setup (ps)  Sign-off setup (ps)  Hold (ps)  Sign-off hold (ps)
-=====  ======  ==========  ===================  =========  ==================
-func   SS      +15.2       +15.2                +23.4      +23.2
-func   FF      +60.7       +60.7                +10.5      +10.5
-shift  SS      +789.4      +789.4               +25.2      +23.2
-shift  FF      +899.4      +899.4               +10.5      +10.5
-=====  ======  ==========  ===================  =========  ==================
+=====  ======  =====================  =====================  =====================  =====================
+Mode   Corner  Release 1.1 setup      Release 1.1 hold       Release 1.2 setup      Release 1.2 hold
+               (ps), sign-off         (ps), sign-off         (ps), sign-off         (ps), sign-off
+=====  ======  =====================  =====================  =====================  =====================
+func   SS      +15.2, +15.2           +23.2, +23.2           +7.0, +7.0             +21.9, +21.9
+func   FF      +60.7, +60.7           +10.5, +10.5           +60.7, +60.7           +10.0, +10.0
+shift  SS      +789.4, +789.4         +25.3, +23.2           +789.4, +789.4         +25.4, +21.9
+shift  FF      +899.4, +899.4         +10.5, +10.5           +899.4, +899.4         +10.5, +10.0
+=====  ======  =====================  =====================  =====================  =====================
+
+Release 1.2 misses the tolerance in mode ``shift`` at SS: the views read the
+input port path ``s_proj_tdata[56]`` into ``u_loader.lower_rows[56]`` with
+3.4 ps more hold slack than sign-off, at SS, where hold does not bind.
+The views of run 10 itself, with one SDC a mode for all three corners, also
+missed in mode ``func`` at SS by 1.9 ps.
 
 Outline and pins
 ----------------

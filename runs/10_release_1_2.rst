@@ -209,7 +209,31 @@ arrival over SS, TT and FF (``u_colgeom.s12_pu[4]`` on release 1.2,
 ``u_colgeom.s12_step[1]`` on release 1.1), while sign-off takes the register
 nearest the mean at each corner. On release 1.1 that put port paths 0.2 and
 2.0 ps apart, and the tolerances were set from that layout alone. The miss is
-left as it is. Writing the port budgets for each corner would remove it.
+left as it stands in this run.
+
+After the run, commit 0f42085 wrote one view SDC for each mode and corner, each
+in a session with its corner alone, so that its port budgets count from the
+register that sign-off takes at that corner. On the build of this run, only
+the twelve SDC files were written again (5 minutes), then ``check-views``,
+``eco-check-views`` and ``test-check-views`` ran (12 minutes):
+
+=====  ======  ===================  ===================
+Mode   Corner  Release 1.1 hold     Release 1.2 hold
+               views, sign-off      views, sign-off
+=====  ======  ===================  ===================
+func   SS      +23.2, +23.2         +21.9, +21.9
+func   FF      +10.5, +10.5         +10.0, +10.0
+shift  SS      +25.3, +23.2         +25.4, +21.9
+shift  FF      +10.5, +10.5         +10.5, +10.0
+=====  ======  ===================  ===================
+
+Setup agreed to 0.1 ps in every case. ``check-views`` passes and
+``eco-check-views`` still fails in mode ``shift`` at SS, 3.4 ps apart against
+3.0 ps, on the same input port path. The shift view holds the scan enable pin
+of each flip-flop at 1 rather than the port, so that OpenSTA passes the clock
+through the clock gates, and its port budgets count from the mean arrival over
+that set of clocked registers. The four failure cases of ``test-check-views``
+still fail as they must.
 
 ``signoff run signoff/bp_slice-saturation.toml --release`` (26 minutes, beside
 the last 47 minutes of ``make signoff``)::
@@ -276,6 +300,7 @@ Not checked, or open
 - The bench of the patched copy holds twelve runs, the sign-off command's
   limit, so ``gaps`` with seed 2 was dropped from it, and ``saturated`` drains
   with seed 2's back-pressure instead.
-- The views of release 1.2 read hold at SS about 2 ps away from sign-off on one
-  input port path, which fails ``eco-check-views`` (see Results).
+- The views of release 1.2 read hold in mode ``shift`` at SS 3.4 ps away from
+  sign-off on one input port path, which fails ``eco-check-views`` (see
+  Results).
 - DRC still runs on the sign-off command's draw of 79 of the 391 windows.

@@ -79,14 +79,18 @@ spares keeping their scan places. The hand-off views now read sign-off's own
 extraction; those of release 1.1 agree with sign-off within the stated
 tolerance.
 
-Open: nothing is on the pending list. One own check fails: the views of
-release 1.2 read hold at SS +23.8 ps in mode func where sign-off reads
-+21.9 ps, on the input port `s_proj_tdata[56]`, 1.9 ps apart against the
-stated 1.0 ps (3.3 against 3.0 ps in mode shift). The view SDC counts the port
-budgets of all three corners from one register, while sign-off takes the
-register nearest the mean arrival at each corner. Setup agrees to 0.1 ps and
-hold at FF, where hold binds, to 0.5 ps. The known limits below stay with the
-release.
+Open: nothing is on the pending list. One own check failed in run 10: the
+views of release 1.2 read hold at SS +23.8 ps in mode func where sign-off reads
++21.9 ps, on the input port `s_proj_tdata[56]` (1.9 ps apart against the stated
+1.0 ps), and +25.3 ps in mode shift (3.3 against 3.0 ps). The view SDC counted
+the port budgets of all three corners from one register, where sign-off takes
+the register nearest the mean arrival at each corner. Since commit 0f42085 the
+views hold one SDC for each mode and corner, and on run 10's build both modes
+at FF and mode func at SS now agree with sign-off to the picosecond, but mode
+shift at SS still reads 3.4 ps more hold slack than sign-off, because the
+shift view holds the flip-flops' scan enable pins rather than the port, so
+that its clock gates pass the clock. Setup agrees to 0.1 ps everywhere. The
+known limits below stay with the release.
 
 ### What changed for the top-level team since 1.1
 
@@ -115,7 +119,7 @@ and workload activity they read:
 | Liberty at SS, TT and FF, each written with its corner alone | `bp_slice_ss.lib`, `bp_slice_tt.lib`, `bp_slice_ff.lib` |
 | Routed netlist without fill and taps | `bp_slice.v` |
 | Parasitics, sign-off's extraction | `bp_slice.spef` |
-| Self-contained constraints of modes func and shift | `bp_slice_func.sdc`, `bp_slice_shift.sdc` |
+| Self-contained constraints of modes func and shift, one file a corner | `bp_slice_func_ss.sdc` to `bp_slice_shift_ff.sdc` |
 | Vt-mix and leakage report | `bp_slice_vt_leakage.rst` |
 
 None of them is committed. [doc/integration.rst](doc/integration.rst) gives
