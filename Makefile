@@ -69,9 +69,9 @@ test-check-placed: $(BUILD)/3_place.def
 check-spares-placed: $(BUILD)/3_place.def
 	@$(MAKE) --no-print-directory check-spares test-check-spares CHECK_DESIGN=$(BUILD)/3_place.def
 
-# The metal-only ECO rehearsal is built and judged beside the release. The
-# views of each layout are written after its sign-off run, whose extraction and
-# workload activity they read.
+# Release 1.2, the metal-only ECO on release 1.1, is built and judged beside
+# release 1.1. The views of each layout are written after its sign-off run,
+# whose extraction and workload activity they read.
 signoff: gds
 	$(MAKE) --no-print-directory eco-metal eco-synth
 	bash scripts/signoff.sh $(SIGNOFF_ARGS)

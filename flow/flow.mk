@@ -214,20 +214,22 @@ $(eval $(call layout_views,,$(BUILD),$(VIEWS),$(SIGNOFF_OUT)/$(TOP),$(BUILD),$(S
 $(VIEWS)/$(TOP)_vt_leakage.rst: $(BUILD)/5_1_eco.def
 
 # The views check must fail on constraints without port budgets, on the flow's
-# own SPEF, whose setup at SS lies 4 ps from sign-off's, and on sign-off runs
-# that are partial or of another layout.
-# $(call expect_views_failure,case,description,views,sign-off run,expected line)
-expect_views_failure = VIEWS=$(3) VIEW_MODE=func VIEW_CORNER=ss VIEW_SIGNOFF=$(4) VIEW_LAYOUT=$(BUILD)/6_final.def \
+# own SPEF, whose setup at SS lies 4 ps from sign-off's, on shift constraints
+# whose budgets were measured with the scan enable held at the port, and on
+# sign-off runs that are partial or of another layout.
+# $(call expect_views_failure,case,description,views,sign-off run,expected line[,mode])
+expect_views_failure = VIEWS=$(3) VIEW_MODE=$(or $(6),func) VIEW_CORNER=ss VIEW_SIGNOFF=$(4) VIEW_LAYOUT=$(BUILD)/6_final.def \
 	$(PINNED) sta -no_init -exit scripts/read_views.tcl > $(3)/read_$(1).log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q -e '$(5)' $(3)/read_$(1).log; then echo "views check fails on $(2) as expected"; \
 	else echo "views check did not fail on $(2) as expected (exit $$status, $(3)/read_$(1).log)"; exit 1; fi
 NO_BUDGETS_FAILURE = ^views: FAIL, .* unconstrained endpoints [1-9]
 FLOW_SPEF_FAILURE = ^views: FAIL, .* setup [-+][0-9.]* ps from sign-off
+SHIFT_PORT_FAILURE = ^views: FAIL, shift at ss, .* hold [-+][0-9.]* ps from sign-off
 PARTIAL_RUN_FAILURE = ^views: FAIL, .* is not of a full sign-off run
 OTHER_LAYOUT_FAILURE = ^views: FAIL, .* is not of $(BUILD)/6_final.def as it is now
 
 .PHONY: test-check-views
-test-check-views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func_ss.sdc $(BUILD)/6_final.spef
+test-check-views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func_ss.sdc $(BUILD)/6_final.spef $(VIEWS)/parasitics/SS.spef
 	@mkdir -p $(BUILD)/views_bad $(BUILD)/views_flow_spef
 	@ln -sf $(abspath $(VIEWS)/$(TOP).v) $(BUILD)/views_bad/$(TOP).v
 	@ln -sf $(abspath $(VIEWS)/$(TOP).spef) $(BUILD)/views_bad/$(TOP).spef
@@ -237,5 +239,12 @@ test-check-views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func_ss
 	@ln -sf $(abspath $(BUILD)/6_final.spef) $(BUILD)/views_flow_spef/$(TOP).spef
 	@ln -sf $(abspath $(VIEWS)/$(TOP)_func_ss.sdc) $(BUILD)/views_flow_spef/$(TOP)_func_ss.sdc
 	@$(call expect_views_failure,flow_spef,the flow's SPEF,$(BUILD)/views_flow_spef,$(SIGNOFF_OUT)/$(TOP),$(FLOW_SPEF_FAILURE))
+	@mkdir -p $(BUILD)/views_shift_port
+	@ln -sf $(abspath $(VIEWS)/$(TOP).v) $(BUILD)/views_shift_port/$(TOP).v
+	@ln -sf $(abspath $(VIEWS)/$(TOP).spef) $(BUILD)/views_shift_port/$(TOP).spef
+	@CHECK_DESIGN=$(BUILD)/6_final.def CHECK_SPEF=$(VIEWS)/parasitics VIEW_MODE=shift VIEW_CORNER=ss VIEW_SHIFT_BUDGETS=port \
+		VIEW_SDC=$(BUILD)/views_shift_port/$(TOP)_shift_ss.sdc $(VIEW_SESSION) flow/views_sdc.tcl \
+		> $(BUILD)/views_shift_port/sdc.log 2>&1 || { tail -20 $(BUILD)/views_shift_port/sdc.log; exit 1; }
+	@$(call expect_views_failure,shift_port,shift budgets measured with the port held,$(BUILD)/views_shift_port,$(SIGNOFF_OUT)/$(TOP),$(SHIFT_PORT_FAILURE),shift)
 	@$(call expect_views_failure,partial_run,a partial sign-off run,$(BUILD)/views_bad,tests/cases/signoff_runs/partial,$(PARTIAL_RUN_FAILURE))
 	@$(call expect_views_failure,other_layout,a run of another layout,$(BUILD)/views_bad,tests/cases/signoff_runs/other_layout,$(OTHER_LAYOUT_FAILURE))

@@ -3,6 +3,41 @@ set output $::env(VIEW_SDC)
 set corners [list $::env(VIEW_CORNER)]
 set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
 set sdc_file [file join $constraints $mode.sdc]
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is held
+# at 1, which would leave every gated register of the shift mode untimed. The
+# view holds the scan enable pin of each flip-flop at 1 instead of the port, so
+# that the clock gates pass the clock. This is done as the mode's constraints
+# are read, before the port budgets measure the mean clock arrival, so that the
+# budgets count from the same set of clocked registers as sign-off's, which
+# times the gated registers in this mode too. The port's budget is given
+# against both clocks, but it stays high for the whole shift, so it has no
+# crossing. VIEW_SHIFT_BUDGETS=port, for the views check's own test only,
+# measures the budgets with the port held and moves the case afterwards, as
+# release 1.2's first views did, so that they count from other registers.
+set budgets_at_port [expr {[info exists ::env(VIEW_SHIFT_BUDGETS)] && $::env(VIEW_SHIFT_BUDGETS) eq "port"}]
+if {$mode eq "shift" && !$budgets_at_port} {
+    rename set_case_analysis ::views_port_case_analysis
+    proc set_case_analysis {value objects} {
+        set others {}
+        foreach object $objects {
+            if {[get_full_name $object] ne "scan_en"} {
+                lappend others $object
+                continue
+            }
+            set inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input"]
+            set scan_enables [lsearch -all -inline -glob [lmap pin $inputs { get_full_name $pin }] */SE]
+            if {![llength $scan_enables]} {
+                puts "FAIL no scan flip-flop holds an SE pin"
+                exit 1
+            }
+            ::views_port_case_analysis $value [get_pins $scan_enables]
+            incr ::scan_enable_cases
+        }
+        if {[llength $others]} { ::views_port_case_analysis $value $others }
+    }
+    set ::scan_enable_cases 0
+}
 source [file join [file dirname [info script]] .. scripts read_design.tcl]
 
 if {!$::clock_tree_built} {
@@ -10,16 +45,19 @@ if {!$::clock_tree_built} {
     exit 1
 }
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is held
-# at 1, which would leave every gated register of the shift mode untimed. The
-# view holds the scan enable of each flip-flop at 1 instead of the port, so
-# the clock gates pass the clock. The port's budget is given against both
-# clocks, but it stays high for the whole shift, so it has no crossing.
-if {$mode eq "shift"} {
+if {$mode eq "shift" && $budgets_at_port} {
     unset_case_analysis [get_ports scan_en]
-    set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input"]
-    set scan_enables [lsearch -all -inline -glob [lmap pin $scan_enables { get_full_name $pin }] */SE]
-    set_case_analysis 1 [get_pins $scan_enables]
+    set inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input"]
+    set_case_analysis 1 [get_pins [lsearch -all -inline -glob [lmap pin $inputs { get_full_name $pin }] */SE]]
+} elseif {$mode eq "shift"} {
+    rename set_case_analysis {}
+    rename ::views_port_case_analysis set_case_analysis
+    if {$::scan_enable_cases != 1} {
+        puts "FAIL the shift constraints set the case of scan_en $::scan_enable_cases times, where the view expects once"
+        exit 1
+    }
+}
+if {$mode eq "shift"} {
     set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
     set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
@@ -69,6 +107,8 @@ if {$mode eq "shift"} {
     puts $handle "# The tester holds scan_en high while it shifts. The case analysis is set on"
     puts $handle "# the scan enable pin of every flip-flop, not on the port, because OpenSTA"
     puts $handle "# passes no clock edge through a clock gate whose test enable is held at 1."
+    puts $handle "# It was set so before the port budgets were measured, so that they count"
+    puts $handle "# from the same clocked registers as in sign-off's timing of this mode."
     puts $handle "# scan_en does not change during the shift, so it has no crossing."
     puts $handle "#"
 }

@@ -83,13 +83,13 @@ with_output_to_variable unconstrained_text { check_setup -unconstrained_endpoint
 set unconstrained 0
 regexp {There (?:are|is) (\d+) unconstrained endpoint} $unconstrained_text -> unconstrained
 
-# The views must read what sign-off read. Sign-off counts the port budgets
-# from the register nearest the mean clock arrival at each corner, where the
-# views' constraints name one register for all three corners, so port paths
-# may move by the distance between the two. That distance is 0.2 ps in func and
-# 2.0 ps in shift at SS on release 1.1, against 4.3 ps of setup that the flow's
-# own SPEF cost.
-set tolerance [dict get {func 1.0 shift 3.0} $mode]
+# The views must read what sign-off read: the same netlist, extraction and
+# constraints, with the port budgets of each mode and corner counted from the
+# register that sign-off takes there. On release 1.1 both modes then agree with
+# sign-off to 0.1 ps, where the flow's own SPEF costs 4.3 ps of setup, and
+# shift budgets measured with the port held (release 1.2's first views) move
+# hold at SS by 2.1 ps.
+set tolerance 1.0
 set apart {}
 foreach check {setup hold} {
     set difference [expr {[set $check] - $signoff($check)}]
