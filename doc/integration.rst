@@ -84,12 +84,11 @@ workload activity in any case, so the views take the full run's files.
 ``make check-views`` reads the netlist, the SPEF, the SDC of each mode and
 corner and the kit's Liberty in a fresh timer session for each mode at SS and
 FF, and compares the worst setup and hold slack with sign-off's figures in the
-``report.json`` of the same run. It allows 1.0 ps in ``func`` and 3.0 ps in
-``shift``. The flow's SPEF, 4.3 ps away, fails it. In mode ``shift`` the view
-holds the scan enable pin of every flip-flop at 1 in place of the port (see
-below), so its port paths count from a mean arrival over another set of
-clocked registers than sign-off's. After run 10, with the SDC of each corner,
-it reads on the two layouts of run 10:
+``report.json`` of the same run. It allows 1.0 ps in both modes. It fails on
+the flow's SPEF (4.3 ps of setup away), on shift constraints whose budgets were
+measured with ``scan_en`` held at the port (2.1 ps of hold away), on a partial
+sign-off run and on a run of another layout (``make test-check-views``). In
+run 11 it read on the two layouts:
 
 =====  ======  =====================  =====================  =====================  =====================
 Mode   Corner  Release 1.1 setup      Release 1.1 hold       Release 1.2 setup      Release 1.2 hold
@@ -97,15 +96,19 @@ Mode   Corner  Release 1.1 setup      Release 1.1 hold       Release 1.2 setup  
 =====  ======  =====================  =====================  =====================  =====================
 func   SS      +15.2, +15.2           +23.2, +23.2           +7.0, +7.0             +21.9, +21.9
 func   FF      +60.7, +60.7           +10.5, +10.5           +60.7, +60.7           +10.0, +10.0
-shift  SS      +789.4, +789.4         +25.3, +23.2           +789.4, +789.4         +25.4, +21.9
-shift  FF      +899.4, +899.4         +10.5, +10.5           +899.4, +899.4         +10.5, +10.0
+shift  SS      +789.4, +789.4         +23.2, +23.2           +789.4, +789.4         +21.9, +21.9
+shift  FF      +899.4, +899.4         +10.5, +10.5           +899.4, +899.4         +10.0, +10.0
 =====  ======  =====================  =====================  =====================  =====================
 
-Release 1.2 misses the tolerance in mode ``shift`` at SS: the views read the
-input port path ``s_proj_tdata[56]`` into ``u_loader.lower_rows[56]`` with
-3.4 ps more hold slack than sign-off, at SS, where hold does not bind.
-The views of run 10 itself, with one SDC a mode for all three corners, also
-missed in mode ``func`` at SS by 1.9 ps.
+In mode ``shift`` the view holds the scan enable pin of every flip-flop at 1
+in place of the port (see below). That case is set as the mode's constraints
+are read, before the port budgets measure the mean clock arrival, so that the
+gated registers count in the mean as they do in sign-off's timing of the mode,
+and the budgets count from the same register. The views of run 10 measured
+the shift budgets with the port held and moved the case afterwards: they
+counted from another register and read hold at SS 2.1 ps (release 1.1) and
+3.4 ps (release 1.2) away from sign-off, on the input port path
+``s_proj_tdata[56]`` into ``u_loader.lower_rows[56]``.
 
 Outline and pins
 ----------------
@@ -353,7 +356,8 @@ Estimates and what was not checked
 * The hand-off shift constraints hold the scan enable pin of every scan
   flip-flop at 1, in place of the ``scan_en`` port that sign-off's shift mode
   holds, because OpenSTA passes no clock edge through a clock gate whose test
-  enable is held at 1.
+  enable is held at 1. The case is set before the port budgets are measured,
+  so that they count from the register that sign-off takes.
 * The hold margin left for the top rests on the sign-off command's note that
   flat timing reads hold inside an ASAP7 block 4 to 6 ps worse than the block
   alone. No top level was timed with this block.

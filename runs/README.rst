@@ -19,15 +19,18 @@ Run  Commit   Stage reached  Setup (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  Ar
 8    4f4ddb0  sign-off part  +7.0 s/o    0         +9.4 s/o    0         0    8,455     ``08_spares.rst``
 9    74a149e  release        +15.2 s/o   0         +10.5 s/o   0         0    8,441     ``09_release_1_1.rst``
 10   d870450  release        +7.0 s/o    0         +10.0 s/o   0         0    8,441     ``10_release_1_2.rst``
+11   12ae5d3  release        +7.0 s/o    0         +10.0 s/o   0         0    8,441     ``11_release_1_2_views.rst``
 ===  =======  =============  ==========  ========  ==========  ========  ===  ========  ====================================
 
 "s/o" marks the sign-off command's figure. The DRC column counts markers in
 rules that stock blocks do not break. ``signoff.csv`` holds the main figures of
-run 10 for release 1.1 (``bp_slice``) and for release 1.2, its saturation ECO
+runs 10 and 11, which wrote the same values, for release 1.1 (``bp_slice``) and for release 1.2, its saturation ECO
 (``bp_slice-saturation``), written by ``signoff run --record``. Run 6 passed
 sign-off but one own check, and run 7 repeated it whole. Run 8 ran the logic,
 timing, layout and decks groups only. Run 10 is release 1.2, whose layout is
-release 1.1's with 50 spare cells wired, and its row gives release 1.2.
+release 1.1's with 50 spare cells wired, and its row gives release 1.2. Run 11
+repeats it whole with the views' read-back mended, and rebuilt the same
+layouts.
 ``layout_routed.png`` is the routed view of the layout of run 9, and
 ``layout_saturation.png`` that of release 1.2 with the ECO's new nets
 highlighted.

@@ -12,32 +12,32 @@ on the release 1.1 layout with 50 of the spare cells.
 
 ![bp_slice floorplan: eight row banks, two accumulator banks, the keep-out at the north-east corner and the 40 spare-cell clusters in yellow](doc/layout.png)
 
-The figures are those of the delivered layout, release 1.2, in run 10.
+The figures are those of the delivered layout, release 1.2, in run 11.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock, setup at SS, mode func | 1.0 GHz, slack >= 0 | +7.0 ps (release 1.1: +15.2) | sign-off, run 10 |
-| Hold at FF, modes func and shift | slack >= 0 | +10.0 ps | sign-off, run 10 |
-| Fabric clock and port budgets | 500 MHz; 500, 400 and 900 ps | met (slack, clocks and sdc pass) | sign-off, run 10 |
-| Scan shift, setup at SS | 100 MHz | +789.4 ps | sign-off, run 10 |
-| Metal-only change | no cell added, removed, resized or moved; base layers, outline, pins, pin order and the supply-only layers V7 to M9 unchanged | 0, 0, 0, 0; frozen check passes, 110 nets rerouted | sign-off goals and frozen check, run 10 |
-| Outline | 1.4:1, 52% of the core less the keep-out, at most 36,970 um2 | 227.448 x 162.540 um, 36,969 um2 | sign-off goal, run 10 |
-| Keep-out, north-east | 25 x 25 um, no cells, no M1 to M7 | empty | floorplan check in CI; spare check, run 10 |
-| Layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7 | sign-off routing, run 10 |
-| Static IR drop, each rail | at most 3% | VDD 1.53%, VSS 1.29%, estimate | sign-off, run 10 |
-| Vt mix | SLVT at most 35%, RVT at least 30% | 6.1% and 31.0% | `scripts/vt_mix.tcl`, run 10 |
-| Sustained throughput | at least 0.7 updates per lane per cycle | 0.8514 | sign-off goal (bench `workload`), run 10 |
-| Cells | at most 100,000 | 47,478 synthesized (patched copy), 54,261 placed | sign-off, run 10 |
-| Standard-cell leakage at TT, workload activity | reported before and after Vt recovery | 81.6 uW (setup +43.4, hold +9.0 ps) before, 59.0 uW (+7.0, +10.0 ps) after, the release 1.1 database before recovery against the release 1.2 layout | Vt and leakage report, run 10 |
-| Clock insertion delay (plan) | 350 ps at the latest register at SS | 349 ps (333 ps mean) | `scripts/clock_tree.tcl`, run 10 |
-| Clock skew (plan) | 40 ps at SS | 34 ps | `scripts/clock_tree.tcl`, run 10 |
-| Hold margin for the top (plan) | at least 5 ps at FF | +10.0 ps | sign-off, run 10 |
-| Spare cells (plan) | about 2% of the cells, every cell within 25 um of a cluster | 1,240 cells (2.3%) in 40 clusters, 50 in use and 1,190 free, farthest cell 22.3 um | `scripts/check_spares.tcl`, run 10 |
-| Coverage, lines and branches | at least 90% | 100% and 100% | sign-off, run 10 |
-| Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | sign-off, run 10 |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on the draw of 79 of the 391 windows) | sign-off, run 10 |
+| Compute clock, setup at SS, mode func | 1.0 GHz, slack >= 0 | +7.0 ps (release 1.1: +15.2) | sign-off, run 11 |
+| Hold at FF, modes func and shift | slack >= 0 | +10.0 ps | sign-off, run 11 |
+| Fabric clock and port budgets | 500 MHz; 500, 400 and 900 ps | met (slack, clocks and sdc pass) | sign-off, run 11 |
+| Scan shift, setup at SS | 100 MHz | +789.4 ps | sign-off, run 11 |
+| Metal-only change | no cell added, removed, resized or moved; base layers, outline, pins, pin order and the supply-only layers V7 to M9 unchanged | 0, 0, 0, 0; frozen check passes, 110 nets rerouted | sign-off goals and frozen check, run 11 |
+| Outline | 1.4:1, 52% of the core less the keep-out, at most 36,970 um2 | 227.448 x 162.540 um, 36,969 um2 | sign-off goal, run 11 |
+| Keep-out, north-east | 25 x 25 um, no cells, no M1 to M7 | empty | floorplan check in CI; spare check, run 11 |
+| Layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7 | sign-off routing, run 11 |
+| Static IR drop, each rail | at most 3% | VDD 1.53%, VSS 1.29%, estimate | sign-off, run 11 |
+| Vt mix | SLVT at most 35%, RVT at least 30% | 6.1% and 31.0% | `scripts/vt_mix.tcl`, run 11 |
+| Sustained throughput | at least 0.7 updates per lane per cycle | 0.8514 | sign-off goal (bench `workload`), run 11 |
+| Cells | at most 100,000 | 47,478 synthesized (patched copy), 54,261 placed | sign-off, run 11 |
+| Standard-cell leakage at TT, workload activity | reported before and after Vt recovery | 81.6 uW (setup +43.4, hold +9.0 ps) before, 59.0 uW (+7.0, +10.0 ps) after, the release 1.1 database before recovery against the release 1.2 layout | Vt and leakage report, run 11 |
+| Clock insertion delay (plan) | 350 ps at the latest register at SS | 349 ps (333 ps mean) | `scripts/clock_tree.tcl`, run 11 |
+| Clock skew (plan) | 40 ps at SS | 34 ps | `scripts/clock_tree.tcl`, run 11 |
+| Hold margin for the top (plan) | at least 5 ps at FF | +10.0 ps | sign-off, run 11 |
+| Spare cells (plan) | about 2% of the cells, every cell within 25 um of a cluster | 1,240 cells (2.3%) in 40 clusters, 50 in use and 1,190 free, farthest cell 22.3 um | `scripts/check_spares.tcl`, run 11 |
+| Coverage, lines and branches | at least 90% | 100% and 100% | sign-off, run 11 |
+| Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | sign-off, run 11 |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on the draw of 79 of the 391 windows) | sign-off, run 11 |
 
-Power at the workload is 71.1 mW at TT (run 10). Figures that rest on the
+Power at the workload is 71.1 mW at TT (run 11). Figures that rest on the
 SRAMs' typical-only timing and power views are estimates: power, IR drop,
 leakage of the SRAMs and the paths through them.
 
@@ -47,22 +47,23 @@ leakage of the SRAMs and the paths through them.
 |---|---|---|---|
 | 1.0 | 954d5c7 | run 7 | first release: timing, Vt mix, IR drop and throughput closed, hand-off views |
 | 1.1 | 74a149e | run 9 | 40 clusters of spare cells, a rehearsed metal-only ECO stage, a bench run that catches every mutant, the leakage report read as sign-off reads a layout |
-| 1.2 | d870450 | run 10 | STATUS.SATURATED and its enable, made in metal on the release 1.1 layout with 50 spare cells; hand-off views from sign-off's extraction; leakage at the workload's activity |
+| 1.2 | 12ae5d3 | run 11 | STATUS.SATURATED and its enable, made in metal on the release 1.1 layout with 50 spare cells; hand-off views from sign-off's extraction that read sign-off's slack; leakage at the workload's activity |
 
 Release 1.0 stays buildable from its commit. Release 1.1 is built and signed
 off beside release 1.2 by every `make signoff`.
 
 ## Release 1.2
 
-Release 1.2 is the layout of `build/bp_slice_saturation/` at commit d870450,
-judged by run 10 in [runs/](runs/README.rst): the release 1.1 layout with the
+Release 1.2 is the layout of `build/bp_slice_saturation/` at commit 12ae5d3,
+judged by run 11 in [runs/](runs/README.rst): the release 1.1 layout with the
 saturation flag wired from its spare cells. From a clean checkout with
 `build/` empty, `make signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** for
-release 1.1 (`bp_slice`) and for release 1.2 (`bp_slice-saturation`). Of the
-project's own checks 20 passed and one failed, the read-back of release 1.2's
-views (below). `signoff run signoff/bp_slice-saturation.toml --release` then
-gave **SIGNOFF PASS** on 30 checks, the record of the first run's figures
-included. [signoff/pending](signoff/pending) is empty.
+release 1.1 (`bp_slice`) and for release 1.2 (`bp_slice-saturation`), and all
+21 of the project's own checks passed. `signoff run
+signoff/bp_slice-saturation.toml --release` then gave **SIGNOFF PASS** on 30
+checks, the record of the first run's figures included.
+[signoff/pending](signoff/pending) is empty. Run 11 repeats run 10, whose
+layouts it rebuilt the same, after the views' read-back was mended (below).
 
 The change is a patch of the source (`eco/saturation/function.patch`), which
 make applies to a copy and synthesizes with the release's script, and its
@@ -75,22 +76,20 @@ Closed: everything of release 1.1, and for the flag: the function against the
 patched bench (12 runs, lines and branches fully covered, every drawn mutant
 caught), equivalence with the patched RTL, crossings, timing at SS and FF in
 both modes, the frozen base layers and supply-only layers, and the used
-spares keeping their scan places. The hand-off views now read sign-off's own
-extraction; those of release 1.1 agree with sign-off within the stated
-tolerance.
+spares keeping their scan places. The hand-off views read sign-off's own
+extraction, and read back the same worst setup and hold as sign-off, to
+0.1 ps, in both modes at SS and FF on both releases, against a tolerance of
+1.0 ps.
 
-Open: nothing is on the pending list. One own check failed in run 10: the
-views of release 1.2 read hold at SS +23.8 ps in mode func where sign-off reads
-+21.9 ps, on the input port `s_proj_tdata[56]` (1.9 ps apart against the stated
-1.0 ps), and +25.3 ps in mode shift (3.3 against 3.0 ps). The view SDC counted
-the port budgets of all three corners from one register, where sign-off takes
-the register nearest the mean arrival at each corner. Since commit 0f42085 the
-views hold one SDC for each mode and corner, and on run 10's build both modes
-at FF and mode func at SS now agree with sign-off to the picosecond, but mode
-shift at SS still reads 3.4 ps more hold slack than sign-off, because the
-shift view holds the flip-flops' scan enable pins rather than the port, so
-that its clock gates pass the clock. Setup agrees to 0.1 ps everywhere. The
-known limits below stay with the release.
+Open: nothing is on the pending list and no own check fails. In run 10 the
+read-back of release 1.2's views had failed: hold at SS 1.9 ps from sign-off in
+mode func and 3.3 ps in mode shift, on the input port `s_proj_tdata[56]`. Two
+causes were found and mended. The view SDC counted the port budgets of all
+three corners from one register, where sign-off takes the register nearest the
+mean arrival at each corner (0f42085: one SDC for each mode and corner). And the
+shift view measured its budgets before it moved the scan enable case from the
+port to the flip-flops' pins, so that the gated registers were left out of the
+mean (12ae5d3). The known limits below stay with the release.
 
 ### What changed for the top-level team since 1.1
 
@@ -103,7 +102,7 @@ known limits below stay with the release.
 | Liberty | the same 1,132 arcs; the median moves by 0.04 ps at SS and 0.03 ps at FF, and the largest is the setup of `rst_n` at SS, from 394.1 to 404.9 ps, because the flag's logic taps the compute reset's buffer nets |
 | Netlist | 50 spare cells connected (13 flip-flops, 37 gates), two register inputs moved; no cell added or removed |
 | SPEF | new, and now sign-off's own extraction, which holds about 9% less net capacitance than the layout flow's that 1.1 handed over |
-| SDC | the same constraints; their port budgets now read sign-off's extraction |
+| SDC | the same constraints, now one file for each mode and corner; their port budgets read sign-off's extraction and count from the register that sign-off takes at that corner |
 
 ### What the top-level team receives
 
@@ -134,7 +133,9 @@ scan, spare cells and the rules for the top.
   10 um, not on the whole die.
 - The hand-off shift constraints hold the scan enable pin of every scan
   flip-flop at 1 in place of the `scan_en` port, because OpenSTA stops the clock
-  at a clock gate whose test enable is held at 1.
+  at a clock gate whose test enable is held at 1. The case is set before the
+  port budgets are measured, so they count from the register that sign-off
+  takes.
 - The views are written only after the layout's full sign-off run, whose
   extraction and workload activity they read, so plain `make` stops at the
   GDS and `make signoff` writes them.
@@ -167,11 +168,11 @@ scan, spare cells and the rules for the top.
 |---|---|
 | `make test` | the test command of CI (`.ci/run`): model tests, case check, four-state reset simulation, the crossbar unit bench, sign-off's lock, design, bench, coverage and mutant groups, the release 1.2 patch applied to a copy of the source with its bench run through sign-off and its four-state reset check, the flow through placement with its floorplan, placed-design and spare-cell checks, scan shift of the placed netlist, equivalence of that netlist with the RTL, and sign-off's early checks |
 | `make` | the layout to GDS in `build/bp_slice/` (stages are redone when the content of their inputs changes) |
-| `make signoff` | the layout of release 1.1 and its saturation ECO (release 1.2), the whole sign-off of both side by side with the installed `signoff` command, the hand-off views of both from sign-off's extraction, and the project's own checks, ending with the verdicts; `SIGNOFF_ARGS=--record` or `--release` go to the command |
+| `make signoff` | the layout of release 1.1 and its saturation ECO (release 1.2), the whole sign-off of release 1.1 and then of release 1.2 with the installed `signoff` command, the second beside the first's views and checks, the hand-off views of both from sign-off's extraction, and the project's own checks, ending with the verdicts; `SIGNOFF_ARGS=--record` or `--release` go to the command |
 | `make eco-source eco-synth eco-cells eco-metal` | release 1.2: the patched copy of the source in `patched/saturation/`, its synthesis and cell count against 1.1, and the metal-only ECO variant in `build/bp_slice_saturation/` |
 | `make eco-function eco-check-xprop test-eco-check-xprop` | the patched RTL through sign-off's design and bench checks, and its four-state reset check, also on the bad input where it must fail |
 | `make eco-views eco-check-views eco-lef eco-taps test-eco-refusals` | after the variant's sign-off: its views, their read-back, the abstract against 1.1's, the tap timing table, and the patches that the ECO stage must refuse |
-| `make views check-views test-check-views` | after the release's sign-off: the hand-off views, read back in a fresh timer session for each mode at SS and FF and held to sign-off's figures, and the read-back on four bad inputs, where it must fail |
+| `make views check-views test-check-views` | after the release's sign-off: the hand-off views, read back in a fresh timer session for each mode at SS and FF and held to sign-off's figures, and the read-back on five bad inputs, where it must fail |
 | `make -f scripts/checks.mk check-scan check-xprop check-vt check-clock report-leakage test-checks` | the project's own checks of what `signoff` does not measure, and each of them on its bad input |
 | `make check-spares test-check-spares` | the spare cells of the final layout (`CHECK_DESIGN=` another, `SPARES_USED=` the ECO patch of a variant), and the check on bad layouts, where it must fail |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's case files from the reference model |
