@@ -33,9 +33,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=gaps +seed=1", "+test=gaps +seed=2", "+test=conflict", "+test=edges", "+test=saturate",
-                 "+test=malformed", "+test=twotiles", "+test=ahb", "+test=reset_compute", "+test=reset_fabric",
-                 "+test=pause"]
+    "plusargs": ["+test=workload", "+test=gaps +seed=1", "+test=saturated +seed=2", "+test=conflict", "+test=edges",
+                 "+test=saturate", "+test=malformed", "+test=twotiles", "+test=ahb", "+test=reset_compute",
+                 "+test=reset_fabric", "+test=pause"]
   },
   "spec": "doc/plan.rst",
   "model": "model/bp_model.py",

@@ -275,6 +275,11 @@ class ViewResult:
     positions: list
     columns: list
     rounding_ties: int = 0
+    overflows: list = field(default_factory=list)
+
+    @property
+    def overflowing_columns(self):
+        return sorted({index // Z_SLICES for index in self.overflows})
 
 
 def walk_view(geometry, header, window_samples):
@@ -335,8 +340,8 @@ PI_TABLE = 0x100
 # offset: name, stored bits, access
 REGISTER_MAP = {
     CTRL: ("CTRL", 0x1, "rw"),
-    STATUS: ("STATUS", 0x3, "status"),
-    IRQ_ENABLE: ("IRQ_ENABLE", 0x3, "rw"),
+    STATUS: ("STATUS", 0x7, "status"),
+    IRQ_ENABLE: ("IRQ_ENABLE", 0x7, "rw"),
     SLICE_INDEX: ("SLICE_INDEX", 0xF, "geometry"),
     TILE_X0: ("TILE_X0", 0xFFF, "geometry"),
     TILE_Y0: ("TILE_Y0", 0xFFF, "geometry"),
@@ -356,6 +361,8 @@ for entry in range(32):
 
 TILE_DONE = 0x1
 PACKET_ERROR = 0x2
+SATURATED = 0x4
+FLAGS = TILE_DONE | PACKET_ERROR | SATURATED
 IDLE = 0x100
 TILE_OPEN = 0x200
 
@@ -445,6 +452,8 @@ class SliceModel:
         self.rounding_ties = 0
         self.positive_saturations = 0
         self.negative_saturations = 0
+        self.saturating_sums = 0
+        self.saturating_writes = 0
         self.view_results = []
         self.keep_view_results = False
         self.reset()
@@ -583,12 +592,18 @@ class SliceModel:
             self.first_view_pending = False
         else:
             for index, contribution in enumerate(result.contributions):
+                if not fits_signed(self.sums[index] + contribution, 32):
+                    result.overflows.append(index)
                 total = accumulate(self.sums[index], contribution)
                 if total == 0x7FFFFFFF and contribution > 0:
                     self.positive_saturations += 1
                 elif total == -0x80000000 and contribution < 0:
                     self.negative_saturations += 1
                 self.sums[index] = total
+            self.saturating_sums += len(result.overflows)
+            self.saturating_writes += len(result.overflowing_columns)
+            if result.overflows:
+                self.set_flag(SATURATED)
         self.rounding_ties += result.rounding_ties
         self.views_walked += 1
         self.count_up(VIEW_COUNT)

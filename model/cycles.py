@@ -332,6 +332,8 @@ class SliceTiming:
         self.pauses = []
         self.pause = None
         self.paused_views = 0
+        self.packet_starts = []
+        self.sum_edges = []
 
     def step(self):
         offered = self.beat < len(self.beats) and self.edge >= self.offer_edge
@@ -448,6 +450,8 @@ class SliceTiming:
         self.ready_trace.append(self.ready)
         if transfer and self.first_taken is None:
             self.first_taken = self.edge
+        if transfer and (self.beat == 0 or self.beats[self.beat - 1].last):
+            self.packet_starts.append(self.edge)
         if self.output_valid:
             self.voxel_beats += 1
             self.last_voxel = self.edge
@@ -593,6 +597,8 @@ class SliceTiming:
 
     def step_accumulator(self, advance, tag, view_end, move_upper, move_captured, drain_read):
         sum_last = self.sum_tag[1]
+        if advance and self.gathered_valid:
+            self.sum_edges.append((self.edge, self.gathered_tag[0]))
         if advance:
             self.sum_valid = self.gathered_valid
             self.sum_tag = self.gathered_tag
@@ -666,6 +672,20 @@ class SliceTiming:
         changes = [edge - first for edge in range(first + 1, last + 1)
                    if trace[edge] != trace[edge - 1]]
         return Timing(last - first + 1, changes, self.pauses)
+
+
+# Edges from the first beat taken of the last packet to the edge at which the
+# accumulator registers the sum of one column of that view for its write.
+def sum_lead(beats, slice_index, view_positions, column):
+    timing = SliceTiming(beats, slice_index, view_positions)
+    views = len(view_positions)
+    while True:
+        timing.step()
+        registered = [edge for edge, sum_column in timing.sum_edges if sum_column == column]
+        if len(registered) == views:
+            return registered[-1] - timing.packet_starts[-1]
+        if timing.edge > 4096 * (views + 1) + 16 * len(beats):
+            raise RuntimeError(f"column {column} not registered in view {views}")
 
 
 def port_timing(case, slice_model):

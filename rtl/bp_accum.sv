@@ -26,7 +26,8 @@ module bp_accum #(
   output logic m_vox_tlast,
 
   output logic view_done,
-  output logic tile_done
+  output logic tile_done,
+  output logic saturated
 );
 
   localparam int PHASES = 8 / LANES;
@@ -240,12 +241,14 @@ module bp_accum #(
       sum_valid <= addend_valid;
 
   logic [7:0][31:0] sum;
+  logic [7:0] overflow;
 
   // an overflow shows as two unlike top bits of the 33-bit total
   always_comb
     for (int k = 0; k < 8; k++) begin
       logic signed [32:0] total;
       total = 33'($signed(addend[k])) + 33'($signed(sum_base[32 * k +: 32]));
+      overflow[k] = total[32] != total[31];
       if (total[32] == total[31])
         sum[k] = total[31:0];
       else
@@ -265,6 +268,34 @@ module bp_accum #(
   end
 
   assign bank_write_address = sum_column[8:1];
+
+  // Saturation, from release 1.2. These registers run on the free clock, not
+  // on the pipeline's gated one: each capture is taken in every cycle, and is
+  // used only in the cycle after a clock edge at which the pipeline registered
+  // a valid sum for its write. The count parity toggles at each such edge
+  // alone, so it then differs from its own capture. A sum held while the
+  // pipeline waits is counted once, and a total formed in a cycle without that
+  // edge is never counted. The pulse on saturated follows the edge that
+  // registered the sum by one cycle.
+  logic [7:0] overflow_capture;
+  logic valid_capture;
+  logic count_capture;
+
+  always_ff @(posedge clk) begin
+    overflow_capture <= overflow;
+    valid_capture <= addend_valid;
+    count_capture <= count_odd;
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      saturated <= 1'b0;
+    else
+      saturated <= valid_capture && count_odd != count_capture && |overflow_capture;
+
+  // only a sum that the pipeline registered for its write sets the flag
+  saturated_written: assert property (@(posedge clk) disable iff (!rst_n)
+    saturated |-> $past(advance && addend_valid, 2));
 
   read_on_parity: assert property (@(posedge clk) disable iff (!rst_n)
     input_valid && input_phase == 2'(READ_PHASE) |-> count_odd == read_parity(input_column[0]));

@@ -30,6 +30,7 @@ module bp_regs (
   input  logic tile_done,
   input  logic packet_error,
   input  logic view_done,
+  input  logic saturated,
   output logic interrupt_request
 );
 
@@ -160,30 +161,38 @@ module bp_regs (
   assign table_write = write_allowed && in_table ? 32'd1 << entry : 32'd0;
 
   // control, status and interrupt
-  logic [1:0] irq_enable;
+  logic [2:0] irq_enable;
   logic tile_done_flag;
   logic packet_error_flag;
+  logic saturated_flag;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       enable <= 1'b0;
-      irq_enable <= 2'b00;
+      irq_enable <= 3'b000;
       tile_done_flag <= 1'b0;
       packet_error_flag <= 1'b0;
+      saturated_flag <= 1'b0;
       interrupt_request <= 1'b0;
     end
     else begin
       if (low_write[CTRL])
         enable <= access_data[0];
       if (low_write[IRQ_ENABLE])
-        irq_enable <= access_data[1:0];
+        irq_enable <= access_data[2:0];
 
       // a flag set in the cycle of its clearing write stays set
       tile_done_flag <= tile_done_seen || (tile_done_flag && !(low_write[STATUS] && access_data[0]));
       packet_error_flag <= packet_error_seen || (packet_error_flag && !(low_write[STATUS] && access_data[1]));
+      saturated_flag <= saturated || (saturated_flag && !(low_write[STATUS] && access_data[2]));
 
-      interrupt_request <= |({packet_error_flag, tile_done_flag} & irq_enable);
+      interrupt_request <= |({saturated_flag, packet_error_flag, tile_done_flag} & irq_enable);
     end
+
+  // the bench reaches a clearing write in the cycle of a set, which the ports
+  // cannot tell from a set one cycle later
+  saturated_set_wins: assert property (@(posedge clk) disable iff (!rst_n)
+    saturated |=> saturated_flag);
 
   // geometry registers
   logic [ROW_TILT:SLICE_INDEX] geometry_clk;
@@ -324,8 +333,8 @@ module bp_regs (
     low_read = '0;
     case (index)
       CTRL: low_read[0] = enable;
-      STATUS: low_read[9:0] = {tile_open_seen, idle_seen, 6'd0, packet_error_flag, tile_done_flag};
-      IRQ_ENABLE: low_read[1:0] = irq_enable;
+      STATUS: low_read[9:0] = {tile_open_seen, idle_seen, 5'd0, saturated_flag, packet_error_flag, tile_done_flag};
+      IRQ_ENABLE: low_read[2:0] = irq_enable;
       SLICE_INDEX: low_read[3:0] = slice_index;
       TILE_X0: low_read[11:0] = tile_x0;
       TILE_Y0: low_read[11:0] = tile_y0;

@@ -111,6 +111,7 @@ module bp_slice #(
   logic tile_done;
   logic packet_error;
   logic view_done;
+  logic saturated;
 
   bp_regs u_regs (
     .clk(clk),
@@ -141,6 +142,7 @@ module bp_slice #(
     .tile_done(tile_done),
     .packet_error(packet_error),
     .view_done(view_done),
+    .saturated(saturated),
     .interrupt_request(interrupt_request)
   );
 
@@ -394,7 +396,8 @@ module bp_slice #(
     .m_vox_tdata(m_vox_tdata),
     .m_vox_tlast(m_vox_tlast),
     .view_done(view_done),
-    .tile_done(tile_done)
+    .tile_done(tile_done),
+    .saturated(saturated)
   );
 
   for (genvar a = 0; a < 2; a++) begin : gen_acc_bank

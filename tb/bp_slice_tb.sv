@@ -30,6 +30,8 @@ module bp_slice_tb;
 
   localparam logic [31:0] TILE_DONE = 32'h001;
   localparam logic [31:0] PACKET_ERROR = 32'h002;
+  localparam logic [31:0] SATURATED = 32'h004;
+  localparam logic [31:0] FLAGS = 32'h007;
   localparam logic [31:0] IDLE = 32'h100;
 
   localparam int UNMAPPED = 0;
@@ -54,14 +56,18 @@ module bp_slice_tb;
     end
   end
 
-  // hclk edges fall between clk edges
+  // hclk edges fall between clk edges. One low phase can be stretched, which
+  // moves every later hclk edge by that time against clk.
+  real hclk_stretch = 0.0;
+
   initial begin
     #0.37;
     forever begin
       hclk = 1'b1;
       #(HCLK_PERIOD / 2.0);
       hclk = 1'b0;
-      #(HCLK_PERIOD / 2.0);
+      #(HCLK_PERIOD / 2.0 + hclk_stretch);
+      hclk_stretch = 0.0;
     end
   end
 
@@ -152,6 +158,8 @@ module bp_slice_tb;
   int config_end = 0;
   int next_section = 0;
   logic [31:0] summary [0:15];
+  logic [31:0] status_words [0:255];
+  int status_count = 0;
   int errors = 0;
 
   int cut_responses [0:3];
@@ -216,8 +224,8 @@ module bp_slice_tb;
     if (address >= PI_TABLE && address < PI_TABLE + 12'h080) return 32'hFFFF_FFFF;
     case (address)
       CTRL: return 32'h1;
-      STATUS: return 32'h303;
-      IRQ_ENABLE: return 32'h3;
+      STATUS: return 32'h307;
+      IRQ_ENABLE: return 32'h7;
       SLICE_INDEX: return 32'hF;
       TILE_Z0, VIEW_COUNT, TILE_COUNT: return 32'hFFFF;
       CENTER_COLUMN, CENTER_ROW: return 32'h3FFFF;
@@ -274,6 +282,11 @@ module bp_slice_tb;
       if (config_words[i][62] === 1'b1) config_count = i;
     next_section = config_count;
     $readmemh({case_directory, "/summary.hex"}, summary);
+    $readmemh({case_directory, "/status.hex"}, status_words);
+    status_count = 0;
+    while (status_count < 256 && status_words[status_count][31] === 1'b0) status_count++;
+    if (status_count == 0 || status_count == 256)
+      fail({case_directory, "/status.hex: no flags or no end marker"});
     source.load({case_directory, "/stream.hex"});
     sink.load({case_directory, "/expect.hex"});
     if (summary[0] !== sink.count)
@@ -282,7 +295,7 @@ module bp_slice_tb;
       fail($sformatf("summary.hex gives %0d events, stream.hex marks %0d", summary[5], source.event_count));
     $display("run %s: %0d configuration writes, %0d stream beats, %0d voxel beats, %0d events",
              test, config_count, source.count, sink.count, source.event_count);
-    if (source.event_count > 0 && test != "reset_compute" && config_count == config_end)
+    if (source.event_count > 0 && test != "reset_compute" && test != "saturated" && config_count == config_end)
       $display("event markers are played through in this run");
   endtask
 
@@ -291,6 +304,7 @@ module bp_slice_tb;
     cycles = 40000.0 + 3.0 * source.count + source.idle_total + 4.0 * sink.count + summary[4] / 2.0
              + 8000.0 * source.event_count;
     if (test == "ahb" || test == "reset_compute" || test == "reset_fabric") cycles += 60000.0;
+    if (test == "saturated") cycles += 200000.0;
     return cycles * ((clk_period > 1.0) ? clk_period : 1.0);
   endfunction
 
@@ -370,7 +384,7 @@ module bp_slice_tb;
     logic [31:0] status;
     logic [31:0] expected;
     wait_idle(status);
-    expected = IDLE | ((summary[3] != 0) ? TILE_DONE : 32'h0) | ((summary[1] != 0) ? PACKET_ERROR : 32'h0);
+    expected = IDLE | (status_words[0] & FLAGS);
     if (status !== expected) fail($sformatf("STATUS 0x%08h at the end, expected 0x%08h", status, expected));
     ahb.read_expect(VIEW_COUNT, summary[2] & 32'hFFFF, OKAY);
     ahb.read_expect(TILE_COUNT, summary[3] & 32'hFFFF, OKAY);
@@ -386,7 +400,11 @@ module bp_slice_tb;
     ahb.write_expect(IRQ_ENABLE, 32'h3, OKAY);
     wait_hclk(6);
     if (irq !== (status[1:0] != 2'b00)) fail($sformatf("irq %b with STATUS 0x%08h and IRQ_ENABLE 3", irq, status));
-    ahb.write_expect(STATUS, TILE_DONE | PACKET_ERROR, OKAY);
+    ahb.write_expect(IRQ_ENABLE, FLAGS, OKAY);
+    ahb.read_expect(IRQ_ENABLE, FLAGS, OKAY);
+    wait_hclk(6);
+    if (irq !== (status[2:0] != 3'b000)) fail($sformatf("irq %b with STATUS 0x%08h and IRQ_ENABLE 7", irq, status));
+    ahb.write_expect(STATUS, FLAGS, OKAY);
     if (ahb.completion_irq !== 1'b0) fail("irq still high when the write that cleared the flags completed");
     ahb.read_expect(STATUS, IDLE, OKAY);
     ahb.write_expect(IRQ_ENABLE, config_value(IRQ_ENABLE, 32'h0), OKAY);
@@ -611,10 +629,10 @@ module bp_slice_tb;
   task automatic check_interrupt_enables();
     logic [31:0] status;
     ahb.read(STATUS, status);
-    for (int enable = 0; enable < 4; enable++) begin
+    for (int enable = 0; enable < 8; enable++) begin
       ahb.write_expect(IRQ_ENABLE, 32'(enable), OKAY);
       wait_hclk(6);
-      if (irq !== ((status[1:0] & 2'(enable)) != 2'b00))
+      if (irq !== ((status[2:0] & 3'(enable)) != 3'b000))
         fail($sformatf("irq %b with STATUS 0x%08h and IRQ_ENABLE %0d", irq, status, enable));
     end
 
@@ -996,6 +1014,280 @@ module bp_slice_tb;
     check_interrupt();
   endtask
 
+  // scripted events of the saturated run, from stream.hex bits 140:137
+  localparam int CLEAR = 2;
+  localparam int INTERRUPT = 3;
+  localparam int RACE = 4;
+  localparam int FABRIC_RESET = 5;
+  localparam int COMPUTE_RESET = 6;
+  localparam int WATCH = 7;
+
+  // A write of STATUS clears its flags about this many clk cycles after its
+  // address phase starts, which centers the race sweep on the clear.
+  localparam int CLEAR_LATENCY = 7;
+  localparam int RACE_OFFSETS = 12;
+  localparam logic [2:0] ENABLE_CYCLE [0:3] = '{3'h4, 3'h0, 3'h3, 3'h7};
+
+  int marker = 0;
+  int clears = 0;
+  logic [2:0] irq_enable_value = 3'h0;
+  bit watching = 1'b0;
+  bit fabric_busy = 1'b0;
+  logic [31:0] watch_flags;
+  logic [31:0] fabric_flags;
+
+  task automatic expect_flags(input string where, input logic [31:0] status, input logic [31:0] flags);
+    if (status[2:0] !== flags[2:0])
+      fail($sformatf("%s: STATUS 0x%08h, expected flags %03b", where, status, flags[2:0]));
+  endtask
+
+  task automatic expect_irq(input string where, input logic [31:0] flags);
+    wait_hclk(6);
+    if (irq !== ((flags[2:0] & irq_enable_value) != 3'b000))
+      fail($sformatf("%s: irq %b with flags %03b and IRQ_ENABLE %0d", where, irq, flags[2:0], irq_enable_value));
+  endtask
+
+  task automatic set_irq_enable(input logic [2:0] value);
+    ahb.write_expect(IRQ_ENABLE, 32'(value), OKAY);
+    irq_enable_value = value;
+  endtask
+
+  // writing zero keeps the flags, and each flag is cleared by its own bit
+  task automatic clear_flags(input string where, input logic [31:0] flags);
+    logic [31:0] status;
+    ahb.write_expect(STATUS, 32'h0, OKAY);
+    ahb.read(STATUS, status);
+    expect_flags({where, ", after a write of 0"}, status, flags);
+    ahb.write_expect(STATUS, SATURATED, OKAY);
+    if (ahb.completion_irq !== ((flags[1:0] & irq_enable_value[1:0]) != 2'b00))
+      fail($sformatf("%s: irq %b when the write that cleared SATURATED completed", where, ahb.completion_irq));
+    ahb.read(STATUS, status);
+    expect_flags({where, ", after a write of SATURATED"}, status, flags & ~SATURATED);
+    ahb.write_expect(STATUS, FLAGS, OKAY);
+    if (ahb.completion_irq !== 1'b0) fail({where, ": irq high when the write that cleared every flag completed"});
+    ahb.read(STATUS, status);
+    expect_flags({where, ", after a write of 7"}, status, 32'h0);
+  endtask
+
+  task automatic interrupt_sweep(input logic [31:0] flags);
+    for (int enable = 0; enable < 8; enable++) begin
+      set_irq_enable(3'(enable));
+      ahb.read_expect(IRQ_ENABLE, 32'(enable), OKAY);
+      expect_irq($sformatf("IRQ_ENABLE %0d", enable), flags);
+    end
+  endtask
+
+  // The race view saturates an early column, which sets the flag before the
+  // write, and the column whose sum lands lead cycles after the view's first
+  // beat. The view starts one clk cycle later at each offset, but the walk
+  // starts a column only on an even count, so the sum moves two cycles at
+  // every second offset. The stretch of one hclk cycle between the two halves
+  // moves the clear by one clk cycle, so that together they put the sum on
+  // every cycle around the clear.
+  task automatic saturation_race(input int lead);
+    logic [31:0] status;
+    logic [31:0] read_data;
+    int response;
+    int write_delay;
+    bit final_flag [0:RACE_OFFSETS-1];
+    int first_set;
+    int last_clear;
+
+    set_irq_enable(SATURATED[2:0]);
+    write_delay = (lead + 2 + RACE_OFFSETS / 2 - CLEAR_LATENCY) / 2;
+    for (int half = 0; half < 2; half++) begin
+      if (half == 1) begin
+        @(posedge hclk);
+        hclk_stretch = clk_period;
+        wait_hclk(2);
+      end
+      for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+        wait_idle(status);
+        @(negedge hclk);
+        fork
+          begin
+            wait_hclk(write_delay);
+            if (irq !== 1'b1) fail($sformatf("race %0d.%0d: irq low before the clearing write", half, offset));
+            ahb.transfer(1'b1, STATUS, 3'd2, SATURATED, 1'b1, response, read_data);
+          end
+          begin
+            wait_clk(offset);
+            source.play_packet();
+          end
+        join
+        if (response != OKAY)
+          fail($sformatf("race %0d.%0d: clearing write %s", half, offset, ahb.response_name(response)));
+        wait_hclk(8);
+        ahb.read(STATUS, status);
+        final_flag[offset] = status[2];
+        wait_hclk(4);
+        if (irq !== status[2]) fail($sformatf("race %0d.%0d: irq %b with SATURATED %b", half, offset, irq, status[2]));
+      end
+
+      // cleared early, set late, and a single change between
+      first_set = -1;
+      last_clear = -1;
+      for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+        if (final_flag[offset] && first_set < 0) first_set = offset;
+        if (!final_flag[offset]) last_clear = offset;
+      end
+      if (first_set < 0 || last_clear < 0 || last_clear > first_set)
+        fail($sformatf("race %0d: SATURATED not cleared early and set late (first set %0d, last clear %0d)",
+                       half, first_set, last_clear));
+      $display("race %0d: SATURATED stays set from offset %0d of %0d on", half, first_set, RACE_OFFSETS);
+    end
+    if (source.words[source.position][141] !== 1'b1)
+      fail("race: the plays of the race view do not end at the next event");
+  endtask
+
+  // hresetn in the walk of a view, then a read at once
+  task automatic saturated_fabric_reset(input logic [31:0] flags);
+    logic [31:0] status;
+    logic [31:0] read_data;
+    int response;
+    set_irq_enable(3'h7);
+    fabric_flags = flags;
+    fabric_busy = 1'b1;
+    fork
+      begin
+        wait_clk(600);
+        @(negedge hclk);
+        #0.3;
+        hresetn = 1'b0;
+        #9.1;
+        hresetn = 1'b1;
+        ahb.transfer(1'b0, STATUS, 3'd2, 32'h0, 1'b1, response, status);
+        if (response != OKAY) fail($sformatf("first read after hresetn: %s", ahb.response_name(response)));
+        if (status[8] !== 1'b0 || status[9] !== 1'b1)
+          fail($sformatf("STATUS 0x%08h after hresetn, expected a view walked in an open tile", status));
+        expect_flags("after hresetn", status, fabric_flags);
+        ahb.read_expect(IRQ_ENABLE, 32'h7, OKAY);
+        expect_irq("after hresetn", fabric_flags);
+        fabric_busy = 1'b0;
+      end
+    join_none
+  endtask
+
+  // rst_n in the walk of a tile's first view, with SATURATED and its enable set
+  task automatic saturated_compute_reset(input logic [31:0] flags);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    while (sink.tiles_received < source.last_headers && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_clk(150);
+    set_irq_enable(3'h7);
+    ahb.read(STATUS, status);
+    if (status[8] !== 1'b0) fail($sformatf("STATUS 0x%08h before rst_n, expected a view walked", status));
+    expect_flags("before rst_n", status, flags);
+    expect_irq("before rst_n", flags);
+
+    source.hold_marker();
+    #(0.3 * clk_period);
+    rst_n = 1'b0;
+    wait_hclk(4);
+    ahb.read_expect(STATUS, 32'h0, ERROR);
+    source.withdraw();
+    release_compute_reset();
+    wait_hclk(8);
+    ahb.read_expect(STATUS, IDLE, OKAY);
+    ahb.read_expect(IRQ_ENABLE, 32'h0, OKAY);
+    irq_enable_value = 3'h0;
+    if (irq !== 1'b0) fail("irq high after rst_n");
+    apply_config();
+    irq_enable_value = config_value(IRQ_ENABLE, 32'h0);
+  endtask
+
+  // every STATUS read that shows the tile's TILE_DONE shows its SATURATED too
+  task automatic saturated_watch(input logic [31:0] flags);
+    set_irq_enable(3'h7);
+    watch_flags = flags;
+    watching = 1'b1;
+    fork
+      begin
+        logic [31:0] status;
+        int reads;
+        bit done;
+        reads = 0;
+        done = 1'b0;
+        while (!done && reads < 20000) begin
+          ahb.read(STATUS, status);
+          reads++;
+          done = status[0];
+          if (done) expect_flags("STATUS with TILE_DONE", status, watch_flags);
+          else if (!watch_flags[2] && status[2]) fail($sformatf("STATUS 0x%08h in a tile without saturation", status));
+        end
+        if (!done) fail("no TILE_DONE in 20000 reads of STATUS");
+        $display("watch: TILE_DONE in STATUS read %0d, flags %03b", reads, status[2:0]);
+        watching = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic scripted_event(input int action);
+    logic [31:0] status;
+    logic [31:0] flags;
+    string where;
+    int position;
+    wait (!watching && !fabric_busy);
+    position = source.position;
+    marker++;
+    flags = status_words[marker] & FLAGS;
+    where = $sformatf("event %0d", marker);
+    if (action == COMPUTE_RESET) begin
+      saturated_compute_reset(flags);
+    end else begin
+      wait_idle(status);
+      expect_flags(where, status, flags);
+      expect_irq(where, flags);
+      case (action)
+        CLEAR: begin
+          clear_flags(where, flags);
+          set_irq_enable(ENABLE_CYCLE[clears % 4]);
+          clears++;
+        end
+        INTERRUPT: begin
+          interrupt_sweep(flags);
+          clear_flags(where, flags);
+          set_irq_enable(ENABLE_CYCLE[0]);
+          clears = 1;
+        end
+        RACE: saturation_race(int'(status_words[marker][30:16]));
+        FABRIC_RESET: saturated_fabric_reset(flags);
+        WATCH: begin
+          clear_flags(where, flags);
+          saturated_watch(32'(status_words[marker][6:4]));
+        end
+        default: fail($sformatf("%s: unknown scripted event %0d", where, action));
+      endcase
+    end
+    source.released_event = position;
+  endtask
+
+  task automatic run_saturated();
+    bit stopped;
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 2;
+    sink.set_back_pressure(seed);
+    apply_config();
+    check_config();
+    irq_enable_value = config_value(IRQ_ENABLE, 32'h0);
+    forever begin
+      source.play(1'b1, stopped);
+      if (!stopped) break;
+      scripted_event(int'(source.words[source.position][140:137]));
+    end
+    wait (!watching && !fabric_busy);
+    if (marker != status_count - 1)
+      fail($sformatf("%0d scripted events played, status.hex gives %0d", marker, status_count - 1));
+    wait_for_voxels();
+    $display("m_vox_tready held a beat back in %0d cycles", sink.stall_cycles);
+    check_end_state();
+    check_interrupt();
+  endtask
+
   initial begin : main
     real limit;
     if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -1018,6 +1310,7 @@ module bp_slice_tb;
       "ahb": run_ahb();
       "reset_compute": run_reset_compute();
       "reset_fabric": run_reset_fabric();
+      "saturated": run_saturated();
       default: fail({"unknown test ", test});
     endcase
     finish_run();

@@ -12,7 +12,10 @@ module tb_projection_source (
 
   localparam int DEPTH = 65536;
 
-  // stream.hex word: 143 end, 141 event, 136 tlast, 135:128 idle cycles, 127:0 tdata
+  // stream.hex word: 143 end, 142 repeat, 141 event, 140:137 scripted event, 136 tlast,
+  // 135:128 idle cycles, 127:0 tdata. A repeat line plays the packet before it again as
+  // often as its bits 15:0 give, without its event.
+  logic [143:0] lines [0:DEPTH-1];
   logic [143:0] words [0:DEPTH-1];
   int count = 0;
   int event_count = 0;
@@ -64,17 +67,41 @@ module tb_projection_source (
   end
 
   task automatic load(input string path);
-    count = -1;
-    $readmemh(path, words);
-    for (int i = 0; i < DEPTH; i++) begin
-      if (words[i][143] === 1'b1) begin
-        count = i;
-        break;
+    int packet_start;
+    int previous_start;
+    int previous_end;
+    bit ended;
+    $readmemh(path, lines);
+    count = 0;
+    packet_start = 0;
+    previous_start = 0;
+    previous_end = 0;
+    ended = 1'b0;
+    for (int i = 0; i < DEPTH && !ended && count < DEPTH; i++) begin
+      if (lines[i][143] === 1'b1) begin
+        ended = 1'b1;
+      end else if (lines[i][142] === 1'b1) begin
+        for (int play = 0; play < int'(lines[i][15:0]); play++) begin
+          for (int beat = previous_start; beat < previous_end && count < DEPTH; beat++) begin
+            words[count] = words[beat];
+            words[count][141:137] = '0;
+            count++;
+          end
+        end
+        packet_start = count;
+      end else begin
+        words[count] = lines[i];
+        count++;
+        if (lines[i][136] === 1'b1) begin
+          previous_start = packet_start;
+          previous_end = count;
+          packet_start = count;
+        end
       end
     end
-    if (count < 0) begin
+    if (!ended) begin
       errors++;
-      $error("%s: no end marker", path);
+      $error("%s: no end marker within %0d beats", path, DEPTH);
       count = 0;
     end
     for (int i = 0; i < count; i++) begin
@@ -113,6 +140,14 @@ module tb_projection_source (
       offer(words[position][127:0], words[position][136]);
       position++;
     end
+  endtask
+
+  // one packet at full rate, from the current beat to its tlast
+  task automatic play_packet();
+    do begin
+      offer(words[position][127:0], words[position][136]);
+      position++;
+    end while (words[position - 1][136] !== 1'b1 && position < count);
   endtask
 
   // marker beat offered in reset

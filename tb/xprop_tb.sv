@@ -78,10 +78,10 @@ module xprop_tb;
   bit check_compute = 1'b0;
   bit check_fabric = 1'b0;
   string phase = "power-up";
-  int unknown_count [6];
-  string unknown_first [6];
-  string output_name [6] = '{"s_proj_tready", "m_vox_tvalid", "m_vox_tlast", "s_ahb_hreadyout", "s_ahb_hresp",
-                             "irq"};
+  int unknown_count [8];
+  string unknown_first [8];
+  string output_name [8] = '{"s_proj_tready", "m_vox_tvalid", "m_vox_tlast", "s_ahb_hreadyout", "s_ahb_hresp",
+                             "irq", "status_saturated", "irq_enable_saturated"};
 
   task automatic note_unknown(input int index, input logic value);
     if ($isunknown(value)) begin
@@ -139,6 +139,20 @@ module xprop_tb;
     end
   end
 
+  // STATUS.SATURATED and its enable, read through the port
+  task automatic read_saturated();
+    logic [31:0] status;
+    logic [31:0] enable;
+    ahb.read(12'h004, status);
+    ahb.read(12'h008, enable);
+    note_unknown(6, status[2]);
+    note_unknown(7, enable[2]);
+    if (status[2] === 1'b1 || enable[2] === 1'b1) begin
+      $error("SATURATED or its enable set after reset (STATUS 0x%08h, IRQ_ENABLE 0x%08h)", status, enable);
+      ahb.errors++;
+    end
+  endtask
+
   task automatic release_compute();
     @(negedge clk);
     #(0.3 * CLK_PERIOD);
@@ -182,11 +196,13 @@ module xprop_tb;
       end
     join
     repeat (IDLE_CYCLES) @(negedge clk);
+    read_saturated();
 
     // compute reset asserted in the middle of a bank conflict
     phase = "configuration";
     for (int i = 0; i < 256 && config_words[i][63] !== 1'b1; i++)
       ahb.write_expect(config_words[i][43:32], config_words[i][31:0], OKAY);
+    ahb.write_expect(12'h008, 32'h7, OKAY);
     phase = "conflict stream";
     m_vox_tready = 1'b1;
     streaming = 1'b1;
@@ -214,10 +230,11 @@ module xprop_tb;
     release_compute();
     phase = "idle after the reset";
     repeat (IDLE_CYCLES) @(negedge clk);
+    read_saturated();
 
     // verdict
     $display("outputs checked at %0d clk and %0d hclk edges", compute_edges, fabric_edges);
-    for (int index = 0; index < 6; index++) begin
+    for (int index = 0; index < 8; index++) begin
       if (unknown_count[index] > 0) begin
         $error("%s unknown at %0d edges, first %s", output_name[index], unknown_count[index], unknown_first[index]);
         errors++;

@@ -315,7 +315,7 @@ def test_register_access():
     assert slice_model.write_register(model.ROW_TILT, 5) == model.ERROR
     assert slice_model.write_register(model.PI_TABLE + 8, 5) == model.ERROR
     assert slice_model.write_register(model.IRQ_ENABLE, 0xFF) == model.OKAY
-    assert slice_model.read_register(model.IRQ_ENABLE) == (model.OKAY, 3)
+    assert slice_model.read_register(model.IRQ_ENABLE) == (model.OKAY, 7)
 
     slice_model.set_flag(model.TILE_DONE | model.PACKET_ERROR)
     assert slice_model.irq
@@ -326,6 +326,33 @@ def test_register_access():
 
     slice_model.reset()
     assert slice_model.read_register(model.CTRL) == (model.OKAY, 0)
+    assert slice_model.read_register(model.IRQ_ENABLE) == (model.OKAY, 0)
+
+
+def test_saturated_flag():
+    slice_model = model.SliceModel()
+    assert slice_model.write_register(model.IRQ_ENABLE, 0x4) == model.OKAY
+    assert slice_model.read_register(model.IRQ_ENABLE) == (model.OKAY, 0x4)
+
+    # totals of exactly 2^31 - 1 and -2^31 still fit, one step further saturates
+    for limit, step in ((0x7FFFFFFF, 1), (-0x80000000, -1)):
+        slice_model.sums = [limit - step] * model.VOXELS
+        result = model.ViewResult([0] * model.VOXELS, [None] * model.VOXELS, [])
+        result.contributions[9] = step
+        slice_model.add_view(result)
+        assert not slice_model.irq and result.overflows == []
+
+        result = model.ViewResult([0] * model.VOXELS, [None] * model.VOXELS, [])
+        result.contributions[9] = step
+        slice_model.add_view(result)
+        assert result.overflowing_columns == [1] and slice_model.irq
+        assert slice_model.sums[9] == limit
+        assert slice_model.write_register(model.STATUS, model.TILE_DONE) == model.OKAY
+        assert slice_model.irq
+        assert slice_model.write_register(model.STATUS, model.SATURATED) == model.OKAY
+        assert not slice_model.irq
+
+    slice_model.reset()
     assert slice_model.read_register(model.IRQ_ENABLE) == (model.OKAY, 0)
 
 
