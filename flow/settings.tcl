@@ -92,6 +92,8 @@ set spare_pitch 30.0
 set spare_reach 21.0
 set spare_square_fill 0.25
 set spare_hclk_clusters 2
+# units whose logic must have a clk cluster beside it, as {unit distance_um}
+set spare_clk_beside {u_regs 15.0}
 
 # repair keeps to the platform's cells above the weakest drives, RVT flip-flops
 # with a scan twin and logic in LVT or SLVT.

@@ -117,6 +117,40 @@ set by_distance [lsort -real -index 1 [lmap site $sites {
 }]]
 set hclk_sites [lmap entry [lrange $by_distance 0 [expr {$spare_hclk_clusters - 1}]] { lindex $entry 0 }]
 
+# a clk cluster beside each unit of spare_clk_beside. The register block sits by
+# the bridge, whose nearest sites take hclk, so a change of a register's logic
+# would otherwise take flip-flops from a cluster across the die. A unit with no
+# clk site within the distance gets one more site, at its clk flop nearest the
+# centre of its clk flops.
+foreach {unit distance} $spare_clk_beside {
+    set unit_flops {}
+    foreach inst [$block getInsts] {
+        if {![string match "${unit}.*" [$inst getName]]} continue
+        if {![[$inst getMaster] isSequential] || [clock_port $inst] ne "clk"} continue
+        lappend unit_flops [spare_center $inst]
+    }
+    if {[llength $unit_flops] == 0} { error "spares: $unit has no clk flip-flop" }
+    set unit_x [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $unit_flops { lindex $point 0 }]]] / [llength $unit_flops]}]
+    set unit_y [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $unit_flops { lindex $point 1 }]]] / [llength $unit_flops]}]
+    set nearest_clk 1e12
+    foreach site $sites {
+        if {$site in $hclk_sites} continue
+        lassign $site x y
+        set nearest_clk [expr {min($nearest_clk, hypot($x - $unit_x, $y - $unit_y))}]
+    }
+    if {$nearest_clk <= $distance * $dbu} {
+        puts [format "spares: %s has a clk site %.1f um from the centre of its clk flops" $unit [expr {$nearest_clk / $dbu}]]
+        continue
+    }
+    set site [lindex [lsort -real -index 1 [lmap point $unit_flops {
+        lassign $point x y
+        list $point [expr {hypot($x - $unit_x, $y - $unit_y)}]
+    }]] 0 0]
+    lappend sites $site
+    puts [format "spares: %s had its nearest clk site %.1f um from the centre of its clk flops, a clk site is added at (%.1f, %.1f) um" \
+        $unit [expr {$nearest_clk / $dbu}] [expr {double([lindex $site 0]) / $dbu}] [expr {double([lindex $site 1]) / $dbu}]]
+}
+
 # rows by height, for the orientation of each placed spare
 set site_width 0
 set row_height 0
