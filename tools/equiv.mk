@@ -51,7 +51,7 @@ define equivalence
 		[ $$status -eq $(3) ] || { echo "equivalence: exit $$status where $(3) was expected, see $(2)/eqcheck.log"; exit 1; }
 endef
 
-.PHONY: equiv-synth equiv-place test-equiv
+.PHONY: equiv-synth equiv-place test-equiv equiv-eco
 
 equiv-synth: $(BUILD)/1_synth.v
 	@rm -rf $(EQUIV_SYNTH) && mkdir -p $(EQUIV_SYNTH)
@@ -68,3 +68,12 @@ test-equiv: $(BUILD)/3_place.def
 	$(call write_placed_netlist,$(EQUIV_BAD))
 	python3 tests/cases/equiv_bad/change_gate.py $(EQUIV_BAD)/3_place.v $(EQUIV_BAD)/changed.v
 	$(call equivalence,$(EQUIV_BAD)/changed.v,$(EQUIV_BAD),1)
+
+# the metal-only ECO's layout against the RTL, for a change that keeps the
+# function (the rehearsal)
+EQUIV_ECO = $(ECO_BUILD)/equiv
+equiv-eco: $(ECO_BUILD)/6_final.def
+	@rm -rf $(EQUIV_ECO) && mkdir -p $(EQUIV_ECO)
+	NETLIST_DEF=$< NETLIST_OUT=$(EQUIV_ECO)/6_final.v $(PINNED) $(PNR_TOOL) -exit scripts/write_netlist.tcl \
+		> $(EQUIV_ECO)/write_netlist.log 2>&1 || (tail -20 $(EQUIV_ECO)/write_netlist.log; exit 1)
+	$(call equivalence,$(EQUIV_ECO)/6_final.v,$(EQUIV_ECO),0)
