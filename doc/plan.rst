@@ -481,14 +481,15 @@ spreads around them.
 One cluster is placed in every 30 um square that holds at least a quarter of
 the mean logic of a square, at the logic cell nearest the square's centre. A
 cluster is then added at the logic cell farthest from any cluster until every
-logic cell lies within 21 um of one. The clock tree later puts a buffer beside
+logic cell lies within 20 um of one. The clock tree later puts a buffer beside
 each SRAM clock pin, so a point just outside each macro's halo at that pin is
 covered too. Every standard cell must lie within 25 um of a cluster's centre,
 and the rest is left for legalization and the buffers that later repair adds.
 Because a site is the place of a logic cell or lies outside a halo, no cluster
 starts in the keep-out, a macro halo or a blocked channel, and legalization
 keeps the cells out of them. The layout of release 1.1 has 40 clusters with
-1,240 cells, 2.3% of its standard cells.
+1,240 cells, 2.3% of its standard cells. Release 1.3 reaches 20 um from each
+site, with 5 um left for legalization and repair.
 
 =====  ===================  =====  =========================================
 Kind   Cell                 Count  Use
@@ -518,7 +519,11 @@ are left open. Gates, tie cells and tie nets are ``dont_touch``, so that repair,
 Vt recovery and the ECO stages leave them alone. The spare flip-flops have
 their data inputs tied low and are clocked from the tree of their domain. The
 two clusters nearest the flip-flops of the ``hclk`` domain take ``hclk`` and
-all others ``clk``. The flip-flops are not ``dont_touch``, since the clock tree
+all others ``clk``. The register block lies beside the bridge, so its nearest
+sites can be the two ``hclk`` clusters. Where no ``clk`` site lies within 15 um
+of the centre of its ``clk`` flip-flops, a ``clk`` cluster is added at its
+flip-flop nearest that centre, and the centre of a ``clk`` cluster must lie
+within 20 um of it. The flip-flops are not ``dont_touch``, since the clock tree
 builder stops on one that is.
 
 The spare flip-flops join the scan chains like any other. A spare that a fix

@@ -86,10 +86,11 @@ set spare_tie_level {nand2 high oa22 high}
 set spare_tie_fanout 16
 set spare_rows 4
 
-# one cluster a 30 um square holds every cell within 21 um, and 4 um of margin
-# is left to the 25 um of the plan for legalization and repair
+# one cluster a 30 um square holds every cell within 20 um, and 5 um of margin
+# is left to the 25 um of the plan for legalization and repair. With 4 um the
+# folded source had one repair buffer 25.1 um from its cluster.
 set spare_pitch 30.0
-set spare_reach 21.0
+set spare_reach 20.0
 set spare_square_fill 0.25
 set spare_hclk_clusters 2
 # units whose logic must have a clk cluster beside it, as {unit distance_um}

@@ -8,6 +8,7 @@ if {![file exists $design]} {
 
 # every placed cell lies this close to the centre of a cluster, in um
 set reach_limit 25.0
+set beside_limit 20.0
 
 # masters by kind. Repair may size a spare flop, which is not dont_touch, so any
 # drive of the RVT scan flop is taken.
@@ -381,6 +382,44 @@ dict for {cluster members} $clusters {
     }
 }
 
+# a clk cluster beside each unit that the settings name
+foreach {unit distance} $spare_clk_beside {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match "${unit}.*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+        if {[clock_port $inst] ne "clk"} continue
+        lassign [center $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {!$count} {
+        miss beside "$unit has no clk flip-flop"
+        continue
+    }
+    set unit_x [expr {$sum_x / $count}]
+    set unit_y [expr {$sum_y / $count}]
+    set nearest 1e12
+    set nearest_cluster -
+    dict for {cluster centre} $centres {
+        if {![dict exists $domains $cluster] || [dict keys [dict get $domains $cluster]] ne "clk"} continue
+        lassign $centre x y
+        set gap [expr {hypot($x - $unit_x, $y - $unit_y)}]
+        if {$gap < $nearest} {
+            set nearest $gap
+            set nearest_cluster c$cluster
+        }
+    }
+    if {$nearest > $beside_limit * $dbu} {
+        miss beside [format "the nearest clk cluster to the clk flip-flops of %s, %s, is %.1f um from their centre, over %.1f um" \
+            $unit $nearest_cluster [expr {$nearest / $dbu}] $beside_limit]
+    } else {
+        puts [format "clk cluster beside %s: %s, %.1f um from the centre of its clk flip-flops" $unit $nearest_cluster [expr {$nearest / $dbu}]]
+    }
+}
+
 # table
 puts [format "%-8s %8s %8s %6s %5s  %-6s %s" cluster "x um" "y um" cells used clock "free kinds"]
 set used_total 0
@@ -430,7 +469,7 @@ set labels [list \
     loads "spare outputs with loads beyond a scan chain" \
     placement "spares unplaced or in the keep-out, a macro halo or a placement blockage" \
     used "names of the ECO patch"]
-foreach group {kinds clusters distance ties flops loads placement used} {
+foreach group {kinds clusters distance beside ties flops loads placement used} {
     if {![dict exists $misses $group]} continue
     set entries [dict get $misses $group]
     if {[dict exists $labels $group]} {
