@@ -69,9 +69,7 @@ test-check-placed: $(BUILD)/3_place.def
 check-spares-placed: $(BUILD)/3_place.def
 	@$(MAKE) --no-print-directory check-spares test-check-spares CHECK_DESIGN=$(BUILD)/3_place.def
 
-# Release 1.2, the metal-only ECO on release 1.1, is built and judged beside
-# release 1.1. The views of each layout are written after its sign-off run,
-# whose extraction and workload activity they read.
+# the views take sign-off's extraction and activity, so they are written after
+# its run, and the metal-only ECO rehearsal follows on the release
 signoff: gds
-	$(MAKE) --no-print-directory eco-metal eco-synth
 	bash scripts/signoff.sh $(SIGNOFF_ARGS)

@@ -1,7 +1,7 @@
-# Release 1.2: the saturation flag, made in metal on the release 1.1 layout.
-# The release folder is only read and none of its stage rules is named here,
-# so that no stage of the release runs again.
-ECO_NAME = saturation
+# Metal-only ECO on the release layout. The release folder is only read and
+# none of its stage rules is named here, so that no stage of the release runs
+# again. ECO_NAME names the change in eco/; the rehearsal changes no function.
+ECO_NAME ?= rehearsal
 ECO_RELEASE ?= build/$(TOP)
 ECO_BUILD ?= build/$(TOP)_$(ECO_NAME)
 ECO_FUNCTION = eco/$(ECO_NAME)/function.patch
@@ -23,7 +23,7 @@ ifeq ($(abspath $(ECO_BUILD)),$(abspath $(ECO_RELEASE)))
 $(error ECO_BUILD must differ from the release folder $(ECO_RELEASE))
 endif
 
-.PHONY: eco-source eco-synth eco-cells eco-map eco-metal eco-check-xprop test-eco-check-xprop eco-function eco-lef eco-taps eco-picture test-eco-refusals
+.PHONY: eco-source eco-synth eco-cells eco-map eco-metal eco-check-xprop eco-function eco-lef eco-taps eco-picture test-eco-refusals
 eco-source: $(ECO_SOURCE)/design.json
 eco-synth: $(ECO_SYNTH)/1_synth.v
 eco-map: $(ECO_PATCH)
@@ -33,14 +33,14 @@ eco-metal: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds
 $(ECO_BUILD)/stamps/source.sha256: FORCE
 	@mkdir -p $(@D)
 	@{ find $(ECO_SOURCE_FOLDERS) -type f -not -path '*/__pycache__/*' | sort | xargs sha256sum; \
-		sha256sum design.json $(ECO_FUNCTION) scripts/patched_design.py; } > $@.new \
+		sha256sum design.json $(wildcard $(ECO_FUNCTION)) scripts/patched_design.py; } > $@.new \
 		|| { rm -f $@.new; echo "eco: missing source"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_SOURCE)/design.json: $(ECO_BUILD)/stamps/source.sha256
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_SOURCE_FOLDERS) design.json $(ECO_SOURCE)/
-	patch -s -p1 -d $(ECO_SOURCE) < $(ECO_FUNCTION) || { rm -rf $(ECO_SOURCE); exit 1; }
+	[ ! -f $(ECO_FUNCTION) ] || patch -s -p1 -d $(ECO_SOURCE) < $(ECO_FUNCTION) || { rm -rf $(ECO_SOURCE); exit 1; }
 	python3 scripts/patched_design.py $(ECO_SOURCE)
 
 # the patched RTL, synthesized with the release's script and settings, is the
@@ -99,12 +99,14 @@ eco-check-xprop: $(ECO_SOURCE)/design.json
 
 # every patch in tests/cases/eco_refused is run on the variant, where the
 # change's spares are in use, and must be refused with the reason on its
-# 'expect:' line
+# 'expect:' line. A net name after @spare: stands for the spare that the
+# mapping gave to that net.
 ECO_REFUSED = $(sort $(wildcard tests/cases/eco_refused/*.eco))
 test-eco-refusals: $(ECO_BUILD)/6_final.odb
 	@[ -n "$(ECO_REFUSED)" ] || { echo "eco refusals: no cases in tests/cases/eco_refused"; exit 1; }
-	@status=0; for patch in $(ECO_REFUSED); do \
-		name=$$(basename $$patch .eco); folder=$(ECO_BUILD)/refused/$$name; mkdir -p $$folder; \
+	@status=0; for case in $(ECO_REFUSED); do \
+		name=$$(basename $$case .eco); folder=$(ECO_BUILD)/refused/$$name; mkdir -p $$folder; patch=$$folder/$$name.eco; \
+		python3 scripts/eco_refusal.py $$case $(ECO_BUILD)/mapping.rst $$patch || { status=1; continue; }; \
 		expected=$$(sed -n 's/^# expect: //p' $$patch); \
 		FLOW_BUILD=$$folder ECO_START=$(ECO_BUILD)/6_final.odb ECO_PATCH=$$patch FLOW_THREADS=$(THREADS) FLOW_HOOKS=tools/hooks.tcl \
 			$(PINNED) $(PNR_TOOL) -exit flow/eco_metal.tcl > $$folder/6_eco.log 2>&1; result=$$?; \
@@ -129,24 +131,13 @@ eco-taps: $(ECO_PATCH) $(VIEWS)/parasitics/SS.spef $(ECO_VIEWS)/parasitics/SS.sp
 		|| { tail -5 $(TAPS)/after.log; exit 1; }
 	python3 scripts/eco_taps_table.py $(TAPS)/before.tsv $(TAPS)/after.tsv $(TAPS)/taps.rst
 
-# the four-state check must fail on the patched RTL with STATUS.SATURATED left
-# without reset
-ECO_XPROP_BAD = $(ECO_BUILD)/checks/xprop_no_reset
-test-eco-check-xprop: $(ECO_SOURCE)/design.json
-	@rm -rf $(ECO_XPROP_BAD) && mkdir -p $(ECO_XPROP_BAD) && cp -r $(ECO_SOURCE)/rtl $(ECO_XPROP_BAD)/rtl
-	@patch -s -p1 -d $(ECO_XPROP_BAD) < $(ECO_SOURCE)/tests/cases/xprop_saturated_no_reset/saturated_flag.patch
-	@cd $(ECO_SOURCE) && SIMULATE='$(SIMULATE)' scripts/xprop_reset $(abspath $(ECO_XPROP_BAD))/rtl $(abspath $(ECO_XPROP_BAD)) \
-		> $(abspath $(ECO_XPROP_BAD))/run.out 2>&1; status=$$?; \
-	if [ $$status -ne 0 ] && grep -q '^four-state reset: FAIL, .*status_saturated unknown at 2 edges from power-up' $(abspath $(ECO_XPROP_BAD))/run.out; then \
-		echo "four-state check fails on the patched RTL without the flag's reset as expected"; \
-	else echo "four-state check did not fail as expected (exit $$status, $(ECO_XPROP_BAD)/run.out)"; exit 1; fi
-
-# the patched RTL and its bench, as sign-off runs them
+# the patched RTL and its bench, as sign-off runs them, for a change of
+# function with a configuration of its own
 eco-function: $(ECO_SOURCE)/design.json
-	signoff run signoff/bp_slice-saturation.toml --only lock,design,bench --out $(SIGNOFF_OUT)/saturation-function
+	signoff run signoff/$(TOP)-$(ECO_NAME).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(ECO_NAME)-function
 
 # the routed variant with the change's new nets highlighted
-eco-picture: runs/layout_saturation.png
-runs/layout_saturation.png: $(ECO_BUILD)/6_final.def scripts/layout_picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_ROUTED=1 PICTURE_NETS='sat_*' QT_QPA_PLATFORM=offscreen \
+eco-picture: $(ECO_BUILD)/layout.png
+$(ECO_BUILD)/layout.png: $(ECO_BUILD)/6_final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_ROUTED=1 PICTURE_NETS='$(ECO_NAME)_*' QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(ECO_BUILD)/picture.log 2>&1

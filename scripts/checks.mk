@@ -73,6 +73,8 @@ SCAN_SWAP = SIMULATE='$(SIMULATE)' scripts/scan_shift $(TEST)/scan_faults/swap.v
 SCAN_SWAP_FAILURE = ^scan shift: FAIL, chain [0-9]* lost
 XPROP = SIMULATE='$(SIMULATE)' scripts/xprop_reset $(TEST)/xprop_no_reset/rtl $(TEST)/xprop_no_reset
 XPROP_FAILURE = ^four-state reset: FAIL, m_vox_tvalid unknown
+XPROP_SATURATED = SIMULATE='$(SIMULATE)' scripts/xprop_reset $(TEST)/xprop_saturated_no_reset/rtl $(TEST)/xprop_saturated_no_reset
+XPROP_SATURATED_FAILURE = ^four-state reset: FAIL, .*status_saturated unknown at 2 edges from power-up
 VT = $(call openroad_check,scripts/vt_mix.tcl,tests/cases/vt_mix_bad/bp_slice.def,$(TEST)/vt_mix.log)
 VT_FAILURE = ^Vt mix: FAIL, SLVT 40.0% over 35%, RVT 20.0% under 30%
 CLOCK = $(call openroad_check,scripts/clock_tree.tcl,tests/cases/timing_small/bp_slice.v,$(TEST)/clock_tree.log)
@@ -100,6 +102,9 @@ test-checks:
 	@rm -rf $(TEST)/xprop_no_reset/rtl && cp -r rtl $(TEST)/xprop_no_reset/rtl
 	@patch -s -p1 -d $(TEST)/xprop_no_reset < tests/cases/xprop_no_reset/output_valid.patch
 	@$(call expect_failure,four-state reset with output_valid not reset,$(XPROP),$(TEST)/xprop.out,$(XPROP_FAILURE))
+	@rm -rf $(TEST)/xprop_saturated_no_reset && mkdir -p $(TEST)/xprop_saturated_no_reset && cp -r rtl $(TEST)/xprop_saturated_no_reset/rtl
+	@patch -s -p1 -d $(TEST)/xprop_saturated_no_reset < tests/cases/xprop_saturated_no_reset/saturated_flag.patch
+	@$(call expect_failure,four-state reset with STATUS.SATURATED not reset,$(XPROP_SATURATED),$(TEST)/xprop_saturated.out,$(XPROP_SATURATED_FAILURE))
 	@$(call expect_failure,Vt mix of a small layout,$(VT),$(TEST)/vt_mix.out,$(VT_FAILURE))
 	@$(call expect_failure,clock tree of a netlist without a tree,$(CLOCK),$(TEST)/clock_tree.out,$(CLOCK_FAILURE))
 	@$(call expect_failure,leakage report of a path that misses setup,$(LEAKAGE),$(TEST)/leakage.out,$(LEAKAGE_FAILURE))

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Map a gate-level change onto the free spare cells of a routed layout.
 
-Reads the gate list (see eco/saturation/gates.txt), the layout's DEF and the
+Reads the gate list (see eco/rehearsal/gates.txt), the layout's DEF and the
 spare kinds of the flow settings, takes for each gate the nearest free spare of
 its kind, and writes the connection patch for the metal-only ECO stage and a
 table of the mapping.
@@ -143,6 +143,20 @@ def main():
 
     outputs = {gate['name']: gate for gate in gates if gate['kind'] != 'dff'}
     registers = {gate['name']: gate for gate in gates if gate['kind'] == 'dff'}
+
+    # @pin:INSTANCE/PIN is the net on that pin of the layout, for names that
+    # stay from one synthesis to the next
+    def pin_source(source):
+        inst, _, pin = source[5:].rpartition('/')
+        if (inst, pin) not in pin_net:
+            fail(f'no net on pin {source[5:]} in the layout')
+        return pin_net[(inst, pin)]
+
+    for gate in gates:
+        for key, value in gate['options'].items():
+            if value.startswith('@pin:'):
+                gate['options'][key] = pin_source(value)
+    moves = [(pin, pin_source(net) if net.startswith('@pin:') else net) for pin, net in moves]
 
     def source_place(source):
         if source in ('@hi', '@lo'):
