@@ -7,6 +7,7 @@ include flow/eco.mk
 include tools/equiv.mk
 -include scripts/checks.mk
 include scripts/spares.mk
+include scripts/power.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all test model-test check-cases function xbar-unit early check-placed test-check-placed check-spares-placed signoff

@@ -1,0 +1,72 @@
+ifndef SIM_TOOL
+include tools/tools.mk
+endif
+
+comma := ,
+POWER = build/power
+POWER_PROBE = $(POWER)/probe
+POWER_SIGNOFF = build/signoff
+WALK_WINDOWS = signoff/walk_windows.tsv
+POWER_BAD = tests/cases/power_bad
+
+# the full sign-off run of the layout, whose power check covers the whole workload run
+POWER_WHOLE_RUN ?= build/signoff/bp_slice
+POWER_WHOLE_NAME ?= $(notdir $(POWER_WHOLE_RUN))
+
+.PHONY: walk-probe walk-windows power-walk power-twotiles power-whole sram-selects \
+	test-power test-walk-windows test-power-split test-register-ranks test-sram-selects
+
+# RTL testbench runs with the probe, then the windows from the cycle model,
+# confirmed against them
+walk-probe:
+	@SIMULATE='$(PINNED) $(SIMULATE)' scripts/walk_probe $(POWER_PROBE) workload twotiles
+
+walk-windows: walk-probe
+	@$(PINNED) python3 scripts/walk_windows.py --probe $(POWER_PROBE) --table $(WALK_WINDOWS) --configurations signoff
+
+# $(call power_tables,run folder,window,name): the split and rank tables of one power run
+power_tables = $(PINNED) python3 scripts/power_split.py $(1) --window $(2) --windows $(WALK_WINDOWS) \
+		--out $(POWER)/$(3)_split.rst && \
+	$(PINNED) python3 scripts/register_ranks.py $(1) --window $(2) --windows $(WALK_WINDOWS) --out $(POWER)/$(3)_ranks.rst
+
+# one sign-off power run over a walk and its tables, for each run of the windows
+power-walk power-twotiles: power-%: walk-windows
+	$(PINNED) signoff run signoff/bp_slice-$*.toml --only power --out $(POWER_SIGNOFF)/power-$*
+	@$(call power_tables,$(POWER_SIGNOFF)/power-$*,walk,$*)
+
+# the tables of the whole workload run, from a full sign-off run
+power-whole:
+	@$(call power_tables,$(POWER_WHOLE_RUN),whole,$(POWER_WHOLE_NAME)_whole)
+
+# selects counted in the RTL runs, and compared with the netlist's activity
+# where the power runs over the walks exist
+SELECT_ACTIVITY = $(foreach run,walk:workload twotiles:twotiles,$(if $(wildcard $(POWER_SIGNOFF)/power-$(firstword $(subst :, ,$(run)))/activity/activity.tcl),--activity $(lastword $(subst :, ,$(run)))=$(POWER_SIGNOFF)/power-$(firstword $(subst :, ,$(run)))))
+
+sram-selects: walk-windows
+	@$(PINNED) python3 scripts/sram_selects.py --probe $(POWER_PROBE) --windows $(WALK_WINDOWS) $(SELECT_ACTIVITY) \
+		--out $(POWER)/sram_selects.rst
+
+# each script must fail on its bad input with the reason given
+POWER_TEST = $(POWER)/test
+# $(call expect_power_failure,case,command,expected line)
+expect_power_failure = mkdir -p $(POWER_TEST); ( $(2) ) > $(POWER_TEST)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q -e '$(3)' $(POWER_TEST)/$(1).log; then echo "$(1): fails as expected"; \
+	else echo "$(1): did not fail as expected (exit $$status, $(POWER_TEST)/$(1).log)"; tail -3 $(POWER_TEST)/$(1).log; exit 1; fi
+
+test-power: test-walk-windows test-power-split test-register-ranks test-sram-selects
+
+test-walk-windows:
+	@$(call expect_power_failure,walk_windows,python3 scripts/walk_windows.py --probe $(POWER_BAD)/probe \
+		--table $(POWER_TEST)/walk_windows.tsv --configurations $(POWER_TEST),^walk windows: FAIL$(comma) workload differs: first column walked)
+
+test-power-split:
+	@$(call expect_power_failure,power_split,python3 scripts/power_split.py $(POWER_BAD)/no_power --window walk \
+		--windows $(WALK_WINDOWS) --out $(POWER_TEST)/no_power.rst,^power split: FAIL$(comma) .*no_power/report.json has no power section)
+
+test-register-ranks:
+	@$(call expect_power_failure,register_ranks,python3 scripts/register_ranks.py $(POWER_BAD)/whole_run --window walk \
+		--windows $(WALK_WINDOWS) --out $(POWER_TEST)/whole_run.rst,^register ranks: FAIL$(comma) the power run spans 23143.37 ns$(comma) the walk of workload 17697.00 ns)
+
+test-sram-selects: walk-probe
+	@$(call expect_power_failure,sram_selects,python3 scripts/sram_selects.py --probe $(POWER_PROBE) --runs workload \
+		--windows $(POWER_BAD)/walk_windows_outside.tsv --out $(POWER_TEST)/outside.rst,^sram selects: FAIL$(comma) the probe of workload saw 17697 cycles)
