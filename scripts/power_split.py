@@ -94,15 +94,17 @@ def read_netlist(path):
 
 
 def clock_tree(port, cells, drivers, loads):
-    """Buffers above the clock gates, the gates, and buffers below them."""
+    """Buffers above the clock gates, the gates, buffers below them, and the
+    buffers above the gates that lead to a gate's CLK pin."""
     above, gates, below = set(), set(), set()
+    children = defaultdict(set)
     outputs = defaultdict(list)
     for net, (name, _) in drivers.items():
         outputs[name].append(net)
-    queue = deque([(port, False)])
+    queue = deque([(port, False, None)])
     seen = set()
     while queue:
-        net, gated = queue.popleft()
+        net, gated, parent = queue.popleft()
         if net in seen:
             continue
         seen.add(net)
@@ -110,11 +112,26 @@ def clock_tree(port, cells, drivers, loads):
             cell = cells[name]
             if cell.startswith("ICG") and pin == "CLK":
                 gates.add(name)
-                queue.extend((out, True) for out in outputs[name])
+                children[parent].add(name)
+                queue.extend((out, True, name) for out in outputs[name])
             elif cell.startswith(("BUF", "INV", "CKINV", "HB")) and pin == "A":
                 (below if gated else above).add(name)
-                queue.extend((out, gated) for out in outputs[name])
-    return above, gates, below
+                children[parent].add(name)
+                queue.extend((out, gated, name) for out in outputs[name])
+
+    # a buffer is on the way to the gates when a gate lies below it
+    to_gates = set()
+    pending = [name for name in above]
+    while pending:
+        changed = False
+        for name in pending:
+            if any(child in gates or child in to_gates for child in children[name]):
+                to_gates.add(name)
+                changed = True
+        pending = [name for name in pending if name not in to_gates]
+        if not changed:
+            break
+    return above, gates, below, to_gates
 
 
 def classify(name, cell, clock_cells):
@@ -142,10 +159,37 @@ def other_kind(name):
         return "unnamed synthesis cells"
     if name.startswith(("gen_row_bank", "gen_acc_bank")):
         return "bank wrappers"
-    match = re.match(r"^([a-z_]+?)_?\d+$", name)
-    if match:
-        return f"{match.group(1)} cells"
+    if "." not in name:
+        return re.sub(r"\d+", "N", name) + " cells"
     return name.split(".")[0]
+
+
+def neighbour_units(names, unit_of, drivers, loads):
+    """The unit that most of a cell's neighbours on its nets belong to, for cells of no unit."""
+    nets_of = defaultdict(list)
+    for net, (name, _) in drivers.items():
+        nets_of[name].append(net)
+    for net, pins in loads.items():
+        for name, _ in pins:
+            nets_of[name].append(net)
+    found = {}
+    # a chain of unnamed cells takes its unit from the named cells at its ends
+    for _ in range(4):
+        for name in names:
+            if name in found:
+                continue
+            votes = defaultdict(int)
+            for net in nets_of.get(name, ()):
+                neighbours = [pin[0] for pin in loads.get(net, ())]
+                if net in drivers:
+                    neighbours.append(drivers[net][0])
+                for neighbour in neighbours:
+                    unit = found.get(neighbour) or unit_of.get(neighbour)
+                    if neighbour != name and unit in UNITS[:8]:
+                        votes[unit] += 1
+            if votes:
+                found[name] = max(votes, key=votes.get)
+    return found
 
 
 def add(total, values):
@@ -195,8 +239,8 @@ def main():
         scope = f"whole run {bench_run}, {span:.2f} ns"
 
     # clock network from the netlist, by tracing each clock port
-    clk_above, clk_gates, clk_below = clock_tree("clk", cells, drivers, loads)
-    hclk_above, hclk_gates, hclk_below = clock_tree("hclk", cells, drivers, loads)
+    clk_above, clk_gates, clk_below, clk_to_gates = clock_tree("clk", cells, drivers, loads)
+    hclk_above, hclk_gates, hclk_below, _ = clock_tree("hclk", cells, drivers, loads)
     if not clk_above or not clk_gates:
         fail(f"no clock buffers or gates found from the clk port in {netlist}")
     clock_cells = clk_above | clk_gates | clk_below | hclk_above | hclk_gates | hclk_below
@@ -221,6 +265,18 @@ def main():
             add(others[other_kind(name)], values)
             other_counts[other_kind(name)] += 1
     standard = sum(units[unit][3] for unit in UNITS)
+
+    # unnamed and repair cells, by the unit beside them
+    unit_of = {name: classify(name, instances[name][0], clock_cells) for name in instances}
+    loose = [name for name, unit in unit_of.items() if unit == "other"
+             and other_kind(name) in ("unnamed synthesis cells", "rebufferN cells", "remapN cells")]
+    beside = neighbour_units(loose, unit_of, drivers, loads)
+    beside_power = defaultdict(float)
+    beside_count = defaultdict(int)
+    for name in loose:
+        unit = beside.get(name, "no unit found")
+        beside_power[unit] += instances[name][4]
+        beside_count[unit] += 1
     reported_standard = figures["power_mw"] - figures["macro_power_mw"]
     if abs(standard - reported_standard) > max(0.005 * reported_standard, 0.01):
         fail(f"instances.tsv gives {standard:.3f} mW of standard cells, report.json {reported_standard:.3f} mW")
@@ -230,9 +286,11 @@ def main():
         return sum(instances[name][1 + part] for name in names for part in parts)
 
     sram_buffers = {name for name in clk_above if name.startswith("sram_clock_")}
+    ungated = clk_above - clk_to_gates
     tree_rows = [
-        ("clk buffers above the gates (port to the gates' CLK pins and to ungated sinks)", len(clk_above),
-         group(clk_above)),
+        ("clk buffers above the gates, all", len(clk_above), group(clk_above)),
+        ("on the way from the clk port to the gates' CLK pins", len(clk_to_gates), group(clk_to_gates)),
+        ("feeding only ungated flip-flops and SRAM clock pins", len(ungated), group(ungated)),
         ("of which the SRAM clock pin buffers", len(sram_buffers), group(sram_buffers)),
         ("clk gates, internal and leakage", len(clk_gates), group(clk_gates, (0, 2))),
         ("clk gate output nets (switching of the gates)", len(clk_gates), group(clk_gates, (1,))),
@@ -291,6 +349,11 @@ def main():
         for kind, values in sorted(others.items(), key=lambda item: -item[1][3])
     ])
 
+    lines += rst_table("Unnamed and repair cells of other, by the unit beside them", ("Unit", "Cells", "Total mW"), [
+        (unit, str(beside_count[unit]), milliwatts(value))
+        for unit, value in sorted(beside_power.items(), key=lambda item: -item[1])
+    ])
+
     lines += rst_table("Clock tree", ("Part", "Cells", "mW"),
                        [(name, str(count), milliwatts(value)) for name, count, value in tree_rows]
                        + [("clock tree, all", str(len(clock_cells)), milliwatts(tree_total)),
@@ -317,8 +380,12 @@ def main():
         "A unit holds the instances whose names begin with it (``gen_lane[N].u_lane`` for the lanes) and "
         "that are neither clock cells nor hold buffers. The clock tree is found by tracing the netlist "
         f"``{netlist}`` from the ``clk`` and ``hclk`` ports through buffers, inverters and clock gates, "
-        "so that the gates count with the clock tree and not with their units. Hold buffers are the "
-        "instances named ``hold<N>``, which the hold repair of the layout flow inserts. "
+        "so that the gates count with the clock tree and not with their units. A buffer above the gates is "
+        "on the way to them when a gate's CLK pin lies below it, even if it also feeds ungated sinks. "
+        "Hold buffers are the "
+        "instances named ``hold<N>``, which the hold repair of the layout flow inserts. Unnamed synthesis "
+        "cells and the repair cells (``rebuffer<N>``, ``remap<N>``) stay in other, and a second table gives "
+        "each the unit that most of the cells on its nets belong to, as a guide only. "
         f"Fill, tap, edge and decap cells ({physical}) are left out of the cell counts.",
         "",
         f"Updates are voxel updates, eight per walked column and view, from {arguments.windows}: "

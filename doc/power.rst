@@ -1,0 +1,85 @@
+Power at the workload
+=====================
+
+The slice's power is measured by sign-off's power check, which runs a testbench
+run on the final netlist without cell delays, takes the activity of every pin
+and reads it against the extracted layout at the typical corner. The check of
+the full configuration covers the whole ``workload`` run, with its configuration
+writes, the first load and the drain. The standard cells' power is also measured
+over the walk alone, because that is where gating acts, and so is the second
+run, ``twotiles``, which loads a tile while the previous one drains.
+
+Walk windows
+------------
+
+The walk of a run starts at the first ``clk`` edge that registers a walked
+column (``walk_valid`` with ``advance`` in the sequencer) and ends at the last
+edge that writes an accumulator bank, which writes column 511 of the last view.
+The window opens 0.75 ns before the first of these edges and closes 0.25 ns
+after the last, so it spans whole cycles, and neither end falls on a clock edge
+or on a change of a testbench input.
+
+The edges come from the register-level timing of ``model/cycles.py``, counted
+from the first projection beat taken. That beat's time depends only on the
+testbench's configuration writes, so it is read from an RTL run of the
+testbench. ``scripts/walk_windows.py`` writes ``signoff/walk_windows.tsv`` and
+the configurations ``signoff/bp_slice-walk.toml`` and
+``signoff/bp_slice-twotiles.toml`` from them. It refuses to write them unless
+the RTL run, watched by ``tb/walk_probe.sv``, shows the same first and last
+edge, cycle count, walked columns and stalled edges as the model.
+
+=========  ===========  ===========  =======  =======
+Run        From (ns)    To (ns)      Cycles   Updates
+=========  ===========  ===========  =======  =======
+workload   2185.75      19882.75     17,697   65,536
+twotiles   1929.75      13056.75     11,127   32,768
+=========  ===========  ===========  =======  =======
+
+An update is one voxel visited for one view, dropped or added, as in the
+throughput figure. Every walked column visits its eight z-slices, so the
+updates of a window are eight times the columns walked in it.
+
+Sign-off's power window
+-----------------------
+
+The ``[power]`` table names the testbench run with ``workload`` (a run's name,
+its plusargs or both) and the window with ``from_ns`` and ``to_ns`` (times, or
+the name of a ``FIGURE`` that the run prints). The check passes the window to
+its activity run, counts only transitions after ``from_ns`` and up to
+``to_ns``, and divides by the window's length, so ``clk`` reads 2e9
+transitions per second. ``workload_ns`` is then the window's length, and
+``workload_energy_nj`` the power times that length. ``signoff validate`` checks
+only the keys' types: a run that does not exist and a window with ``from_ns``
+after ``to_ns`` are accepted there.
+
+Tables
+------
+
+Each table is made with one call, from the layout in ``build/bp_slice``:
+
+===========================================  =====================================================
+Command                                      Output in ``build/power``
+===========================================  =====================================================
+``make power-walk``                          ``walk_split.rst``, ``walk_ranks.rst``
+``make power-twotiles``                      ``twotiles_split.rst``, ``twotiles_ranks.rst``
+``make power-whole POWER_WHOLE_RUN=FOLDER``  ``NAME_whole_split.rst``, ``NAME_whole_ranks.rst``, from
+                                             the folder of a full sign-off run
+``make sram-selects``                        ``sram_selects.rst``
+``make test-power``                          the four scripts on their bad inputs in
+                                             ``tests/cases/power_bad``
+===========================================  =====================================================
+
+The split table (``scripts/power_split.py``) gives the check's power by group
+and by kind, the standard cells' power and energy per update, each unit's share
+of ``power/instances.tsv``, the clock tree above and below its gates as traced
+in the netlist from the clock ports, and the hold buffers, which the hold repair
+names ``hold<N>``. The rank table (``scripts/register_ranks.py``) gives, for
+each register, the share of cycles in which its flip-flops are clocked and the
+share in which their outputs change, from the check's activity file. The select
+table (``scripts/sram_selects.py``) counts each bank kind's selects in the RTL
+runs, and compares them with the netlist's activity where the walk's power runs
+exist.
+
+The macro power rests on the typical-only SRAM views and on the fixed power
+that the limits add to each macro, so it is an estimate. The target is set on
+the standard cells' energy per update over the walk, which leaves it out.
