@@ -13,7 +13,7 @@ POWER_BAD = tests/cases/power_bad
 POWER_WHOLE_RUN ?= build/signoff/bp_slice
 POWER_WHOLE_NAME ?= $(notdir $(POWER_WHOLE_RUN))
 
-.PHONY: walk-probe walk-windows power-walk power-twotiles power-whole sram-selects \
+.PHONY: walk-probe walk-windows check-walk-windows power-walk power-twotiles power-whole sram-selects \
 	test-power test-walk-windows test-power-split test-register-ranks test-sram-selects
 
 # RTL testbench runs with the probe, then the windows from the cycle model,
@@ -23,6 +23,10 @@ walk-probe:
 
 walk-windows: walk-probe
 	@$(PINNED) python3 scripts/walk_windows.py --probe $(POWER_PROBE) --table $(WALK_WINDOWS) --configurations signoff
+
+# the committed windows equal what the model and the RTL give now
+check-walk-windows: walk-windows
+	git diff --exit-code --stat -- $(WALK_WINDOWS) signoff/bp_slice-walk.toml signoff/bp_slice-twotiles.toml
 
 # $(call power_tables,run folder,window,name): the split and rank tables of one power run
 power_tables = $(PINNED) python3 scripts/power_split.py $(1) --window $(2) --windows $(WALK_WINDOWS) \
