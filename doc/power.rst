@@ -44,13 +44,17 @@ Sign-off's power window
 
 The ``[power]`` table names the testbench run with ``workload`` (a run's name,
 its plusargs or both) and the window with ``from_ns`` and ``to_ns`` (times, or
-the name of a ``FIGURE`` that the run prints). The check passes the window to
-its activity run, counts only transitions after ``from_ns`` and up to
-``to_ns``, and divides by the window's length, so ``clk`` reads 2e9
-transitions per second. ``workload_ns`` is then the window's length, and
+the name of a ``FIGURE`` that the run prints). The check runs the named run on
+the netlist with the window and notes, for the workload's walk, "activity is
+counted from 2185.75 to 19882.8 ns of the run's 23143.4". Its activity file
+then gives ``clk`` 2e9 transitions per second at a duty of 0.5, so rates are
+taken over the window alone. ``workload_ns`` is the window's length, and
 ``workload_energy_nj`` the power times that length. ``signoff validate`` checks
 only the keys' types: a run that does not exist and a window with ``from_ns``
-after ``to_ns`` are accepted there.
+after ``to_ns`` are accepted there. A window that starts after the run ends
+fails the power check only after the activity run, with "power.from_ns must
+be a time within the run's 16317 ns, or the name of a FIGURE that the run
+prints" for ``twotiles`` from 20000 to 30000 ns.
 
 Tables
 ------
