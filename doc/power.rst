@@ -54,7 +54,8 @@ only the keys' types: a run that does not exist and a window with ``from_ns``
 after ``to_ns`` are accepted there. A window that starts after the run ends
 fails the power check only after the activity run, with "power.from_ns must
 be a time within the run's 16317 ns, or the name of a FIGURE that the run
-prints" for ``twotiles`` from 20000 to 30000 ns.
+prints" for ``twotiles`` from 20000 to 30000 ns, and a reversed window fails
+there too, with "the workload's window, 9000 to 6000 ns, holds no whole cycle".
 
 Tables
 ------
