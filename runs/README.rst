@@ -20,6 +20,7 @@ Run  Commit   Stage reached  Setup (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  Ar
 9    74a149e  release        +15.2 s/o   0         +10.5 s/o   0         0    8,441     ``09_release_1_1.rst``
 10   d870450  release        +7.0 s/o    0         +10.0 s/o   0         0    8,441     ``10_release_1_2.rst``
 11   12ae5d3  release        +7.0 s/o    0         +10.0 s/o   0         0    8,441     ``11_release_1_2_views.rst``
+12   50dcbfe  sign-off PASS  +8.1 s/o    0         +8.8 s/o    0         0    8,464     ``12_folded_base.rst``
 ===  =======  =============  ==========  ========  ==========  ========  ===  ========  ====================================
 
 "s/o" marks the sign-off command's figure. The DRC column counts markers in
