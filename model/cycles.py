@@ -11,7 +11,7 @@ import bp_model as model  # noqa: E402
 
 BANKS = 8
 WORDS_PER_COLUMN = model.PACKET_ROWS
-SIMPLE_RUNS = ("workload", "conflict", "gaps", "twotiles", "reset_fabric", "pause")
+SIMPLE_RUNS = ("workload", "conflict", "gaps", "twotiles", "reset_fabric", "pause", "dense")
 
 
 @dataclass
@@ -242,7 +242,7 @@ class Timing:
 # beat in the cycle after the previous one was taken plus its idle cycles, and
 # m_vox_tready stays high. Bank requests follow the model's voxel positions.
 class SliceTiming:
-    def __init__(self, beats, slice_index, view_positions):
+    def __init__(self, beats, slice_index, view_positions, odd_start=False):
         self.beats = beats
         self.slice_index = slice_index
         self.view_positions = view_positions
@@ -275,7 +275,7 @@ class SliceTiming:
         self.load_slot = 0
         self.views_committed = 0
         self.walking = False
-        self.count_odd = False
+        self.count_odd = odd_start
         self.countdown = 0
         self.walk_column = 0
         self.walk_slot = 0
@@ -334,6 +334,10 @@ class SliceTiming:
         self.paused_views = 0
         self.packet_starts = []
         self.sum_edges = []
+        self.conflict_stalls = 0
+        self.loader_stalls = 0
+        self.held_edges = 0
+        self.column_edges = []
 
     def step(self):
         offered = self.beat < len(self.beats) and self.edge >= self.offer_edge
@@ -456,6 +460,17 @@ class SliceTiming:
             self.voxel_beats += 1
             self.last_voxel = self.edge
         self.record_pause(advance, written != 0)
+        if stall:
+            blocked = any(waiting and not served and self.bank_priority >> request[0] & 1
+                          for waiting, served, request in zip(active, serve, requests))
+            if blocked:
+                self.loader_stalls += 1
+            else:
+                self.conflict_stalls += 1
+        if offered and not self.ready:
+            self.held_edges += 1
+        if advance and walk_valid:
+            self.column_edges.append(self.edge)
 
         # stream source
         if transfer:
@@ -537,6 +552,16 @@ class SliceTiming:
         # accumulator
         self.step_accumulator(advance, tag, view_end, move_upper, move_captured, drain_read)
         self.edge += 1
+
+    def takes_at_once(self):
+        if not self.ready:
+            return False
+        if self.position == HEADER0:
+            return not self.slot_full[self.load_slot] and not self.commit_pending
+        window_half = (self.position == SAMPLES and self.used and not self.half
+                       and self.window + 64 < self.count
+                       and self.window <= self.column <= self.window + 64)
+        return not window_half or self.pending == 0
 
     def load_beat(self, beat, last_beat, window_bad):
         data = beat.data
@@ -686,6 +711,33 @@ def sum_lead(beats, slice_index, view_positions, column):
             return registered[-1] - timing.packet_starts[-1]
         if timing.edge > 4096 * (views + 1) + 16 * len(beats):
             raise RuntimeError(f"column {column} not registered in view {views}")
+
+
+# A source that the slice never holds. Each beat goes at the first edge at
+# which the slice takes it at once under either parity of the walk, a header
+# only once its slot is free, and the first half of a window column only once
+# the loader has written every word of the column before it, so the loader never
+# takes a bank from the lanes. Returns the idle cycles before each beat.
+def paced_idle(beats, slice_index, view_positions, least_idle):
+    timings = [SliceTiming(beats, slice_index, view_positions, odd_start=odd)
+               for odd in (False, True)]
+    idle = []
+    taken_edge = -1
+    while timings[0].beat < len(beats):
+        edge = timings[0].edge
+        beat = timings[0].beat
+        clear = edge > taken_edge + least_idle[beat] and all(
+            timing.takes_at_once() for timing in timings)
+        for timing in timings:
+            timing.offer_edge = edge if clear else edge + 1
+            timing.step()
+        assert all((timing.beat > beat) == clear for timing in timings), (beat, edge)
+        if clear:
+            idle.append(edge - taken_edge - 1)
+            taken_edge = edge
+        if edge > 64 * len(beats) + 100000:
+            raise RuntimeError(f"beat {beat} not taken by edge {edge}")
+    return idle
 
 
 def port_timing(case, slice_model):
