@@ -10,7 +10,7 @@ include scripts/spares.mk
 include scripts/power.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all test model-test check-cases function xbar-unit early check-placed test-check-placed check-spares-placed signoff
+.PHONY: all test model-test check-cases function xbar-unit dense-run test-dense-run early check-placed test-check-placed check-spares-placed signoff
 
 # the views take sign-off's extraction and activity, so make signoff writes them
 all: gds
@@ -48,6 +48,42 @@ xbar-unit:
 		cat $(XBAR_UNIT)/xbar_tb.log; \
 		[ $$status -ne 124 ] || echo "xbar-unit: timed out after 300 s"; \
 		echo "xbar-unit: FAIL, simulator exit $$status ($(XBAR_UNIT)/xbar_tb.log)"; exit 1; \
+	fi
+
+# the workload run on the dense case, which must pass with no stall and no held beat
+DENSE_RUN = build/dense_run
+DENSE_CASES ?= tests/cases/dense
+DENSE_RUN_FILES = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	tb/models/fakeram_256x64.sv tb/models/fakeram7_256x256.sv \
+	$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	tb/tb_ahb_manager.sv tb/tb_projection_source.sv tb/tb_voxel_sink.sv tb/tb_port_rules.sv \
+	tb/bp_slice_tb.sv tb/dense_probe_tb.sv
+
+dense-run:
+	@mkdir -p $(DENSE_RUN)
+	@for file in $(DENSE_RUN_FILES); do \
+		[ -f $$file ] || { echo "dense-run: missing $$file" >&2; exit 1; }; echo $$file; \
+	done > $(DENSE_RUN)/files.f
+	@list=$(DENSE_RUN)/files.f; top=dense_probe_tb; plusargs="+test=workload +cases=$(DENSE_CASES)"; \
+	timeout 300 $(SIMULATE) > $(DENSE_RUN)/dense.log 2>&1; status=$$?; \
+	grep -e '^FIGURE' -e '^BENCH' -e '^walk' -e '^stall' $(DENSE_RUN)/dense.log; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(DENSE_RUN)/dense.log \
+		&& grep -q '^stall cycles 0, held beat cycles 0$$' $(DENSE_RUN)/dense.log; then \
+		echo "dense-run: $(DENSE_CASES) passes with no stall and no held beat"; \
+	else \
+		[ $$status -ne 124 ] || echo "dense-run: timed out after 300 s"; \
+		echo "dense-run: FAIL, simulator exit $$status ($(DENSE_RUN)/dense.log)"; exit 1; \
+	fi
+
+# the workload case stalls on loader priority and holds beats, so the check must fail on it
+test-dense-run:
+	@if $(MAKE) --no-print-directory dense-run DENSE_CASES=tests/cases DENSE_RUN=build/dense_run_bad \
+		> build/dense_run_bad.log 2>&1; then \
+		cat build/dense_run_bad.log; echo "dense-run passed on the workload case"; exit 1; \
+	elif grep -q '^BENCH PASS' build/dense_run_bad.log && grep -q '^stall cycles [1-9]' build/dense_run_bad.log; then \
+		grep '^stall' build/dense_run_bad.log; echo "dense-run fails on the workload case as expected"; \
+	else \
+		cat build/dense_run_bad.log; echo "dense-run failed on the workload case for another reason"; exit 1; \
 	fi
 
 early: $(BUILD)/3_place.def
