@@ -296,6 +296,54 @@ VSS   9.05 mV     1.29%   row bank 1, (40.1, 141.3) um  1.71% (11.9 mV)
 The drops add, so the chip's grid from its bumps down to these pins must stay
 within the share left to the top on each rail.
 
+Dense activity
+~~~~~~~~~~~~~~
+
+The figures above follow the workload run, in which 76% of the voxel-view
+updates are kept and the walk stalls for 1,285 cycles on the loader's priority.
+The clock gating of release 1.3 will lower that power, while the chip's supply
+grid must still carry a tile in which every voxel is kept. The dense case (test
+cases, section Dense case) keeps all 65,536 updates of its 16 views, and its
+walk of 8,192 columns takes 16,384 cycles with no stall and no held beat, in the
+cycle model and in the RTL testbench (``make dense-run``). Sign-off's power and
+IR checks run it on the final netlist with ``signoff/bp_slice-dense.toml`` and
+count its activity from 2,450 to 18,750 ns, inside the walk.
+
+Both columns are of the same layout, the folded base of release 1.3 (commit
+50dcbfe), at TT with the supply ideal at every M9 pin. The workload column is
+that layout's full sign-off run, whose activity covers the whole run, with the
+configuration, the first load and the drain. The dense column is a run of the
+power and IR checks alone (``--only power,ir``) on the same layout. The
+workload has not been run over its walk alone.
+
+==========================  ========================  ========================
+Figure                      Workload                  Dense
+==========================  ========================  ========================
+Run                         full sign-off             ``--only power,ir``
+Activity window             whole run, 23,143 ns      walk, 2,450 to 18,750 ns
+Updates kept                50,008 of 65,536          65,536 of 65,536
+Stall cycles in the walk    1,285                     0
+Power                       71.15 mW                  75.15 mW
+Clock network               4.83 mW                   5.13 mW
+Sequential                  9.40 mW                   10.63 mW
+Combinational               8.03 mW                   9.94 mW
+SRAMs                       48.89 mW                  49.45 mW
+Leakage, of all the above   1.35 mW                   1.35 mW
+VDD drop                    1.53% (10.7 mV)           1.56% (10.9 mV)
+VSS drop                    1.30% (9.07 mV)           1.32% (9.24 mV)
+Left to the top, VDD        1.47% (10.3 mV)           1.44% (10.1 mV)
+Left to the top, VSS        1.70% (11.9 mV)           1.68% (11.8 mV)
+==========================  ========================  ========================
+
+The standard cells draw 25.7 mW in the dense walk against 22.3 mW over the
+workload run, 15% more, and the lanes alone 12.3 against 10.6 mW (the instance
+tables of the two runs). The SRAMs' power rises by 0.56 mW only, and 20 mW of it
+is the specification's fixed 1.5 mW for each row bank and 4 mW for each
+accumulator bank. The worst drop lies where it lies in the workload run, at row
+bank 0 (8.4, 141.7) um on VDD and at row bank 1 (40.1, 141.3) um on VSS. The top
+should plan its grid for the dense column. The SRAMs' views are typical only, so
+both columns are estimates.
+
 Scan
 ----
 
