@@ -69,7 +69,16 @@ module bp_accum #(
       input_valid <= tag_valid;
     end
 
-  always_ff @(posedge pipe_clk) begin
+  logic input_clk;
+
+  bp_clock_gate u_input_gate (
+    .clk(clk),
+    .enable((advance & tag_valid) | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     input_phase <= tag_phase;
     input_column <= tag_column;
     input_first <= tag_first;
@@ -127,7 +136,16 @@ module bp_accum #(
       else
         addend_valid <= gathered_valid;
 
-    always_ff @(posedge pipe_clk) begin
+    logic addend_clk;
+
+    bp_clock_gate u_addend_gate (
+      .clk(clk),
+      .enable((advance & gathered_valid) | !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(addend_clk)
+    );
+
+    always_ff @(posedge addend_clk) begin
       addend <= gathered;
       addend_column <= gathered_column;
       addend_last <= gathered_last;
@@ -157,9 +175,11 @@ module bp_accum #(
                      && count_odd == read_parity(input_column[0]);
   assign walk_first = input_valid && input_phase == 2'(READ_PHASE) && input_first;
 
+  // A stalled cycle would repeat the read, whose word is captured only in an
+  // advancing one, so the bank is selected only when the pipeline advances.
   always_comb begin
     bank_read_enable = '0;
-    if (walk_read)
+    if (walk_read && advance)
       bank_read_enable[input_column[0]] = 1'b1;
     if (drain_read)
       bank_read_enable[drain_column[0]] = 1'b1;
@@ -255,15 +275,35 @@ module bp_accum #(
         sum[k] = {total[32], {31{!total[32]}}};
     end
 
-  always_ff @(posedge pipe_clk) begin
+  logic sum_clk;
+
+  bp_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable((advance & addend_valid) | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     sum_column <= addend_column;
     sum_last <= addend_last;
     bank_write_data <= sum;
   end
 
+  // A sum is written in the first cycle that presents it. The sum rank holds
+  // through a stall, so the word is final then, and a write repeated in the
+  // stalled cycles after it would select the bank for nothing.
+  logic moved;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      moved <= 1'b0;
+    else
+      moved <= advance;
+
   always_comb begin
     bank_write_enable = '0;
-    if (sum_valid && count_odd != read_parity(sum_column[0]))
+    if (sum_valid && moved && count_odd != read_parity(sum_column[0]))
       bank_write_enable[sum_column[0]] = 1'b1;
   end
 
@@ -302,6 +342,18 @@ module bp_accum #(
 
   write_on_parity: assert property (@(posedge clk) disable iff (!rst_n)
     sum_valid |-> count_odd != read_parity(sum_column[0]));
+
+  // every registered sum is written once, in the first cycle that presents it
+  sum_written_once: assert property (@(posedge clk) disable iff (!rst_n)
+    (bank_write_enable != '0) == (sum_valid && moved));
+
+  // a sum is formed only from a captured word that a selected bank returned
+  written_word_known: assert property (@(posedge clk) disable iff (!rst_n)
+    bank_write_enable != '0 |-> !$isunknown(bank_write_data));
+
+  // the walk selects a bank only in a cycle that takes its word
+  walk_read_taken: assert property (@(posedge clk) disable iff (!rst_n)
+    walk_read && !drain_read |-> (bank_read_enable != '0) == advance);
 
   // view and tile events
   logic view_end;

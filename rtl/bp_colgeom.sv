@@ -186,38 +186,21 @@ module bp_colgeom (
     tilt <= row_tilt;
   end
 
-  // column pipeline, moved only by advance
+  // column pipeline, each stage behind the valid of the one before
   localparam int STAGES = 15;
-  localparam int FRONT = 0;
-  localparam int DIVIDER = 1;
-  localparam int BACK = 2;
-  localparam int OUTPUT = 3;
 
-  function automatic int group_of(input int stage);
-    if (stage <= 3)
-      group_of = FRONT;
-    else if (stage <= 10)
-      group_of = DIVIDER;
-    else if (stage <= 13)
-      group_of = BACK;
-    else
-      group_of = OUTPUT;
-  endfunction
+  logic control_clk;
+  logic [STAGES:1] stage_clk;
 
-  logic [3:0] group_clk;
-
-  for (genvar g = 0; g < 4; g++) begin : gen_group
-    bp_clock_gate u_gate (
-      .clk(clk),
-      .enable(advance | !rst_n),
-      .test_enable(scan_en),
-      .gated_clk(group_clk[g])
-    );
-  end
+  bp_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(advance | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
 
   // column tag
   for (genvar stage = 1; stage <= STAGES; stage++) begin : gen_tag
-    localparam int GROUP = group_of(stage);
     logic valid_in;
     logic [8:0] column_in;
     logic slot_in;
@@ -235,11 +218,20 @@ module bp_colgeom (
       assign slot_in = gen_tag[stage-1].slot_q;
     end
 
-    always_ff @(posedge group_clk[GROUP]) begin
+    bp_clock_gate u_stage_gate (
+      .clk(clk),
+      .enable((advance & valid_in) | !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk[stage])
+    );
+
+    always_ff @(posedge control_clk)
       if (!rst_n)
         valid_q <= 1'b0;
       else
         valid_q <= valid_in;
+
+    always_ff @(posedge stage_clk[stage]) begin
       column_q <= column_in;
       slot_q <= slot_in;
     end
@@ -273,7 +265,7 @@ module bp_colgeom (
     t_sum = 29'(t_view) + 29'(y) * 29'(cos_view) - 29'(x) * 29'(sin_view);
   end
 
-  always_ff @(posedge group_clk[FRONT]) begin
+  always_ff @(posedge stage_clk[2]) begin
     s2_d <= 22'(d_sum >>> 7);
     s2_t <= 22'(t_sum >>> 7);
   end
@@ -285,7 +277,7 @@ module bp_colgeom (
 
   assign distance = $signed({3'b0, radius, 8'b0}) - 24'(s2_d);
 
-  always_ff @(posedge group_clk[FRONT]) begin
+  always_ff @(posedge stage_clk[3]) begin
     if (distance < 24'sd65536)
       s3_distance <= 19'd65536;
     else if (distance > 24'sd524287)
@@ -300,15 +292,24 @@ module bp_colgeom (
   logic signed [21:0] t_delay [4:10];
 
   bp_reciprocal u_reciprocal (
-    .clk(group_clk[DIVIDER]),
+    .stage_clk(stage_clk[10:4]),
     .distance(s3_distance),
     .reciprocal(s10_q)
   );
 
-  always_ff @(posedge group_clk[DIVIDER]) begin
-    t_delay[4] <= s3_t;
-    for (int stage = 5; stage <= 10; stage++)
-      t_delay[stage] <= t_delay[stage-1];
+  for (genvar stage = 4; stage <= 10; stage++) begin : gen_t_delay
+    logic signed [21:0] t_q;
+
+    if (stage == 4) begin : gen_first
+      always_ff @(posedge stage_clk[stage])
+        t_q <= s3_t;
+    end
+    else begin : gen_later
+      always_ff @(posedge stage_clk[stage])
+        t_q <= t_delay[stage-1];
+    end
+
+    assign t_delay[stage] = t_q;
   end
 
   // stage 11: scales
@@ -321,7 +322,7 @@ module bp_colgeom (
 
   assign rw_full = 19'((32'(radius) * 32'(s10_q)) >> 13);
 
-  always_ff @(posedge group_clk[BACK]) begin
+  always_ff @(posedge stage_clk[11]) begin
     s11_mu <= 20'((32'(scale_u) * 32'(s10_q)) >> 12);
     s11_mv <= 20'((32'(scale_v) * 32'(s10_q)) >> 12);
     s11_rw <= (rw_full > 19'd65535) ? 16'hFFFF : rw_full[15:0];
@@ -338,7 +339,7 @@ module bp_colgeom (
 
   assign weight_full = 18'((32'(s11_rw) * 32'(s11_rw)) >> 14);
 
-  always_ff @(posedge group_clk[BACK]) begin
+  always_ff @(posedge stage_clk[12]) begin
     s12_pu <= 27'((42'(s11_t) * 42'($signed({1'b0, s11_mu}))) >>> 15);
     s12_zm <= 26'((37'(s11_zd) * 37'($signed({1'b0, s11_mv}))) >>> 11);
     // at most 4095 * 524160 >> 15 = 65503, so the clamp to 65535 is left out
@@ -356,7 +357,7 @@ module bp_colgeom (
 
   assign u = sat24(28'($signed({1'b0, center_u})) + 28'(s12_pu));
 
-  always_ff @(posedge group_clk[BACK]) begin
+  always_ff @(posedge stage_clk[13]) begin
     s13_u <= u;
     s13_du <= 25'(u) - $signed({7'b0, center_u});
     s13_vz <= $signed({9'b0, center_v}) + 27'(s12_zm);
@@ -371,7 +372,7 @@ module bp_colgeom (
   logic [15:0] s14_step;
   logic [15:0] s14_weight;
 
-  always_ff @(posedge group_clk[OUTPUT]) begin
+  always_ff @(posedge stage_clk[14]) begin
     s14_tp <= 24'((37'(tilt) * 37'(s13_du)) >>> 12);
     s14_vz <= s13_vz;
     s14_u <= s13_u;
@@ -384,14 +385,15 @@ module bp_colgeom (
   logic [15:0] window_high;
 
   bp_pi_window u_pi_window (
-    .clk(group_clk[OUTPUT]),
+    .entry_clk(stage_clk[14]),
+    .value_clk(stage_clk[15]),
     .column(s13_u),
     .pi_table(pi_table),
     .low(window_low),
     .high(window_high)
   );
 
-  always_ff @(posedge group_clk[OUTPUT]) begin
+  always_ff @(posedge stage_clk[15]) begin
     out_v0 <= sat24(28'(s14_vz) + 28'(s14_tp));
     out_u <= s14_u;
     out_step <= s14_step;

@@ -1,5 +1,6 @@
 module bp_pi_window (
-  input  logic clk,
+  input  logic entry_clk,
+  input  logic value_clk,
   input  logic signed [23:0] column,
   input  logic [1023:0] pi_table,
   output logic [15:0] low,
@@ -32,7 +33,7 @@ module bp_pi_window (
   logic [15:0] high_next;
   logic [7:0] fraction;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     low_entry <= entry[15:0];
     high_entry <= entry[31:16];
     low_next <= next_entry[15:0];
@@ -51,7 +52,7 @@ module bp_pi_window (
     high_value = 16'((24'(high_entry) * 24'(complement) + 24'(high_entry) + 24'(high_next) * 24'(fraction)) >> 8);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge value_clk) begin
     low <= low_value;
     high <= high_value;
   end

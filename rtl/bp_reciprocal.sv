@@ -1,5 +1,5 @@
 module bp_reciprocal (
-  input  logic clk,
+  input  logic [6:0] stage_clk,
   input  logic [18:0] distance,
   output logic [19:0] reciprocal
 );
@@ -64,13 +64,13 @@ module bp_reciprocal (
       logic [18:0] divisor_q;
       logic [19:LAST_BIT] quotient_q;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[stage]) begin
         remainder_q <= remainder_out;
         divisor_q <= divisor_in;
         quotient_q <= quotient;
       end
     end else begin : gen_result
-      always_ff @(posedge clk)
+      always_ff @(posedge stage_clk[stage])
         reciprocal <= quotient;
     end
   end

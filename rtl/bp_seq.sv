@@ -129,11 +129,12 @@ module bp_seq #(
 
   // column tags, stage for stage beside the lanes
   logic [TAG_STAGES:1] stage_valid;
-  logic [TAG_STAGES:1][1:0] stage_phase;
-  logic [TAG_STAGES:1][8:0] stage_column;
-  logic [TAG_STAGES:1] stage_first;
-  logic [TAG_STAGES:1] stage_last;
-  logic [2:1] stage_slot;
+  logic [1:0] stage_phase [1:TAG_STAGES];
+  logic [8:0] stage_column [1:TAG_STAGES];
+  logic stage_first [1:TAG_STAGES];
+  logic stage_last [1:TAG_STAGES];
+  logic entry_slot;
+  logic request_slot;
 
   always_ff @(posedge walk_clk)
     if (!rst_n)
@@ -146,21 +147,61 @@ module bp_seq #(
       stage_valid[TAG_STAGES:2] <= stage_valid[TAG_STAGES-1:1];
     end
 
-  always_ff @(posedge walk_clk) begin
-    if (column_valid) begin
-      stage_phase[1] <= '0;
-      stage_column[1] <= column_index;
-      stage_first[1] <= slot_first[column_slot];
-      stage_last[1] <= slot_last[column_slot];
-      stage_slot[1] <= column_slot;
+  // tag stages, each behind the valid of the one before. The phase count of
+  // the first runs on the walk gate.
+  for (genvar stage = 1; stage <= TAG_STAGES; stage++) begin : gen_stage
+    logic stage_clk;
+    logic [1:0] phase_q;
+    logic [8:0] column_q;
+    logic first_q;
+    logic last_q;
+
+    if (stage == 1) begin : gen_entry
+      bp_clock_gate u_stage_gate (
+        .clk(clk),
+        .enable((advance & column_valid) | !rst_n),
+        .test_enable(scan_en),
+        .gated_clk(stage_clk)
+      );
+
+      always_ff @(posedge walk_clk)
+        if (column_valid)
+          phase_q <= '0;
+        else
+          phase_q <= phase_q + 2'd1;
+
+      always_ff @(posedge stage_clk) begin
+        column_q <= column_index;
+        first_q <= slot_first[column_slot];
+        last_q <= slot_last[column_slot];
+        entry_slot <= column_slot;
+      end
     end
-    else
-      stage_phase[1] <= stage_phase[1] + 2'd1;
-    stage_phase[TAG_STAGES:2] <= stage_phase[TAG_STAGES-1:1];
-    stage_column[TAG_STAGES:2] <= stage_column[TAG_STAGES-1:1];
-    stage_first[TAG_STAGES:2] <= stage_first[TAG_STAGES-1:1];
-    stage_last[TAG_STAGES:2] <= stage_last[TAG_STAGES-1:1];
-    stage_slot[2] <= stage_slot[1];
+    else begin : gen_follow
+      bp_clock_gate u_stage_gate (
+        .clk(clk),
+        .enable((advance & stage_valid[stage-1]) | !rst_n),
+        .test_enable(scan_en),
+        .gated_clk(stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
+        phase_q <= stage_phase[stage-1];
+        column_q <= stage_column[stage-1];
+        first_q <= stage_first[stage-1];
+        last_q <= stage_last[stage-1];
+      end
+
+      if (stage == 2) begin : gen_slot
+        always_ff @(posedge stage_clk)
+          request_slot <= entry_slot;
+      end
+    end
+
+    assign stage_phase[stage] = phase_q;
+    assign stage_column[stage] = column_q;
+    assign stage_first[stage] = first_q;
+    assign stage_last[stage] = last_q;
   end
 
   assign tag_valid = stage_valid[TAG_STAGES];
@@ -172,7 +213,7 @@ module bp_seq #(
   // a slot is free once its last column has left the request stage
   assign release_slot = advance && stage_valid[2] && stage_phase[2] == 2'(PHASES - 1)
                         && stage_column[2] == 9'd511;
-  assign released_slot = stage_slot[2];
+  assign released_slot = request_slot;
 
   // tile and status
   logic [1:0] accumulating;

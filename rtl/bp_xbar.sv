@@ -62,45 +62,44 @@ module bp_xbar #(
   logic [LANES-1:0] landing;
   logic [LANES-1:0][2:0] landing_bank;
   logic advanced;
-  logic moved;
+  logic [LANES-1:0] moved;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       served <= '0;
       landing <= '0;
       advanced <= 1'b0;
-      moved <= 1'b0;
+      moved <= '0;
     end
     else begin
       served <= stall ? (served | serve) : '0;
       landing <= serve;
       advanced <= !stall;
-      moved <= !stall && |request_valid;
+      moved <= stall ? '0 : request_valid;
     end
 
   always_ff @(posedge clk)
     landing_bank <= request_bank;
 
   // words land one cycle after their read. A word read while its request was
-  // still stalled in the request stage waits in early_word. The words of the
-  // request that has just left that stage are copied into frozen_word, which
-  // keeps them while a new stall holds the pipeline. Neither entry is clocked
+  // still stalled in the request stage waits in early_word. The word of a
+  // request that has just left that stage is copied into frozen_word, which
+  // keeps it while a new stall holds the pipeline. Neither entry is clocked
   // through the stall.
-  logic frozen_clk;
-
-  bp_clock_gate u_frozen_gate (
-    .clk(clk),
-    .enable(moved | !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(frozen_clk)
-  );
-
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
+    logic frozen_clk;
     logic early_clk;
     logic [63:0] bus_word;
     logic [63:0] fresh_word;
     logic [63:0] early_word;
     logic [63:0] frozen_word;
+
+    bp_clock_gate u_frozen_gate (
+      .clk(clk),
+      .enable(moved[l] | !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(frozen_clk)
+    );
 
     bp_clock_gate u_early_gate (
       .clk(clk),
@@ -119,6 +118,10 @@ module bp_xbar #(
       frozen_word <= fresh_word;
 
     assign lane_word[l] = advanced ? fresh_word : frozen_word;
+
+    // a word is taken from the bus only in the cycle after its bank was read
+    landed_word_read: assert property (@(posedge clk) disable iff (!rst_n)
+      landing[l] |-> $past(bank_read_enable[request_bank[l]]));
   end
 
 endmodule
