@@ -21,13 +21,16 @@ openroad_check = mkdir -p $(dir $(3)); \
 	grep -v -e '^\[' -e '^  [A-Za-z0-9_]*$$' $(3); \
 	[ $$status -eq 0 ] || { [ $$status -ne 124 ] || echo "timed out: $(1)"; exit 1; }
 
-.PHONY: check-scan check-xprop check-vt check-clock report-leakage vt-leakage-report test-checks
+.PHONY: check-scan check-xprop check-assertions test-assertions check-vt check-clock report-leakage vt-leakage-report test-checks
 
 check-scan:
 	SIMULATE='$(SIMULATE)' scripts/scan_shift $(CHECK_DESIGN) $(CHECKS)/scan
 
 check-xprop:
 	SIMULATE='$(SIMULATE)' scripts/xprop_reset rtl $(CHECKS)/xprop
+
+check-assertions:
+	SIMULATE='$(SIMULATE)' scripts/assertions rtl $(CHECKS)/assertions
 
 check-vt:
 	@$(call openroad_check,scripts/vt_mix.tcl,$(CHECK_DESIGN),$(CHECKS)/vt/vt_mix.log)
@@ -116,3 +119,20 @@ ifneq ($(ROUTED_DESIGN),)
 else
 	@echo "clock tree against low targets: not run, no routed layout yet"
 endif
+
+# each bad RTL of tests/cases/assertions_bad breaks the hand-off of one assertion
+ASSERTION_CASES = word_gate:operands_still contribution_gate:dropped_voxel_zero repeated_write:sum_written_once \
+	stalled_read:walk_read_taken bus_word:kept_word_known
+
+test-assertions:
+	@for case in $(ASSERTION_CASES); do \
+		name=$${case%%:*}; label=$${case#*:}; folder=$(TEST)/assertions/$$name; \
+		rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ \
+			&& patch -s -p1 -d $$folder < tests/cases/assertions_bad/$$name.patch || exit 1; \
+		SIMULATE='$(SIMULATE)' scripts/assertions $$folder/rtl $$folder/run > $$folder.out 2>&1; status=$$?; \
+		if [ $$status -ne 0 ] && grep -q "^assertions: FAIL, $$label in " $$folder.out; then \
+			echo "assertions with $$name.patch: fails as expected"; \
+		else \
+			echo "assertions with $$name.patch: did not fail as expected (exit $$status, $$folder.out)"; tail -3 $$folder.out; exit 1; \
+		fi; \
+	done

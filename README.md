@@ -166,7 +166,7 @@ scan, spare cells and the rules for the top.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI (`.ci/run`): model tests, case check, four-state reset simulation, the crossbar unit bench, sign-off's lock, design, bench, coverage and mutant groups, the release 1.2 patch applied to a copy of the source with its bench run through sign-off and its four-state reset check, the flow through placement with its floorplan, placed-design and spare-cell checks, scan shift of the placed netlist, equivalence of that netlist with the RTL, and sign-off's early checks |
+| `make test` | the test command of CI (`.ci/run`): model tests, case check, four-state reset simulation, the design's assertions in four states and on their bad inputs, the crossbar unit bench, sign-off's lock, design, bench, coverage and mutant groups, the release 1.2 patch applied to a copy of the source with its bench run through sign-off and its four-state reset check, the flow through placement with its floorplan, placed-design and spare-cell checks, scan shift of the placed netlist, equivalence of that netlist with the RTL, and sign-off's early checks |
 | `make` | the layout to GDS in `build/bp_slice/` (stages are redone when the content of their inputs changes) |
 | `make signoff` | the layout of release 1.1 and its saturation ECO (release 1.2), the whole sign-off of release 1.1 and then of release 1.2 with the installed `signoff` command, the second beside the first's views and checks, the hand-off views of both from sign-off's extraction, and the project's own checks, ending with the verdicts; `SIGNOFF_ARGS=--record` or `--release` go to the command |
 | `make eco-source eco-synth eco-cells eco-metal` | release 1.2: the patched copy of the source in `patched/saturation/`, its synthesis and cell count against 1.1, and the metal-only ECO variant in `build/bp_slice_saturation/` |
@@ -174,6 +174,7 @@ scan, spare cells and the rules for the top.
 | `make eco-views eco-check-views eco-lef eco-taps test-eco-refusals` | after the variant's sign-off: its views, their read-back, the abstract against 1.1's, the tap timing table, and the patches that the ECO stage must refuse |
 | `make views check-views test-check-views` | after the release's sign-off: the hand-off views, read back in a fresh timer session for each mode at SS and FF and held to sign-off's figures, and the read-back on five bad inputs, where it must fail |
 | `make -f scripts/checks.mk check-scan check-xprop check-vt check-clock report-leakage test-checks` | the project's own checks of what `signoff` does not measure, and each of them on its bad input |
+| `make check-assertions test-assertions` | the bench in four states with the design's assertions, and the bad RTL of each assertion, where it must fail |
 | `make check-spares test-check-spares` | the spare cells of the final layout (`CHECK_DESIGN=` another, `SPARES_USED=` the ECO patch of a variant), and the check on bad layouts, where it must fail |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's case files from the reference model |
 
