@@ -275,6 +275,15 @@ Both macros read and write one word per cycle on one port. A write replaces the
 word. Read data is valid in the cycle after the read. The design never reads and
 writes one macro in the same cycle, so read data during a write is never used.
 
+A macro is selected only for a real access: a row bank for a lane's request that
+the crossbar grants or for a loader write, and an accumulator bank for a walk
+read in a cycle in which the pipeline advances, for the first cycle that
+presents a sum for its write, or for a drain read. A stall therefore repeats
+no accumulator access, and a request already served in a stall is not read
+again. A word held by the crossbar is never used in place of a read,
+because the loader can refill its slot. Read data is taken only in the cycle
+after its macro was selected.
+
 Word (r, c) of a view, for packet row r (0 to 15) and window column c (0 to 63),
 holds S(r, c) in bits 15 to 0, S(r, c + 1) in bits 31 to 16, S(r + 1, c) in bits
 47 to 32 and S(r + 1, c + 1) in bits 63 to 48, where row 16 reads as zero. It is
@@ -448,8 +457,9 @@ Clocks and test
 
 The clock trees are built of RVT buffers from the south clock pins. The SRAM
 clock pins hang on the register tree about 40 ps early at FF, so that every
-SRAM input meets its 50 ps hold time with few buffers. Every pipeline group has
-a clock gate whose test enable is ``scan_en``.
+SRAM input meets its 50 ps hold time with few buffers. Every clock gate is an
+``ICGx1`` cell behind the ``bp_clock_gate`` wrapper, with ``scan_en`` as its
+test enable.
 
 The planning targets at SS are 350 ps of insertion delay at the latest register
 and 40 ps of skew. A first estimate of 300 ps assumed six cells between the
@@ -469,6 +479,81 @@ Every flip-flop but the six of the three reset synchronizers is a scan flop.
 The chains are stitched by placement after a first global placement: chains 0
 to 7 in the ``clk`` domain, balanced within 5%, and chain 8 in the ``hclk``
 domain. The spare flip-flops are on the chains of their domain. No chain ends on the first stage of a synchronizer.
+
+Pipeline clock gates
+--------------------
+
+Each register rank of the compute pipeline loads only when its data is new. A
+data rank has a clock gate of its own, enabled by ``advance`` (the inverse of
+the stall) and the registered valid of the rank before it. The valid flags, the
+count parities, the sequencer's walk state and the phase counters sit on gates
+enabled by ``advance`` alone, so that a flag can clear, a walk can start and the
+read and write parities of the accumulator always move together. Every enable
+is also forced by the reset, so a synchronous reset reaches every register.
+
+The stall therefore reaches 76 gate enables and one further net, the walk read
+of the accumulator banks. No register stage lies between the stall and any of
+them. The valid terms come from registers, so the stall's own logic is
+unchanged. Release 1.2 had 20 such enables: four group gates on ``advance`` in
+the column geometry unit, a front and a back gate on ``advance`` and a column
+gate on ``advance`` and ``column_valid`` in each lane, one gate on ``advance``
+in the sequencer and one in the accumulator, and the accumulator's two phase
+gates.
+
+A dropped voxel contributes zero. Its zero is data, because the accumulator
+adds every lane of every walked column, so the contribution register stays on
+the ``advance`` gate and clears in every advancing cycle without a kept product.
+The ranks behind the request stage load only for kept voxels, so the
+interpolation multipliers and the weight multiplier see no new operands for a
+dropped voxel or a bubble, and no operand is gated by logic.
+
+The ranks at LANES = 4 are listed below. Bits are per instance, and each stage
+of the column geometry unit includes its 10-bit column tag.
+
+=========  =========================================  ========  ========================================
+Unit       Rank                                       Bits      Gate enable with ``advance``
+=========  =========================================  ========  ========================================
+colgeom    stage 1, column tag                        10        ``in_valid`` (the walk's column)
+colgeom    stage 2, d and t                           54        valid of stage 1
+colgeom    stage 3, L and t                           51        valid of stage 2
+colgeom    stages 4 to 9, reciprocal steps and t      73 to 88  valid of the stage before
+colgeom    stage 10, q and t                          52        valid of stage 9
+colgeom    stage 11, mu, mv, rw, t, zd                105       valid of stage 10
+colgeom    stage 12, scale products, step, w          95        valid of stage 11
+colgeom    stage 13, u, u - UC, row terms, step, w    118       valid of stage 12
+colgeom    stage 14, tilt term, u, step, w, window    189       valid of stage 13
+colgeom    stage 15, v0, u, step, w, lo, hi           122       valid of stage 14
+colgeom    valid flags of stages 1 to 15              15        none
+sequencer  walk state, tag valid flags, phase count   26        none
+sequencer  tag stage 1 (column, first, last, slot)    12        ``column_valid``
+sequencer  tag stages 2 to 10                         13 to 14  valid of the stage before
+lane       row (v, vl)                                53        ``column_valid`` or the row valid
+lane       column fields (ul, lo, hi, step, w, slot)  92        ``column_valid``
+lane       request (bank, address, fractions, w)      43        row valid
+lane       landing (fractions, w)                     32        request valid
+lane       word (samples, fractions, w)               106       landing keep
+lane       products across columns                    120       word keep
+lane       interpolation across columns               82        keep of the products across columns
+lane       products across rows                       80        keep of the interpolation across columns
+lane       interpolation across rows                  48        keep of the products across rows
+lane       weight partial products                    144       keep of the interpolation across rows
+lane       valid flags, row phase, contribution       35        none
+accum      parity, input, gathered and sum valids     4         none
+accum      input (tag, four contributions)            109       ``tag_valid``
+accum      gathered contributions of phase p          96        input valid and input phase p
+accum      sum (column, last, write word)             266       the addend's valid
+=========  =========================================  ========  ========================================
+
+The other registers of these units do not follow ``advance``. The crossbar's
+served mask, landing flags and bank indices are on the free clock, and its
+early and frozen words (64 bits per lane each) load in the cycle after a word
+lands while the request stage is held, and in the cycle after the lane's
+request leaves that stage. The accumulator's capture word loads in the cycle
+after a walk read of an advancing cycle or a drain read, and its drain and
+output registers load as beats move. The loader's column buffer and header
+fields load on the beats that they take, and its framing, pending words and
+commit fields are on the free clock, as are the sequencer's slot fields and the
+column geometry unit's local copies of the geometry registers.
 
 Spare cells
 -----------
