@@ -240,33 +240,33 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 # pins
-set west [lmap port [get_ports $west_ports] { get_full_name $port }]
-set east [lmap port [get_ports $east_ports] { get_full_name $port }]
-set south {}
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name ni $west && $name ni $east} { lappend south $name }
+# the pins of release 1.2, which the chip has placed against, from the table
+# that scripts/pin_table.py wrote from its layout
+set ports [lmap port [get_ports *] { get_full_name $port }]
+set placed {}
+set handle [open $pin_table]
+foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line "\t"] name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        puts "ERROR pin table $pin_table names $name, which is no port"
+        exit 1
+    }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[$db getTech] findLayer $layer] \
+        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus PLACED
+    lappend placed $name
 }
-
-# west pins run between the row banks at the west edge, east pins between the
-# accumulator bank and the keep-out.
-set west_low 0.0
-set west_high $height
-set east_low 0.0
-foreach box $macro_boxes {
-    lassign $box orient x0 y0 x1 y1
-    if {$x0 < $site_width && $y0 < $row_height} { set west_low [expr {max($west_low, $y1 + $macro_halo)}] }
-    if {$x0 < $site_width && $y0 >= $row_height} { set west_high [expr {min($west_high, $y0 - $macro_halo)}] }
-    if {$x1 > $width - $site_width} { set east_low [expr {max($east_low, $y1 + $macro_halo)}] }
+close $handle
+foreach name $ports {
+    if {$name ni $placed && $name ni {VDD VSS}} {
+        puts "ERROR port $name has no row in $pin_table"
+        exit 1
+    }
 }
-set east_high [expr {$keepout_y - $macro_halo}]
-
-set_io_pin_constraint -pin_names $west -region left:$west_low-$west_high
-set_io_pin_constraint -pin_names $east -region right:$east_low-$east_high
-set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
-    -min_distance $pin_spacing_tracks -min_distance_in_tracks \
-    -exclude top:* -exclude right:$keepout_y-$height
 
 # figures
 set core_less_keepout [expr {$width * $height - $keepout_width * $keepout_height}]

@@ -50,7 +50,7 @@ $(BUILD)/1_synth.v: $(call hashes,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tool
 	$(call synthesize,$(TOP),$(RTL_FILES),constraints/flow.sdc,$(BUILD))
 
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: \
-		$(call hashes,$(BUILD)/1_synth.v flow/floorplan.tcl $(LAYOUT_FILES) $(SDC_FILES))
+		$(call hashes,$(BUILD)/1_synth.v flow/floorplan.tcl flow/pins.tsv $(LAYOUT_FILES) $(SDC_FILES))
 	$(call layout_stage,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: \

@@ -34,12 +34,10 @@ set narrow_channel 12.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# pins by edge
+# pins by edge, and the pins of release 1.2 that the floorplan places
 set west_ports {s_proj_*}
 set east_ports {m_vox_*}
-set horizontal_pin_layers {M4 M6}
-set vertical_pin_layers {M5 M7}
-set pin_spacing_tracks 2
+set pin_table flow/pins.tsv
 
 # power grid
 set rail_width 0.018

@@ -21,7 +21,7 @@ openroad_check = mkdir -p $(dir $(3)); \
 	grep -v -e '^\[' -e '^  [A-Za-z0-9_]*$$' $(3); \
 	[ $$status -eq 0 ] || { [ $$status -ne 124 ] || echo "timed out: $(1)"; exit 1; }
 
-.PHONY: check-scan check-xprop check-assertions test-assertions check-vt check-clock report-leakage vt-leakage-report test-checks
+.PHONY: check-pins test-check-pins check-scan check-xprop check-assertions test-assertions check-vt check-clock report-leakage vt-leakage-report test-checks
 
 check-scan:
 	SIMULATE='$(SIMULATE)' scripts/scan_shift $(CHECK_DESIGN) $(CHECKS)/scan
@@ -31,6 +31,17 @@ check-xprop:
 
 check-assertions:
 	SIMULATE='$(SIMULATE)' scripts/assertions rtl $(CHECKS)/assertions
+
+# the signal pins of release 1.2, in layer, place and size
+check-pins:
+	@mkdir -p $(CHECKS)/pins
+	python3 scripts/pin_table.py $(CHECK_DESIGN) flow/pins.tsv --check
+
+# the check must fail on a table with one pin moved by a track
+test-check-pins:
+	@mkdir -p $(CHECKS)/test
+	@sed 's/^clk\tM7\t56.0000\t0.0000\t56.0320/clk\tM7\t56.0480\t0.0000\t56.0800/' flow/pins.tsv > $(CHECKS)/test/pins_moved.tsv
+	@$(call expect_failure,pin check with clk moved,python3 scripts/pin_table.py $(CHECK_DESIGN) $(CHECKS)/test/pins_moved.tsv --check,$(CHECKS)/test/pins.out,^pins: FAIL$(comma) 1 pins)
 
 check-vt:
 	@$(call openroad_check,scripts/vt_mix.tcl,$(CHECK_DESIGN),$(CHECKS)/vt/vt_mix.log)
