@@ -45,7 +45,8 @@ File                         Content
 ===========================  ==================================================
 ``bp_slice.gds``             layout, with the ASAP7 cells as instances and the
                              SRAMs as the kit's empty cells
-``bp_slice.lef``             abstract with pins, obstructions and the keep-out
+``bp_slice.lef``             abstract with pins and obstructions, open over the
+                             keep-out below M8
 ``bp_slice_ss.lib``          timing view at SS (0.63 V, 100 C)
 ``bp_slice_tt.lib``          timing view at TT
 ``bp_slice_ff.lib``          timing view at FF
@@ -154,11 +155,39 @@ on the north edge.
 The 25 by 25 um square at the north-east corner (x from 202.448 to 227.448 um,
 y from 137.540 to 162.540 um) is kept for the chip's process and thermal
 monitor. It holds no cell, no row and no shape on M1 to M7, supply included, as
-the floorplan check in CI confirms on every placement. The abstract obstructs
-M1 to M7 over the whole outline, and writes the square's own M1 to M7
-obstructions out as well, so a top that places the monitor in the square must
-let it overlap the block there, for example by cutting the square out of the
-obstructions in its copy of the abstract.
+the floorplan check in CI confirms on every placement. Only the supply mesh
+crosses it: the ``VDD`` and ``VSS`` straps on M9 at x = 209.4 and 220.2 um,
+which are the block's pins, the M8 straps at y = 145.513 and 156.313 um, and
+the M8 to M9 vias where straps of one rail cross.
+
+The abstract obstructs M1 to M7 and the implant layers over the outline less
+the square, and leaves the square open on all of them. Its M8 obstructions
+follow the block's straps, the two across the square included, and M9 is
+obstructed only by the pins. ``make check-abstract`` reads the abstract and the
+routed layout and fails if any obstruction on M1 to M7 reaches into the square,
+if any part of the rest of the outline is open on those layers, or if any shape
+of the block inside the square (wire, via, cell, pin or supply strap) is not
+covered by an obstruction or a pin of its layer. A via is covered where both
+metal layers that it joins are. ``make test-check-abstract`` shows it failing
+on an abstract that obstructs the square, on one that leaves an M8 strap across
+it open and on a layout with a wire inside it.
+
+The top places and routes the monitor inside the square as follows:
+
+* The monitor's cells or macro are placed inside the square as fixed
+  instances. Their outline overlaps the block's outline, so the top's placement
+  checks must take the block's obstructions, not its outline, as the blockage
+  there.
+* Its signals reach it on M1 to M7 from the north or the east edge of the block,
+  because the rest of the block is obstructed on those layers.
+* Its supply comes from the chip's ``VDD`` and ``VSS``. The block's M9 pins
+  over the square can serve, through vias on M8 between the block's M8 straps
+  (free from y = 137.540 to 145.513, 147.113 to 156.313 and 157.913 to
+  162.540 um) and down to M7. The monitor's current then adds to the static
+  drop of the block's rails, so the top counts it in the share of the drop left
+  to it.
+* The monitor's own wiring stays off M8 where the block's two straps cross
+  the square, and off the M9 pins.
 
 Supply
 ------

@@ -144,7 +144,7 @@ read_views = status=0; for session in func:ss func:ff shift:ss shift:ff; do \
 	done; exit $$status
 
 define layout_views
-.PHONY: $(1)views $(1)check-views
+.PHONY: $(1)views $(1)check-views $(1)check-abstract
 $(1)views: $(3)/$(TOP).lef $(3)/$(TOP)_ss.lib $(3)/$(TOP)_tt.lib $(3)/$(TOP)_ff.lib \
 	$(3)/$(TOP).gds $(3)/$(TOP).v $(3)/$(TOP).spef $(foreach view,$(VIEW_SDCS),$(3)/$(TOP)_$(view).sdc) \
 	$(3)/$(TOP)_vt_leakage.rst
@@ -168,7 +168,7 @@ $(3)/$(TOP).spef: $(3)/parasitics/SS.spef
 		|| { echo "views: FAIL, the corners' extractions differ, so one SPEF serves no view"; exit 1; }
 	ln -f $(3)/parasitics/SS.spef $$@ 2> /dev/null || cp $(3)/parasitics/SS.spef $$@
 
-$(3)/$(TOP).lef $(3)/$(TOP)_ss.lib &: $(2)/6_final.def $(3)/parasitics/SS.spef flow/views.tcl constraints/views.sdc
+$(3)/$(TOP).lef $(3)/$(TOP)_ss.lib &: $(2)/6_final.def $(3)/parasitics/SS.spef flow/views.tcl flow/abstract.tcl constraints/views.sdc
 	@mkdir -p $(3)
 	CHECK_DESIGN=$(2)/6_final.def CHECK_SPEF=$(3)/parasitics VIEW_CORNER=ss VIEW_LIB=$(3)/$(TOP)_ss.lib VIEW_LEF=$(3)/$(TOP).lef \
 		$$(VIEW_SESSION) flow/views.tcl > $(3)/ss.log 2>&1 || (tail -20 $(3)/ss.log; exit 1)
@@ -202,6 +202,14 @@ $(3)/$(TOP).gds: $(2)/6_final.gds
 $(3)/$(TOP).v: $(2)/6_final.v
 	@mkdir -p $(3)
 	cp $$< $$@
+
+# the abstract against the layout: the keep-out open on M1 to M7, the rest of
+# the outline obstructed there, and every block shape inside the keep-out
+# obstructed
+$(1)check-abstract: $(3)/$(TOP).lef $(2)/6_final.def
+	@CHECK_DESIGN=$(2)/6_final.def CHECK_LEF=$(3)/$(TOP).lef $$(VIEW_SESSION) scripts/check_abstract.tcl \
+		> $(3)/check_abstract.log 2>&1; status=$$$$?; grep -A 24 '^abstract: ' $(3)/check_abstract.log \
+		|| { tail -5 $(3)/check_abstract.log; echo "abstract: FAIL, the check did not finish"; exit 1; }; exit $$$$status
 
 # the netlist, parasitics, constraints and Liberty of the views, read alone in a
 # fresh timer session for each mode and corner, and held to sign-off's figures
@@ -248,3 +256,26 @@ test-check-views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func_ss
 	@$(call expect_views_failure,shift_port,shift budgets measured with the port held,$(BUILD)/views_shift_port,$(SIGNOFF_OUT)/$(TOP),$(SHIFT_PORT_FAILURE),shift)
 	@$(call expect_views_failure,partial_run,a partial sign-off run,$(BUILD)/views_bad,tests/cases/signoff_runs/partial,$(PARTIAL_RUN_FAILURE))
 	@$(call expect_views_failure,other_layout,a run of another layout,$(BUILD)/views_bad,tests/cases/signoff_runs/other_layout,$(OTHER_LAYOUT_FAILURE))
+
+# The abstract check must pass on the abstract written from a small good
+# layout, and fail on the abstract that obstructs the whole outline, on one that
+# leaves an M8 strap across the keep-out unobstructed, and on the abstract of a
+# layout with a signal wire inside the keep-out.
+ABSTRACT_CASE = tests/cases/abstract_bad
+ABSTRACT_TEST = $(BUILD)/abstract_test
+# $(call expect_abstract,case,description,layout,abstract,exit status,expected line)
+expect_abstract = CHECK_DESIGN=$(3) CHECK_LEF=$(4) $(VIEW_SESSION) scripts/check_abstract.tcl > $(ABSTRACT_TEST)/$(1).log 2>&1; \
+	status=$$?; if [ $$status -eq $(5) ] && grep -q -e '$(6)' $(ABSTRACT_TEST)/$(1).log; then echo "abstract check on $(2): exit $$status as expected"; \
+	else echo "abstract check on $(2): exit $$status, not as expected ($(ABSTRACT_TEST)/$(1).log)"; exit 1; fi
+
+.PHONY: test-check-abstract
+test-check-abstract:
+	@mkdir -p $(ABSTRACT_TEST)
+	@for layout in layout layout_wire; do \
+		CHECK_DESIGN=$(ABSTRACT_CASE)/$$layout.def VIEW_LEF=$(ABSTRACT_TEST)/$$layout.lef $(VIEW_SESSION) flow/abstract.tcl \
+			> $(ABSTRACT_TEST)/write_$$layout.log 2>&1 || { tail -5 $(ABSTRACT_TEST)/write_$$layout.log; exit 1; }; \
+	done
+	@$(call expect_abstract,good,the small layout's abstract,$(ABSTRACT_CASE)/layout.def,$(ABSTRACT_TEST)/layout.lef,0,^abstract: PASS)
+	@$(call expect_abstract,obstructed,an abstract that obstructs the keep-out,$(ABSTRACT_CASE)/layout.def,$(ABSTRACT_CASE)/keepout_obstructed.lef,1,keep-out obstructed on M1 by 35.000 25.000 60.000 50.000)
+	@$(call expect_abstract,strap_open,an abstract that leaves an M8 strap open,$(ABSTRACT_CASE)/layout.def,$(ABSTRACT_CASE)/strap_open.lef,1,VDD strap on M8 at 35.000 39.200 60.000 40.800 left unobstructed on M8)
+	@$(call expect_abstract,wire,a layout with a wire inside the keep-out,$(ABSTRACT_CASE)/layout_wire.def,$(ABSTRACT_TEST)/layout_wire.lef,1,between wire on M3 at .* left unobstructed on M3)
