@@ -101,6 +101,50 @@ shift  SS      +789.4, +789.4         +23.2, +23.2           +789.4, +789.4     
 shift  FF      +899.4, +899.4         +10.5, +10.5           +899.4, +899.4         +10.0, +10.0
 =====  ======  =====================  =====================  =====================  =====================
 
+The same target then holds each port arc of the timing views to the flat
+timing of its corner (SS, TT and FF), port by port. A flat session reads the
+netlist, the SPEF, the kit's Liberty of the corner and the constraints that the
+views were written from, with the clock tree propagated and no uncertainty,
+and launches every input and captures every output with one clock at a time
+at 0 ps. It counts the arcs as the timing view does:
+
+=================  ==================================================  =====================================
+Arc                View                                                Flat figure
+=================  ==================================================  =====================================
+setup              ``setup_rising`` constraint, each input edge        clock period less the input's setup
+                                                                       slack
+hold               ``hold_rising`` constraint, each input edge         the input's hold slack, negated
+clock to output    ``rising_edge`` delay, each output edge, read at    clock period less the output's setup
+                   the port's own load (the pin's capacitance in the   slack with an output delay of 0 ps
+                   view) by linear interpolation of its load table
+=================  ==================================================  =====================================
+
+Every arc must be found on both sides and agree to 0.5 ps. The two readings
+share the netlist, extraction, cell views and constraints, and differ only by
+the view's five decimals and its load table, which came to at most 0.001 ps on
+release 1.1 at every corner. The tolerance is half the 1.0 ps that the
+read-back of the worst slacks allows, so that no wrong arc can hide in that
+margin at the top. Resets are compared without their 1 ns maximum delay,
+because the view counts their arcs as ordinary checks too, and an input held
+by the mode or left unconnected (``scan_en``, ``test_mode``,
+``s_ahb_htrans[0]``) has no arc on either side. The combinational arcs from the
+resets to the outputs and the clock tree's insertion delays are not compared.
+On release 1.1 (the run 11 views) it read:
+
+======  ============  ===========  ======================  ===============================
+Corner  Setup values  Hold values  Clock-to-output values  Worst difference
+======  ============  ===========  ======================  ===============================
+SS      386           382          350                     +0.001 ps, ``s_ahb_haddr[5]``
+TT      386           382          350                     -0.001 ps, ``s_ahb_hsize[1]``
+FF      386           382          350                     -0.001 ps, ``s_ahb_hwdata[23]``
+======  ============  ===========  ======================  ===============================
+
+A value is one edge of one arc, so each arc gives two.
+
+``make test-check-views`` shows it failing on the SS view with the rising
+setup arc of ``s_proj_tdata[5]`` moved by 2 ps, and on the TT view read
+against SS timing.
+
 In mode ``shift`` the view holds the scan enable pin of every flip-flop at 1
 in place of the port (see below). That case is set as the mode's constraints
 are read, before the port budgets measure the mean clock arrival, so that the

@@ -211,11 +211,32 @@ $(1)check-abstract: $(3)/$(TOP).lef $(2)/6_final.def
 		> $(3)/check_abstract.log 2>&1; status=$$$$?; grep -A 24 '^abstract: ' $(3)/check_abstract.log \
 		|| { tail -5 $(3)/check_abstract.log; echo "abstract: FAIL, the check did not finish"; exit 1; }; exit $$$$status
 
+# flat timing of every port at one corner, on the views' netlist and SPEF
+$(3)/port_arcs_%.tsv: $(3)/$(TOP).v $(3)/$(TOP).spef scripts/port_arcs.tcl constraints/views.sdc
+	@VIEWS=$(3) VIEW_CORNER=$$* PORT_ARCS_TABLE=$$@ $$(PINNED) sta -no_init -exit scripts/port_arcs.tcl > $(3)/port_arcs_$$*.log 2>&1 \
+		|| { rm -f $$@; tail -5 $(3)/port_arcs_$$*.log; echo "port arcs: FAIL, $$* did not finish"; exit 1; }
+
 # the netlist, parasitics, constraints and Liberty of the views, read alone in a
-# fresh timer session for each mode and corner, and held to sign-off's figures
-$(1)check-views: $(3)/$(TOP).v $(3)/$(TOP).spef $(foreach view,$(VIEW_SDCS),$(3)/$(TOP)_$(view).sdc)
-	@$$(call read_views,$(3),$(4),$(2)/6_final.def)
+# fresh timer session for each mode and corner, and held to sign-off's figures,
+# and every port arc of each timing view held to the flat timing of its corner
+$(1)check-views: $(3)/$(TOP).v $(3)/$(TOP).spef $(foreach view,$(VIEW_SDCS),$(3)/$(TOP)_$(view).sdc) \
+		$(foreach corner,$(VIEW_CORNERS),$(3)/$(TOP)_$(corner).lib $(3)/port_arcs_$(corner).tsv)
+	@status=0; ( $$(call read_views,$(3),$(4),$(2)/6_final.def) ) || status=1; \
+	for corner in $(VIEW_CORNERS); do \
+		$$(call compare_arcs,$$$$corner,$(3)/$(TOP)_$$$$corner.lib,$(3)/port_arcs_$$$$corner.tsv) || status=1; \
+	done; exit $$$$status
 endef
+
+# The port arcs of a timing view and the flat timing of the same corner read
+# the same netlist, extraction, cell views and constraints. They differ only by
+# the view's five decimals and its linear load table, read at the port's own
+# load, which together came to at most 0.001 ps on release 1.1 at every corner.
+# The tolerance is half the 1.0 ps that the read-back of the worst slacks
+# allows, so that a wrong arc cannot hide in that margin at the top.
+VIEW_CORNERS = ss tt ff
+PORT_ARC_TOLERANCE = 0.5
+# $(call compare_arcs,corner,Liberty,flat timing)
+compare_arcs = python3 scripts/compare_port_arcs.py --corner $(1) --tolerance $(PORT_ARC_TOLERANCE) $(2) $(3)
 
 VIEWS = $(BUILD)/views
 $(eval $(call layout_views,,$(BUILD),$(VIEWS),$(SIGNOFF_OUT)/$(TOP),$(BUILD),$(SIGNOFF_OUT)/$(TOP)))
@@ -236,8 +257,18 @@ SHIFT_PORT_FAILURE = ^views: FAIL, shift at ss, .* hold [-+][0-9.]* ps from sign
 PARTIAL_RUN_FAILURE = ^views: FAIL, .* is not of a full sign-off run
 OTHER_LAYOUT_FAILURE = ^views: FAIL, .* is not of $(BUILD)/6_final.def as it is now
 
+# The port arc comparison must fail on the SS view with the rising setup arc of
+# s_proj_tdata[5] moved by 2 ps, and on the TT view read against SS timing.
+# $(call expect_arcs_failure,case,description,Liberty,expected line)
+expect_arcs_failure = $(call compare_arcs,ss,$(3),$(VIEWS)/port_arcs_ss.tsv) > $(BUILD)/views_bad/arcs_$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q -e '$(4)' $(BUILD)/views_bad/arcs_$(1).log; then echo "port arc check fails on $(2) as expected"; \
+	else echo "port arc check did not fail on $(2) as expected (exit $$status, $(BUILD)/views_bad/arcs_$(1).log)"; exit 1; fi
+SHIFTED_ARC_FAILURE = ^    s_proj_tdata\[5\] setup rise to clk .* (+2.00)
+OTHER_CORNER_FAILURE = ^port arcs: FAIL, ss, .*bp_slice_tt.lib.* [0-9]* apart
+
 .PHONY: test-check-views
-test-check-views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func_ss.sdc $(BUILD)/6_final.spef $(VIEWS)/parasitics/SS.spef
+test-check-views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func_ss.sdc $(BUILD)/6_final.spef $(VIEWS)/parasitics/SS.spef \
+		$(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_tt.lib $(VIEWS)/port_arcs_ss.tsv
 	@mkdir -p $(BUILD)/views_bad $(BUILD)/views_flow_spef
 	@ln -sf $(abspath $(VIEWS)/$(TOP).v) $(BUILD)/views_bad/$(TOP).v
 	@ln -sf $(abspath $(VIEWS)/$(TOP).spef) $(BUILD)/views_bad/$(TOP).spef
@@ -256,6 +287,9 @@ test-check-views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func_ss
 	@$(call expect_views_failure,shift_port,shift budgets measured with the port held,$(BUILD)/views_shift_port,$(SIGNOFF_OUT)/$(TOP),$(SHIFT_PORT_FAILURE),shift)
 	@$(call expect_views_failure,partial_run,a partial sign-off run,$(BUILD)/views_bad,tests/cases/signoff_runs/partial,$(PARTIAL_RUN_FAILURE))
 	@$(call expect_views_failure,other_layout,a run of another layout,$(BUILD)/views_bad,tests/cases/signoff_runs/other_layout,$(OTHER_LAYOUT_FAILURE))
+	@python3 tests/cases/port_arcs_shifted/shift_arc.py $(VIEWS)/$(TOP)_ss.lib $(BUILD)/views_bad/$(TOP)_ss_shifted.lib 's_proj_tdata[5]' setup_rising 2.0
+	@$(call expect_arcs_failure,shifted,a setup arc shifted by 2 ps,$(BUILD)/views_bad/$(TOP)_ss_shifted.lib,$(SHIFTED_ARC_FAILURE))
+	@$(call expect_arcs_failure,other_corner,the TT view against SS timing,$(VIEWS)/$(TOP)_tt.lib,$(OTHER_CORNER_FAILURE))
 
 # The abstract check must pass on the abstract written from a small good
 # layout, and fail on the abstract that obstructs the whole outline, on one that
