@@ -129,15 +129,19 @@ because the view counts their arcs as ordinary checks too, and an input held
 by the mode or left unconnected (``scan_en``, ``test_mode``,
 ``s_ahb_htrans[0]``) has no arc on either side. The combinational arcs from the
 resets to the outputs and the clock tree's insertion delays are not compared.
-On release 1.1 (the run 11 views) it read:
+It read on the views of release 1.1 (run 11) and on views written the same
+way from the folded base and its sign-off run:
 
-======  ============  ===========  ======================  ===============================
-Corner  Setup values  Hold values  Clock-to-output values  Worst difference
-======  ============  ===========  ======================  ===============================
-SS      386           382          350                     +0.001 ps, ``s_ahb_haddr[5]``
-TT      386           382          350                     -0.001 ps, ``s_ahb_hsize[1]``
-FF      386           382          350                     -0.001 ps, ``s_ahb_hwdata[23]``
-======  ============  ===========  ======================  ===============================
+===========  ======  ============  ===========  ======================  ================================
+Layout       Corner  Setup values  Hold values  Clock-to-output values  Worst difference
+===========  ======  ============  ===========  ======================  ================================
+release 1.1  SS      386           382          350                     +0.001 ps, ``s_ahb_haddr[5]``
+release 1.1  TT      386           382          350                     -0.001 ps, ``s_ahb_hsize[1]``
+release 1.1  FF      386           382          350                     -0.001 ps, ``s_ahb_hwdata[23]``
+folded base  SS      386           382          350                     -0.001 ps, ``s_ahb_hwdata[17]``
+folded base  TT      386           382          350                     -0.001 ps, ``s_ahb_hwdata[12]``
+folded base  FF      386           382          350                     -0.001 ps, ``s_ahb_haddr[8]``
+===========  ======  ============  ===========  ======================  ================================
 
 A value is one edge of one arc, so each arc gives two.
 
@@ -214,7 +218,10 @@ of the block inside the square (wire, via, cell, pin or supply strap) is not
 covered by an obstruction or a pin of its layer. A via is covered where both
 metal layers that it joins are. ``make test-check-abstract`` shows it failing
 on an abstract that obstructs the square, on one that leaves an M8 strap across
-it open and on a layout with a wire inside it.
+it open and on a layout with a wire inside it. On release 1.1 and on the folded
+base the check passes, and the only shapes of the block inside the square are
+4 on M8, 392 via cuts on V8 and 6 on M9. The abstract of release 1.2 and
+earlier, which obstructed the square, fails it on all seven layers.
 
 The top places and routes the monitor inside the square as follows:
 
