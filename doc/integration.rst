@@ -365,37 +365,45 @@ with +43.4 ps and +9.0 ps. With the timer's default activity the report read
 
 The recovery stage prints its own worst slack before and after recovery
 (``5_2_vt.rpt``), and its figure before recovery has stood apart from the
-report's since release 1.0. The two read the same database in four ways:
+report's since release 1.0. The two read the same database in five ways:
 
-=============  =================================  ==================================
-Setting        Recovery stage                     Vt and leakage report
-=============  =================================  ==================================
-timer          the router's                       OpenROAD's
-constraints    ``flow.sdc``                       ``func.sdc``
-corners        SS, FF and TT in one session       each corner in a session of its own
-parasitics     the router's extraction            OpenROAD's extraction, which equals
-               (``5_1_eco.spef``)                 sign-off's
-=============  =================================  ==================================
+==============  =================================  ==================================
+Setting         Recovery stage                     Vt and leakage report
+==============  =================================  ==================================
+timer           the router's                       OpenROAD's
+constraints     ``flow.sdc``                       ``func.sdc``
+corners         SS, FF and TT in one session       each corner in a session of its own
+reading order   constraints, then parasitics       parasitics, then constraints
+parasitics      the router's extraction            OpenROAD's extraction, which equals
+                (``5_1_eco.spef``)                 sign-off's
+==============  =================================  ==================================
 
 Each setting was changed alone on the folded base before recovery (its
 ``5_1_eco.def``, whose SHA-256 begins with b653b7f6), in sessions of one thread
-on the same files:
+on the same files. The first row is the stage's reading and the last the
+report's, from ``make -f scripts/checks.mk vt-leakage-report`` on the folded base
+and its sign-off run:
 
-=========  ========  ============  ========  ===================  ==========  ==========
-Reading    Timer     Constraints   Corners   Parasitics           Setup at    Hold at
-                                                                  SS (ps)     FF (ps)
-=========  ========  ============  ========  ===================  ==========  ==========
-stage      router    ``flow.sdc``  together  router's extraction  +25.24      +6.68
-           router    ``flow.sdc``  alone     router's extraction  +25.24      +5.25
-           router    ``func.sdc``  alone     router's extraction  +25.24      +5.25
-           OpenROAD  ``func.sdc``  alone     router's extraction  +25.70      +5.21
-           router    ``func.sdc``  alone     OpenROAD extraction  +33.92      +5.59
-report     OpenROAD  ``func.sdc``  alone     OpenROAD extraction  +34.39      +5.56
-=========  ========  ============  ========  ===================  ==========  ==========
+=========  ============  ========  ===========  ==========  ==========  ==========
+Timer      Constraints   Corners   Read first   Extraction  Setup at    Hold at
+                                                            SS (ps)     FF (ps)
+=========  ============  ========  ===========  ==========  ==========  ==========
+router     ``flow.sdc``  together  constraints  router's    +25.24      +6.68
+router     ``flow.sdc``  together  parasitics   router's    not read    +5.34
+router     ``flow.sdc``  alone     constraints  router's    +25.24      +5.25
+router     ``func.sdc``  alone     constraints  router's    +25.24      +5.25
+router     ``func.sdc``  alone     parasitics   router's    not read    +5.25
+OpenROAD   ``func.sdc``  alone     constraints  router's    +25.70      +5.21
+router     ``func.sdc``  alone     constraints  OpenROAD's  +33.92      +5.59
+router     ``func.sdc``  alone     parasitics   OpenROAD's  not read    +5.29
+OpenROAD   ``func.sdc``  alone     constraints  OpenROAD's  +34.39      +5.56
+OpenROAD   ``func.sdc``  alone     parasitics   OpenROAD's  +34.4       +5.25
+=========  ============  ========  ===========  ==========  ==========  ==========
 
-The causes are these:
+Setup reads 9.2 ps more in the report, and hold 1.4 ps less. The causes are
+these:
 
-* Parasitics, +8.7 ps of setup and +0.3 ps of hold. The router's extraction
+* Extraction, +8.7 ps of setup and +0.04 ps of hold. The router's extraction
   reads the same rules file (``rcx_patterns.rules``) but gives 57.78 pF of net
   capacitance on this database, where OpenROAD's gives 52.80 pF, 9.4% more in
   all and 16% more on the median net. It writes every capacitance to ground,
@@ -404,23 +412,32 @@ The causes are these:
   or reads it anew from the ``.odb`` or the DEF, so the difference lies in the
   extractor and not in the database. Both worst setup paths run from
   ``u_colgeom.s11_mu[4]`` to ``u_colgeom.s12_pu[21]``.
-* Corners, +1.4 ps of hold. The port budgets count from the register whose
-  clock arrival lies nearest the mean, chosen over every corner loaded in the
-  session. With SS and TT loaded beside FF, the worst hold path at FF, the
-  input ``s_ahb_haddr[9]`` into ``u_bridge.phase_address[9]``, counts from
-  another ``hclk`` register and reads +6.68 ps, against +5.25 ps with FF alone.
-  Setup does not move, because its worst path is inside the block.
-* Timer, +0.5 ps of setup and under 0.1 ps of hold. On the same files
-  OpenROAD reads the data of the worst setup path arriving 0.45 ps earlier,
-  spread over its cells, the most (0.16 ps) at the carry output of the full
-  adder ``u_colgeom._14329_``. The clock tree differs by less than 0.05 ps.
+* Reading order and corners, -1.4 ps of hold. The port budgets count from the
+  register whose clock arrival lies nearest the mean, chosen as the
+  constraints are read, over every corner loaded and from the arrivals that
+  the timer has then. The stage reads its constraints before its parasitics,
+  with three corners loaded, so it chooses from arrivals without wires. On the
+  worst hold path, the input ``s_ahb_haddr[9]`` into
+  ``u_bridge.phase_address[9]``, that counts from another ``hclk`` register and
+  reads +6.68 ps, against +5.34 ps with the parasitics read first and +5.25 ps
+  with FF alone. Setup does not move, because its worst path is inside the
+  block. Read after the constraints, OpenROAD's extraction also moves the
+  budgets, by +0.3 ps.
+* Timer, +0.5 ps of setup and -0.04 ps of hold. On the same files OpenROAD
+  reads the data of the worst setup path arriving 0.45 ps earlier, spread over
+  its cells, the most (0.16 ps) at the carry output of the full adder
+  ``u_colgeom._14329_``. The clock tree differs by less than 0.05 ps.
 * Mode, nothing on this database. In release 1.0 the stage's worst path ran
   from ``test_mode``, which ``flow.sdc`` leaves free, and the mode took 8.7 ps.
 
 The report's figures are those that sign-off would read, and they are the ones
 given here and in the report. The stage keeps its own readings, because a
 change to what it decides changes the layout, and its figures before and after
-recovery stay apart from the report's by the amounts above.
+recovery stay apart from the report's by the amounts above. On the folded base
+the report gives 74.03 uW before recovery (setup +34.4 ps, hold +5.2 ps) and
+56.84 uW after it (+8.1 ps, +8.8 ps), where the stage printed 66.3 and
+51.9 uW (+25.2 and +6.7 ps before, +10.0 and +9.5 ps after) at the timer's
+default activity.
 
 With the supply ideal at every M9 pin, the static drop inside the block at that
 power is:

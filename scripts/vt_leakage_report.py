@@ -251,8 +251,9 @@ def write_report(path, designs, runs, vt, leakage):
               f"with {either(leakage, 'clocks')}, in one timer session per corner, and with parasitics extracted",
               f"from each DEF itself ({sources[0]} before and {sources[1]} after recovery). The scan shift mode",
               "is not read here. Sign-off's own figures are in the run records. The recovery stage's own",
-              "figures (5_2_vt.rpt) are read in another timer, constraints and extraction, with all corners",
-              "in one session, and differ from these. The integration notes give each cause.", ""]
+              "figures (5_2_vt.rpt) are read with another timer, constraints and extraction, with all corners",
+              "in one session and the constraints read before the parasitics, and differ from these. The",
+              "integration notes give each cause.", ""]
 
     partial = path + ".part"
     with open(partial, "w") as handle:
