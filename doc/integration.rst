@@ -232,13 +232,13 @@ The top places and routes the monitor inside the square as follows:
 * Its signals reach it on M1 to M7 from the north or the east edge of the block,
   because the rest of the block is obstructed on those layers.
 * Its supply comes from the chip's ``VDD`` and ``VSS``. The block's M9 pins
-  over the square can serve, through vias on M8 between the block's M8 straps
-  (free from y = 137.540 to 145.513, 147.113 to 156.313 and 157.913 to
-  162.540 um) and down to M7. The monitor's current then adds to the static
-  drop of the block's rails, so the top counts it in the share of the drop left
-  to it.
+  over the square can serve, through a via stack that lands on M8 between the
+  block's M8 straps (free from y = 137.540 to 145.513, 147.113 to 156.313 and
+  157.913 to 162.540 um) and runs down to M7. The monitor's current then adds
+  to the static drop of the block's rails, so the top counts it in the share
+  of the drop left to it.
 * The monitor's own wiring stays off M8 where the block's two straps cross
-  the square, and off the M9 pins.
+  the square, and uses M9 only for vias onto the block's pins.
 
 Supply
 ------
