@@ -1,4 +1,7 @@
-# the tree builder spends skew on data paths unless a limit bounds it
+# the tree builder spends skew on data paths unless a limit bounds it. Sinks
+# are clustered 30 to a leaf buffer within 60 um, and the trunk takes the
+# strongest buffer, because weaker trunk buffers added a level to some branches.
 proc clock_tree_options {max_skew} {
-    list -max_skew $max_skew
+    list -max_skew $max_skew -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+        -tree_buf BUFx16f_ASAP7_75t_R
 }
