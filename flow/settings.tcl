@@ -89,6 +89,7 @@ set spare_rows 4
 # folded source had one repair buffer 25.1 um from its cluster.
 set spare_pitch 30.0
 set spare_reach 20.0
+set spare_port_reach 18.0
 set spare_square_fill 0.25
 set spare_hclk_clusters 2
 # units whose logic must have a clk cluster beside it, as {unit distance_um}

@@ -72,7 +72,45 @@ dict for {square entry} $squares {
 # within reach. The reach is kept below the limit of the plan, because
 # legalization and later repair move and add cells.
 set reach [expr {$spare_reach * $dbu}]
+set logic_cells $spare_logic
 lappend spare_logic {*}$spare_pins
+
+# A scan port can lie far from the flops of its chain's domain, and repair then
+# strings repeaters along the way, at the die edge first. Points along that
+# way, along the edge and then straight to the domain's nearest flop, are
+# covered within a shorter reach, because a cluster's centre lies a few um
+# from its site. Such a point takes a site at the logic cell nearest it.
+set domain_flops {clk {} hclk {}}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    set flop_clock [clock_port $inst]
+    if {[dict exists $domain_flops $flop_clock]} { dict lappend domain_flops $flop_clock [spare_center $inst] }
+}
+set port_points {}
+set route_step [expr {round($spare_port_reach * $dbu / 2)}]
+foreach {chain_domain domain_chains} [list clk $clk_chains hclk $hclk_chains] {
+    foreach chain $domain_chains {
+        foreach port_name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+            set box [[$block findBTerm $port_name] getBBox]
+            set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lassign [lindex [lsort -real -index 1 [lmap point [dict get $domain_flops $chain_domain] {
+                lassign $point x y
+                list $point [expr {abs($x - $port_x) + abs($y - $port_y)}]
+            }]] 0 0] flop_x flop_y
+            set route_direction [expr {$flop_x > $port_x ? 1 : -1}]
+            for {set x $port_x} {abs($x - $flop_x) > $route_step} {incr x [expr {$route_direction * $route_step}]} {
+                lappend port_points [list $x $port_y]
+            }
+            set route_direction [expr {$flop_y > $port_y ? 1 : -1}]
+            for {set y $port_y} {abs($y - $flop_y) > $route_step} {incr y [expr {$route_direction * $route_step}]} {
+                lappend port_points [list $flop_x $y]
+            }
+        }
+    }
+}
+set first_port [llength $spare_logic]
+lappend spare_logic {*}$port_points
 set nearest [lmap point $spare_logic { expr {1e12} }]
 proc spare_update_nearest {site} {
     global spare_logic nearest
@@ -85,15 +123,31 @@ proc spare_update_nearest {site} {
     set nearest $updated
 }
 foreach site $sites { spare_update_nearest $site }
+set port_reach [expr {$spare_port_reach * $dbu}]
 while {1} {
-    set worst [tcl::mathfunc::max {*}$nearest]
-    if {$worst <= $reach} break
-    set site [lindex $spare_logic [lsearch -exact -real $nearest $worst]]
+    set excess [lmap distance $nearest limit [lrepeat [llength $nearest] $reach] {
+        expr {$distance - $limit}
+    }]
+    for {set index $first_port} {$index < [llength $nearest]} {incr index} {
+        lset excess $index [expr {[lindex $nearest $index] - $port_reach}]
+    }
+    set worst [tcl::mathfunc::max {*}$excess]
+    if {$worst <= 0} break
+    set index [lsearch -exact -real $excess $worst]
+    set site [lindex $spare_logic $index]
+    if {$index >= $first_port} {
+        lassign $site port_x port_y
+        set site [lindex [lsort -real -index 1 [lmap point $logic_cells {
+            lassign $point x y
+            list $point [expr {hypot($x - $port_x, $y - $port_y)}]
+        }]] 0 0]
+    }
     lappend sites $site
     spare_update_nearest $site
+    if {$index >= $first_port && [lindex $nearest $index] > $port_reach} { lset nearest $index 0.0 }
 }
 set sites [lsort -integer -index 0 [lsort -integer -index 1 $sites]]
-puts [format "spares: %d cluster sites, farthest logic cell %.1f um from a site" \
+puts [format "spares: %d cluster sites, farthest logic cell or pin %.1f um from a site" \
     [llength $sites] [expr {[tcl::mathfunc::max {*}$nearest] / $dbu}]]
 
 # clock domain of each site's flops
