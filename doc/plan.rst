@@ -468,7 +468,11 @@ a trunk buffer, a regional buffer, the group's clock gate, and two or three
 levels below the gate, at 30 to 46 ps a cell at SS. Cloned gates, moved gates
 and clock wires on M6 and M7 did not remove a level (run 5 in the run records),
 and LVT buffers would meet 300 ps only by leaving the RVT tree that the rest of
-the product uses, so the target allows for the seventh cell.
+the product uses, so the target allows for the seventh cell. From release 1.3
+the tree builder clusters the sinks, 30 to a leaf buffer within 60 um, and
+builds the trunk of ``BUFx16f`` alone. Without both, weaker trunk buffers and
+a second level below the larger gates gave some branches an eighth cell (364 ps
+with release 1.2's pins).
 
 Hold at FF is padded to 6 ps after routing. Flat timing at the top reads hold
 inside an ASAP7 block 4 to 6 ps worse than the block alone, so the block keeps
@@ -568,13 +572,17 @@ the mean logic of a square, at the logic cell nearest the square's centre. A
 cluster is then added at the logic cell farthest from any cluster until every
 logic cell lies within 20 um of one. The clock tree later puts a buffer beside
 each SRAM clock pin, so a point just outside each macro's halo at that pin is
-covered too. Every standard cell must lie within 25 um of a cluster's centre,
+covered too, and so is the way from each scan port along the die edge and then
+straight to the nearest flip-flop of its chain's domain, within 18 um, because
+repair strings repeaters along it where the port lies far from its chain.
+Every standard cell must lie within 25 um of a cluster's centre,
 and the rest is left for legalization and the buffers that later repair adds.
 Because a site is the place of a logic cell or lies outside a halo, no cluster
 starts in the keep-out, a macro halo or a blocked channel, and legalization
 keeps the cells out of them. The layout of release 1.1 has 40 clusters with
 1,240 cells, 2.3% of its standard cells. Release 1.3 reaches 20 um from each
-site, with 5 um left for legalization and repair.
+site, with 5 um left for legalization and repair, and has 51 clusters with
+1,581 cells, 2.8% of its standard cells.
 
 =====  ===================  =====  =========================================
 Kind   Cell                 Count  Use
