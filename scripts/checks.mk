@@ -21,7 +21,7 @@ openroad_check = mkdir -p $(dir $(3)); \
 	grep -v -e '^\[' -e '^  [A-Za-z0-9_]*$$' $(3); \
 	[ $$status -eq 0 ] || { [ $$status -ne 124 ] || echo "timed out: $(1)"; exit 1; }
 
-.PHONY: check-pins test-check-pins check-scan check-xprop check-assertions test-assertions check-vt check-clock report-leakage vt-leakage-report test-checks
+.PHONY: check-pins test-check-pins report-endpoints check-scan check-xprop check-assertions test-assertions check-vt check-clock report-leakage vt-leakage-report test-checks
 
 check-scan:
 	SIMULATE='$(SIMULATE)' scripts/scan_shift $(CHECK_DESIGN) $(CHECKS)/scan
@@ -42,6 +42,21 @@ test-check-pins:
 	@mkdir -p $(CHECKS)/test
 	@sed 's/^clk\tM7\t56.0000\t0.0000\t56.0320/clk\tM7\t56.0480\t0.0000\t56.0800/' flow/pins.tsv > $(CHECKS)/test/pins_moved.tsv
 	@$(call expect_failure,pin check with clk moved,python3 scripts/pin_table.py $(CHECK_DESIGN) $(CHECKS)/test/pins_moved.tsv --check,$(CHECKS)/test/pins.out,^pins: FAIL$(comma) 1 pins)
+
+# worst setup at SS and hold at FF of each class of endpoint, in both modes, on
+# sign-off's extraction of the layout
+ENDPOINT_SPEF ?= $(SIGNOFF_OUT)/$(TOP)/parasitics
+report-endpoints:
+	@mkdir -p $(CHECKS)/endpoints
+	@jobs=; for mode in func shift; do for check in setup:ss hold:ff; do \
+		CHECK_SPEF=$(ENDPOINT_SPEF) CLASS_SDC=constraints/$$mode.sdc CLASS_CHECK=$${check%%:*} CLASS_CORNER=$${check##*:} \
+			CHECK_DESIGN=$(CHECK_DESIGN) $(OPENROAD_CHECK) scripts/endpoint_classes.tcl \
+			> $(CHECKS)/endpoints/$$mode.$${check%%:*}.log 2>&1 & jobs="$$jobs $$!"; \
+	done; done; status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	for log in $(CHECKS)/endpoints/func.setup.log $(CHECKS)/endpoints/func.hold.log \
+			$(CHECKS)/endpoints/shift.setup.log $(CHECKS)/endpoints/shift.hold.log; do \
+		grep -v -e '^\[' -e '^  [A-Za-z0-9_]*$$' $$log; grep -q '^endpoint classes: PASS' $$log || status=1; \
+	done; exit $$status
 
 check-vt:
 	@$(call openroad_check,scripts/vt_mix.tcl,$(CHECK_DESIGN),$(CHECKS)/vt/vt_mix.log)
@@ -93,6 +108,8 @@ VT = $(call openroad_check,scripts/vt_mix.tcl,tests/cases/vt_mix_bad/bp_slice.de
 VT_FAILURE = ^Vt mix: FAIL, SLVT 40.0% over 35%, RVT 20.0% under 30%
 CLOCK = $(call openroad_check,scripts/clock_tree.tcl,tests/cases/timing_small/bp_slice.v,$(TEST)/clock_tree.log)
 CLOCK_FAILURE = ^clock tree: FAIL, bp_slice.v is from before the clock tree
+ENDPOINTS = $(call openroad_check,scripts/endpoint_classes.tcl,tests/cases/timing_small/bp_slice.v,$(TEST)/endpoints.log,CLASS_SDC=constraints/func.sdc CLASS_CHECK=setup CLASS_CORNER=ss)
+ENDPOINTS_FAILURE = ^endpoint classes: FAIL, bp_slice.v is from before the clock tree
 LEAKAGE = $(call openroad_check,scripts/leakage.tcl,tests/cases/timing_small/bp_slice.v,$(TEST)/leakage.log,$(call leakage_activity,$(LEAKAGE_RUN),$(LEAKAGE_LAYOUT)))
 LEAKAGE_PARTIAL = $(call openroad_check,scripts/leakage.tcl,$(LEAKAGE_LAYOUT),$(TEST)/leakage_partial.log,$(call leakage_activity,tests/cases/signoff_runs/partial,$(LEAKAGE_LAYOUT)))
 LEAKAGE_PARTIAL_FAILURE = ^leakage: FAIL, no workload activity (no tests/cases/signoff_runs/partial/activity/activity.tcl)
@@ -121,6 +138,7 @@ test-checks:
 	@$(call expect_failure,four-state reset with STATUS.SATURATED not reset,$(XPROP_SATURATED),$(TEST)/xprop_saturated.out,$(XPROP_SATURATED_FAILURE))
 	@$(call expect_failure,Vt mix of a small layout,$(VT),$(TEST)/vt_mix.out,$(VT_FAILURE))
 	@$(call expect_failure,clock tree of a netlist without a tree,$(CLOCK),$(TEST)/clock_tree.out,$(CLOCK_FAILURE))
+	@$(call expect_failure,endpoint classes of a netlist without a tree,$(ENDPOINTS),$(TEST)/endpoints.out,$(ENDPOINTS_FAILURE))
 	@$(call expect_failure,leakage report of a path that misses setup,$(LEAKAGE),$(TEST)/leakage.out,$(LEAKAGE_FAILURE))
 	@$(call expect_failure,leakage report with a sign-off run that has no activity,$(LEAKAGE_PARTIAL),$(TEST)/leakage_partial.out,$(LEAKAGE_PARTIAL_FAILURE))
 	@$(call expect_failure,leakage report with the activity of another layout,$(LEAKAGE_OTHER),$(TEST)/leakage_other.out,$(LEAKAGE_OTHER_FAILURE))

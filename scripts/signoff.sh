@@ -27,7 +27,7 @@ verdict=$(tail -1 build/signoff/bp_slice.log)
 # side by side in sessions of one thread
 step views make --no-print-directory -j 4 views
 design=build/bp_slice/6_final.def
-for check in check-pins test-check-pins check-scan check-xprop check-vt check-clock check-spares report-leakage check-views test-check-views check-abstract; do
+for check in check-pins test-check-pins check-scan check-xprop check-vt check-clock check-spares report-leakage check-views test-check-views check-abstract report-endpoints; do
     step $check make --no-print-directory $check CHECK_DESIGN=$design
 done
 
