@@ -23,6 +23,13 @@ step() {
 signoff run signoff/bp_slice.toml --out build/signoff/bp_slice "$@" | tee build/signoff/bp_slice.log
 verdict=$(tail -1 build/signoff/bp_slice.log)
 
+# power over the walks of the workload and of twotiles, and at the dense
+# activity, beside the views and checks
+make --no-print-directory power-walk power-twotiles power-whole > build/signoff/power-walks.log 2>&1 &
+walks=$!
+signoff run signoff/bp_slice-dense.toml --only power,ir --out build/signoff/dense > build/signoff/power-dense.log 2>&1 &
+dense=$!
+
 # the views read the run's extraction and workload activity, so they follow it,
 # side by side in sessions of one thread
 step views make --no-print-directory -j 4 views
@@ -39,6 +46,19 @@ step eco-check-spares make --no-print-directory check-spares test-check-spares-u
     CHECKS=$rehearsal/checks SPARES_USED=$rehearsal/rehearsal.eco
 for check in equiv-eco test-eco-refusals; do
     step $check make --no-print-directory $check
+done
+
+# the power runs, once they end
+for job in "power-walks $walks" "power-dense $dense"; do
+    set -- $job
+    if wait $2; then
+        passed=$((passed + 1))
+        echo "PASS $1"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $1"
+    fi
+    grep -h -E '^[A-Za-z -]+: (PASS|FAIL)|^SIGNOFF' build/signoff/$1.log | sed 's/^/    /'
 done
 
 echo "$verdict"
