@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, in
 three independent passes: ordinary operation; limits, errors and mode changes;
 and the budgets. A second review of the plan, by reading alone, added six
 cases (S1 to S6). The release 1.2 change was reviewed in one pass that looked
-for all three kinds of failure (R13 to R15). Each finding below has its failing case, its severity, the
+for all three kinds of failure (R13 to R15), and so was the power recovery of
+release 1.3 (R16 to R22). Each finding below has its failing case, its severity, the
 fix taken into the plan and the specification, and the bench run or layout run
 that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -74,4 +75,33 @@ R14     A flag register on an ``hclk`` spare        serious   Every new register
 R15     Registers cannot keep their RTL names in    minor     Dropped; sign-off matches renamed           equivalence of the layout with
         a stage that changes connections only                 registers, and the mapping from register    the resynthesized patched RTL on
                                                               to spare is written down                    ``bp_slice-saturation``
+R16     Dropped voxels stop writing zero: gated     serious   The lane's contribution stays on the gate   ``edges``, ``twotiles`` and
+        on its valid, the contribution keeps the              enabled by ``advance`` alone and clears     ``saturated``, bit for bit with
+        last kept value, which the accumulator                in every advancing cycle without a kept     the model on the RTL (bench) and
+        adds to a dropped voxel, and a first view             product; the first view of a tile writes    the final netlist (gatesim);
+        that skips a column leaves the last                   every walked column                         assertion ``dropped_voxel_zero``
+        tile's sum                                                                                        (``check-assertions``)
+R17     Group gates cannot follow a stage's         serious   One gate per rank, enabled by ``advance``   every bench run ends with the
+        valid: the last columns never leave, or               and the registered valid of the rank        tile drained; R2's assertions in
+        the gate never closes; a valid gated by               before; valid flags, parities, walk state   the bank wrapper; the four-state
+        itself never clears                                   and phase counts on gates of ``advance``    reset check; setup at SS of the
+                                                              alone; the stall reaches 76 enables         gate enables in the run record
+R18     A held row-bank word goes stale when a      serious   No held word is reused; an SRAM is          bench bit for bit with the
+        slot is refilled, and a skipped stall                 selected only for a granted request, a      ``pause`` run's cycle timing,
+        lets the walk run ahead of the cycle                  loader write or a walked column's read or   19,243 workload cycles;
+        model                                                 write, and no stall changes                 assertions ``walk_read_taken``,
+                                                                                                          ``sum_written_once``; the select
+                                                                                                          table in the run record
+R19     Hold margin moved to the ports, where       serious   Hold repair unchanged, at least 5 ps at     hold at FF in both modes at
+        the top cannot repair it                              every endpoint at FF; no saving claimed     sign-off, and the hold of each
+                                                              from hold buffers                           endpoint class
+                                                                                                          (``report-endpoints``)
+R20     A target on the whole run counts the        serious   The folded base is the reference; the       the split and before-and-after
+        idle load and drain, and one against                  target is the standard cells' energy per    tables of runs 12 and 13, on the
+        release 1.2 counts layout differences                 update over the walk, 15% below the base    workload and on ``twotiles``
+R21     The static drop follows the workload's      minor     Power and drop at a dense activity, every   the dense table of the
+        power, which gating lowers                            voxel kept and no stall, in the             integration notes, with the run
+                                                              integration notes                           that made each
+R22     Insertion delay at 349 ps leaves no         minor     The tree keeps seven cells on its           the clock tree check on the
+        room for another tree level                           branches and the plan's 350 and 40 ps       release (``check-clock``)
 ======  ==========================================  ========  ==========================================  ================================

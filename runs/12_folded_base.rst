@@ -127,16 +127,16 @@ u_bridge      0.018   0.1%
 
 Clock tree over the workload's walk, traced from the clock ports:
 
-=================================================  =====  =====
-Part                                               Cells  mW
-=================================================  =====  =====
-buffers from the port to the gates' clock pins     73     0.659
+==================================================  =====  =====
+Part                                                Cells  mW
+==================================================  =====  =====
+buffers from the port to the gates' clock pins      73     0.659
 buffers feeding only ungated sinks and SRAM clocks  147    0.855
-clock gates                                        84     0.068
-gate output nets                                   84     0.030
-buffers below the gates                            462    3.236
-``hclk`` tree                                      11     0.024
-=================================================  =====  =====
+clock gates                                         84     0.068
+gate output nets                                    84     0.030
+buffers below the gates                             462    3.236
+``hclk`` tree                                       11     0.024
+==================================================  =====  =====
 
 The 3,285 hold buffers (``hold<N>``, from the repair of the tree stage and the
 ECO stage) draw 0.295 mW over the walk. No saving is sought from them.
