@@ -263,20 +263,23 @@ The rehearsal
 register of each clock domain and a pair of spare inverters on a third. The
 registers are the bridge's answer flag (``hclk``) and two geometry registers
 of the register block, which load only when a configuration write completes,
-so their inputs have hundreds of picoseconds of setup slack. The sources are
+so their inputs have more than 100 ps of setup slack. The sources are
 given by pin, so the file holds from one synthesis to the next. ``make
 signoff`` and CI run it on the release: the stage itself, the spare check with
 the used spares named, the equivalence of the variant with the RTL, and the
-refused patches. The table gives the stage's report on the folded base of
-release 1.3 (``build/bp_slice_rehearsal/6_eco.rpt``).
+refused patches. The table gives the stage's report on release 1.3
+(``build/bp_slice_rehearsal/6_eco.rpt``, run 13). At the stage's own reading,
+with the router's timer and extraction, the block's worst setup at SS goes from
++10.0 to +9.0 ps and its worst hold at FF stays +9.6 ps; no cell is placed,
+moved, resized or removed, and ten nets are routed anew.
 
-=========================  ====================  =========================
-Net                        Setup at SS before    Setup at SS after
-=========================  ====================  =========================
-bridge answer flag input   REHEARSAL_HCLK        
-geometry register input    REHEARSAL_CLK         
-inverter pair input        REHEARSAL_PAIR        
-=========================  ====================  =========================
+===========================  ====================  ===================
+Net                          Setup at SS before    Setup at SS after
+===========================  ====================  ===================
+bridge answer flag input     +813.7 ps             +750.2 ps
+geometry register input      +146.8 ps             +143.2 ps
+inverter pair input          +150.0 ps             +102.3 ps
+===========================  ====================  ===================
 
 A rehearsal variant is not signed off by the sign-off command, because it
 changes no function and a second run would add about 15 minutes to every

@@ -3,32 +3,29 @@ Integration notes
 
 ``bp_slice`` is delivered as a hard macro, and the processor places sixteen
 copies. This page gives what the top level must provide and what it can rely
-on, for release 1.2 (commit d870450, run 10 in the run records): the layout of
-release 1.1 with the saturation flag wired from its spare cells. Every figure
-below comes from run 10 unless another source is named. Release 1.2 keeps the
-cells, places, clock tree, pins and supply mesh of release 1.1, so the figures
-of the outline, pins, keep-out, clock insertion and scan chains are those of
-release 1.1 (run 9) as well.
+on, for release 1.3 (run 13 in the run records): the function of release 1.2,
+synthesized from its RTL with a clock gate for each register rank and laid out
+anew on release 1.2's outline and pins. Every figure below comes from run 13
+unless another source is named.
 
-Release 1.2
+Release 1.3
 -----------
 
 ========================  =====================================================
-View                      Change from release 1.1
+View                      Change from release 1.2
 ========================  =====================================================
-register map              STATUS bit 2 SATURATED (W1C) and IRQ_ENABLE bit 2
-                          (RW); ``irq`` includes the flag by the existing rule.
-                          In releases 1.0 and 1.1 both bits read as zero
-LEF                       none, byte for byte
-GDS                       the base layers and the supply-only layers V7 to M9
-                          unchanged; wires of the rerouted nets on M1 to M7
+register map              none
+pins and outline          none: every signal pin is release 1.2's in layer,
+                          place and size, from ``flow/pins.tsv``
+LEF                       the obstruction leaves the keep-out open on M1 to M7
+                          (below)
+GDS                       new layout
 Liberty                   the same pins and arcs with new values
-netlist                   50 spare cells connected, two register inputs moved
+netlist                   new: 56,279 cells, 146 clock gates
 SPEF, SDC                 new with the layout, from sign-off's extraction
+power and drop            lower at the workload; the dense activity is given
+                          for the supply grid (below)
 ========================  =====================================================
-
-The views of release 1.2 are written into ``build/bp_slice_saturation/views/``
-with the same names as those of release 1.1 in ``build/bp_slice/views/``.
 
 Hand-off views
 --------------
@@ -89,17 +86,16 @@ FF, and compares the worst setup and hold slack with sign-off's figures in the
 the flow's SPEF (4.3 ps of setup away), on shift constraints whose budgets were
 measured with ``scan_en`` held at the port (2.1 ps of hold away), on a partial
 sign-off run and on a run of another layout (``make test-check-views``). In
-run 11 it read on the two layouts:
+run 13 it read:
 
-=====  ======  =====================  =====================  =====================  =====================
-Mode   Corner  Release 1.1 setup      Release 1.1 hold       Release 1.2 setup      Release 1.2 hold
-               (ps), sign-off         (ps), sign-off         (ps), sign-off         (ps), sign-off
-=====  ======  =====================  =====================  =====================  =====================
-func   SS      +15.2, +15.2           +23.2, +23.2           +7.0, +7.0             +21.9, +21.9
-func   FF      +60.7, +60.7           +10.5, +10.5           +60.7, +60.7           +10.0, +10.0
-shift  SS      +789.4, +789.4         +23.2, +23.2           +789.4, +789.4         +21.9, +21.9
-shift  FF      +899.4, +899.4         +10.5, +10.5           +899.4, +899.4         +10.0, +10.0
-=====  ======  =====================  =====================  =====================  =====================
+=====  ======  =====================  =====================
+Mode   Corner  Setup (ps), sign-off   Hold (ps), sign-off
+=====  ======  =====================  =====================
+func   SS      +13.6, +13.6           +31.0, +31.0
+func   FF      +60.1, +60.1           +9.0, +9.0
+shift  SS      +797.8, +797.8         +31.0, +31.0
+shift  FF      +903.8, +903.8         +9.0, +9.0
+=====  ======  =====================  =====================
 
 The same target then holds each port arc of the timing views to the flat
 timing of its corner (SS, TT and FF), port by port. A flat session reads the
@@ -129,8 +125,8 @@ because the view counts their arcs as ordinary checks too, and an input held
 by the mode or left unconnected (``scan_en``, ``test_mode``,
 ``s_ahb_htrans[0]``) has no arc on either side. The combinational arcs from the
 resets to the outputs and the clock tree's insertion delays are not compared.
-It read on the views of release 1.1 (run 11) and on views written the same
-way from the folded base and its sign-off run:
+It read on the views of release 1.1 (run 11), on views written the same way
+from the folded base and its sign-off run (run 12), and on release 1.3:
 
 ===========  ======  ============  ===========  ======================  ================================
 Layout       Corner  Setup values  Hold values  Clock-to-output values  Worst difference
@@ -141,9 +137,16 @@ release 1.1  FF      386           382          350                     -0.001 p
 folded base  SS      386           382          350                     -0.001 ps, ``s_ahb_hwdata[17]``
 folded base  TT      386           382          350                     -0.001 ps, ``s_ahb_hwdata[12]``
 folded base  FF      386           382          350                     -0.001 ps, ``s_ahb_haddr[8]``
+release 1.3  SS      386           382          350                     -0.000 ps, ``s_ahb_haddr[6]``
+release 1.3  TT      386           382          350                     +0.001 ps, ``s_proj_tdata[80]``
+release 1.3  FF      386           382          350                     -0.000 ps, ``s_ahb_hwdata[31]``
 ===========  ======  ============  ===========  ======================  ================================
 
-A value is one edge of one arc, so each arc gives two.
+A value is one edge of one arc, so each arc gives two. Because each corner's
+view is compared with flat timing at that corner alone, a fast view that held
+the slow corner's clock-to-output, as one written with several corners loaded
+can, would fail the FF row, as the TT view read against SS timing fails in
+the check's test below.
 
 ``make test-check-views`` shows it failing on the SS view with the rising
 setup arc of ``s_proj_tdata[5]`` moved by 2 ps, and on the TT view read
@@ -218,8 +221,8 @@ of the block inside the square (wire, via, cell, pin or supply strap) is not
 covered by an obstruction or a pin of its layer. A via is covered where both
 metal layers that it joins are. ``make test-check-abstract`` shows it failing
 on an abstract that obstructs the square, on one that leaves an M8 strap across
-it open and on a layout with a wire inside it. On release 1.1 and on the folded
-base the check passes, and the only shapes of the block inside the square are
+it open and on a layout with a wire inside it. On release 1.1, on the folded
+base and on release 1.3 the check passes, and the only shapes of the block inside the square are
 4 on M8, 392 via cuts on V8 and 6 on M9. The abstract of release 1.2 and
 earlier, which obstructed the square, fails it on all seven layers.
 
@@ -263,18 +266,18 @@ Liberty views, is:
 ========  ======  =============  ===========
 Clock     Corner  Earliest (ps)  Latest (ps)
 ========  ======  =============  ===========
-``clk``   SS      210.6          313.7
-``clk``   TT      152.6          225.8
-``clk``   FF      119.5          179.0
-``hclk``  SS      85.4           96.8
-``hclk``  TT      60.4           68.2
-``hclk``  FF      46.4           52.6
+``clk``   SS      206.3          315.4
+``clk``   TT      148.9          229.8
+``clk``   FF      115.9          182.7
+``hclk``  SS      86.8           97.1
+``hclk``  TT      61.3           68.4
+``hclk``  FF      47.1           52.4
 ========  ======  =============  ===========
 
 These views are written without derates. Sign-off, with 5% derates, measures
 the mean arrival at the registers, from which the port budgets count, at
-321.7 ps (SS), 229.7 ps (TT) and 177.9 ps (FF) for ``clk``, and at 109.9, 76.8
-and 58.2 ps for ``hclk``. The top balances its own tree to the block's clock
+323.8 ps (SS), 231.0 ps (TT) and 178.8 ps (FF) for ``clk``, and at 111.9, 77.8
+and 58.6 ps for ``hclk``. The top balances its own tree to the block's clock
 pins so that the arrival at the block's registers (the arrival at its pin plus
 the figures above) matches the arrival at the top registers that talk to the
 block.
@@ -345,23 +348,23 @@ Power and IR drop
 -----------------
 
 At the workload run (``workload`` of the testbench, 1.0 GHz, TT) the block
-draws 71.1 mW, of which 48.9 mW is the SRAMs' (their Liberty figures plus the
+draws 65.5 mW, of which 48.9 mW is the SRAMs' (their Liberty figures plus the
 specification's 1.5 mW for each row bank and 4 mW for each accumulator bank)
-and 1.35 mW is leakage, nearly all of it the SRAMs'. These figures are
-estimates, because the SRAMs' views are typical only.
+and 1.35 mW is leakage, nearly all of it the SRAMs'. Release 1.2 drew 71.1 mW;
+the clock gating of release 1.3 takes most of the difference
+(``doc/power.rst``). These figures are estimates, because the SRAMs' views are
+typical only.
 
 The Vt and leakage report times the standard cells as sign-off times a layout,
 in mode ``func`` with each corner in a session of its own and parasitics
 extracted from each database. Its leakage is read at TT (0.7 V, 25 C) and
 weights the states of each cell by the workload activity of the layout's
 sign-off run (``activity/activity.tcl``), with the SRAMs' power view of the
-same run, as sign-off's power check does. After Vt recovery it gives 58.96 uW,
-the standard-cell leakage of that check, with setup +15.2 ps at SS and hold
-+10.5 ps at FF. The database before recovery takes the same activity by
-instance and pin name, because it has the same instances and nets with other
-masters, and the workload simulation has no cell delays. It gives 81.58 uW,
-with +43.4 ps and +9.0 ps. With the timer's default activity the report read
-73.9 and 54.2 uW, 9% and 8% below these figures.
+same run, as sign-off's power check does. After Vt recovery it gives 57.18 uW,
+with setup +13.6 ps at SS and hold +9.0 ps at FF. The database before recovery
+takes the same activity by instance and pin name, because it has the same
+instances and nets with other masters, and the workload simulation has no cell
+delays. It gives 73.59 uW, with +42.2 ps and +5.9 ps.
 
 The recovery stage prints its own worst slack before and after recovery
 (``5_2_vt.rpt``), and its figure before recovery has stood apart from the
@@ -446,7 +449,7 @@ power is:
 Rail  Drop        Share   Worst place                   Left to the top of the 3%
 ====  ==========  ======  ============================  ==============================
 VDD   10.7 mV     1.53%   row bank 4, (8.4, 21.2) um    1.47% (10.3 mV)
-VSS   9.05 mV     1.29%   row bank 1, (40.1, 141.3) um  1.71% (11.9 mV)
+VSS   9.02 mV     1.29%   row bank 1, (40.1, 141.3) um  1.71% (12.0 mV)
 ====  ==========  ======  ============================  ==============================
 
 The drops add, so the chip's grid from its bumps down to these pins must stay
@@ -457,20 +460,20 @@ Dense activity
 
 The figures above follow the workload run, in which 76% of the voxel-view
 updates are kept and the walk stalls for 1,285 cycles on the loader's priority.
-The clock gating of release 1.3 will lower that power, while the chip's supply
-grid must still carry a tile in which every voxel is kept. The dense case (test
+The clock gating of release 1.3 lowers that power, while the chip's supply grid
+must still carry a tile in which every voxel is kept. The dense case (test
 cases, section Dense case) keeps all 65,536 updates of its 16 views, and its
 walk of 8,192 columns takes 16,384 cycles with no stall and no held beat, in the
 cycle model and in the RTL testbench (``make dense-run``). Sign-off's power and
 IR checks run it on the final netlist with ``signoff/bp_slice-dense.toml`` and
 count its activity from 2,450 to 18,750 ns, inside the walk.
 
-Both columns are of the same layout, the folded base of release 1.3 (commit
-50dcbfe), at TT with the supply ideal at every M9 pin. The workload column is
-that layout's full sign-off run, whose activity covers the whole run, with the
-configuration, the first load and the drain. The dense column is a run of the
-power and IR checks alone (``--only power,ir``) on the same layout. The
-workload has not been run over its walk alone.
+Both columns are of the release 1.3 layout (commit 446e89c, run 13), at TT with
+the supply ideal at every M9 pin. The workload column is that layout's full
+sign-off run, whose activity covers the whole run, with the configuration, the
+first load and the drain. The dense column is the run of the power and IR
+checks alone (``--only power,ir``) that ``make signoff`` makes on the same
+layout (``build/signoff/dense``).
 
 ==========================  ========================  ========================
 Figure                      Workload                  Dense
@@ -479,26 +482,29 @@ Run                         full sign-off             ``--only power,ir``
 Activity window             whole run, 23,143 ns      walk, 2,450 to 18,750 ns
 Updates kept                50,008 of 65,536          65,536 of 65,536
 Stall cycles in the walk    1,285                     0
-Power                       71.15 mW                  75.15 mW
-Clock network               4.83 mW                   5.13 mW
-Sequential                  9.40 mW                   10.63 mW
-Combinational               8.03 mW                   9.94 mW
-SRAMs                       48.89 mW                  49.45 mW
+Power                       65.55 mW                  74.30 mW
+Clock network               3.81 mW                   4.99 mW
+Sequential                  6.42 mW                   9.75 mW
+Combinational               6.42 mW                   10.09 mW
+SRAMs                       48.90 mW                  49.46 mW
 Leakage, of all the above   1.35 mW                   1.35 mW
 VDD drop                    1.53% (10.7 mV)           1.56% (10.9 mV)
-VSS drop                    1.30% (9.07 mV)           1.32% (9.24 mV)
+VSS drop                    1.29% (9.02 mV)           1.31% (9.19 mV)
 Left to the top, VDD        1.47% (10.3 mV)           1.44% (10.1 mV)
-Left to the top, VSS        1.70% (11.9 mV)           1.68% (11.8 mV)
+Left to the top, VSS        1.71% (12.0 mV)           1.69% (11.8 mV)
 ==========================  ========================  ========================
 
-The standard cells draw 25.7 mW in the dense walk against 22.3 mW over the
-workload run, 15% more, and the lanes alone 12.3 against 10.6 mW (the instance
-tables of the two runs). The SRAMs' power rises by 0.56 mW only, and 20 mW of it
-is the specification's fixed 1.5 mW for each row bank and 4 mW for each
-accumulator bank. The worst drop lies where it lies in the workload run, at row
-bank 0 (8.4, 141.7) um on VDD and at row bank 1 (40.1, 141.3) um on VSS. The top
-should plan its grid for the dense column. The SRAMs' views are typical only, so
-both columns are estimates.
+The standard cells draw 24.8 mW in the dense walk against 16.6 mW over the
+workload run, 49% more, and the instances of the four lanes 12.4 against
+7.3 mW (the instance tables of the two runs). The gating saves little at the
+dense activity, where every rank takes new data in almost every cycle: the
+folded base drew 75.15 mW there (run 12) and release 1.2 75.08 mW (measured on
+a rebuild of 12ae5d3, run 13), against 74.30 mW now. The SRAMs' power rises by
+0.56 mW only, and 20 mW of it is the specification's fixed 1.5 mW for each row
+bank and 4 mW for each accumulator bank. The worst drop lies where it lies in
+the workload run, at row bank 4 (8.4, 21.2) um on VDD and at row bank 1
+(40.1, 141.3) um on VSS. The top should plan its grid for the dense column. The
+SRAMs' views are typical only, so both columns are estimates.
 
 Scan
 ----
@@ -509,8 +515,9 @@ nine scan chains, stitched by placement:
 ======  ========  ==========  ================================  ==================================
 Chains  Clock     Flip-flops  Scan inputs                       Scan outputs
 ======  ========  ==========  ================================  ==================================
-0 to 7  ``clk``   1,146 each  ``scan_in[0]`` to ``scan_in[7]``  ``scan_out[0]`` to ``scan_out[7]``
-8       ``hclk``  112         ``scan_in[8]``                    ``scan_out[8]``
+0 to 7  ``clk``   1,153 or    ``scan_in[0]`` to ``scan_in[7]``  ``scan_out[0]`` to ``scan_out[7]``
+                  1,154
+8       ``hclk``  116         ``scan_in[8]``                    ``scan_out[8]``
 ======  ========  ==========  ================================  ==================================
 
 To shift, the tester holds ``test_mode`` high, which bypasses the reset
@@ -521,14 +528,15 @@ its complement in turn. Each chain of odd length ends in an inverter, so after
 as many shifts as it has flip-flops a chain gives back at its output exactly
 the bits that entered it. ``scan_en`` low returns every flip-flop to its
 functional input for the capture cycle. The project's scan shift check
-simulates this on the routed netlist (run 9). The chains include the 160 spare
-flip-flops.
+simulates this on the routed netlist (run 13). The chains include the 204
+spare flip-flops.
 
 Spare cells and metal-only ECOs
 -------------------------------
 
-From release 1.1 the layout carries 40 clusters of spare cells, 1,240 cells in
-all, spread so that every standard cell lies within 25 um of a cluster. Each
+Release 1.3 carries 51 clusters of spare cells, 1,581 cells in all, spread so
+that every standard cell lies within 25 um of a cluster (23.6 um at most), with
+a ``clk`` cluster beside the register block. Each
 cluster holds RVT inverters, buffers, NAND2, NOR2, AO22, OA22, XOR2 and XNOR2
 gates with inputs tied and outputs open, four scan flip-flops and its own tie
 cells. The flip-flops of the two clusters nearest the ``hclk`` flip-flops are
@@ -537,7 +545,8 @@ the chains are longer than in release 1.0. The specification gives the mix and
 its reasons, in section Spare cells.
 
 A logic fix after the base layers are fixed is made in metal alone, by the
-procedure of the Rimbey-BP slice ECO procedure. The patched layout is a
+procedure of the Rimbey-BP slice ECO procedure, which is rehearsed on every
+release. The patched layout is a
 variant of the release with its own sign-off, in which the base layers, the
 outline, the pins and their order, and the wires of M6 to M9 must be those of
 the release. A top that already holds the release's abstract keeps it after

@@ -88,3 +88,47 @@ exist.
 The macro power rests on the typical-only SRAM views and on the fixed power
 that the limits add to each macro, so it is an estimate. The target is set on
 the standard cells' energy per update over the walk, which leaves it out.
+
+Release 1.3
+-----------
+
+The registers of release 1.3 load only when their data is new, each rank on a
+gate of its own (see the specification, Pipeline clock gates), and the
+accumulator banks are selected only for a walk read in an advancing cycle and
+for one write of each sum. The folded base, the first layout of the same
+function before any power change (run 12), is the reference. Figures are
+sign-off's power check at TT over the walk windows above, on the layout of
+run 13. The macro power rests on the typical-only SRAM views and is an
+estimate, and it is left out of the target.
+
+========================================  ===========  ===========  ======
+Figure, workload walk                     Folded base  Release 1.3  Change
+========================================  ===========  ===========  ======
+clock (mW)                                4.873        4.384        -10.0%
+sequential (mW)                           10.136       8.009        -21.0%
+combinational (mW)                        9.714        8.315        -14.4%
+standard cells (mW)                       24.723       20.708       -16.2%
+standard-cell energy per update (pJ)      6.676        5.592        -16.2%
+macro, estimate (mW)                      49.106       49.112       0.0%
+total (mW)                                73.829       69.820       -5.4%
+========================================  ===========  ===========  ======
+
+The target, at least 15% below the folded base (at most 5.675 pJ per update),
+is met with 1.2 points to spare. The second run, ``twotiles``, named before the
+first change, falls from 7.725 to 5.707 pJ per update (-26.1%), because its
+walk stalls less and its drain overlaps the next load, when most ranks hold
+no new data.
+
+The lanes fall from 11.99 to 9.22 mW and the column geometry from 2.89 to
+2.22 mW over the walk. The clock tree falls by 0.49 mW, although it has 59
+more gates on ``clk`` (143 against 84), because the buffers below the gates switch only when a rank
+takes new data. The hold buffers rise from 3,285 to 4,552 and from 0.30 to
+0.45 mW, with the clustered tree of release 1.3, whose skew at SS is 39 ps
+against the folded base's 32 ps. Hold repair itself is unchanged and no saving is claimed
+from it.
+
+Release 1.2 had no figure over the walks. Measured with the same check and
+windows on a rebuild of its layout from commit 12ae5d3 (run 13), it draws
+24.643 mW in its standard cells over the workload's walk (6.654 pJ per update)
+and 7.696 pJ per update over the ``twotiles`` walk, within 0.4% of the folded
+base, so release 1.3 is 16.0% and 25.8% below release 1.2.

@@ -21,12 +21,14 @@ Run  Commit   Stage reached  Setup (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  Ar
 10   d870450  release        +7.0 s/o    0         +10.0 s/o   0         0    8,441     ``10_release_1_2.rst``
 11   12ae5d3  release        +7.0 s/o    0         +10.0 s/o   0         0    8,441     ``11_release_1_2_views.rst``
 12   50dcbfe  sign-off PASS  +8.1 s/o    0         +8.8 s/o    0         0    8,464     ``12_folded_base.rst``
+13   446e89c  release        +13.6 s/o   0         +9.0 s/o    0         0    8,613     ``13_release_1_3.rst``
 ===  =======  =============  ==========  ========  ==========  ========  ===  ========  ====================================
 
 "s/o" marks the sign-off command's figure. The DRC column counts markers in
 rules that stock blocks do not break. ``signoff.csv`` holds the main figures of
-runs 10 and 11, which wrote the same values, for release 1.1 (``bp_slice``) and for release 1.2, its saturation ECO
-(``bp_slice-saturation``), written by ``signoff run --record``. Run 6 passed
+run 13, release 1.3 (``bp_slice``), and, as runs 10 and 11 wrote them, those of
+release 1.2 (``bp_slice-saturation``), written by ``signoff run --record``;
+those of the folded base (run 12) stand in its history at 636d02d. Run 6 passed
 sign-off but one own check, and run 7 repeated it whole. Run 8 ran the logic,
 timing, layout and decks groups only. Run 10 is release 1.2, whose layout is
 release 1.1's with 50 spare cells wired, and its row gives release 1.2. Run 11

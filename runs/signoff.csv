@@ -1,19 +1,19 @@
 name,figure,value
 bp_slice,bench_cycles,19243
 bp_slice,bench_updates_per_lane_cycle,0.8514
-bp_slice,cell_area_um2,8463.85
+bp_slice,cell_area_um2,8613.38
 bp_slice,core_area_um2,36969.4
 bp_slice,die_area_um2,36969.4
-bp_slice,excepted_endpoints,3744
+bp_slice,excepted_endpoints,3870
 bp_slice,exceptions,9
-bp_slice,hold_slack_ns,0.008803
+bp_slice,hold_slack_ns,0.008975
 bp_slice,max_delays_ns,1
 bp_slice,period_ns,1
-bp_slice,power_mw,71.1493
-bp_slice,setup_slack_ns,0.008053
-bp_slice,synth_cells,47478
-bp_slice,timed_endpoints,39669
-bp_slice,wire_length_um,365732
+bp_slice,power_mw,65.5478
+bp_slice,setup_slack_ns,0.013617
+bp_slice,synth_cells,47679
+bp_slice,timed_endpoints,39827
+bp_slice,wire_length_um,374450
 bp_slice-saturation,bench_cycles,19243
 bp_slice-saturation,bench_updates_per_lane_cycle,0.8514
 bp_slice-saturation,cell_area_um2,8441.48

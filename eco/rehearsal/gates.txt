@@ -3,7 +3,7 @@
 # domain, and an inverter pair on the input of a third. The registers are the
 # bridge's answer flag (hclk, 2 ns) and two geometry registers of the register
 # block, which load only when a configuration write completes, so their inputs
-# have hundreds of picoseconds of setup slack. Sources are given by pin, so the
+# have more than 100 ps of setup slack. Sources are given by pin, so the
 # file holds from one synthesis to the next.
 
 buf rehearsal_hclk_buffered A=@pin:u_bridge.answer_error$_DFF_P_/D
