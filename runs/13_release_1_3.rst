@@ -329,4 +329,11 @@ The mutant survivor ``u_seq.gen_stage[1].phase_q[1]`` stuck at 0 (control,
 19 of 20 caught) is equivalent at four lanes: the phase of a column counts to
 1, and the bit is 1 only in a cycle in which the stage holds no valid column.
 No run or assertion can tell it apart, and it is listed here and in the README.
+After this run, ``make check-mutant-equiv`` was added and run on the same RTL:
+a proof by PDR that the sequencer's outputs equal the RTL's in every cycle from
+power-up with every register at 0, ``tag_phase`` whenever ``tag_valid`` is 1
+(``tests/cases/mutant_equiv``). It passed in 6 seconds, and failed with a trace
+on the bad input, bit 0 of the same count stuck at 0. The step from the
+sequencer to the accumulator is read in the RTL, not proved: a proof over both
+units ran for 20 minutes and did not finish.
 The layouts at 932b428 were not signed off, because their tree missed the plan.

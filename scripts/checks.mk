@@ -21,7 +21,7 @@ openroad_check = mkdir -p $(dir $(3)); \
 	grep -v -e '^\[' -e '^  [A-Za-z0-9_]*$$' $(3); \
 	[ $$status -eq 0 ] || { [ $$status -ne 124 ] || echo "timed out: $(1)"; exit 1; }
 
-.PHONY: check-pins test-check-pins report-endpoints check-scan check-xprop check-assertions test-assertions check-vt check-clock report-leakage vt-leakage-report test-checks
+.PHONY: check-pins test-check-pins report-endpoints check-scan check-xprop check-assertions test-assertions check-mutant-equiv test-mutant-equiv check-vt check-clock report-leakage vt-leakage-report test-checks
 
 check-scan:
 	SIMULATE='$(SIMULATE)' scripts/scan_shift $(CHECK_DESIGN) $(CHECKS)/scan
@@ -31,6 +31,18 @@ check-xprop:
 
 check-assertions:
 	SIMULATE='$(SIMULATE)' scripts/assertions rtl $(CHECKS)/assertions
+
+# the surviving control mutant of sign-off's mutant group, proved to leave the
+# sequencer's outputs as the RTL gives them (tests/cases/mutant_equiv)
+MUTANT_EQUIV = tests/cases/mutant_equiv
+check-mutant-equiv:
+	@scripts/mutant_equiv.sh $(MUTANT_EQUIV)/survivor_100.sed $(CHECKS)/mutant_equiv/survivor_100
+
+# the proof must fail, with a trace, on a mutant that changes the phase of a valid tag
+test-mutant-equiv:
+	@mkdir -p $(TEST)
+	@$(call expect_failure,mutant proof of bit 0 stuck,scripts/mutant_equiv.sh $(MUTANT_EQUIV)/bad_phase_bit0.sed \
+		$(CHECKS)/mutant_equiv/bad_phase_bit0,$(TEST)/mutant_equiv_bad.out,^mutant equivalence: FAIL$(comma) bad_phase_bit0: the prover says FAIL (exit 2)$(comma) trace)
 
 # the signal pins of release 1.2, in layer, place and size
 check-pins:

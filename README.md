@@ -145,6 +145,12 @@ scan, spare cells and the rules for the top.
 - One control mutant survives: `u_seq.gen_stage[1].phase_q[1]` stuck at 0. At
   four lanes the phase of a column counts to 1, and the bit is 1 only in a
   cycle in which the stage holds no valid column, so no run can tell it apart.
+  `make check-mutant-equiv` proves it (PDR, from power-up with every register
+  at 0): the sequencer's outputs equal the RTL's in every cycle, `tag_phase`
+  whenever `tag_valid` is 1. That the accumulator reads `tag_phase` only with
+  `tag_valid` is read in the RTL, not proved; a proof over both units did not
+  finish in 20 minutes ([tests/cases/mutant_equiv](tests/cases/mutant_equiv/README.rst)).
+  The proof was added after run 13 and runs in CI.
 - The hand-off shift constraints hold the scan enable pin of every scan
   flip-flop at 1 in place of the `scan_en` port, because OpenSTA stops the clock
   at a clock gate whose test enable is held at 1.
@@ -158,7 +164,7 @@ scan, spare cells and the rules for the top.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI (`.ci/run`): model tests, case check, the walk windows against the cycle model and the RTL, the power scripts on their bad inputs, four-state reset simulation, the design's assertions in four states and on their bad inputs, the crossbar unit bench, the dense case through the RTL bench, sign-off's lock, design, bench, coverage and mutant groups, the flow through placement with its floorplan, abstract, placed-design and spare-cell checks, scan shift and equivalence of the placed netlist, sign-off's early checks, then the layout to GDS with its pin and spare checks, and the metal ECO rehearsal with its equivalence and refused patches |
+| `make test` | the test command of CI (`.ci/run`): model tests, case check, the walk windows against the cycle model and the RTL, the power scripts on their bad inputs, four-state reset simulation, the design's assertions in four states and on their bad inputs, the proof of the surviving mutant and its failure on a bad one, the crossbar unit bench, the dense case through the RTL bench, sign-off's lock, design, bench, coverage and mutant groups, the flow through placement with its floorplan, abstract, placed-design and spare-cell checks, scan shift and equivalence of the placed netlist, sign-off's early checks, then the layout to GDS with its pin and spare checks, and the metal ECO rehearsal with its equivalence and refused patches |
 | `make` | the layout to GDS in `build/bp_slice/` (stages are redone when the content of their inputs changes) |
 | `make signoff` | the layout, its whole sign-off with the installed `signoff` command, the power checks over the walks and at the dense activity, the hand-off views from sign-off's extraction, the project's own checks and the metal ECO rehearsal, ending with the verdict; `SIGNOFF_ARGS=--record` or `--release` go to the command |
 | `make views check-views test-check-views check-abstract` | after the sign-off run: the hand-off views, read back in a fresh timer session for each mode and corner and held to sign-off's slack and, port arc by port arc, to flat timing; the read-back on its bad inputs; the abstract against the layout and the keep-out |
@@ -167,6 +173,7 @@ scan, spare cells and the rules for the top.
 | `make eco-map eco-metal equiv-eco test-eco-refusals` | the metal-only ECO of `eco/$(ECO_NAME)` (the rehearsal unless named) on the release, its equivalence with the RTL, and the patches that the stage must refuse ([doc/eco.rst](doc/eco.rst)) |
 | `make -f scripts/checks.mk check-pins check-scan check-xprop check-vt check-clock report-leakage test-checks` | the project's own checks of what `signoff` does not measure, and each of them on its bad input |
 | `make check-assertions test-assertions` | the bench in four states with the design's assertions, and the bad RTL of each assertion, where it must fail |
+| `make check-mutant-equiv test-mutant-equiv` | the proof that the surviving control mutant of sign-off's mutant group leaves the sequencer's outputs as the RTL gives them, and the proof failing on a mutant that changes them |
 | `make check-spares test-check-spares` | the spare cells of the final layout (`CHECK_DESIGN=` another, `SPARES_USED=` the ECO patch of a variant), and the check on bad layouts, where it must fail |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's case files, the dense case included, from the reference model |
 
@@ -175,7 +182,7 @@ locked limits in `signoff/bp_slice.limits.toml`) must be installed. Only its
 SIGNOFF PASS signs the block off. The synthesis, layout, simulation and
 equivalence tools, their versions and which step each runs, are in
 [tools/README.rst](tools/README.rst). The flow also needs OpenROAD, OpenSTA,
-KLayout, Verilator, ImageMagick for the picture, and the ASAP7 platform of
+KLayout, Verilator, Yosys with SymbiYosys for the mutant proof, ImageMagick for the picture, and the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME`).
 
 ## Layout of the repository
