@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/eco.mk
 include tools/equiv.mk
 -include scripts/checks.mk
+include scripts/accum_proof.mk
 include scripts/spares.mk
 include scripts/power.mk
 
