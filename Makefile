@@ -1,6 +1,8 @@
 TOP = bp_slice
-CONFIG = signoff/$(TOP).toml
+GRADE = 1g2
+CONFIG = signoff/$(TOP)-$(GRADE).toml
 SIGNOFF_OUT = build/signoff
+SIGNOFF_RUN = $(SIGNOFF_OUT)/$(TOP)-$(GRADE)
 
 include flow/flow.mk
 include flow/eco.mk

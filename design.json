@@ -21,7 +21,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk", "period_ns": 0.832, "target_ns": 0.832},
     {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -1,4 +1,4 @@
-set clk_period 1000
+set clk_period 832
 set hclk_period 2000
 
 set proj_budget 500

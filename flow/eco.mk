@@ -86,7 +86,7 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def flow/stream_gds.py
 # hand-off views of the variant, written as the release writes its own from
 # the variant's sign-off run. The report's database before recovery is the
 # release's, with the activity of the release's run.
-$(eval $(call layout_views,eco-,$(ECO_BUILD),$(ECO_VIEWS),$(ECO_RUN),$(ECO_RELEASE),$(SIGNOFF_OUT)/$(TOP)))
+$(eval $(call layout_views,eco-,$(ECO_BUILD),$(ECO_VIEWS),$(ECO_RUN),$(ECO_RELEASE),$(SIGNOFF_RUN)))
 
 # the abstract is the release's, byte for byte
 eco-lef: $(ECO_VIEWS)/$(TOP).lef

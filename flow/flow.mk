@@ -239,7 +239,7 @@ PORT_ARC_TOLERANCE = 0.5
 compare_arcs = python3 scripts/compare_port_arcs.py --corner $(1) --tolerance $(PORT_ARC_TOLERANCE) $(2) $(3)
 
 VIEWS = $(BUILD)/views
-$(eval $(call layout_views,,$(BUILD),$(VIEWS),$(SIGNOFF_OUT)/$(TOP),$(BUILD),$(SIGNOFF_OUT)/$(TOP)))
+$(eval $(call layout_views,,$(BUILD),$(VIEWS),$(SIGNOFF_RUN),$(BUILD),$(SIGNOFF_RUN)))
 $(VIEWS)/$(TOP)_vt_leakage.rst: $(BUILD)/5_1_eco.def
 
 # The views check must fail on constraints without port budgets, on the flow's
@@ -273,18 +273,18 @@ test-check-views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func_ss
 	@ln -sf $(abspath $(VIEWS)/$(TOP).v) $(BUILD)/views_bad/$(TOP).v
 	@ln -sf $(abspath $(VIEWS)/$(TOP).spef) $(BUILD)/views_bad/$(TOP).spef
 	@cp tests/cases/placed_bad/clocks_only.sdc $(BUILD)/views_bad/$(TOP)_func_ss.sdc
-	@$(call expect_views_failure,no_budgets,constraints without port budgets,$(BUILD)/views_bad,$(SIGNOFF_OUT)/$(TOP),$(NO_BUDGETS_FAILURE))
+	@$(call expect_views_failure,no_budgets,constraints without port budgets,$(BUILD)/views_bad,$(SIGNOFF_RUN),$(NO_BUDGETS_FAILURE))
 	@ln -sf $(abspath $(VIEWS)/$(TOP).v) $(BUILD)/views_flow_spef/$(TOP).v
 	@ln -sf $(abspath $(BUILD)/6_final.spef) $(BUILD)/views_flow_spef/$(TOP).spef
 	@ln -sf $(abspath $(VIEWS)/$(TOP)_func_ss.sdc) $(BUILD)/views_flow_spef/$(TOP)_func_ss.sdc
-	@$(call expect_views_failure,flow_spef,the flow's SPEF,$(BUILD)/views_flow_spef,$(SIGNOFF_OUT)/$(TOP),$(FLOW_SPEF_FAILURE))
+	@$(call expect_views_failure,flow_spef,the flow's SPEF,$(BUILD)/views_flow_spef,$(SIGNOFF_RUN),$(FLOW_SPEF_FAILURE))
 	@mkdir -p $(BUILD)/views_shift_port
 	@ln -sf $(abspath $(VIEWS)/$(TOP).v) $(BUILD)/views_shift_port/$(TOP).v
 	@ln -sf $(abspath $(VIEWS)/$(TOP).spef) $(BUILD)/views_shift_port/$(TOP).spef
 	@CHECK_DESIGN=$(BUILD)/6_final.def CHECK_SPEF=$(VIEWS)/parasitics VIEW_MODE=shift VIEW_CORNER=ss VIEW_SHIFT_BUDGETS=port \
 		VIEW_SDC=$(BUILD)/views_shift_port/$(TOP)_shift_ss.sdc $(VIEW_SESSION) flow/views_sdc.tcl \
 		> $(BUILD)/views_shift_port/sdc.log 2>&1 || { tail -20 $(BUILD)/views_shift_port/sdc.log; exit 1; }
-	@$(call expect_views_failure,shift_port,shift budgets measured with the port held,$(BUILD)/views_shift_port,$(SIGNOFF_OUT)/$(TOP),$(SHIFT_PORT_FAILURE),shift)
+	@$(call expect_views_failure,shift_port,shift budgets measured with the port held,$(BUILD)/views_shift_port,$(SIGNOFF_RUN),$(SHIFT_PORT_FAILURE),shift)
 	@$(call expect_views_failure,partial_run,a partial sign-off run,$(BUILD)/views_bad,tests/cases/signoff_runs/partial,$(PARTIAL_RUN_FAILURE))
 	@$(call expect_views_failure,other_layout,a run of another layout,$(BUILD)/views_bad,tests/cases/signoff_runs/other_layout,$(OTHER_LAYOUT_FAILURE))
 	@python3 tests/cases/port_arcs_shifted/shift_arc.py $(VIEWS)/$(TOP)_ss.lib $(BUILD)/views_bad/$(TOP)_ss_shifted.lib 's_proj_tdata[5]' setup_rising 2.0

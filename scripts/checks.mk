@@ -21,7 +21,7 @@ openroad_check = mkdir -p $(dir $(3)); \
 	grep -v -e '^\[' -e '^  [A-Za-z0-9_]*$$' $(3); \
 	[ $$status -eq 0 ] || { [ $$status -ne 124 ] || echo "timed out: $(1)"; exit 1; }
 
-.PHONY: check-pins test-check-pins report-endpoints check-scan check-xprop check-assertions test-assertions check-mutant-equiv test-mutant-equiv check-vt check-clock report-leakage vt-leakage-report test-checks
+.PHONY: check-pins test-check-pins report-endpoints speed-table check-scan check-xprop check-assertions test-assertions check-mutant-equiv test-mutant-equiv check-vt check-clock report-leakage vt-leakage-report test-checks
 
 check-scan:
 	SIMULATE='$(SIMULATE)' scripts/scan_shift $(CHECK_DESIGN) $(CHECKS)/scan
@@ -57,7 +57,7 @@ test-check-pins:
 
 # worst setup at SS and hold at FF of each class of endpoint, in both modes, on
 # sign-off's extraction of the layout
-ENDPOINT_SPEF ?= $(SIGNOFF_OUT)/$(TOP)/parasitics
+ENDPOINT_SPEF ?= $(SIGNOFF_RUN)/parasitics
 report-endpoints:
 	@mkdir -p $(CHECKS)/endpoints
 	@jobs=; for mode in func shift; do for check in setup:ss hold:ff; do \
@@ -70,6 +70,23 @@ report-endpoints:
 		grep -v -e '^\[' -e '^  [A-Za-z0-9_]*$$' $$log; grep -q '^endpoint classes: PASS' $$log || status=1; \
 	done; exit $$status
 
+# failing endpoints by unit and class, paths from input ports apart, at SS for
+# setup and at FF for hold below 5 ps, each group's worst path in full beside
+# it. The layout's own SPEF serves between sign-off runs.
+SPEED_SPEF ?= $(ENDPOINT_SPEF)
+SPEED = $(CHECKS)/speed
+speed-table:
+	@mkdir -p $(SPEED)
+	@jobs=; for mode in func shift; do for check in setup:ss:0 hold:ff:5; do \
+		name=$${check%%:*}; rest=$${check#*:}; corner=$${rest%%:*}; limit=$${rest#*:}; \
+		CHECK_SPEF=$(SPEED_SPEF) CLASS_SDC=constraints/$$mode.sdc CLASS_CHECK=$$name CLASS_CORNER=$$corner CLASS_LIMIT=$$limit \
+			CLASS_PATHS=$(SPEED)/$$mode.$$name.paths CHECK_WORK=$(SPEED) CHECK_DESIGN=$(CHECK_DESIGN) \
+			$(OPENROAD_CHECK) scripts/speed_table.tcl > $(SPEED)/$$mode.$$name.log 2>&1 & jobs="$$jobs $$!"; \
+	done; done; status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	for log in $(SPEED)/func.setup.log $(SPEED)/func.hold.log $(SPEED)/shift.setup.log $(SPEED)/shift.hold.log; do \
+		sed -n '/^speed table: /,$$p' $$log; grep -q '^speed table: [0-9]* groups' $$log || { echo "speed table: FAIL, $$log did not finish"; status=1; }; \
+	done; exit $$status
+
 check-vt:
 	@$(call openroad_check,scripts/vt_mix.tcl,$(CHECK_DESIGN),$(CHECKS)/vt/vt_mix.log)
 
@@ -77,7 +94,7 @@ check-clock:
 	@$(call openroad_check,scripts/clock_tree.tcl,$(CHECK_DESIGN),$(CHECKS)/clock/clock_tree.log)
 
 # leakage at the workload activity of the full sign-off run of a layout
-LEAKAGE_RUN ?= build/signoff/bp_slice
+LEAKAGE_RUN ?= $(SIGNOFF_RUN)
 LEAKAGE_LAYOUT ?= build/bp_slice/6_final.def
 leakage_activity = CHECK_ACTIVITY_RUN=$(1) CHECK_ACTIVITY_LAYOUT=$(2)
 
@@ -87,10 +104,10 @@ report-leakage:
 # the databases before and after Vt recovery, read side by side, each with the
 # activity of a sign-off run and the layout that run judged
 VT_LEAKAGE_BEFORE ?= build/bp_slice/5_1_eco.def
-VT_LEAKAGE_BEFORE_RUN ?= build/signoff/bp_slice
+VT_LEAKAGE_BEFORE_RUN ?= $(SIGNOFF_RUN)
 VT_LEAKAGE_BEFORE_LAYOUT ?= build/bp_slice/6_final.def
 VT_LEAKAGE_AFTER ?= build/bp_slice/6_final.def
-VT_LEAKAGE_AFTER_RUN ?= build/signoff/bp_slice
+VT_LEAKAGE_AFTER_RUN ?= $(SIGNOFF_RUN)
 VT_LEAKAGE_REPORT ?= build/bp_slice/views/bp_slice_vt_leakage.rst
 
 vt-leakage-report:

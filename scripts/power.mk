@@ -10,7 +10,7 @@ WALK_WINDOWS = signoff/walk_windows.tsv
 POWER_BAD = tests/cases/power_bad
 
 # the full sign-off run of the layout, whose power check covers the whole workload run
-POWER_WHOLE_RUN ?= build/signoff/bp_slice
+POWER_WHOLE_RUN ?= $(SIGNOFF_RUN)
 POWER_WHOLE_NAME ?= $(notdir $(POWER_WHOLE_RUN))
 
 .PHONY: walk-probe walk-windows check-walk-windows power-walk power-twotiles power-whole sram-selects \

@@ -20,8 +20,8 @@ step() {
 
 # The release, then its views and own checks. Extra arguments, such as
 # --record, go to the command.
-signoff run signoff/bp_slice.toml --out build/signoff/bp_slice "$@" | tee build/signoff/bp_slice.log
-verdict=$(tail -1 build/signoff/bp_slice.log)
+signoff run signoff/bp_slice-1g2.toml --out build/signoff/bp_slice-1g2 "$@" | tee build/signoff/bp_slice-1g2.log
+verdict=$(tail -1 build/signoff/bp_slice-1g2.log)
 
 # power over the walks of the workload and of twotiles, and at the dense
 # activity, beside the views and checks

@@ -9,7 +9,6 @@ sys.path.insert(0, str(ROOT / "model"))
 import cycles  # noqa: E402
 
 RUNS = ("workload", "twotiles")
-PERIOD_NS = 1.0
 LAST_COLUMN = cycles.LAST_COLUMN
 PROBE_LINE = re.compile(r"^PROBE (\w+) (\d+(?:\.\d+)?)(?: cycle (\d+))?(?: column (\d+))?$")
 
@@ -88,7 +87,7 @@ def read_probe(path):
             figures[name + "_cycle"] = int(cycle)
         if column is not None:
             figures[name + "_column"] = int(column)
-    needed = ("first_beat_ns", "first_walk_ns", "last_write_ns", "window_edges", "columns", "stall_edges")
+    needed = ("period_ns", "first_beat_ns", "first_walk_ns", "last_write_ns", "window_edges", "columns", "stall_edges")
     missing = [name for name in needed if name not in figures]
     if missing or "done" not in figures:
         raise SystemExit(f"walk windows: FAIL, {path} lacks {', '.join(missing) or 'PROBE DONE'}")
@@ -100,8 +99,9 @@ def read_probe(path):
 
 def compare(run, model, probe):
     anchor = probe["first_beat_ns"]
-    walk_ns = anchor + model["walk_offset"] * PERIOD_NS
-    write_ns = anchor + model["write_offset"] * PERIOD_NS
+    period = probe["period_ns"]
+    walk_ns = anchor + model["walk_offset"] * period
+    write_ns = anchor + model["write_offset"] * period
     edges = model["write_offset"] - model["walk_offset"] + 1
     rows = [
         ("first column walked (ns)", walk_ns, probe["first_walk_ns"]),
@@ -127,10 +127,12 @@ def window_row(run, model, probe):
     # The window opens a quarter period after the edge before the first walked
     # column and closes a quarter period after the last write, so it spans
     # whole cycles and no end falls on a clk edge or a testbench input change.
-    from_ns = walk_ns - 0.75 * PERIOD_NS
-    to_ns = write_ns + 0.25 * PERIOD_NS
+    period = probe["period_ns"]
+    from_ns = walk_ns - 0.75 * period
+    to_ns = write_ns + 0.25 * period
     return {
         "run": run,
+        "period_ns": probe["period_ns"],
         "first_beat_ns": probe["first_beat_ns"],
         "first_walk_ns": walk_ns,
         "last_write_ns": write_ns,
@@ -144,13 +146,13 @@ def window_row(run, model, probe):
     }
 
 
-COLUMNS = ("run", "first_beat_ns", "first_walk_ns", "last_write_ns", "from_ns", "to_ns", "cycles",
+COLUMNS = ("run", "period_ns", "first_beat_ns", "first_walk_ns", "last_write_ns", "from_ns", "to_ns", "cycles",
            "columns", "updates", "run_updates", "run_cycles")
 
 
 def text(value):
     if isinstance(value, float):
-        return f"{value:.2f}"
+        return f"{value:.3f}"
     return str(value)
 
 
@@ -166,12 +168,12 @@ def write_table(path, rows, probe_folder):
 def write_configuration(path, row, table):
     text = (f"# written by scripts/walk_windows.py from {table}: power over the walk of the {row['run']} run,\n"
             f"# {row['cycles']} cycles from the first column walked to the last column written\n"
-            f'include = "signoff/bp_slice.toml"\n'
+            f'include = "signoff/bp_slice-1g2.toml"\n'
             f"\n"
             f"[power]\n"
             f'workload = "test={row["run"]}"\n'
-            f"from_ns = {row['from_ns']:.2f}\n"
-            f"to_ns = {row['to_ns']:.2f}\n")
+            f"from_ns = {row['from_ns']:.3f}\n"
+            f"to_ns = {row['to_ns']:.3f}\n")
     path.write_text(text)
 
 
@@ -194,7 +196,7 @@ def main():
     write_configuration(folder / "bp_slice-walk.toml", rows[0], table)
     write_configuration(folder / "bp_slice-twotiles.toml", rows[1], table)
     for row in rows:
-        print(f"walk windows: PASS, {row['run']}: {row['from_ns']:.2f} to {row['to_ns']:.2f} ns, "
+        print(f"walk windows: PASS, {row['run']}: {row['from_ns']:.3f} to {row['to_ns']:.3f} ns, "
               f"{row['cycles']} cycles, {row['updates']} updates, model and simulation agree exactly")
 
 

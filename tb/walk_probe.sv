@@ -47,6 +47,8 @@ module walk_probe;
   longint walk_cycle;
   longint write_cycle;
   int write_column;
+  realtime last_edge_ns;
+  realtime period_ns = 0.0;
 
   // the values before each edge are the ones that the edge samples
   always @(posedge bench.clk) begin
@@ -68,6 +70,8 @@ module walk_probe;
       at_start = running;
     end
 
+    if (running.edges > 0) period_ns = $realtime - last_edge_ns;
+    last_edge_ns = $realtime;
     running.edges++;
     running.columns += walked;
     running.stalls += bench.dut.advance !== 1'b1;
@@ -90,6 +94,7 @@ module walk_probe;
       $display("PROBE FAIL: no %s seen", !beat_seen ? "projection beat" : !walk_seen ? "walked column" : "accumulator write");
     end
     else begin
+      $display("PROBE period_ns %0.3f", period_ns);
       $display("PROBE first_beat_ns %0.3f cycle %0d", beat_ns, beat_cycle);
       $display("PROBE first_walk_ns %0.3f cycle %0d", walk_ns, walk_cycle);
       $display("PROBE last_write_ns %0.3f cycle %0d column %0d", write_ns, write_cycle, write_column);

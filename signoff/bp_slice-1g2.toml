@@ -1,4 +1,4 @@
-include = "signoff/bp_slice.limits.toml"
+include = "signoff/bp_slice-1g2.limits.toml"
 design = "design.json"
 patience = 3
 
