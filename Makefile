@@ -9,6 +9,7 @@ include flow/eco.mk
 include tools/equiv.mk
 -include scripts/checks.mk
 include scripts/accum_proof.mk
+include scripts/lockstep.mk
 include scripts/spares.mk
 include scripts/power.mk
 
