@@ -1,14 +1,15 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, in
-three independent passes: ordinary operation; limits, errors and mode changes;
-and the budgets. A second review of the plan, by reading alone, added six
-cases (S1 to S6). The release 1.2 change was reviewed in one pass that looked
-for all three kinds of failure (R13 to R15), and so was the power recovery of
-release 1.3 (R16 to R22). Each finding below has its failing case, its severity, the
-fix taken into the plan and the specification, and the bench run or layout run
-that covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed against the requirements before any design work, in three
+independent passes: ordinary operation; limits, errors and mode changes; and the
+budgets. A second review of the plan, by reading alone, added six cases (S1 to
+S6). The release 1.2 change was reviewed in one pass that looked for all three
+kinds of failure (R13 to R15), and so were the power recovery of release 1.3
+(R16 to R22) and the 1.2 GHz grade of release 1.4 (R23 to R30). Each finding
+below has its failing case, its severity, the fix taken into the plan and the
+specification, and the bench run or layout run that covers it. Bench runs are
+named by their ``+test`` argument.
 
 ======  ==========================================  ========  ==========================================  ================================
 No.     Failing case                                Severity  Fix                                         Covered by
@@ -104,4 +105,37 @@ R21     The static drop follows the workload's      minor     Power and drop at 
                                                               integration notes                           that made each
 R22     Insertion delay at 349 ps leaves no         minor     The tree keeps seven cells on its           the clock tree check on the
         room for another tree level                           branches and the plan's 350 and 40 ps       release (``check-clock``)
+R23     The grade cannot be signed off through the  serious   The grade has its own configuration,        sign-off's lock group and every
+        1.0 GHz configuration, which must include             bp_slice-1g2, which includes its own        run of ``bp_slice-1g2``, with
+        the locked limits of its own name;                    limits; the walk, twotiles and dense        its rows in ``signoff.csv``
+        including both files sets the macro power             configurations include it, and the main
+        twice and binds the 1.0 ns clock first                line signs off the grade
+R24     The testbench assumes two clk cycles to     serious   The testbench is mended for any clock       the twelve runs at 1.0 ns and
+        one hclk cycle: at 832 ps the saturation              ratio, every check kept and none skipped;   832 ps; sign-off's bench, gate
+        race's clearing write lands about 200 ns              the clock is 832 ps in the constraints,     simulation and mutants at 832 ps
+        after the sum, and a check of the ``ahb``             the design description and the bench
+        run is skipped
+R25     Port paths end at clock gates and SRAM      serious   Port paths grouped by endpoint class        setup at SS with the port
+        pins, not edge registers:                             against their own clock pins; their ranks   budgets, and the endpoint-class
+        ``s_proj_tvalid`` reaches the loader's                load through a data-input enable or a late  tables of each layout (``speed-
+        gate enables and ``m_vox_tready`` the                 cloned gate, every other term precomputed;  table``)
+        drain's gates and the banks' select and               ``bank_priority``'s route to the stall
+        address                                               copies stated
+R26     Only ``pause`` is checked cycle by cycle,   serious   The workload goal is exactly 19,243         ``lockstep`` and its failing
+        and no locked run stalls on a conflict, so            cycles; release 1.3's RTL runs beside the   copy ``test-lockstep`` in CI
+        a stall one cycle longer after each                   new RTL and every output port is compared
+        conflict passes                                       in every cycle
+R27     Joining the sixteen ``s_proj_tready``       minor     The premise is dropped; the drop-in rule    the integration notes'
+        outputs lets a ready slice take a repeated            rests on the processor's scheduling,        projection stream section,
+        beat twice                                            firmware and verification                   unchanged
+R28     A clock gate cloned lower in the tree adds  minor     Each move budgeted against 5 ps of enable   hold at FF of the gate-enable
+        enables to the stall's load and takes its             hold; clones counted in the stall's load    class in both modes, in the run
+        clock delay off the enable's hold at FF                                                           record
+R29     The reason given for shrinking the          minor     Each bound derived from the RTL's           sign-off's crossings and
+        crossing bounds was wrong: the held fields            synchronizer and load sequence at 832 ps;   constraints checks
+        load at the third clk edge after the first            the longest stays 1.0 ns
+        synchronizer stage samples
+R30     The walk windows assume a 1.0 ns period     minor     The windows come from the probe run's own   ``check-walk-windows`` in CI
+        and run into the drain at 832 ps                      period                                      against the cycle model and the
+                                                                                                          RTL probe at 832 ps
 ======  ==========================================  ========  ==========================================  ================================

@@ -10,8 +10,9 @@ slices, which share one projection stream and reconstruct sixteen tiles side by
 side.
 
 The block ``bp_slice`` is hardened on ASAP7 as one flat macro of about 50,000
-standard cells and ten SRAM macros. It closes at 1.0 GHz at the SS corner
-(0.63 V, 100 C) with hold checked at FF. This page is the reference for the
+standard cells and ten SRAM macros. It closes at 1.2 GHz at the SS corner
+(0.63 V, 100 C) with hold checked at FF, cycle for cycle with the 1.0 GHz
+grade of release 1.3. This page is the reference for the
 function, the number formats and the implementation. Ports and registers are in
 the interface specification, and the results of the plan review are in the
 review table.
@@ -387,9 +388,15 @@ Clocks and resets
 =========  ========  ===============================================
 Clock      Period    Logic
 =========  ========  ===============================================
-clk        1.000 ns  everything but the AHB-Lite bridge
+clk        0.832 ns  everything but the AHB-Lite bridge
 hclk       2.000 ns  the AHB-Lite bridge, ``irq``
 =========  ========  ===============================================
+
+The 1.2 GHz grade runs ``clk`` at 832 ps. Its limit is 833 ps, but half of
+833 ps is not a whole picosecond at the simulator's resolution, so the
+constraints, the design description and the testbench use 832 ps, and the
+testbench and the power runs see the real ratio of 2.4 ``clk`` cycles to one
+``hclk`` cycle. Release 1.3, the 1.0 GHz grade, runs ``clk`` at 1.000 ns.
 
 The two clocks are asynchronous. Both resets are active low, asserted
 asynchronously and released synchronously through one reset synchronizer per
@@ -400,6 +407,28 @@ synchronizers are the only ones with an asynchronous control, and the only
 ones that are not scan flops. Every other flip-flop has a synchronous reset or
 none, because no ASAP7 scan flop has an asynchronous reset. In ``test_mode`` the
 reset synchronizers are bypassed.
+
+Each wire between the domains is bounded by a maximum delay, which follows from
+the order in which the RTL loads and takes it:
+
+- The request and its held fields (address, direction, write data) leave the
+  bridge at one ``hclk`` edge. The compute side takes the fields at the third
+  ``clk`` edge after the first stage of the request's synchronizer samples it:
+  the second stage passes it on at the next edge, and the access registers load
+  at the edge after that. The fields therefore have two ``clk`` periods, 1.664
+  ns, after the request is first sampled.
+- The acknowledge rises at the ``clk`` edge that loads the held answer (read
+  data and error flag). The bridge takes the answer at the third ``hclk`` edge
+  after its synchronizer first samples the acknowledge, at least 4.0 ns later.
+- The interrupt request and the compute-reset flag are single bits through
+  two-stage synchronizers, and no other wire is taken with them.
+- The compute reset asserts through the clear of its synchronizer and reaches
+  every synchronous reset and clock-gate enable of the domain. It is held for
+  two ``clk`` edges at least, and its release is synchronous.
+
+A bound of 1.0 ns on every crossing and reset wire leaves 0.66 ns of the
+tightest of these, the held request fields, and bounds the latency of every
+single-bit crossing. The bounds are the same at both grades.
 
 Floorplan
 ---------
