@@ -73,6 +73,10 @@ module bp_slice_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  realtime clk_rise = 0.0;
+
+  always @(posedge clk) clk_rise = $realtime;
+
   // device under test
   logic s_proj_tvalid;
   logic s_proj_tready;
@@ -258,6 +262,36 @@ module bp_slice_tb;
   task automatic wait_hclk(input int count);
     repeat (count) @(negedge hclk);
   endtask
+
+  // An access that starts at a falling hclk edge raises the bridge's request
+  // at the second rising edge after it. The flags clear at the third clk edge
+  // after the first synchronizer stage samples the request, and a saturating
+  // sum sets SATURATED two clk edges after the edge that registers it.
+  localparam real REQUEST_DELAY = 1.5 * HCLK_PERIOD;
+  localparam int CLEAR_EDGES = 3;
+  localparam int SET_EDGES = 2;
+
+  // Waits for the falling clk edge whose beat is taken the given number of
+  // cycles before the edge that first samples a request raised at
+  // request_time. The sweeps place their beats this way, so that each offset
+  // moves a beat by exactly one cycle at any clock ratio.
+  task automatic wait_before_sample(input realtime request_time, input int edges);
+    realtime start;
+    start = request_time - (edges + 0.5) * clk_period;
+    if (start < $realtime)
+      fail($sformatf("a beat placed %0d clk cycles before a request sample falls %0.3f ns in the past",
+                     edges, $realtime - start));
+    else
+      #(start - $realtime);
+    @(negedge clk);
+  endtask
+
+  // parity of the clk edge that first samples a request raised at request_time
+  function automatic bit sample_parity(input realtime request_time);
+    longint edges;
+    edges = longint'(cycle) + longint'($floor((request_time - clk_rise) / clk_period)) + 1;
+    return edges[0];
+  endfunction
 
   task automatic fail(input string message);
     errors++;
@@ -649,6 +683,7 @@ module bp_slice_tb;
   // malformed packet end swept across the clearing write
   task automatic check_clear_race();
     localparam int OFFSETS = 40;
+    localparam int FIRST_END = 10;
     logic [31:0] status;
     bit final_flag [0:OFFSETS-1];
     bit dipped [0:OFFSETS-1];
@@ -657,8 +692,12 @@ module bp_slice_tb;
     int low_edges;
     int first_set;
     int last_clear;
-    real ratio;
+    int write_delay;
+    realtime request_time;
 
+    // The first packet end is taken FIRST_END clk cycles before the edge that
+    // samples the clearing write's request.
+    write_delay = int'($ceil(((FIRST_END + 0.5) * clk_period - REQUEST_DELAY) / HCLK_PERIOD));
     ahb.write_expect(IRQ_ENABLE, PACKET_ERROR, OKAY);
     for (int offset = 0; offset < OFFSETS; offset++) begin
       ahb.read(STATUS, status);
@@ -670,14 +709,14 @@ module bp_slice_tb;
 
       @(negedge hclk);
       low_edges = ahb.irq_low_edges;
+      request_time = $realtime + write_delay * HCLK_PERIOD + REQUEST_DELAY;
       fork
         begin
-          wait_hclk(4);
+          wait_hclk(write_delay);
           ahb.transfer(1'b1, STATUS, 3'd2, PACKET_ERROR, 1'b1, response, read_data);
         end
         begin
-          @(negedge clk);
-          wait_clk(offset);
+          wait_before_sample(request_time, FIRST_END - offset);
           source.send_beat(128'h0, 1'b1, 1'b1);
         end
       join
@@ -701,12 +740,12 @@ module bp_slice_tb;
       fail($sformatf("clear against set: flag not cleared early and set late (first set %0d, last clear %0d)",
                      first_set, last_clear));
 
-    // With a fixed clock phase the first packet end that leaves the flag set lands in the cycle of the
-    // clear, where the set wins, so irq must not fall there.
-    ratio = HCLK_PERIOD / clk_period;
-    if (first_set >= 0 && ratio == real'($rtoi(ratio)) && dipped[first_set])
+    // The first packet end that leaves the flag set lands in the cycle of the clear, where the set
+    // wins, so irq must not fall there.
+    if (first_set >= 0 && dipped[first_set])
       fail($sformatf("offset %0d: irq fell although the flag was set in the cycle of its clear", first_set));
-    $display("clear against set: flag stays set from offset %0d on", first_set);
+    $display("clear against set: flag stays set from offset %0d on, irq %s there", first_set,
+             (first_set >= 0 && dipped[first_set]) ? "fell" : "stayed high");
   endtask
 
   // geometry write while busy
@@ -803,6 +842,15 @@ module bp_slice_tb;
   endtask
 
   // compute reset inside an access
+  // At a clock ratio that is not whole, a time counted from an hclk edge can
+  // fall on a rising clk edge, where a change of rst_n would race the edge. The
+  // change then moves a tenth of a clk period later.
+  task automatic step_off_clk_edge();
+    realtime since;
+    since = $realtime - clk_rise;
+    if (since < 0.001 || clk_period - since < 0.001) #(0.1 * clk_period);
+  endtask
+
   task automatic compute_reset_in_access(input bit write, input real start, input real length);
     int response;
     logic [31:0] read_data;
@@ -815,10 +863,12 @@ module bp_slice_tb;
       ahb.transfer(write, IRQ_ENABLE, 3'd2, 32'h3, 1'b1, response, read_data);
       begin
         #(start);
+        step_off_clk_edge();
         rst_n = 1'b0;
         asserted_at = $realtime;
         if (length < HCLK_PERIOD) begin
           #(length);
+          step_off_clk_edge();
           rst_n = 1'b1;
         end
       end
@@ -1022,10 +1072,8 @@ module bp_slice_tb;
   localparam int COMPUTE_RESET = 6;
   localparam int WATCH = 7;
 
-  // A write of STATUS clears its flags about this many clk cycles after its
-  // address phase starts, which centers the race sweep on the clear.
-  localparam int CLEAR_LATENCY = 7;
   localparam int RACE_OFFSETS = 12;
+  localparam int PARITY_SEARCH = 16;
   localparam logic [2:0] ENABLE_CYCLE [0:3] = '{3'h4, 3'h0, 3'h3, 3'h7};
 
   int marker = 0;
@@ -1079,22 +1127,32 @@ module bp_slice_tb;
 
   // The race view saturates an early column, which sets the flag before the
   // write, and the column whose sum lands lead cycles after the view's first
-  // beat. The view starts one clk cycle later at each offset, but the walk
-  // starts a column only on an even count, so the sum moves two cycles at
-  // every second offset. The stretch of one hclk cycle between the two halves
-  // moves the clear by one clk cycle, so that together they put the sum on
-  // every cycle around the clear.
+  // beat. The first beat is taken one clk cycle later at each offset against
+  // the edge that samples the write's request, but the walk starts a column
+  // only on an even count, so the sum moves two cycles at every second offset.
+  // Every write of a half is sampled on an edge of one parity, and the second
+  // half on the other, so that together they put the sum on every cycle
+  // around the clear. The write takes a later hclk edge where the parity needs
+  // it. At a whole even ratio all hclk edges give one parity, and the stretch
+  // of one hclk cycle by a clk period between the halves changes it.
   task automatic saturation_race(input int lead);
     logic [31:0] status;
     logic [31:0] read_data;
     int response;
+    int first_beat;
+    int earliest;
     int write_delay;
+    bit first_parity;
+    realtime request_time;
     bit final_flag [0:RACE_OFFSETS-1];
     int first_set;
     int last_clear;
 
     set_irq_enable(SATURATED[2:0]);
-    write_delay = (lead + 2 + RACE_OFFSETS / 2 - CLEAR_LATENCY) / 2;
+
+    // cycles from the first beat at offset 0 to the request sample
+    first_beat = lead + SET_EDGES - CLEAR_EDGES + RACE_OFFSETS / 2 - 1;
+    earliest = int'($ceil(((first_beat + 0.5) * clk_period - REQUEST_DELAY) / HCLK_PERIOD));
     for (int half = 0; half < 2; half++) begin
       if (half == 1) begin
         @(posedge hclk);
@@ -1104,6 +1162,17 @@ module bp_slice_tb;
       for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
         wait_idle(status);
         @(negedge hclk);
+        write_delay = earliest;
+        request_time = $realtime + write_delay * HCLK_PERIOD + REQUEST_DELAY;
+        if (half == 0 && offset == 0) first_parity = sample_parity(request_time);
+        while (sample_parity(request_time) != (first_parity ^ half[0])
+               && write_delay < earliest + PARITY_SEARCH) begin
+          write_delay++;
+          request_time += HCLK_PERIOD;
+        end
+        if (sample_parity(request_time) != (first_parity ^ half[0]))
+          fail($sformatf("race %0d.%0d: no hclk edge in %0d has its request sampled on the wanted clk parity",
+                         half, offset, PARITY_SEARCH));
         fork
           begin
             wait_hclk(write_delay);
@@ -1111,7 +1180,7 @@ module bp_slice_tb;
             ahb.transfer(1'b1, STATUS, 3'd2, SATURATED, 1'b1, response, read_data);
           end
           begin
-            wait_clk(offset);
+            wait_before_sample(request_time, first_beat - offset);
             source.play_packet();
           end
         join
