@@ -55,6 +55,7 @@ xbar-unit:
 	fi
 
 # the workload run on the dense case, which must pass with no stall and no held beat
+CLK_PERIOD_NS = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 DENSE_RUN = build/dense_run
 DENSE_CASES ?= tests/cases/dense
 DENSE_RUN_FILES = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -68,7 +69,7 @@ dense-run:
 	@for file in $(DENSE_RUN_FILES); do \
 		[ -f $$file ] || { echo "dense-run: missing $$file" >&2; exit 1; }; echo $$file; \
 	done > $(DENSE_RUN)/files.f
-	@list=$(DENSE_RUN)/files.f; top=dense_probe_tb; plusargs="+test=workload +cases=$(DENSE_CASES)"; \
+	@list=$(DENSE_RUN)/files.f; top=dense_probe_tb; plusargs="+test=workload +cases=$(DENSE_CASES) +period_ns=$(CLK_PERIOD_NS)"; \
 	timeout 300 $(SIMULATE) > $(DENSE_RUN)/dense.log 2>&1; status=$$?; \
 	grep -e '^FIGURE' -e '^BENCH' -e '^walk' -e '^stall' $(DENSE_RUN)/dense.log; \
 	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(DENSE_RUN)/dense.log \

@@ -33,9 +33,13 @@ power_tables = $(PINNED) python3 scripts/power_split.py $(1) --window $(2) --win
 		--out $(POWER)/$(3)_split.rst && \
 	$(PINNED) python3 scripts/register_ranks.py $(1) --window $(2) --windows $(WALK_WINDOWS) --out $(POWER)/$(3)_ranks.rst
 
-# one sign-off power run over a walk and its tables, for each run of the windows
+# one sign-off power run over a walk and its tables, for each run of the windows.
+# The workload's walk carries the energy goal, which is judged with the other
+# goals of the grade, so that run adds the groups that measure them.
+POWER_CHECKS_walk = bench,placement,power,goals
+POWER_CHECKS_twotiles = power
 power-walk power-twotiles: power-%: walk-windows
-	$(PINNED) signoff run signoff/bp_slice-$*.toml --only power --out $(POWER_SIGNOFF)/power-$*
+	$(PINNED) signoff run signoff/bp_slice-$*.toml --only $(POWER_CHECKS_$*) --out $(POWER_SIGNOFF)/power-$*
 	@$(call power_tables,$(POWER_SIGNOFF)/power-$*,walk,$*)
 
 # the tables of the whole workload run, from a full sign-off run
@@ -69,7 +73,7 @@ test-power-split:
 
 test-register-ranks:
 	@$(call expect_power_failure,register_ranks,python3 scripts/register_ranks.py $(POWER_BAD)/whole_run --window walk \
-		--windows $(WALK_WINDOWS) --out $(POWER_TEST)/whole_run.rst,^register ranks: FAIL$(comma) the power run spans 23143.37 ns$(comma) the walk of workload 17697.00 ns)
+		--windows $(WALK_WINDOWS) --out $(POWER_TEST)/whole_run.rst,^register ranks: FAIL$(comma) the power run spans 23143.37 ns$(comma) the walk of workload 14723.90 ns)
 
 test-sram-selects: walk-probe
 	@$(call expect_power_failure,sram_selects,python3 scripts/sram_selects.py --probe $(POWER_PROBE) --runs workload \

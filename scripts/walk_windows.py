@@ -9,6 +9,10 @@ sys.path.insert(0, str(ROOT / "model"))
 import cycles  # noqa: E402
 
 RUNS = ("workload", "twotiles")
+
+# the standard cells' energy per update over the workload's walk may rise 10%
+# above release 1.3's 5.592 pJ at the 1.2 GHz grade
+WALK_ENERGY_BOUND_PJ = 6.15
 LAST_COLUMN = cycles.LAST_COLUMN
 PROBE_LINE = re.compile(r"^PROBE (\w+) (\d+(?:\.\d+)?)(?: cycle (\d+))?(?: column (\d+))?$")
 
@@ -165,7 +169,7 @@ def write_table(path, rows, probe_folder):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_configuration(path, row, table):
+def write_configuration(path, row, table, energy_bound=None):
     text = (f"# written by scripts/walk_windows.py from {table}: power over the walk of the {row['run']} run,\n"
             f"# {row['cycles']} cycles from the first column walked to the last column written\n"
             f'include = "signoff/bp_slice-1g2.toml"\n'
@@ -174,6 +178,14 @@ def write_configuration(path, row, table):
             f'workload = "test={row["run"]}"\n'
             f"from_ns = {row['from_ns']:.3f}\n"
             f"to_ns = {row['to_ns']:.3f}\n")
+    if energy_bound is not None:
+        # the standard cells' energy per voxel update over the window: power in mW
+        # times the window in ns gives pJ
+        text += (f"\n"
+                 f"[[goal]]\n"
+                 f'figure = "cell_energy_per_update_pj"\n'
+                 f'value = "(power_mw - macro_power_mw) * workload_ns / {row["updates"]}"\n'
+                 f"max = {energy_bound}\n")
     path.write_text(text)
 
 
@@ -193,7 +205,7 @@ def main():
     table = Path(arguments.table)
     write_table(table, rows, probe_folder)
     folder = Path(arguments.configurations)
-    write_configuration(folder / "bp_slice-walk.toml", rows[0], table)
+    write_configuration(folder / "bp_slice-walk.toml", rows[0], table, WALK_ENERGY_BOUND_PJ)
     write_configuration(folder / "bp_slice-twotiles.toml", rows[1], table)
     for row in rows:
         print(f"walk windows: PASS, {row['run']}: {row['from_ns']:.3f} to {row['to_ns']:.3f} ns, "

@@ -1,8 +1,9 @@
-include = "signoff/bp_slice.toml"
+include = "signoff/bp_slice-1g2.toml"
 
 # The dense case, in which every voxel of every view is kept and the walk never
-# stalls. The window lies inside its walk, which runs from 2406.5 to 18788.5 ns.
+# stalls. The window lies inside its walk, which runs from 2284.3 to 15914.1 ns
+# at 832 ps.
 [power]
 workload = "+test=workload +cases=tests/cases/dense"
-from_ns = 2450
-to_ns = 18750
+from_ns = 2330
+to_ns = 15870

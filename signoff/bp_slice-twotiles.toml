@@ -1,8 +1,8 @@
 # written by scripts/walk_windows.py from signoff/walk_windows.tsv: power over the walk of the twotiles run,
 # 11127 cycles from the first column walked to the last column written
-include = "signoff/bp_slice.toml"
+include = "signoff/bp_slice-1g2.toml"
 
 [power]
 workload = "test=twotiles"
-from_ns = 1929.75
-to_ns = 13056.75
+from_ns = 1887.600
+to_ns = 11145.264

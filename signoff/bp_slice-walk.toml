@@ -1,8 +1,13 @@
 # written by scripts/walk_windows.py from signoff/walk_windows.tsv: power over the walk of the workload run,
 # 17697 cycles from the first column walked to the last column written
-include = "signoff/bp_slice.toml"
+include = "signoff/bp_slice-1g2.toml"
 
 [power]
 workload = "test=workload"
-from_ns = 2185.75
-to_ns = 19882.75
+from_ns = 2100.592
+to_ns = 16824.496
+
+[[goal]]
+figure = "cell_energy_per_update_pj"
+value = "(power_mw - macro_power_mw) * workload_ns / 65536"
+max = 6.15
