@@ -79,7 +79,10 @@ proc path_cause {end} {
     }
     set start [get_property $end startpoint]
     set launch [expr {[get_property $start is_port] ? 0.0 : [get_property [lindex $points 0] arrival]}]
-    list $levels $cell_delay $wire_delay $fanout $launch [get_property $end endpoint_clock_pin] [get_full_name $start]
+    # an output port has no capture clock pin
+    set capture_pin ""
+    if {![get_property [get_property $end endpoint] is_port]} { set capture_pin [get_property $end endpoint_clock_pin] }
+    list $levels $cell_delay $wire_delay $fanout $launch $capture_pin [get_full_name $start]
 }
 
 # one row a group: count, worst, total and the worst path end
