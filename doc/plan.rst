@@ -440,6 +440,8 @@ at the area of its scan twin, took 7,683 um2 and the ten macros 11,204 um2, so
 the core is 18,887 / 0.52 + 625 = 36,946 um2. Its width, sqrt(36,946 x 1.4),
 snapped to the 0.054 um site, is 227.448 um, and its height, snapped to the
 0.270 um row, is 162.540 um (36,969 um2). The outline is fixed at these values.
+The 1.2 GHz grade's synthesis, with its own margins, builds faster and larger
+cells, which fill the outline to about 54% before placement.
 
 The 25 by 25 um keep-out at the north-east corner has no rows, a placement
 blockage, and obstructions on M1 to M7. Only the M8 and M9 straps cross it.
