@@ -46,6 +46,13 @@ set_keep_hierarchy -all -across
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Synthesis keeps no margin of its own, and its estimate takes the clocks as
+# ideal. The layout loses the tree's skew and its derate between launch and
+# capture, about 50 ps at SS, and a late derate 5% over the layout's met more
+# clocks in the tool's own trials, so both are added here and nowhere else.
+set_clock_uncertainty -setup 80 [get_clocks clk]
+set_timing_derate -late -cell_delay 1.10
+
 # clock gates are instantiated in the RTL. An always-enabled one is kept too.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 puts "clock gates kept: [llength $clock_gates]"
