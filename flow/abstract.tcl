@@ -16,8 +16,7 @@ if {![info exists block]} {
 # The writer obstructs every occupied layer over the whole outline. Its
 # obstructions are cut back to leave the keep-out open on every layer below M8,
 # signal and implant layers alike, so that the chip can place and route its
-# monitor there. The cut reaches past the outline on the north and east,
-# because the writer's obstructions overhang the die by a rail's half width.
+# monitor there.
 set lef $::env(VIEW_LEF)
 write_abstract_lef -bloat_occupied_layers $lef
 
@@ -26,6 +25,21 @@ set die [$block getDieArea]
 lassign $keepout_size keepout_width keepout_height
 set keepout_x [expr {[$die xMax] - round($keepout_width * $dbu)}]
 set keepout_y [expr {[$die yMax] - round($keepout_height * $dbu)}]
+
+# The writer takes the bounding box of every shape, which reaches past the die
+# where the rails on its south and north edges and the strap ends and via
+# stacks landing on them overhang it. Obstructions are clipped to the die,
+# because no shape of a macro may lie outside its size.
+proc clip {rect} {
+    global die
+    lassign $rect x0 y0 x1 y1
+    set x0 [expr {max($x0, [$die xMin])}]
+    set y0 [expr {max($y0, [$die yMin])}]
+    set x1 [expr {min($x1, [$die xMax])}]
+    set y1 [expr {min($y1, [$die yMax])}]
+    if {$x0 >= $x1 || $y0 >= $y1} { return {} }
+    list $x0 $y0 $x1 $y1
+}
 
 proc microns {values} {
     global dbu
@@ -48,7 +62,8 @@ foreach line [split $text "\n"] {
         set line [string trim $line]
         if {[regexp {^LAYER (\S+) ;$} $line -> layer]} continue
         if {[regexp {^RECT +(\S+) +(\S+) +(\S+) +(\S+) +;$} $line -> x0 y0 x1 y1]} {
-            dict lappend obstructions $layer [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+            set rect [clip [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]]
+            if {[llength $rect]} { dict lappend obstructions $layer $rect }
             continue
         }
         if {$line ne "END"} { error "abstract: unexpected line '$line' in the writer's obstructions" }
@@ -85,7 +100,8 @@ foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
-            lappend m8 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set rect [clip [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            if {[llength $rect]} { lappend m8 $rect }
         }
     }
 }

@@ -236,6 +236,39 @@ foreach net {VDD VSS} {
     }
 }
 
+# The M9 straps run out to the outer edge of the rails on the south and north
+# die edges, 9 nm past the die, and their pins with them. Both are cut back to
+# the die, so that the supply pins lie inside the outline.
+set die [$block getDieArea]
+proc inside_die {box} {
+    global die
+    list [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+        [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]
+}
+set m9 [[$db getTech] findLayer M9]
+foreach net {VDD VSS} {
+    set supply [$block findNet $net]
+    foreach swire [$supply getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+            lassign [inside_die $box] x0 y0 x1 y1
+            if {$x0 == [$box xMin] && $y0 == [$box yMin] && $x1 == [$box xMax] && $y1 == [$box yMax]} continue
+            odb::dbSBox_create $swire $m9 $x0 $y0 $x1 $y1 [$box getWireShapeType] [$box getDirection]
+            odb::dbSBox_destroy $box
+        }
+    }
+    foreach bterm [$supply getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lassign [inside_die $box] x0 y0 x1 y1
+                if {$x0 == [$box xMin] && $y0 == [$box yMin] && $x1 == [$box xMax] && $y1 == [$box yMax]} continue
+                odb::dbBox_create $bpin $m9 $x0 $y0 $x1 $y1
+                odb::dbBox_destroy $box
+            }
+        }
+    }
+}
+
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 

@@ -293,8 +293,9 @@ test-check-views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func_ss
 
 # The abstract check must pass on the abstract written from a small good
 # layout, and fail on the abstract that obstructs the whole outline, on one that
-# leaves an M8 strap across the keep-out unobstructed, and on the abstract of a
-# layout with a signal wire inside the keep-out.
+# leaves an M8 strap across the keep-out unobstructed, on the abstract of a
+# layout with a signal wire inside the keep-out, and on two abstracts with a
+# shape past the outline, an obstruction and a supply pin.
 ABSTRACT_CASE = tests/cases/abstract_bad
 ABSTRACT_TEST = $(BUILD)/abstract_test
 # $(call expect_abstract,case,description,layout,abstract,exit status,expected line)
@@ -313,3 +314,5 @@ test-check-abstract:
 	@$(call expect_abstract,obstructed,an abstract that obstructs the keep-out,$(ABSTRACT_CASE)/layout.def,$(ABSTRACT_CASE)/keepout_obstructed.lef,1,keep-out obstructed on M1 by 35.000 25.000 60.000 50.000)
 	@$(call expect_abstract,strap_open,an abstract that leaves an M8 strap open,$(ABSTRACT_CASE)/layout.def,$(ABSTRACT_CASE)/strap_open.lef,1,VDD strap on M8 at 35.000 39.200 60.000 40.800 left unobstructed on M8)
 	@$(call expect_abstract,wire,a layout with a wire inside the keep-out,$(ABSTRACT_CASE)/layout_wire.def,$(ABSTRACT_TEST)/layout_wire.lef,1,between wire on M3 at .* left unobstructed on M3)
+	@$(call expect_abstract,overhang,an obstruction past the south edge,$(ABSTRACT_CASE)/layout.def,$(ABSTRACT_CASE)/overhang.lef,1,obstruction on M1 at 0.000 -0.023 60.000 25.000 lies 0.023 um past the south edge$$)
+	@$(call expect_abstract,pin_overhang,a supply pin past the south and north edges,$(ABSTRACT_CASE)/layout.def,$(ABSTRACT_CASE)/pin_overhang.lef,1,pin VSS on M9 at 9.200 -0.009 10.800 50.009 lies 0.009 um past the south edge and 0.009 um past the north edge)

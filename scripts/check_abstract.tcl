@@ -170,6 +170,8 @@ foreach fill [$block getFills] {
 
 # the abstract: its size, pins and obstructions by layer. Every line of the
 # macro must be understood, so that a shape in another form fails the check.
+# Shapes are moved by the macro's origin into the layout's coordinates, so an
+# origin given after the first shape is not understood.
 set handle [open $lef_file]
 set text [read $handle]
 close $handle
@@ -179,6 +181,8 @@ set unparsed {}
 set obstruction [dict create]
 set pin_shapes [dict create]
 set pin_count 0
+set shapes_read {}
+set origin [list [$die xMin] [$die yMin]]
 set layer ""
 set number {(-?[0-9.]+)}
 foreach line [split $text "\n"] {
@@ -189,15 +193,24 @@ foreach line [split $text "\n"] {
         set size [list [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
         continue
     }
-    if {[regexp {^PIN (\S+)$} $line]} { set section pin; incr pin_count; continue }
+    if {$section eq "macro" && [regexp "^ORIGIN $number $number ;$" $line -> origin_x origin_y] && ![llength $shapes_read]} {
+        set origin [list [expr {[$die xMin] + round($origin_x * $dbu)}] [expr {[$die yMin] + round($origin_y * $dbu)}]]
+        continue
+    }
+    if {[regexp {^PIN (\S+)$} $line -> pin_name]} { set section pin; incr pin_count; continue }
     if {$line eq "OBS"} { set section obs; set layer ""; continue }
     if {[regexp {^LAYER (\S+) ;$} $line -> layer]} continue
     if {[regexp "^RECT +$number +$number +$number +$number +;$" $line -> x0 y0 x1 y1]} {
-        set rect [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+        lassign $origin origin_x origin_y
+        set rect [lmap value [list $x0 $y0 $x1 $y1] offset [list $origin_x $origin_y $origin_x $origin_y] {
+            expr {round($value * $dbu) + $offset}
+        }]
         if {$section eq "obs" && $layer ne ""} {
             dict lappend obstruction $layer $rect
+            lappend shapes_read [list obstruction $layer $rect]
         } elseif {$section eq "pin" && $layer ne ""} {
             dict lappend pin_shapes $layer $rect
+            lappend shapes_read [list "pin $pin_name" $layer $rect]
         } else {
             lappend unparsed $line
         }
@@ -206,7 +219,7 @@ foreach line [split $text "\n"] {
     if {$section eq "obs" && $line eq "END"} { set section macro; continue }
     if {$section eq "pin" && [regexp {^END \S+$} $line]} { set section macro; set layer ""; continue }
     if {$section eq "pin" && [regexp {^(DIRECTION|USE|SHAPE|CLASS) \S+ ;$|^PORT$|^END$} $line]} continue
-    if {$section eq "macro" && [regexp {^(FOREIGN|CLASS|ORIGIN|SYMMETRY|SITE) |^END } $line]} continue
+    if {$section eq "macro" && [regexp {^(FOREIGN|CLASS|SYMMETRY|SITE) |^END } $line]} continue
     if {$section eq "macro" && [regexp {^END LIBRARY$} $line]} break
     if {$line eq ""} continue
     lappend unparsed $line
@@ -218,7 +231,20 @@ if {$size ne [list [$die dx] [$die dy]]} { lappend faults "size [join $size { by
 set bterms [llength [$block getBTerms]]
 if {$pin_count != $bterms} { lappend faults "$pin_count pins for $bterms ports" }
 
-# 1. nothing obstructs the keep-out on M1 to M7
+# 1. every pin and obstruction lies inside the outline
+set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+foreach shape $shapes_read {
+    lassign $shape owner layer rect
+    lassign $rect x0 y0 x1 y1
+    set past {}
+    foreach side {west south east north} overhang [list [expr {[$die xMin] - $x0}] [expr {[$die yMin] - $y0}] \
+            [expr {$x1 - [$die xMax]}] [expr {$y1 - [$die yMax]}]] {
+        if {$overhang > 0} { lappend past [format "%.3f um past the %s edge" [expr {double($overhang) / $dbu}] $side] }
+    }
+    if {[llength $past]} { lappend faults "$owner on $layer at [microns $rect] lies [join $past { and }]" }
+}
+
+# 2. nothing obstructs the keep-out on M1 to M7
 foreach layer $keepout_layers {
     set rects [expr {[dict exists $obstruction $layer] ? [dict get $obstruction $layer] : {}}]
     foreach rect $rects {
@@ -227,15 +253,14 @@ foreach layer $keepout_layers {
     }
 }
 
-# 2. the rest of the outline is obstructed on M1 to M7
-set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+# 3. the rest of the outline is obstructed on M1 to M7
 set rest [subtract $outline $keepout]
 foreach layer $keepout_layers {
     set rects [expr {[dict exists $obstruction $layer] ? [dict get $obstruction $layer] : {}}]
     foreach rect [uncovered $rest $rects] { lappend faults "outline left open on $layer at [microns $rect]" }
 }
 
-# 3. every block shape inside the keep-out is obstructed or a pin on its layer.
+# 4. every block shape inside the keep-out is obstructed or a pin on its layer.
 # A cut is covered where both metals that it joins are, and a cell's outline
 # stands for its implant and well layers, which the abstract does not list.
 set cut_layers [dict create]
@@ -278,5 +303,5 @@ if {[llength $faults]} {
     puts "    block shapes inside the keep-out: $found"
     exit 1
 }
-puts [format "abstract: PASS, %s leaves the keep-out (%s um) open on M1 to M7 and obstructs the rest of the outline there, block shapes inside it (%s) all obstructed or pins, layout %s" \
-    [file tail $lef_file] [microns $keepout] $found [file tail $design]]
+puts [format "abstract: PASS, %s keeps its %d shapes inside the outline, leaves the keep-out (%s um) open on M1 to M7 and obstructs the rest of the outline there, block shapes inside it (%s) all obstructed or pins, layout %s" \
+    [file tail $lef_file] [llength $shapes_read] [microns $keepout] $found [file tail $design]]
