@@ -555,7 +555,8 @@ colgeom    stages 4 to 9, reciprocal steps and t      73 to 88  valid of the sta
 colgeom    stage 10, q and t                          52        valid of stage 9
 colgeom    stage 11, mu, mv, rw, t, zd                105       valid of stage 10
 colgeom    stage 12, scale products, step, w          95        valid of stage 11
-colgeom    stage 13, u, u - UC, row terms, step, w    118       valid of stage 12
+colgeom    stage 13, u, u - UC, row terms, step, w,   136       valid of stage 12
+           window entry indexes
 colgeom    stage 14, tilt term, u, step, w, window    189       valid of stage 13
 colgeom    stage 15, v0, u, step, w, lo, hi           122       valid of stage 14
 colgeom    valid flags of stages 1 to 15              15        none

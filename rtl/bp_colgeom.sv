@@ -33,13 +33,31 @@ module bp_colgeom (
   output logic signed [16:0] out_hi
 );
 
-  function automatic logic signed [23:0] sat24(input logic signed [27:0] value);
-    if (value > 28'sd8388607)
-      sat24 = 24'sd8388607;
-    else if (value < -28'sd8388608)
-      sat24 = -24'sd8388608;
+  // Sum of two words with its carry network written out as a Sklansky tree,
+  // in place of + where synthesis had built ripple chains of full adders.
+  function automatic logic [31:0] fast_sum(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
+    logic [31:0] half_sum;
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    half_sum = a ^ b;
+    generate_bits = a & b;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | (half_sum[0] & carry_in);
+    for (int level = 0; level < 5; level++)
+      for (int i = 0; i < 32; i++)
+        if (i[level]) begin
+          generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[((i >> level) << level) - 1]);
+          propagate_bits[i] = propagate_bits[i] & propagate_bits[((i >> level) << level) - 1];
+        end
+    fast_sum = half_sum ^ {generate_bits[30:0], carry_in};
+  endfunction
+
+  // saturation to 24 bits by the top bits of the sum
+  function automatic logic signed [23:0] clamp24(input logic [27:0] value);
+    if (value[27:23] == 5'b00000 || value[27:23] == 5'b11111)
+      clamp24 = value[23:0];
     else
-      sat24 = value[23:0];
+      clamp24 = value[27] ? -24'sd8388608 : 24'sd8388607;
   endfunction
 
   // The tile origin terms TILE_X0 * cos + TILE_Y0 * sin and
@@ -96,8 +114,19 @@ module bp_colgeom (
       origin_bit <= origin_bit - 4'd1;
   end
 
-  // bit-serial origin terms, most significant bit first
+  // Bit-serial origin terms, most significant bit first. Each step's term is
+  // formed in the cycle before it, so that a step is one sum. The sign bit of
+  // the tile origin weighs -2^11, so the first term is held inverted and the
+  // step adds the missing 1.
   logic origin_clk;
+  logic [3:0] term_bit;
+  logic [15:0] term_x;
+  logic [15:0] term_y;
+  logic [16:0] d_term;
+  logic [16:0] t_term;
+  logic [16:0] d_term_q;
+  logic [16:0] t_term_q;
+  logic origin_first;
   logic signed [27:0] origin_d;
   logic signed [27:0] origin_t;
   logic signed [27:0] origin_d_next;
@@ -105,35 +134,66 @@ module bp_colgeom (
 
   bp_clock_gate u_origin_gate (
     .clk(clk),
-    .enable(origin_active | !rst_n),
+    .enable(sincos_done | origin_active | !rst_n),
     .test_enable(scan_en),
     .gated_clk(origin_clk)
   );
 
   always_comb begin
-    logic signed [16:0] d_term;
-    logic signed [16:0] t_term;
-    d_term = (tile_x0[origin_bit] ? 17'(cosine) : 17'sd0) + (tile_y0[origin_bit] ? 17'(sine) : 17'sd0);
-    t_term = (tile_y0[origin_bit] ? 17'(cosine) : 17'sd0) - (tile_x0[origin_bit] ? 17'(sine) : 17'sd0);
-    // the sign bit of the tile origin weighs -2^11
-    if (origin_bit == 4'd11) begin
-      origin_d_next = -28'(d_term);
-      origin_t_next = -28'(t_term);
-    end else begin
-      origin_d_next = (origin_d <<< 1) + 28'(d_term);
-      origin_t_next = (origin_t <<< 1) + 28'(t_term);
+    logic x_bit;
+    logic y_bit;
+    term_bit = sincos_done ? 4'd11 : origin_bit - 4'd1;
+    term_x = {4'b0, tile_x0};
+    term_y = {4'b0, tile_y0};
+    x_bit = term_x[term_bit];
+    y_bit = term_y[term_bit];
+    d_term = 17'(fast_sum(y_bit ? 32'(sine) : 32'd0, x_bit ? 32'(cosine) : 32'd0, 1'b0));
+    t_term = 17'(fast_sum(y_bit ? 32'(cosine) : 32'd0, x_bit ? ~32'(sine) : 32'd0, x_bit));
+    if (term_bit == 4'd11) begin
+      d_term = ~d_term;
+      t_term = ~t_term;
     end
   end
 
+  always_comb begin
+    logic [31:0] d_held;
+    logic [31:0] t_held;
+    origin_first = origin_bit == 4'd11;
+    d_held = origin_first ? 32'd0 : 32'(origin_d <<< 1);
+    t_held = origin_first ? 32'd0 : 32'(origin_t <<< 1);
+    origin_d_next = 28'(fast_sum(d_held, 32'($signed(d_term_q)), origin_first));
+    origin_t_next = 28'(fast_sum(t_held, 32'($signed(t_term_q)), origin_first));
+  end
+
   always_ff @(posedge origin_clk) begin
+    d_term_q <= d_term;
+    t_term_q <= t_term;
     origin_d <= origin_d_next;
     origin_t <= origin_t_next;
+  end
+
+  // The z terms are taken at the view start as before, and their difference
+  // goes into the slot with the origin terms. The subtraction then runs from
+  // local registers and not from the register file.
+  logic start_clk;
+  logic signed [15:0] start_tile_z;
+  logic signed [15:0] start_source_z;
+
+  bp_clock_gate u_start_gate (
+    .clk(clk),
+    .enable(view_start | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    start_tile_z <= tile_z0;
+    start_source_z <= view_source_z;
   end
 
   // slot registers
   for (genvar s = 0; s < 2; s++) begin : gen_slot
     logic view_clk;
-    logic start_clk;
     logic signed [15:0] cos_q;
     logic signed [15:0] sin_q;
     logic signed [27:0] d_q;
@@ -147,22 +207,13 @@ module bp_colgeom (
       .gated_clk(view_clk)
     );
 
-    bp_clock_gate u_start_gate (
-      .clk(clk),
-      .enable((view_start && view_slot == 1'(s)) | !rst_n),
-      .test_enable(scan_en),
-      .gated_clk(start_clk)
-    );
-
     always_ff @(posedge view_clk) begin
       cos_q <= cosine;
       sin_q <= sine;
       d_q <= origin_d_next;
       t_q <= origin_t_next;
+      zd_q <= 17'(start_tile_z) - 17'(start_source_z);
     end
-
-    always_ff @(posedge start_clk)
-      zd_q <= 17'(tile_z0) - 17'(view_source_z);
   end
 
   // Local copies of the geometry that feeds the multipliers and adders take
@@ -275,12 +326,12 @@ module bp_colgeom (
   logic [18:0] s3_distance;
   logic signed [21:0] s3_t;
 
-  assign distance = $signed({3'b0, radius, 8'b0}) - 24'(s2_d);
+  assign distance = 24'(fast_sum(32'({radius, 8'b0}), ~32'(s2_d), 1'b1));
 
   always_ff @(posedge stage_clk[3]) begin
-    if (distance < 24'sd65536)
+    if (distance[23] || distance[22:16] == '0)
       s3_distance <= 19'd65536;
-    else if (distance > 24'sd524287)
+    else if (distance[22:19] != '0)
       s3_distance <= 19'd524287;
     else
       s3_distance <= distance[18:0];
@@ -331,36 +382,50 @@ module bp_colgeom (
   end
 
   // stage 12: products of the scales
-  logic [17:0] weight_full;
+  logic [15:0] weight_low;
   logic signed [26:0] s12_pu;
   logic signed [25:0] s12_zm;
   logic [15:0] s12_step;
   logic [15:0] s12_weight;
 
-  assign weight_full = 18'((32'(s11_rw) * 32'(s11_rw)) >> 14);
+  // rw * rw reaches 2^30, where w clamps, exactly when bit 15 of rw is set
+  assign weight_low = 16'((30'(s11_rw[14:0]) * 30'(s11_rw[14:0])) >> 14);
 
   always_ff @(posedge stage_clk[12]) begin
     s12_pu <= 27'((42'(s11_t) * 42'($signed({1'b0, s11_mu}))) >>> 15);
     s12_zm <= 26'((37'(s11_zd) * 37'($signed({1'b0, s11_mv}))) >>> 11);
     // at most 4095 * 524160 >> 15 = 65503, so the clamp to 65535 is left out
     s12_step <= 16'((32'(pitch) * 32'(s11_mv)) >> 15);
-    s12_weight <= (weight_full > 18'd65535) ? 16'hFFFF : weight_full[15:0];
+    s12_weight <= s11_rw[15] ? 16'hFFFF : weight_low;
   end
 
   // stage 13: detector column
+  logic [27:0] column_sum;
   logic signed [23:0] u;
+  logic signed [24:0] du;
   logic signed [23:0] s13_u;
   logic signed [24:0] s13_du;
   logic signed [26:0] s13_vz;
   logic [15:0] s13_step;
   logic [15:0] s13_weight;
 
-  assign u = sat24(28'($signed({1'b0, center_u})) + 28'(s12_pu));
+  // u - UC is pu itself unless u saturates, so it is taken beside u and not
+  // behind it
+  always_comb begin
+    column_sum = 28'(fast_sum(32'({14'b0, center_u}), 32'(s12_pu), 1'b0));
+    u = clamp24(column_sum);
+    if (column_sum[27:23] == 5'b00000 || column_sum[27:23] == 5'b11111)
+      du = 25'(s12_pu);
+    else if (column_sum[27])
+      du = -25'sd8388608 - $signed({7'b0, center_u});
+    else
+      du = 25'sd8388607 - $signed({7'b0, center_u});
+  end
 
   always_ff @(posedge stage_clk[13]) begin
     s13_u <= u;
-    s13_du <= 25'(u) - $signed({7'b0, center_u});
-    s13_vz <= $signed({9'b0, center_v}) + 27'(s12_zm);
+    s13_du <= du;
+    s13_vz <= 27'(fast_sum(32'({14'b0, center_v}), 32'(s12_zm), 1'b0));
     s13_step <= s12_step;
     s13_weight <= s12_weight;
   end
@@ -385,16 +450,17 @@ module bp_colgeom (
   logic [15:0] window_high;
 
   bp_pi_window u_pi_window (
+    .index_clk(stage_clk[13]),
     .entry_clk(stage_clk[14]),
     .value_clk(stage_clk[15]),
-    .column(s13_u),
+    .column(column_sum),
     .pi_table(pi_table),
     .low(window_low),
     .high(window_high)
   );
 
   always_ff @(posedge stage_clk[15]) begin
-    out_v0 <= sat24(28'(s14_vz) + 28'(s14_tp));
+    out_v0 <= clamp24(28'(fast_sum(32'(s14_vz), 32'(s14_tp), 1'b0)));
     out_u <= s14_u;
     out_step <= s14_step;
     out_weight <= s14_weight;

@@ -1,31 +1,41 @@
 module bp_pi_window (
+  input  logic index_clk,
   input  logic entry_clk,
   input  logic value_clk,
-  input  logic signed [23:0] column,
+  input  logic [27:0] column,
   input  logic [1023:0] pi_table,
   output logic [15:0] low,
   output logic [15:0] high
 );
 
-  // entry select on uu[16:4]
+  // Entry select on uu[16:4]. The column comes before its clamp to 24 bits,
+  // which cannot move it across 0 or 131071, and the entry indexes are
+  // registered with the column, so that the table read starts from registers.
   logic [12:0] clamped;
   logic [4:0] index;
   logic [4:0] next_index;
-  logic [31:0] entry;
-  logic [31:0] next_entry;
+  logic [7:0] column_fraction;
 
   always_comb begin
-    if (column < 0)
+    if (column[27])
       clamped = '0;
-    else if (column > 24'sd131071)
+    else if (column[26:17] != '0)
       clamped = '1;
     else
       clamped = column[16:4];
-    index = clamped[12:8];
-    next_index = (index == 5'd31) ? index : index + 5'd1;
-    entry = pi_table[32 * index +: 32];
-    next_entry = pi_table[32 * next_index +: 32];
   end
+
+  always_ff @(posedge index_clk) begin
+    index <= clamped[12:8];
+    next_index <= (clamped[12:8] == 5'd31) ? 5'd31 : clamped[12:8] + 5'd1;
+    column_fraction <= clamped[7:0];
+  end
+
+  logic [31:0] entry;
+  logic [31:0] next_entry;
+
+  assign entry = pi_table[32 * index +: 32];
+  assign next_entry = pi_table[32 * next_index +: 32];
 
   logic [15:0] low_entry;
   logic [15:0] low_next;
@@ -38,7 +48,7 @@ module bp_pi_window (
     high_entry <= entry[31:16];
     low_next <= next_entry[15:0];
     high_next <= next_entry[31:16];
-    fraction <= clamped[7:0];
+    fraction <= column_fraction;
   end
 
   // interpolation as (a * (256 - f) + b * f) >> 8, with 256 - f = ~f + 1

@@ -86,11 +86,30 @@ module bp_regs (
         fresh <= 1'b0;
     end
 
+  // request decode
+  logic request_in_low_block;
+  logic request_in_table;
+  logic [3:0] request_index;
+  logic [4:0] request_entry;
+  logic request_read_only;
+  logic request_guarded;
+
+  assign request_in_low_block = request_address[11:6] == 6'd0;
+  assign request_in_table = request_address[11:7] == 5'b00010;
+  assign request_index = request_address[5:2];
+  assign request_entry = request_address[6:2];
+
+  assign request_read_only = request_in_low_block && (request_index == VIEW_COUNT || request_index == TILE_COUNT);
+  assign request_guarded = request_in_table || (request_index >= SLICE_INDEX && request_index <= ROW_TILT);
+
   // access taken from the bridge
   logic access_clk;
-  logic [11:2] access_address;
   logic access_write;
   logic [31:0] access_data;
+  logic access_rejected;
+  logic access_guarded_write;
+  logic [15:0] access_low_select;
+  logic [31:0] access_table_select;
 
   bp_clock_gate u_access_gate (
     .clk(clk),
@@ -99,10 +118,18 @@ module bp_regs (
     .gated_clk(access_clk)
   );
 
+  // The address is decoded where it is taken, to start the write enables and
+  // the read select at registers. The held fields are stable by then, and the
+  // decode only lengthens the crossing path, whose bound is 1.0 ns.
   always_ff @(posedge access_clk) begin
-    access_address <= request_address;
     access_write <= request_write;
     access_data <= request_write_data;
+    access_rejected <= (!request_in_low_block && !request_in_table) || (request_write && request_read_only);
+    access_guarded_write <= request_write && request_guarded;
+
+    // an unmapped address selects by its index too, and that data reaches hrdata
+    access_low_select <= request_in_table ? 16'd0 : 16'd1 << request_index;
+    access_table_select <= request_in_table ? 32'd1 << request_entry : 32'd0;
   end
 
   // datapath status
@@ -129,36 +156,23 @@ module bp_regs (
       view_done_seen <= view_done;
     end
 
-  // decode
-  logic in_low_block;
-  logic in_table;
-  logic [3:0] index;
-  logic [4:0] entry;
-  logic read_only;
-  logic guarded;
+  // write enables
   logic disabled;
   logic refused;
   logic write_allowed;
   logic [15:0] low_write;
   logic [31:0] table_write;
 
-  assign in_low_block = access_address[11:6] == 6'd0;
-  assign in_table = access_address[11:7] == 5'b00010;
-  assign index = access_address[5:2];
-  assign entry = access_address[6:2];
-
-  assign read_only = in_low_block && (index == VIEW_COUNT || index == TILE_COUNT);
-  assign guarded = in_table || (index >= SLICE_INDEX && index <= ROW_TILT);
   assign disabled = !enable && idle_seen;
-  assign refused = (!in_low_block && !in_table) || (access_write && (read_only || (guarded && !disabled)));
+  assign refused = access_rejected || (access_guarded_write && !disabled);
 
   // The first request after a reset may have been sent before the bridge saw
   // the reset, and the bridge will end it with ERROR. It is answered without
   // effect, and the bridge sends a read of its own to use up this answer.
   assign write_allowed = serving && access_write && !refused && !fresh;
 
-  assign low_write = write_allowed && in_low_block ? 16'd1 << index : 16'd0;
-  assign table_write = write_allowed && in_table ? 32'd1 << entry : 32'd0;
+  assign low_write = write_allowed ? access_low_select : 16'd0;
+  assign table_write = write_allowed ? access_table_select : 32'd0;
 
   // control, status and interrupt
   logic [2:0] irq_enable;
@@ -326,32 +340,37 @@ module bp_regs (
       tile_count <= tile_count + 16'd1;
 
   // read data
-  logic [31:0] low_read;
+  logic [15:0][31:0] low_word;
   logic [31:0] read_data;
 
   always_comb begin
-    low_read = '0;
-    case (index)
-      CTRL: low_read[0] = enable;
-      STATUS: low_read[9:0] = {tile_open_seen, idle_seen, 5'd0, saturated_flag, packet_error_flag, tile_done_flag};
-      IRQ_ENABLE: low_read[2:0] = irq_enable;
-      SLICE_INDEX: low_read[3:0] = slice_index;
-      TILE_X0: low_read[11:0] = tile_x0;
-      TILE_Y0: low_read[11:0] = tile_y0;
-      TILE_Z0: low_read[15:0] = tile_z0;
-      SOURCE_RADIUS: low_read[11:0] = source_radius;
-      COLUMN_SCALE: low_read[11:0] = column_scale;
-      ROW_SCALE: low_read[11:0] = row_scale;
-      CENTER_COLUMN: low_read[17:0] = center_column;
-      CENTER_ROW: low_read[17:0] = center_row;
-      SLICE_PITCH: low_read[11:0] = slice_pitch;
-      ROW_TILT: low_read[11:0] = row_tilt;
-      VIEW_COUNT: low_read[15:0] = view_count;
-      TILE_COUNT: low_read[15:0] = tile_count;
-    endcase
+    low_word = '0;
+    low_word[CTRL][0] = enable;
+    low_word[STATUS][9:0] = {tile_open_seen, idle_seen, 5'd0, saturated_flag, packet_error_flag, tile_done_flag};
+    low_word[IRQ_ENABLE][2:0] = irq_enable;
+    low_word[SLICE_INDEX][3:0] = slice_index;
+    low_word[TILE_X0][11:0] = tile_x0;
+    low_word[TILE_Y0][11:0] = tile_y0;
+    low_word[TILE_Z0][15:0] = tile_z0;
+    low_word[SOURCE_RADIUS][11:0] = source_radius;
+    low_word[COLUMN_SCALE][11:0] = column_scale;
+    low_word[ROW_SCALE][11:0] = row_scale;
+    low_word[CENTER_COLUMN][17:0] = center_column;
+    low_word[CENTER_ROW][17:0] = center_row;
+    low_word[SLICE_PITCH][11:0] = slice_pitch;
+    low_word[ROW_TILT][11:0] = row_tilt;
+    low_word[VIEW_COUNT][15:0] = view_count;
+    low_word[TILE_COUNT][15:0] = tile_count;
   end
 
-  assign read_data = in_table ? pi_table[32*entry +: 32] : low_read;
+  // and-or over the one-hot selects
+  always_comb begin
+    read_data = '0;
+    for (int k = 0; k < 16; k++)
+      read_data |= {32{access_low_select[k]}} & low_word[k];
+    for (int e = 0; e < 32; e++)
+      read_data |= {32{access_table_select[e]}} & pi_table[32*e +: 32];
+  end
 
   // Held for the bridge, which samples them only after it has seen the
   // acknowledge. They load at the answer alone and keep their value through

@@ -60,13 +60,24 @@ module bp_sincos (
     endcase
   endfunction
 
-  function automatic logic signed [15:0] sat16(input logic signed [17:0] value);
-    if (value > 18'sd32767)
-      sat16 = 16'sd32767;
-    else if (value < -18'sd32768)
-      sat16 = -16'sd32768;
+  // sat16(value >>> 1) and its saturated negation, each from the bits of value
+  // alone, so that the negation runs beside the clamp and not behind it
+  function automatic logic signed [15:0] half(input logic signed [17:0] value);
+    if (value[17] != value[16])
+      half = value[17] ? -16'sd32768 : 16'sd32767;
     else
-      sat16 = value[15:0];
+      half = value[16:1];
+  endfunction
+
+  function automatic logic signed [15:0] negated_half(input logic signed [17:0] value);
+    logic signed [15:0] negated;
+    negated = -value[16:1];
+    if (value[17] != value[16])
+      negated_half = value[17] ? 16'sd32767 : -16'sd32767;
+    else if (value[16:1] == 16'h8000)
+      negated_half = 16'sd32767;
+    else
+      negated_half = negated;
   endfunction
 
   // rotation step
@@ -93,30 +104,26 @@ module bp_sincos (
   end
 
   // quadrant map
-  logic signed [15:0] c;
-  logic signed [15:0] s;
   logic signed [15:0] cos_mapped;
   logic signed [15:0] sin_mapped;
 
   always_comb begin
-    c = sat16(x >>> 1);
-    s = sat16(y >>> 1);
     case (quadrant)
       2'd0: begin
-        cos_mapped = c;
-        sin_mapped = s;
+        cos_mapped = half(x);
+        sin_mapped = half(y);
       end
       2'd1: begin
-        cos_mapped = sat16(-18'(s));
-        sin_mapped = c;
+        cos_mapped = negated_half(y);
+        sin_mapped = half(x);
       end
       2'd2: begin
-        cos_mapped = sat16(-18'(c));
-        sin_mapped = sat16(-18'(s));
+        cos_mapped = negated_half(x);
+        sin_mapped = negated_half(y);
       end
       default: begin
-        cos_mapped = s;
-        sin_mapped = sat16(-18'(c));
+        cos_mapped = half(y);
+        sin_mapped = negated_half(x);
       end
     endcase
   end
