@@ -574,9 +574,11 @@ lane       products across rows                       80        keep of the inte
 lane       interpolation across rows                  48        keep of the products across rows
 lane       weight partial products                    144       keep of the interpolation across rows
 lane       valid flags, row phase, contribution       35        none
-accum      parity, input, gathered and sum valids     4         none
+accum      parity, valids, phase decode and           7         none
+           last-column flag
 accum      input (tag, four contributions)            109       ``tag_valid``
-accum      gathered contributions of phase p          96        input valid and input phase p
+accum      gathered contributions of phase p          96        the phase decode p (input valid and
+                                                                input phase p, registered a stage early)
 accum      sum (column, last, write word)             266       the addend's valid
 =========  =========================================  ========  ========================================
 
@@ -590,6 +592,71 @@ output registers load as beats move. The loader's column buffer and header
 fields load on the beats that they take, and its framing, pending words and
 commit fields are on the free clock, as are the sequencer's slot fields and the
 column geometry unit's local copies of the geometry registers.
+
+The 1.2 GHz grade
+-----------------
+
+The grade runs the same ranks in the same cycles as the 1.0 GHz grade. Its
+changes lie within the ranks, each chosen from a table of the failing endpoints
+at 832 ps grouped by unit and endpoint class (the run records).
+
+Synthesis keeps margins of its own: 50 ps more setup uncertainty on ``clk``
+than the constraints give, for the tree's skew and derate between launch and
+capture, and a late cell derate of 1.10. Without them it built ripple adders
+wherever its estimate, which takes the clocks as ideal, showed room, and 1,267
+endpoints of release 1.3's RTL missed 832 ps.
+
+The stream ports meet no clock gate. An input arrives 500 ps (projection) or
+400 ps (voxel) after the mean clock, and a gate's clock pin lies three or four
+tree cells early with an enable setup of 60 to 110 ps, so no logic at all fits
+between a port and a gate enable. The loader's header, window, lower-row and
+column ranks therefore open their gates on registered terms alone (``ready``
+with the position, the kept flag and the half), and ``s_proj_tvalid`` selects
+at their data inputs whether the beat is taken. The loader's control registers
+(``ready``, ``bank_priority``, pending words, commit, framing) take their next
+state for each value of ``s_proj_tvalid``, formed from registers and
+``s_proj_tlast``, and the port picks one at their inputs. ``bank_priority`` is
+one register, fanned out from there to the crossbar as before. In the
+accumulator, the upper-half and output registers are gated while a beat waits,
+and ``m_vox_tready`` selects at their data inputs whether the beat moves. The
+drain's next state is formed for both values of ``m_vox_tready``. The
+accumulator banks' address and the captured bank are taken from the drain
+flag, which suffices because the walk of a tile waits for the previous drain
+(assertion ``drain_alone``), so ``m_vox_tready`` reaches only the banks'
+select pins. ``s_proj_tready`` and ``m_vox_tvalid`` keep their AND with the
+reset synchronizer's output.
+
+The stall is unchanged: the crossbar's conflict of the registered requests
+reaches its gate enables and the walk read in the same cycle, through no
+copy. Once synthesis kept its margins, no stall-fed enable failed at 832 ps
+(the run records), so the copies that the plan allows were not built, and no
+copy assertion is needed.
+
+Within the ranks:
+
+- The accumulator's adders form the low 24 bits by a prefix network and take
+  the top byte from the base, one more or one less. The carry out of the low
+  bits alone decides the top byte and the overflow, which equals the difference
+  of the top two bits of the 33-bit total. The input phase is decoded a stage
+  early and registered beside the input valid, and the last-column flag beside
+  the sum.
+- The compute side of the bridge registers a one-hot decode of the held address
+  on the load that takes the write flag and data: one select for the 16 low
+  registers, one for the 32 table entries, a flag for an access refused in every
+  state (an unmapped address, or a write to VIEW_COUNT or TILE_COUNT) and a flag
+  for a write to a guarded register. The write enables and the answer's read
+  data are formed from these in the next cycle, as before, and an unmapped
+  address returns the low register of its index with the ERROR response. The
+  decode lies on the crossing path of the held fields, 419 ps at SS against its
+  1.0 ns bound.
+- In the column geometry unit the quadrant map of the sine and cosine negates
+  from the bits beside the clamp. The sums of stages 3 and 13 take prefix adders
+  whose clamps read the top bits of the sum, stage 12 squares 15 bits where w
+  clamps, the Pi-window indexes and fraction are registered in stage 13 from
+  the sum before saturation, and each step of the origin sequence takes its
+  term from a register loaded a cycle ahead. TILE_Z0 and SOURCE_Z are held at
+  the view's start in one shared gated pair. None of this changes when
+  ``view_ready`` is set.
 
 Spare cells
 -----------

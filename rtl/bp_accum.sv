@@ -35,6 +35,18 @@ module bp_accum #(
   localparam int SUM_DELAY = PHASES < 2 ? 2 : PHASES;
   localparam int READ_PHASE = SUM_DELAY - 2;
 
+  // next state of the drain, with the read it issues
+  typedef struct packed {
+    logic read;
+    logic draining;
+    logic [8:0] column;
+    logic read_last;
+    logic captured_valid;
+    logic upper_valid;
+    logic upper_last;
+    logic output_valid;
+  } drain_step_t;
+
   logic pipe_clk;
 
   bp_clock_gate u_pipe_gate (
@@ -53,6 +65,7 @@ module bp_accum #(
   // input stage
   logic count_odd;
   logic input_valid;
+  logic [PHASES-1:0] phase_valid;
   logic [1:0] input_phase;
   logic [8:0] input_column;
   logic input_first;
@@ -63,10 +76,13 @@ module bp_accum #(
     if (!rst_n) begin
       count_odd <= 1'b0;
       input_valid <= 1'b0;
+      phase_valid <= '0;
     end
     else begin
       count_odd <= !count_odd;
       input_valid <= tag_valid;
+      for (int p = 0; p < PHASES; p++)
+        phase_valid[p] <= tag_valid && tag_phase == 2'(p);
     end
 
   logic input_clk;
@@ -86,6 +102,11 @@ module bp_accum #(
     input_contribution <= contribution;
   end
 
+  // phase_valid is the input stage's valid and phase, decoded a stage early so
+  // that advance reaches the phase gates and the walk read through one gate
+  input_phase_decoded: assert property (@(posedge clk) disable iff (!rst_n)
+    phase_valid == PHASES'(input_valid ? 1 << input_phase : 0));
+
   // contributions of one column, gathered over its phases
   logic [7:0][23:0] gathered;
   logic gathered_valid;
@@ -97,7 +118,7 @@ module bp_accum #(
 
     bp_clock_gate u_phase_gate (
       .clk(clk),
-      .enable((advance && input_valid && input_phase == 2'(p)) | !rst_n),
+      .enable((advance & phase_valid[p]) | !rst_n),
       .test_enable(scan_en),
       .gated_clk(phase_clk)
     );
@@ -162,6 +183,7 @@ module bp_accum #(
   logic walk_read;
   logic walk_first;
   logic capture_zero;
+  logic draining;
   logic drain_read;
   logic read_pending;
   logic [8:0] drain_column;
@@ -171,9 +193,8 @@ module bp_accum #(
   logic [255:0] drain_word;
 
 
-  assign walk_read = input_valid && input_phase == 2'(READ_PHASE) && !input_first
-                     && count_odd == read_parity(input_column[0]);
-  assign walk_first = input_valid && input_phase == 2'(READ_PHASE) && input_first;
+  assign walk_read = phase_valid[READ_PHASE] && !input_first && count_odd == read_parity(input_column[0]);
+  assign walk_first = phase_valid[READ_PHASE] && input_first;
 
   // A stalled cycle would repeat the read, whose word is captured only in an
   // advancing one, so the bank is selected only when the pipeline advances.
@@ -185,7 +206,9 @@ module bp_accum #(
       bank_read_enable[drain_column[0]] = 1'b1;
   end
 
-  assign bank_read_address = drain_read ? drain_column[8:1] : input_column[8:1];
+  // The walk of a tile waits for the drain of the one before, so the drain's
+  // own flag picks the address and the port reaches no address pin.
+  assign bank_read_address = draining ? drain_column[8:1] : input_column[8:1];
 
   // the word lands one cycle after its read, stalled or not. A read repeated
   // in a stalled cycle is not captured, so the word stays until its sum. The
@@ -202,7 +225,7 @@ module bp_accum #(
     end
 
   always_ff @(posedge clk)
-    capture_bank <= drain_read ? drain_column[0] : input_column[0];
+    capture_bank <= draining ? drain_column[0] : input_column[0];
 
   // with one phase the next column's word lands before this column's sum, so
   // each bank gets its own capture register.
@@ -251,28 +274,76 @@ module bp_accum #(
 
   // saturating sums, written on the other parity
   logic sum_valid;
+  logic sum_ends_view;
   logic [8:0] sum_column;
   logic sum_last;
 
   always_ff @(posedge pipe_clk)
-    if (!rst_n)
+    if (!rst_n) begin
       sum_valid <= 1'b0;
-    else
+      sum_ends_view <= 1'b0;
+    end
+    else begin
       sum_valid <= addend_valid;
+      sum_ends_view <= addend_valid && addend_column == 9'd511;
+    end
 
   logic [7:0][31:0] sum;
   logic [7:0] overflow;
 
-  // an overflow shows as two unlike top bits of the 33-bit total
+  // Carries of the low 24 bits of each sum, by a prefix network with every
+  // level kept. Synthesis times the capture word on an ideal clock, not on its
+  // gated one, and would otherwise build a slower chain that fails.
+  localparam int CARRY_LEVELS = $clog2(24) + 1;
+
+  (* keep *) logic [7:0][CARRY_LEVELS-1:0][23:0] carry_generate;
+  (* keep *) logic [7:0][CARRY_LEVELS-1:0][23:0] carry_propagate;
+
   always_comb
     for (int k = 0; k < 8; k++) begin
-      logic signed [32:0] total;
-      total = 33'($signed(addend[k])) + 33'($signed(sum_base[32 * k +: 32]));
-      overflow[k] = total[32] != total[31];
-      if (total[32] == total[31])
-        sum[k] = total[31:0];
-      else
-        sum[k] = {total[32], {31{!total[32]}}};
+      carry_generate[k][0] = addend[k] & sum_base[32 * k +: 24];
+      carry_propagate[k][0] = addend[k] | sum_base[32 * k +: 24];
+      for (int level = 1; level < CARRY_LEVELS; level++)
+        for (int i = 0; i < 24; i++) begin
+          int below;
+          below = ((i >> (level - 1)) << (level - 1)) - 1;
+          if ((i >> (level - 1)) % 2 == 1) begin
+            carry_generate[k][level][i] = carry_generate[k][level - 1][i]
+                                          || (carry_propagate[k][level - 1][i] && carry_generate[k][level - 1][below]);
+            carry_propagate[k][level][i] = carry_propagate[k][level - 1][i] && carry_propagate[k][level - 1][below];
+          end
+          else begin
+            carry_generate[k][level][i] = carry_generate[k][level - 1][i];
+            carry_propagate[k][level][i] = carry_propagate[k][level - 1][i];
+          end
+        end
+    end
+
+  // The top byte of a sum is that of its base, one more or one less, so the
+  // carry out of the low 24 bits decides it and the overflow alone. Both
+  // choices are formed beside the carries and the carry picks one.
+  always_comb
+    for (int k = 0; k < 8; k++) begin
+      logic negative;
+      logic [7:0] high;
+      logic [23:0] low;
+      logic carry;
+      logic clamp_up;
+      logic clamp_down;
+      negative = addend[k][23];
+      high = sum_base[32 * k + 24 +: 8];
+      low = addend[k] ^ sum_base[32 * k +: 24] ^ {carry_generate[k][CARRY_LEVELS - 1][22:0], 1'b0};
+      carry = carry_generate[k][CARRY_LEVELS - 1][23];
+      clamp_up = !negative && high == 8'h7f;
+      clamp_down = negative && high == 8'h80;
+      if (carry) begin
+        overflow[k] = clamp_up;
+        sum[k] = {negative || clamp_up ? high : high + 8'd1, low | {24{clamp_up}}};
+      end
+      else begin
+        overflow[k] = clamp_down;
+        sum[k] = {!negative || clamp_down ? high : high - 8'd1, low & {24{!clamp_down}}};
+      end
     end
 
   logic sum_clk;
@@ -351,6 +422,13 @@ module bp_accum #(
   written_word_known: assert property (@(posedge clk) disable iff (!rst_n)
     bank_write_enable != '0 |-> !$isunknown(bank_write_data));
 
+  sum_end_decoded: assert property (@(posedge clk) disable iff (!rst_n)
+    sum_ends_view == (sum_valid && sum_column == 9'd511));
+
+  // the walk reads nothing while the drain runs
+  drain_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    draining |-> !walk_read && !walk_first);
+
   // the walk selects a bank only in a cycle that takes its word
   walk_read_taken: assert property (@(posedge clk) disable iff (!rst_n)
     walk_read && !drain_read |-> (bank_read_enable != '0) == advance);
@@ -359,7 +437,9 @@ module bp_accum #(
   logic view_end;
   logic drain_start;
 
-  assign view_end = advance && sum_valid && sum_column == 9'd511;
+  // the last column's test is registered beside the sum, so that advance
+  // passes one gate to the view and tile events
+  assign view_end = advance && sum_ends_view;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -373,24 +453,53 @@ module bp_accum #(
 
   // the drain moves the captured word to the output register half by half,
   // and its upper half waits in upper_half so that the next read can land
-  logic draining;
   logic read_pending_last;
   logic captured_valid;
   logic captured_last;
   logic upper_valid;
   logic upper_last;
   logic output_valid;
-  logic output_ready;
-  logic move_captured;
-  logic move_upper;
   logic upper_clk;
   logic output_clk;
   logic [127:0] upper_half;
+  drain_step_t drain_next;
 
-  assign output_ready = !output_valid || m_vox_tready;
-  assign move_upper = upper_valid && output_ready;
-  assign move_captured = captured_valid && !upper_valid && output_ready;
-  assign drain_read = draining && !read_pending && (!captured_valid || move_captured);
+  // m_vox_tready comes late in the cycle, so the drain's next state is formed
+  // from the registers for each value of the port and the port picks one. The
+  // keep holds synthesis to that order.
+  (* keep *) drain_step_t [1:0] drain_step;
+
+  always_comb
+    for (int ready = 0; ready < 2; ready++) begin
+      logic taken;
+      logic move_upper;
+      logic move_captured;
+      drain_step_t step;
+      taken = !output_valid || ready == 1;
+      move_upper = upper_valid && taken;
+      move_captured = captured_valid && !upper_valid && taken;
+      step.read = draining && !read_pending && (!captured_valid || move_captured);
+      step.draining = draining;
+      step.column = drain_column;
+      if (drain_start) begin
+        step.draining = 1'b1;
+        step.column = '0;
+      end
+      else if (step.read) begin
+        step.column = drain_column + 9'd1;
+        if (drain_column == 9'd511)
+          step.draining = 1'b0;
+      end
+      step.read_last = step.read && drain_column == 9'd511;
+      step.captured_valid = read_pending || (captured_valid && !move_captured);
+      step.upper_valid = move_captured || (upper_valid && !move_upper);
+      step.upper_last = move_captured ? captured_last : upper_last;
+      step.output_valid = (output_valid && ready == 0) || move_captured || move_upper;
+      drain_step[ready] = step;
+    end
+
+  assign drain_next = m_vox_tready ? drain_step[1] : drain_step[0];
+  assign drain_read = drain_step[0].read || (drain_step[1].read && m_vox_tready);
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -406,63 +515,55 @@ module bp_accum #(
       tile_done <= 1'b0;
     end
     else begin
-      if (drain_start) begin
-        draining <= 1'b1;
-        drain_column <= '0;
-      end
-      else if (drain_read) begin
-        drain_column <= drain_column + 9'd1;
-        if (drain_column == 9'd511)
-          draining <= 1'b0;
-      end
+      draining <= drain_next.draining;
+      drain_column <= drain_next.column;
       read_pending <= drain_read;
-      read_pending_last <= drain_read && drain_column == 9'd511;
-      if (read_pending) begin
-        captured_valid <= 1'b1;
+      read_pending_last <= drain_next.read_last;
+      captured_valid <= drain_next.captured_valid;
+      if (read_pending)
         captured_last <= read_pending_last;
-      end
-      else if (move_captured)
-        captured_valid <= 1'b0;
-      if (move_captured) begin
-        upper_valid <= 1'b1;
-        upper_last <= captured_last;
-      end
-      else if (move_upper)
-        upper_valid <= 1'b0;
-      output_valid <= (output_valid && !m_vox_tready) || move_captured || move_upper;
+      upper_valid <= drain_next.upper_valid;
+      upper_last <= drain_next.upper_last;
+      output_valid <= drain_next.output_valid;
       tile_done <= output_valid && m_vox_tready && m_vox_tlast;
     end
 
+  // The gates open for every beat that is waiting, and the port decides at
+  // the data inputs whether it moves, so that no gate enable sees the port.
   bp_clock_gate u_upper_gate (
     .clk(clk),
-    .enable(move_captured | !rst_n),
+    .enable((captured_valid & !upper_valid) | !rst_n),
     .test_enable(scan_en),
     .gated_clk(upper_clk)
   );
 
   bp_clock_gate u_output_gate (
     .clk(clk),
-    .enable(move_captured | move_upper | !rst_n),
+    .enable(captured_valid | upper_valid | !rst_n),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
 
+  // what the two registers take if the port holds the beat, formed ahead of
+  // the port like the drain's next state
+  (* keep *) logic [127:0] upper_waiting;
+  (* keep *) logic [128:0] output_beat;
+  (* keep *) logic [128:0] output_waiting;
+
+  assign upper_waiting = output_valid && rst_n ? upper_half : drain_word[255:128];
+  assign output_beat = upper_valid ? {upper_half, upper_last} : {drain_word[127:0], 1'b0};
+  assign output_waiting = output_valid ? {m_vox_tdata, m_vox_tlast} : output_beat;
+
   always_ff @(posedge upper_clk)
-    upper_half <= drain_word[255:128];
+    upper_half <= m_vox_tready ? drain_word[255:128] : upper_waiting;
 
   always_ff @(posedge output_clk)
     if (!rst_n) begin
       m_vox_tdata <= '0;
       m_vox_tlast <= 1'b0;
     end
-    else if (move_upper) begin
-      m_vox_tdata <= upper_half;
-      m_vox_tlast <= upper_last;
-    end
-    else begin
-      m_vox_tdata <= drain_word[127:0];
-      m_vox_tlast <= 1'b0;
-    end
+    else
+      {m_vox_tdata, m_vox_tlast} <= m_vox_tready ? output_beat : output_waiting;
 
   // no beat is offered while the domain is in reset
   assign m_vox_tvalid = output_valid && rst_n;

@@ -65,24 +65,33 @@ module bp_loader (
   assign count_ok = s_proj_tdata[63:48] != '0 && s_proj_tdata[63:48] <= 16'd510;
   assign window_field = s_proj_tdata[16 * slice_index[2:0] +: 16];
 
+  // The ranks that take stream data open their gates on registered terms
+  // alone, and the stream's valid picks at their data inputs, because a gate's
+  // clock pin lies early in the tree and its enable setup is long, which the
+  // port's budget cannot meet.
+  logic header_armed;
+
+  assign header_armed = ready && (position == HEADER0 || position == HEADER1 || position == HEADER2);
+
   bp_clock_gate u_header_gate (
     .clk(clk),
-    .enable((transfer && (position == HEADER0 || position == HEADER1 || position == HEADER2)) | !rst_n),
+    .enable(header_armed | !rst_n),
     .test_enable(scan_en),
     .gated_clk(header_clk)
   );
 
   always_ff @(posedge header_clk)
-    if (position == HEADER0) begin
-      view_angle <= s_proj_tdata[15:0];
-      view_source_z <= s_proj_tdata[31:16];
-      row_origin <= s_proj_tdata[47:32];
-      count <= s_proj_tdata[56:48];
-      first <= s_proj_tdata[64];
-      last <= s_proj_tdata[65];
-    end
-    else if ((position == HEADER1) != slice_index[3])
-      window <= window_field;
+    if (s_proj_tvalid)
+      if (position == HEADER0) begin
+        view_angle <= s_proj_tdata[15:0];
+        view_source_z <= s_proj_tdata[31:16];
+        row_origin <= s_proj_tdata[47:32];
+        count <= s_proj_tdata[56:48];
+        first <= s_proj_tdata[64];
+        last <= s_proj_tdata[65];
+      end
+      else if ((position == HEADER1) != slice_index[3])
+        window <= window_field;
 
   // window of this slice
   logic [16:0] window_end;
@@ -107,25 +116,27 @@ module bp_loader (
 
   bp_clock_gate u_lower_gate (
     .clk(clk),
-    .enable((transfer && kept && !half) | !rst_n),
+    .enable((ready && kept && !half) | !rst_n),
     .test_enable(scan_en),
     .gated_clk(lower_clk)
   );
 
   bp_clock_gate u_column_gate (
     .clk(clk),
-    .enable((transfer && kept && half) | !rst_n),
+    .enable((ready && kept && half) | !rst_n),
     .test_enable(scan_en),
     .gated_clk(column_clk)
   );
 
   always_ff @(posedge lower_clk)
-    lower_rows <= s_proj_tdata;
+    if (s_proj_tvalid)
+      lower_rows <= s_proj_tdata;
 
-  always_ff @(posedge column_clk) begin
-    current <= {s_proj_tdata, lower_rows};
-    previous <= current;
-  end
+  always_ff @(posedge column_clk)
+    if (s_proj_tvalid) begin
+      current <= {s_proj_tdata, lower_rows};
+      previous <= current;
+    end
 
   // word (r, c) goes to bank r mod 8, the lower row of a bank first
   logic [15:0] pending;
@@ -158,7 +169,6 @@ module bp_loader (
 
   assign new_words = transfer && kept && half && offset != '0;
   assign pending_after = pending & ~written;
-  assign pending_next = new_words ? '1 : pending_after;
 
   // ready and write priority
   logic at_most_one;
@@ -167,12 +177,8 @@ module bp_loader (
   logic advance_needs_empty;
   logic ready_hold;
   logic ready_advance;
-  logic ready_next;
-  logic needs_empty_next;
   logic commit_pending;
-  logic commit_pending_next;
   logic finish;
-  logic priority_next;
 
   assign at_most_one = (pending_after[7:0] & pending_after[15:8]) == '0;
   assign header2_ok = !used || (load_slot_free && !commit_pending);
@@ -180,12 +186,37 @@ module bp_loader (
   assign advance_needs_empty = kept && !half;
   assign ready_hold = position == HEADER2 ? header2_ok : !hold_needs_empty || at_most_one;
   assign ready_advance = position == HEADER1 ? header2_ok : !advance_needs_empty || at_most_one;
-  assign ready_next = transfer ? s_proj_tlast || ready_advance : ready_hold;
-  assign needs_empty_next = transfer ? !s_proj_tlast && advance_needs_empty : hold_needs_empty;
 
-  // a column may be taken while each bank still holds one word, and the
-  // writes then take priority in that cycle so that none is overwritten.
-  assign priority_next = (needs_empty_next && (ready_next || s_proj_tvalid)) || commit_pending_next;
+  // The next state is formed for each value of the stream's valid, which then
+  // picks one at the registers' inputs and so passes a single gate.
+  // A column may be taken while each bank still holds one word, and the writes
+  // then take priority in that cycle so that none is overwritten.
+  logic [1:0] taken;
+  logic [1:0][15:0] pending_choice;
+  logic [1:0] ready_choice;
+  logic [1:0] commit_choice;
+  logic [1:0][7:0] priority_choice;
+  logic commit_pending_next;
+
+  always_comb
+    for (int valid = 0; valid < 2; valid++) begin
+      logic words;
+      logic needs_empty;
+      logic ends_view;
+      taken[valid] = valid == 1 && s_proj_tready;
+      words = taken[valid] && kept && half && offset != '0;
+      pending_choice[valid] = words ? '1 : pending_after;
+      ready_choice[valid] = taken[valid] ? s_proj_tlast || ready_advance : ready_hold;
+      needs_empty = taken[valid] ? !s_proj_tlast && advance_needs_empty : hold_needs_empty;
+      ends_view = taken[valid] && s_proj_tlast && position == SAMPLES && last_beat && !window_bad && used;
+      commit_choice[valid] = ends_view || (commit_pending && !view_commit);
+      for (int b = 0; b < 8; b++)
+        priority_choice[valid][b] = ((needs_empty && (ready_choice[valid] || valid == 1)) || commit_choice[valid])
+                                    && (pending_choice[valid][b] || pending_choice[valid][b + 8]);
+    end
+
+  assign pending_next = s_proj_tvalid ? pending_choice[1] : pending_choice[0];
+  assign commit_pending_next = s_proj_tvalid ? commit_choice[1] : commit_choice[0];
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -194,9 +225,8 @@ module bp_loader (
       pending <= '0;
     end
     else begin
-      ready <= ready_next;
-      for (int b = 0; b < 8; b++)
-        bank_priority[b] <= priority_next && (pending_next[b] || pending_next[b + 8]);
+      ready <= s_proj_tvalid ? ready_choice[1] : ready_choice[0];
+      bank_priority <= s_proj_tvalid ? priority_choice[1] : priority_choice[0];
       pending <= pending_next;
     end
 
@@ -221,7 +251,46 @@ module bp_loader (
       default: malformed = 1'b1;
     endcase
 
+  // the framing state after a taken beat, which the stream's valid then picks
   logic discard_error;
+  position_t position_taken;
+  logic checked_taken;
+  logic used_taken;
+  logic discard_error_taken;
+  logic packet_error_taken;
+  logic view_start_taken;
+
+  always_comb begin
+    position_taken = position;
+    checked_taken = checked;
+    used_taken = used;
+    discard_error_taken = discard_error;
+    packet_error_taken = s_proj_tlast && packet_checked && (position == DISCARD ? discard_error : malformed);
+    view_start_taken = position == HEADER2 && !s_proj_tlast && used;
+    case (position)
+      HEADER0: begin
+        checked_taken = enable;
+        used_taken = enable && count_ok && (s_proj_tdata[64] || tile_open_state);
+        discard_error_taken = !count_ok;
+        if (s_proj_tlast)
+          position_taken = HEADER0;
+        else if (!enable || !count_ok)
+          position_taken = DISCARD;
+        else
+          position_taken = HEADER1;
+      end
+      HEADER1: position_taken = s_proj_tlast ? HEADER0 : HEADER2;
+      HEADER2: position_taken = s_proj_tlast ? HEADER0 : SAMPLES;
+      SAMPLES: begin
+        discard_error_taken = 1'b1;
+        if (s_proj_tlast)
+          position_taken = HEADER0;
+        else if (last_beat || window_bad)
+          position_taken = DISCARD;
+      end
+      default: if (s_proj_tlast) position_taken = HEADER0;
+    endcase
+  end
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -233,37 +302,18 @@ module bp_loader (
       view_start <= 1'b0;
     end
     else begin
-      packet_error <= packet_end && packet_checked
-                      && (position == DISCARD ? discard_error : malformed);
-      view_start <= transfer && position == HEADER2 && !s_proj_tlast && used;
-      if (transfer)
-        case (position)
-          HEADER0: begin
-            checked <= enable;
-            used <= enable && count_ok && (s_proj_tdata[64] || tile_open_state);
-            discard_error <= !count_ok;
-            if (s_proj_tlast)
-              position <= HEADER0;
-            else if (!enable || !count_ok)
-              position <= DISCARD;
-            else
-              position <= HEADER1;
-          end
-          HEADER1: position <= s_proj_tlast ? HEADER0 : HEADER2;
-          HEADER2: position <= s_proj_tlast ? HEADER0 : SAMPLES;
-          SAMPLES: begin
-            discard_error <= 1'b1;
-            if (s_proj_tlast)
-              position <= HEADER0;
-            else if (last_beat || window_bad)
-              position <= DISCARD;
-          end
-          default: if (s_proj_tlast) position <= HEADER0;
-        endcase
+      packet_error <= s_proj_tvalid && s_proj_tready && packet_error_taken;
+      view_start <= s_proj_tvalid && s_proj_tready && view_start_taken;
+      if (s_proj_tvalid && s_proj_tready) begin
+        position <= position_taken;
+        checked <= checked_taken;
+        used <= used_taken;
+        discard_error <= discard_error_taken;
+      end
     end
 
   always_ff @(posedge clk)
-    if (transfer)
+    if (s_proj_tvalid && s_proj_tready)
       if (position == HEADER2) begin
         column <= '0;
         half <= 1'b0;
@@ -274,7 +324,6 @@ module bp_loader (
       end
 
   // views and tiles
-  assign commit_pending_next = finish || (commit_pending && !view_commit);
   assign view_commit = commit_pending && pending == '0;
 
   always_ff @(posedge clk)
