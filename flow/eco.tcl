@@ -17,8 +17,8 @@ proc read_parasitics {spef} {
 }
 
 proc misses {} {
-    global eco_hold_target
-    list [expr {[sta::worst_slack -max -scene ss] < 0}] [expr {[sta::worst_slack -min -scene ff] < $eco_hold_target}] \
+    global eco_hold_target eco_setup_target
+    list [expr {[sta::worst_slack -max -scene ss] < $eco_setup_target}] [expr {[sta::worst_slack -min -scene ff] < $eco_hold_target}] \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
 
@@ -59,7 +59,7 @@ if {[misses] eq {0 0 0 0}} {
     # the ends that meet hold narrowly
     lassign [misses] setup_missed hold_missed slews capacitances
     if {$slews || $capacitances} { repair_design }
-    if {$setup_missed} { repair_timing -setup -setup_margin 0 }
+    if {$setup_missed} { repair_timing -setup -setup_margin $eco_setup_target }
     if {$hold_missed} { repair_timing -hold -hold_margin $eco_hold_target }
 
     # only new and resized cells move in legalization

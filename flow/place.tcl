@@ -178,6 +178,19 @@ foreach inst $spare_insts { $inst setPlacementStatus PLACED }
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# Every port keeps its buffer, which the top's timing and sign-off expect
+# between a port and the logic. Timing repair would otherwise take out the
+# buffers of the stream ports, whose paths run short of time.
+set port_buffers {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property $cell ref_name]]} { lappend port_buffers $cell }
+    }
+}
+set_dont_touch $port_buffers
+puts "port buffers kept: [llength $port_buffers]"
 detailed_placement
 check_placement -verbose
 

@@ -132,6 +132,11 @@ set route_hold_margin -0.5
 # and the stage's own reading is 0.4 ps below sign-off's.
 set eco_hold_target 6
 
+# and setup at ss to this, so that the threshold recovery keeps its margin and
+# sign-off's extraction, which differs from the flow's by a few ps either way,
+# finds setup met
+set eco_setup_target 10
+
 # route
 set route_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}

@@ -56,14 +56,15 @@ proc cell_slack {inst} {
     return $worst
 }
 
-# cells of the given flavours with twice the setup margin to spare, by slack from the most
+# cells of the given flavours with twice the setup margin to spare, by slack from
+# the most; the port buffers stay as placement left them
 proc candidates {flavors refused} {
     global recovery_setup_margin
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {![counted_cell $master] || [cell_flavor [$master getName]] ni $flavors} continue
-        if {[dict exists $refused [$inst getName]]} continue
+        if {[dict exists $refused [$inst getName]] || [$inst isDoNotTouch]} continue
         set slack [cell_slack $inst]
         if {$slack > 2 * $recovery_setup_margin} { lappend found [list $inst $slack] }
     }
