@@ -23,3 +23,27 @@ test-accum-phase:
 		echo "accumulator phase proof with $(ACCUM_PHASE_BAD).sed: did not fail as expected (exit $$status, $(ACCUM_PHASE_OUT)/$(ACCUM_PHASE_BAD).out)"; \
 		tail -3 $(ACCUM_PHASE_OUT)/$(ACCUM_PHASE_BAD).out; exit 1; \
 	fi
+
+.PHONY: check-mutant23-equiv test-mutant23-equiv
+
+MUTANT23_OUT ?= build/checks/mutant_equiv
+
+# the surviving mutant 23 of sign-off's mutant group, proved to leave the
+# accumulator's outputs as the RTL gives them (tests/cases/mutant_equiv)
+check-mutant23-equiv:
+	@scripts/accum_mutant_equiv.sh $(ACCUM_PHASE_CASES)/survivor_23.sed $(MUTANT23_OUT)/survivor_23
+
+# the proof must fail, with a trace, on the same comparison stuck at 0
+MUTANT23_BAD = bad_phase1_stuck0
+MUTANT23_FAILURE = ^accum mutant equivalence: FAIL, $(MUTANT23_BAD): the prover says FAIL (exit 2), trace
+
+test-mutant23-equiv:
+	@mkdir -p $(MUTANT23_OUT)
+	@scripts/accum_mutant_equiv.sh $(ACCUM_PHASE_CASES)/$(MUTANT23_BAD).sed $(MUTANT23_OUT)/$(MUTANT23_BAD) \
+		> $(MUTANT23_OUT)/$(MUTANT23_BAD).out 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '$(MUTANT23_FAILURE)' $(MUTANT23_OUT)/$(MUTANT23_BAD).out; then \
+		echo "mutant 23 proof with $(MUTANT23_BAD).sed: fails as expected"; \
+	else \
+		echo "mutant 23 proof with $(MUTANT23_BAD).sed: did not fail as expected (exit $$status, $(MUTANT23_OUT)/$(MUTANT23_BAD).out)"; \
+		tail -3 $(MUTANT23_OUT)/$(MUTANT23_BAD).out; exit 1; \
+	fi

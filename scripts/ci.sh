@@ -2,7 +2,7 @@
 # every step runs, so that one report lists all misses
 set -u
 mkdir -p build/ci
-steps="model-test check-cases check-walk-windows test-power check-xprop check-assertions test-assertions check-mutant-equiv test-mutant-equiv check-accum-phase test-accum-phase check-lockstep-reference test-lockstep-reference lockstep test-lockstep xbar-unit dense-run test-dense-run function place check-floorplan test-check-floorplan test-check-abstract check-placed test-check-placed check-spares-placed check-scan equiv-place test-equiv early gds check-pins test-check-pins check-spares eco-metal test-eco-refusals equiv-eco"
+steps="model-test check-cases check-walk-windows test-power check-xprop check-assertions test-assertions check-mutant-equiv test-mutant-equiv check-accum-phase test-accum-phase check-mutant23-equiv test-mutant23-equiv check-lockstep-reference test-lockstep-reference lockstep test-lockstep xbar-unit dense-run test-dense-run function place check-floorplan test-check-floorplan test-check-abstract check-placed test-check-placed check-spares-placed check-scan equiv-place test-equiv early gds check-pins test-check-pins check-spares eco-metal test-eco-refusals equiv-eco"
 passed=0
 failed=0
 for step in $steps; do
