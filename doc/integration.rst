@@ -3,28 +3,30 @@ Integration notes
 
 ``bp_slice`` is delivered as a hard macro, and the processor places sixteen
 copies. This page gives what the top level must provide and what it can rely
-on, for release 1.3 (run 13 in the run records): the function of release 1.2,
-synthesized from its RTL with a clock gate for each register rank and laid out
-anew on release 1.2's outline and pins. Every figure below comes from run 13
-unless another source is named.
+on, for release 1.4, the 1.2 GHz grade (run 14 in the run records): the
+function and the cycles at every port of release 1.3, the 1.0 GHz grade,
+synthesized for ``clk`` at 832 ps and laid out anew on the same outline and
+pins. Every figure below comes from run 14 unless another source is named.
 
-Release 1.3
+Release 1.4
 -----------
 
 ========================  =====================================================
-View                      Change from release 1.2
+View                      Change from release 1.3
 ========================  =====================================================
 register map              none
 pins and outline          none: every signal pin is release 1.2's in layer,
                           place and size, from ``flow/pins.tsv``
-LEF                       the obstruction leaves the keep-out open on M1 to M7
-                          (below)
-GDS                       new layout
-Liberty                   the same pins and arcs with new values
-netlist                   new: 56,279 cells, 146 clock gates
-SPEF, SDC                 new with the layout, from sign-off's extraction
-power and drop            lower at the workload; the dense activity is given
-                          for the supply grid (below)
+LEF                       the same pins and obstructions, cut back to the
+                          outline (below)
+GDS                       new layout; the M9 straps end at the die edge
+Liberty                   the same pins and arcs with new values at 832 ps
+SDC                       ``clk`` at 832 ps; the port budgets stay 500, 400 and
+                          900 ps, and ``hclk`` 2.0 ns
+netlist                   new: 65,080 cells, 145 clock gates
+SPEF                      new with the layout, from sign-off's extraction
+power and drop            higher at the grade's clock, at the workload and at
+                          the dense activity (below)
 ========================  =====================================================
 
 Hand-off views
@@ -32,7 +34,7 @@ Hand-off views
 
 ``make views`` writes the views of the final layout into
 ``build/bp_slice/views/`` once the layout's full sign-off run is in
-``build/signoff/bp_slice``, because their parasitics and the workload activity
+``build/signoff/bp_slice-1g2``, because their parasitics and the workload activity
 of the leakage report come from that run. The run must be a full one, and its
 report must record the hash that ``6_final.def`` has now. None of the views is
 committed.
@@ -83,18 +85,19 @@ workload activity in any case, so the views take the full run's files.
 corner and the kit's Liberty in a fresh timer session for each mode at SS and
 FF, and compares the worst setup and hold slack with sign-off's figures in the
 ``report.json`` of the same run. It allows 1.0 ps in both modes. It fails on
-the flow's SPEF (4.3 ps of setup away), on shift constraints whose budgets were
-measured with ``scan_en`` held at the port (2.1 ps of hold away), on a partial
-sign-off run and on a run of another layout (``make test-check-views``). In
-run 13 it read:
+shift constraints whose budgets were measured with ``scan_en`` held at the port,
+on a partial sign-off run and on a run of another layout
+(``make test-check-views``). It failed on the flow's SPEF of release 1.3
+(4.3 ps of setup away), but that of release 1.4 reads within 0.4 ps, and the
+case does not fail there (run record). In run 14 it read:
 
 =====  ======  =====================  =====================
 Mode   Corner  Setup (ps), sign-off   Hold (ps), sign-off
 =====  ======  =====================  =====================
-func   SS      +13.6, +13.6           +31.0, +31.0
-func   FF      +60.1, +60.1           +9.0, +9.0
-shift  SS      +797.8, +797.8         +31.0, +31.0
-shift  FF      +903.8, +903.8         +9.0, +9.0
+func   SS      +3.5, +3.5             +29.0, +29.0
+func   FF      +65.8, +65.8           +8.9, +8.9
+shift  SS      +511.1, +511.1         +29.0, +29.0
+shift  FF      +769.7, +769.7         +8.9, +8.9
 =====  ======  =====================  =====================
 
 The same target then holds each port arc of the timing views to the flat
@@ -126,7 +129,8 @@ by the mode or left unconnected (``scan_en``, ``test_mode``,
 ``s_ahb_htrans[0]``) has no arc on either side. The combinational arcs from the
 resets to the outputs and the clock tree's insertion delays are not compared.
 It read on the views of release 1.1 (run 11), on views written the same way
-from the folded base and its sign-off run (run 12), and on release 1.3:
+from the folded base and its sign-off run (run 12), on release 1.3, and on
+release 1.4:
 
 ===========  ======  ============  ===========  ======================  ================================
 Layout       Corner  Setup values  Hold values  Clock-to-output values  Worst difference
@@ -140,6 +144,9 @@ folded base  FF      386           382          350                     -0.001 p
 release 1.3  SS      386           382          350                     -0.000 ps, ``s_ahb_haddr[6]``
 release 1.3  TT      386           382          350                     +0.001 ps, ``s_proj_tdata[80]``
 release 1.3  FF      386           382          350                     -0.000 ps, ``s_ahb_hwdata[31]``
+release 1.4  SS      386           382          350                     -0.001 ps, ``s_ahb_hwdata[7]``
+release 1.4  TT      386           382          350                     -0.001 ps, ``s_ahb_hwdata[1]``
+release 1.4  FF      386           382          350                     +0.001 ps, ``s_proj_tdata[64]``
 ===========  ======  ============  ===========  ======================  ================================
 
 A value is one edge of one arc, so each arc gives two. Because each corner's
@@ -222,9 +229,38 @@ covered by an obstruction or a pin of its layer. A via is covered where both
 metal layers that it joins are. ``make test-check-abstract`` shows it failing
 on an abstract that obstructs the square, on one that leaves an M8 strap across
 it open and on a layout with a wire inside it. On release 1.1, on the folded
-base and on release 1.3 the check passes, and the only shapes of the block inside the square are
-4 on M8, 392 via cuts on V8 and 6 on M9. The abstract of release 1.2 and
-earlier, which obstructed the square, fails it on all seven layers.
+base, on release 1.3 and on release 1.4 the square holds no other shape of the
+block than 4 on M8, 392 via cuts on V8 and 6 on M9. The abstract of release
+1.2 and earlier, which obstructed the square, fails the check on all seven
+layers.
+
+Every pin and obstruction of the abstract lies inside the outline, and the
+check fails on any shape past it (``make test-check-abstract`` shows it on an
+obstruction 0.023 um past the south edge and on a supply pin 0.009 um past
+the south and north edges). Up to release 1.3 the obstructions took the
+block's bounding box and the M9 pins ran 0.009 um past those two edges. The
+layout itself still reaches past the south and north edges, where the ``VSS``
+rails lie on the die edge: the M1 and M2 rails by 0.009 um, and the via stacks
+from the rails to the M5 straps, with the ends of those straps, by up to
+0.023 um. The abstract does not show these, so the top keeps its own shapes at
+least 0.023 um plus the layer's spacing away from those two edges, which a
+usual macro halo does.
+
+The abstract has no obstructions on the cut layers and needs none. A via is
+enclosed by metal on both layers that it joins, and the router takes an
+enclosure that overlaps an obstruction as a short. Outside the square, M1 to
+M7 are obstructed over the whole outline, so no via from V1 to V7 can land
+over the block. A V8 can land only where M8 and M9 are both open, between the
+block's M8 straps and clear of its M9 pins. The block's own V8 cuts lie where
+its straps cross its pins, at least 0.039 um inside both, and a top via keeps
+its metal at least 0.040 um from them, so the cuts stay at least 0.079 um
+apart, more than the 0.057 um that V8 needs. OpenROAD's DRC check, run on a
+small top that holds the abstract of the check's test layout, reported a short
+with the block for a via of each layer from V1 to V7 placed over it and for a
+V8 on an M8 strap, and nothing for a V8 between the straps or for any via
+inside the square. Its detailed router, given M2 to M9, routed 26 nets across
+and around that block without violations and placed none of its 138 vias over
+it. This was run on the small test layout, not on the block.
 
 The top places and routes the monitor inside the square as follows:
 
@@ -258,29 +294,30 @@ and M9 only by its pins.
 Clocks
 ------
 
-``clk`` (1.000 ns) and ``hclk`` (2.000 ns) enter at the south edge and are
+``clk`` (832 ps) and ``hclk`` (2.000 ns) enter at the south edge and are
 asynchronous to each other. Each has its own tree of RVT buffers inside the
 block. The insertion delay from the clock pin to the registers, read from the
-Liberty views, is:
+Liberty views (rising edges), is:
 
 ========  ======  =============  ===========
 Clock     Corner  Earliest (ps)  Latest (ps)
 ========  ======  =============  ===========
-``clk``   SS      206.3          315.4
-``clk``   TT      148.9          229.8
-``clk``   FF      115.9          182.7
-``hclk``  SS      86.8           97.1
-``hclk``  TT      61.3           68.4
-``hclk``  FF      47.1           52.4
+``clk``   SS      223.4          321.4
+``clk``   TT      161.3          235.8
+``clk``   FF      125.6          188.6
+``hclk``  SS      84.4           98.8
+``hclk``  TT      60.1           69.7
+``hclk``  FF      46.1           53.6
 ========  ======  =============  ===========
 
 These views are written without derates. Sign-off, with 5% derates, measures
 the mean arrival at the registers, from which the port budgets count, at
-323.8 ps (SS), 231.0 ps (TT) and 178.8 ps (FF) for ``clk``, and at 111.9, 77.8
-and 58.6 ps for ``hclk``. The top balances its own tree to the block's clock
-pins so that the arrival at the block's registers (the arrival at its pin plus
-the figures above) matches the arrival at the top registers that talk to the
-block.
+332.8 ps (SS), 237.7 ps (TT) and 184.3 ps (FF) for ``clk``, and at 111.4, 77.8
+and 58.9 ps for ``hclk``. The project's clock check reads the latest ``clk``
+register at 357.0 ps at SS, over the plan's 350 ps (run record). The top
+balances its own tree to the block's clock pins so that the arrival at the
+block's registers (the arrival at its pin plus the figures above) matches the
+arrival at the top registers that talk to the block.
 
 Port budgets
 ------------
@@ -347,11 +384,11 @@ subordinate on ``hclk``, and ``irq`` is a level output in the ``hclk`` domain.
 Power and IR drop
 -----------------
 
-At the workload run (``workload`` of the testbench, 1.0 GHz, TT) the block
-draws 65.5 mW, of which 48.9 mW is the SRAMs' (their Liberty figures plus the
-specification's 1.5 mW for each row bank and 4 mW for each accumulator bank)
-and 1.35 mW is leakage, nearly all of it the SRAMs'. Release 1.2 drew 71.1 mW;
-the clock gating of release 1.3 takes most of the difference
+At the workload run (``workload`` of the testbench, 832 ps, TT) the block
+draws 79.5 mW, of which 58.5 mW is the SRAMs' (their Liberty figures plus the
+grade's 1.8 mW for each row bank and 4.8 mW for each accumulator bank, the
+specification's 1.5 and 4 mW scaled with the clock) and 1.38 mW is leakage,
+nearly all of it the SRAMs'. Release 1.3 drew 65.5 mW at 1.0 GHz
 (``doc/power.rst``). These figures are estimates, because the SRAMs' views are
 typical only.
 
@@ -360,11 +397,12 @@ in mode ``func`` with each corner in a session of its own and parasitics
 extracted from each database. Its leakage is read at TT (0.7 V, 25 C) and
 weights the states of each cell by the workload activity of the layout's
 sign-off run (``activity/activity.tcl``), with the SRAMs' power view of the
-same run, as sign-off's power check does. After Vt recovery it gives 57.18 uW,
-with setup +13.6 ps at SS and hold +9.0 ps at FF. The database before recovery
+same run, as sign-off's power check does. After Vt recovery it gives 86.50 uW,
+with setup +3.5 ps at SS and hold +8.9 ps at FF. The database before recovery
 takes the same activity by instance and pin name, because it has the same
 instances and nets with other masters, and the workload simulation has no cell
-delays. It gives 73.59 uW, with +42.2 ps and +5.9 ps.
+delays. It gives 125.55 uW, with +4.3 ps and +8.6 ps. Release 1.3 gave 57.18
+and 73.59 uW: the grade has 8,800 more cells, more of them LVT and SLVT.
 
 The recovery stage prints its own worst slack before and after recovery
 (``5_2_vt.rpt``), and its figure before recovery has stood apart from the
@@ -448,8 +486,8 @@ power is:
 ====  ==========  ======  ============================  ==============================
 Rail  Drop        Share   Worst place                   Left to the top of the 3%
 ====  ==========  ======  ============================  ==============================
-VDD   10.7 mV     1.53%   row bank 4, (8.4, 21.2) um    1.47% (10.3 mV)
-VSS   9.02 mV     1.29%   row bank 1, (40.1, 141.3) um  1.71% (12.0 mV)
+VDD   12.8 mV     1.83%   row bank 0, (8.4, 141.7) um   1.17% (8.2 mV)
+VSS   10.8 mV     1.54%   row bank 1, (40.1, 141.3) um  1.46% (10.2 mV)
 ====  ==========  ======  ============================  ==============================
 
 The drops add, so the chip's grid from its bumps down to these pins must stay
@@ -466,9 +504,10 @@ cases, section Dense case) keeps all 65,536 updates of its 16 views, and its
 walk of 8,192 columns takes 16,384 cycles with no stall and no held beat, in the
 cycle model and in the RTL testbench (``make dense-run``). Sign-off's power and
 IR checks run it on the final netlist with ``signoff/bp_slice-dense.toml`` and
-count its activity from 2,450 to 18,750 ns, inside the walk.
+count its activity from 2,330 to 15,870 ns, inside the walk, which runs from
+2,284.3 to 15,914.1 ns at 832 ps.
 
-Both columns are of the release 1.3 layout (commit 446e89c, run 13), at TT with
+Both columns are of the release 1.4 layout (commit ae99ab6, run 14), at TT with
 the supply ideal at every M9 pin. The workload column is that layout's full
 sign-off run, whose activity covers the whole run, with the configuration, the
 first load and the drain. The dense column is the run of the power and IR
@@ -479,32 +518,28 @@ layout (``build/signoff/dense``).
 Figure                      Workload                  Dense
 ==========================  ========================  ========================
 Run                         full sign-off             ``--only power,ir``
-Activity window             whole run, 23,143 ns      walk, 2,450 to 18,750 ns
+Activity window             whole run, 19,577 ns      walk, 2,330 to 15,870 ns
 Updates kept                50,008 of 65,536          65,536 of 65,536
 Stall cycles in the walk    1,285                     0
-Power                       65.55 mW                  74.30 mW
-Clock network               3.81 mW                   4.99 mW
-Sequential                  6.42 mW                   9.75 mW
-Combinational               6.42 mW                   10.09 mW
-SRAMs                       48.90 mW                  49.46 mW
-Leakage, of all the above   1.35 mW                   1.35 mW
-VDD drop                    1.53% (10.7 mV)           1.56% (10.9 mV)
-VSS drop                    1.29% (9.02 mV)           1.31% (9.19 mV)
-Left to the top, VDD        1.47% (10.3 mV)           1.44% (10.1 mV)
-Left to the top, VSS        1.71% (12.0 mV)           1.69% (11.8 mV)
+Power                       79.53 mW                  91.10 mW
+Clock network               4.90 mW                   6.39 mW
+Sequential                  7.79 mW                   12.05 mW
+Combinational               8.38 mW                   13.53 mW
+SRAMs                       58.46 mW                  59.13 mW
+Leakage, of all the above   1.38 mW                   1.38 mW
+VDD drop                    1.83% (12.8 mV)           1.87% (13.1 mV)
+VSS drop                    1.54% (10.8 mV)           1.58% (11.0 mV)
+Left to the top, VDD        1.17% (8.2 mV)            1.13% (7.9 mV)
+Left to the top, VSS        1.46% (10.2 mV)           1.42% (10.0 mV)
 ==========================  ========================  ========================
 
-The standard cells draw 24.8 mW in the dense walk against 16.6 mW over the
-workload run, 49% more, and the instances of the four lanes 12.4 against
-7.3 mW (the instance tables of the two runs). The gating saves little at the
-dense activity, where every rank takes new data in almost every cycle: the
-folded base drew 75.15 mW there (run 12) and release 1.2 75.08 mW (measured on
-a rebuild of 12ae5d3, run 13), against 74.30 mW now. The SRAMs' power rises by
-0.56 mW only, and 20 mW of it is the specification's fixed 1.5 mW for each row
-bank and 4 mW for each accumulator bank. The worst drop lies where it lies in
-the workload run, at row bank 4 (8.4, 21.2) um on VDD and at row bank 1
-(40.1, 141.3) um on VSS. The top should plan its grid for the dense column. The
-SRAMs' views are typical only, so both columns are estimates.
+The standard cells draw 32.0 mW in the dense walk against 21.1 mW over the
+workload run. Release 1.3 drew 74.30 mW at the dense activity at 1.0 GHz
+(run 13), with 1.56% and 1.31% of drop; the grade's clock and the SRAMs'
+scaled power raise both. The worst drop lies at row bank 0 (8.4, 141.7) um on
+VDD and at row bank 1 (40.1, 141.3) um on VSS in both runs. The top should
+plan its grid for the dense column. The SRAMs' views are typical only, so both
+columns are estimates.
 
 Scan
 ----
@@ -515,8 +550,8 @@ nine scan chains, stitched by placement:
 ======  ========  ==========  ================================  ==================================
 Chains  Clock     Flip-flops  Scan inputs                       Scan outputs
 ======  ========  ==========  ================================  ==================================
-0 to 7  ``clk``   1,153 or    ``scan_in[0]`` to ``scan_in[7]``  ``scan_out[0]`` to ``scan_out[7]``
-                  1,154
+0 to 7  ``clk``   1,171 or    ``scan_in[0]`` to ``scan_in[7]``  ``scan_out[0]`` to ``scan_out[7]``
+                  1,172
 8       ``hclk``  116         ``scan_in[8]``                    ``scan_out[8]``
 ======  ========  ==========  ================================  ==================================
 
@@ -528,14 +563,14 @@ its complement in turn. Each chain of odd length ends in an inverter, so after
 as many shifts as it has flip-flops a chain gives back at its output exactly
 the bits that entered it. ``scan_en`` low returns every flip-flop to its
 functional input for the capture cycle. The project's scan shift check
-simulates this on the routed netlist (run 13). The chains include the 204
+simulates this on the routed netlist (run 14). The chains include the 224
 spare flip-flops.
 
 Spare cells and metal-only ECOs
 -------------------------------
 
-Release 1.3 carries 51 clusters of spare cells, 1,581 cells in all, spread so
-that every standard cell lies within 25 um of a cluster (23.6 um at most), with
+Release 1.4 carries 56 clusters of spare cells, 1,736 cells in all, spread so
+that every standard cell lies within 25 um of a cluster (23.5 um at most), with
 a ``clk`` cluster beside the register block. Each
 cluster holds RVT inverters, buffers, NAND2, NOR2, AO22, OA22, XOR2 and XNOR2
 gates with inputs tied and outputs open, four scan flip-flops and its own tie

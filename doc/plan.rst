@@ -503,7 +503,11 @@ the product uses, so the target allows for the seventh cell. From release 1.3
 the tree builder clusters the sinks, 30 to a leaf buffer within 60 um, and
 builds the trunk of ``BUFx16f`` alone. Without both, weaker trunk buffers and
 a second level below the larger gates gave some branches an eighth cell (364 ps
-with release 1.2's pins).
+with release 1.2's pins). The 1.2 GHz grade's layout, with 9,374 sinks and
+65,080 cells, has eight cells on its longest branches, root, trunk and
+regional buffers, a leaf buffer, the gate and two cells below it, and reads
+357 ps at the latest register, over the target. None of six settings of the
+tree builder brought it under 350 ps (run 14 in the run records).
 
 Hold at FF is padded to 6 ps after routing. Flat timing at the top reads hold
 inside an ASAP7 block 4 to 6 ps worse than the block alone, so the block keeps

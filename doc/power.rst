@@ -15,25 +15,34 @@ Walk windows
 The walk of a run starts at the first ``clk`` edge that registers a walked
 column (``walk_valid`` with ``advance`` in the sequencer) and ends at the last
 edge that writes an accumulator bank, which writes column 511 of the last view.
-The window opens 0.75 ns before the first of these edges and closes 0.25 ns
-after the last, so it spans whole cycles, and neither end falls on a clock edge
+The window opens three quarters of a period before the first of these edges
+and closes a quarter period after the last, so it spans whole cycles, and neither end falls on a clock edge
 or on a change of a testbench input.
 
 The edges come from the register-level timing of ``model/cycles.py``, counted
 from the first projection beat taken. That beat's time depends only on the
 testbench's configuration writes, so it is read from an RTL run of the
-testbench. ``scripts/walk_windows.py`` writes ``signoff/walk_windows.tsv`` and
+testbench at the design's own clock period, which the same run measures and
+the windows take. ``scripts/walk_windows.py`` writes ``signoff/walk_windows.tsv`` and
 the configurations ``signoff/bp_slice-walk.toml`` and
 ``signoff/bp_slice-twotiles.toml`` from them. It refuses to write them unless
 the RTL run, watched by ``tb/walk_probe.sv``, shows the same first and last
 edge, cycle count, walked columns and stalled edges as the model.
 
+At 832 ps, the clock of the 1.2 GHz grade:
+
 =========  ===========  ===========  =======  =======
 Run        From (ns)    To (ns)      Cycles   Updates
 =========  ===========  ===========  =======  =======
-workload   2185.75      19882.75     17,697   65,536
-twotiles   1929.75      13056.75     11,127   32,768
+workload   2100.592     16824.496    17,697   65,536
+twotiles   1887.600     11145.264    11,127   32,768
 =========  ===========  ===========  =======  =======
+
+At 1.0 ns (release 1.3) the windows were 2185.75 to 19882.75 ns and 1929.75
+to 13056.75 ns, of the same cycles. The walk configuration also holds the
+grade's energy goal: the standard cells' energy per update over the workload's
+walk, the check's power less the macros' times the window's length over its
+65,536 updates, at most 6.15 pJ, which is 10% above release 1.3's 5.592 pJ.
 
 An update is one voxel visited for one view, dropped or added, as in the
 throughput figure. Every walked column visits its eight z-slices, so the
@@ -132,3 +141,32 @@ windows on a rebuild of its layout from commit 12ae5d3 (run 13), it draws
 24.643 mW in its standard cells over the workload's walk (6.654 pJ per update)
 and 7.696 pJ per update over the ``twotiles`` walk, within 0.4% of the folded
 base, so release 1.3 is 16.0% and 25.8% below release 1.2.
+
+Release 1.4
+-----------
+
+The 1.2 GHz grade runs the same function in the same cycles at 832 ps, so the
+walk takes 14,723.9 ns in place of 17,697 ns, and the standard cells do the
+same work in less time. Over the workload's walk (run 14, sign-off's power
+check, TT):
+
+=========================================  ===========  ===========  =======
+Figure                                     Release 1.3  Release 1.4  Change
+=========================================  ===========  ===========  =======
+workload walk, standard cells (mW)         20.708       26.467       +27.8%
+workload walk, energy per update (pJ)      5.592        5.946        +6.3%
+``twotiles`` walk, standard cells (mW)     16.807       21.618       +28.6%
+``twotiles`` walk, energy per update (pJ)  5.707        6.107        +7.0%
+whole run, all (mW)                        65.548       79.529       +21.3%
+whole run, macros (mW, estimate)           48.899       58.455       +19.5%
+whole run, standard cells (mW)             16.649       21.073       +26.6%
+=========================================  ===========  ===========  =======
+
+The energy per update stays within the grade's 6.15 pJ. Over the workload's
+walk the lanes take 11.777 mW (9.219 mW in release 1.3), the clock tree
+5.623 mW (4.384), the column geometry 2.946 mW (2.216), the accumulator
+1.796 mW (1.385) and the hold buffers 0.519 mW (0.453). The flip-flops are
+clocked in 46.0% of the walk's flip-flop cycles and carry a new value in 12.4%
+(46.4% and 12.6% in release 1.3). The macros' figures use the grade's 1.8 and
+4.8 mW a macro and the typical-only SRAM views, and are estimates.
+
