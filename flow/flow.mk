@@ -242,10 +242,14 @@ VIEWS = $(BUILD)/views
 $(eval $(call layout_views,,$(BUILD),$(VIEWS),$(SIGNOFF_RUN),$(BUILD),$(SIGNOFF_RUN)))
 $(VIEWS)/$(TOP)_vt_leakage.rst: $(BUILD)/5_1_eco.def
 
-# The views check must fail on constraints without port budgets, on the flow's
-# own SPEF, whose setup at SS lies 4 ps from sign-off's, on shift constraints
-# whose budgets were measured with the scan enable held at the port, and on
-# sign-off runs that are partial or of another layout.
+# The views check must fail on constraints without port budgets, on sign-off
+# runs that are partial or of another layout, on shift constraints whose
+# budgets were measured with the scan enable held at the port, and on the
+# flow's own SPEF. The last two run last and both run, because they rest on
+# the layout: the flow's setup at SS lay 4 ps from sign-off's on release 1.3
+# and 0.4 ps on release 1.4, and the held port moved shift hold at SS by 2.1
+# and 3.4 ps on releases 1.1 and 1.2 and not at all on release 1.4, so
+# neither fails there.
 # $(call expect_views_failure,case,description,views,sign-off run,expected line[,mode])
 expect_views_failure = VIEWS=$(3) VIEW_MODE=$(or $(6),func) VIEW_CORNER=ss VIEW_SIGNOFF=$(4) VIEW_LAYOUT=$(BUILD)/6_final.def \
 	$(PINNED) sta -no_init -exit scripts/read_views.tcl > $(3)/read_$(1).log 2>&1; status=$$?; \
@@ -274,22 +278,24 @@ test-check-views: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func_ss
 	@ln -sf $(abspath $(VIEWS)/$(TOP).spef) $(BUILD)/views_bad/$(TOP).spef
 	@cp tests/cases/placed_bad/clocks_only.sdc $(BUILD)/views_bad/$(TOP)_func_ss.sdc
 	@$(call expect_views_failure,no_budgets,constraints without port budgets,$(BUILD)/views_bad,$(SIGNOFF_RUN),$(NO_BUDGETS_FAILURE))
-	@ln -sf $(abspath $(VIEWS)/$(TOP).v) $(BUILD)/views_flow_spef/$(TOP).v
-	@ln -sf $(abspath $(BUILD)/6_final.spef) $(BUILD)/views_flow_spef/$(TOP).spef
-	@ln -sf $(abspath $(VIEWS)/$(TOP)_func_ss.sdc) $(BUILD)/views_flow_spef/$(TOP)_func_ss.sdc
-	@$(call expect_views_failure,flow_spef,the flow's SPEF,$(BUILD)/views_flow_spef,$(SIGNOFF_RUN),$(FLOW_SPEF_FAILURE))
+	@$(call expect_views_failure,partial_run,a partial sign-off run,$(BUILD)/views_bad,tests/cases/signoff_runs/partial,$(PARTIAL_RUN_FAILURE))
+	@$(call expect_views_failure,other_layout,a run of another layout,$(BUILD)/views_bad,tests/cases/signoff_runs/other_layout,$(OTHER_LAYOUT_FAILURE))
+	@python3 tests/cases/port_arcs_shifted/shift_arc.py $(VIEWS)/$(TOP)_ss.lib $(BUILD)/views_bad/$(TOP)_ss_shifted.lib 's_proj_tdata[5]' setup_rising 2.0
+	@$(call expect_arcs_failure,shifted,a setup arc shifted by 2 ps,$(BUILD)/views_bad/$(TOP)_ss_shifted.lib,$(SHIFTED_ARC_FAILURE))
+	@$(call expect_arcs_failure,other_corner,the TT view against SS timing,$(VIEWS)/$(TOP)_tt.lib,$(OTHER_CORNER_FAILURE))
 	@mkdir -p $(BUILD)/views_shift_port
 	@ln -sf $(abspath $(VIEWS)/$(TOP).v) $(BUILD)/views_shift_port/$(TOP).v
 	@ln -sf $(abspath $(VIEWS)/$(TOP).spef) $(BUILD)/views_shift_port/$(TOP).spef
 	@CHECK_DESIGN=$(BUILD)/6_final.def CHECK_SPEF=$(VIEWS)/parasitics VIEW_MODE=shift VIEW_CORNER=ss VIEW_SHIFT_BUDGETS=port \
 		VIEW_SDC=$(BUILD)/views_shift_port/$(TOP)_shift_ss.sdc $(VIEW_SESSION) flow/views_sdc.tcl \
 		> $(BUILD)/views_shift_port/sdc.log 2>&1 || { tail -20 $(BUILD)/views_shift_port/sdc.log; exit 1; }
-	@$(call expect_views_failure,shift_port,shift budgets measured with the port held,$(BUILD)/views_shift_port,$(SIGNOFF_RUN),$(SHIFT_PORT_FAILURE),shift)
-	@$(call expect_views_failure,partial_run,a partial sign-off run,$(BUILD)/views_bad,tests/cases/signoff_runs/partial,$(PARTIAL_RUN_FAILURE))
-	@$(call expect_views_failure,other_layout,a run of another layout,$(BUILD)/views_bad,tests/cases/signoff_runs/other_layout,$(OTHER_LAYOUT_FAILURE))
-	@python3 tests/cases/port_arcs_shifted/shift_arc.py $(VIEWS)/$(TOP)_ss.lib $(BUILD)/views_bad/$(TOP)_ss_shifted.lib 's_proj_tdata[5]' setup_rising 2.0
-	@$(call expect_arcs_failure,shifted,a setup arc shifted by 2 ps,$(BUILD)/views_bad/$(TOP)_ss_shifted.lib,$(SHIFTED_ARC_FAILURE))
-	@$(call expect_arcs_failure,other_corner,the TT view against SS timing,$(VIEWS)/$(TOP)_tt.lib,$(OTHER_CORNER_FAILURE))
+	@ln -sf $(abspath $(VIEWS)/$(TOP).v) $(BUILD)/views_flow_spef/$(TOP).v
+	@ln -sf $(abspath $(BUILD)/6_final.spef) $(BUILD)/views_flow_spef/$(TOP).spef
+	@ln -sf $(abspath $(VIEWS)/$(TOP)_func_ss.sdc) $(BUILD)/views_flow_spef/$(TOP)_func_ss.sdc
+	@status=0; \
+	( $(call expect_views_failure,shift_port,shift budgets measured with the port held,$(BUILD)/views_shift_port,$(SIGNOFF_RUN),$(SHIFT_PORT_FAILURE),shift) ) || status=1; \
+	( $(call expect_views_failure,flow_spef,the flow's SPEF,$(BUILD)/views_flow_spef,$(SIGNOFF_RUN),$(FLOW_SPEF_FAILURE)) ) || status=1; \
+	exit $$status
 
 # The abstract check must pass on the abstract written from a small good
 # layout, and fail on the abstract that obstructs the whole outline, on one that
