@@ -410,14 +410,17 @@ What failed or was not checked
 ------------------------------
 
 - ``check-clock`` fails: the clock tree's latest register at SS is at
-  357.0 ps against the plan's 350 ps (above). Every other own check of the
-  sign-off script passed but one.
-- ``test-check-views`` fails on one of its bad inputs: the flow's own SPEF no
-  longer reads setup 1 ps or more away from sign-off's (+3.1 against +3.5 ps,
-  hold +29.6 against +29.0 ps), so the read-back passes on it. The case was
-  the second of the target's and stopped the later ones in run 14. After the
-  run it was moved to the end of the target, so that the others run first,
-  and it stays in as a miss.
+  357.0 ps against the plan's 350 ps (above).
+- ``test-check-views`` fails on two of its seven bad inputs, which rest on the
+  layout. The flow's own SPEF no longer reads setup 1 ps or more away from
+  sign-off's (+3.1 against +3.5 ps, hold +29.6 against +29.0 ps), and the
+  shift constraints whose budgets were measured with the scan enable held at
+  the port read the same as sign-off (+511.1 and +29.0 ps), where they moved
+  hold by 2.1 and 3.4 ps on releases 1.1 and 1.2. In run 14 the first of them
+  stopped the target before the later cases. After the run both were moved to
+  the end of the target and made to run together; on the release the five
+  other bad inputs then fail as expected and these two do not. They stay in
+  as misses.
 - The release's setup margin is +3.5 ps at SS on sign-off's extraction, on the
   stream's data into the loader. The flow read +5.0 ps on the same layout.
 - DRC runs on the sign-off command's draw of 79 of the 391 windows only.

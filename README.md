@@ -106,9 +106,11 @@ Open:
   350 ps (`check-clock` fails). Six variants of the tree builder's settings
   gave 355.9 to 361.6 ps ([runs/14_release_1_4.rst](runs/14_release_1_4.rst)).
   The chip balances its clock against the figures in the Liberty views.
-- `test-check-views` fails on one bad input: the flow's own SPEF now reads the
-  same worst setup as sign-off's within 1 ps, so the read-back passes on it.
-  The case stays in, last in the target, as a miss.
+- `test-check-views` fails on two of its seven bad inputs, which rest on the
+  layout: the flow's own SPEF and the shift budgets measured with the port
+  held now read within 1 ps of sign-off, so the read-back passes on them. The
+  other five fail as expected. Both stay in, at the end of the target, as
+  misses.
 
 ### What changed for the top-level team since 1.3
 
