@@ -85,11 +85,12 @@ workload activity in any case, so the views take the full run's files.
 corner and the kit's Liberty in a fresh timer session for each mode at SS and
 FF, and compares the worst setup and hold slack with sign-off's figures in the
 ``report.json`` of the same run. It allows 1.0 ps in both modes. It fails on
-shift constraints whose budgets were measured with ``scan_en`` held at the port,
-on a partial sign-off run and on a run of another layout
-(``make test-check-views``). It failed on the flow's SPEF of release 1.3
-(4.3 ps of setup away), but that of release 1.4 reads within 0.4 ps, and the
-case does not fail there (run record). In run 14 it read:
+constraints without port budgets, on a partial sign-off run and on a run of
+another layout (``make test-check-views``). It failed on the flow's SPEF of
+release 1.3 (4.3 ps of setup away) and on shift constraints whose budgets were
+measured with ``scan_en`` held at the port (2.1 and 3.4 ps of hold away on
+releases 1.1 and 1.2). On release 1.4 both read within 1 ps of sign-off and do
+not fail (run record). In run 14 it read:
 
 =====  ======  =====================  =====================
 Mode   Corner  Setup (ps), sign-off   Hold (ps), sign-off
