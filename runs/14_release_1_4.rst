@@ -233,6 +233,75 @@ No gate was moved or cloned in the tree, so the enables keep their hold: 32.0
 and 31.4 ps at FF against release 1.3's 36.4 and 36.9 ps, above 5 ps in both
 modes.
 
+Tables of the layouts
+---------------------
+
+The same script on each layout, setup at SS in mode ``func``, worst and total
+slack in ps, with the levels and cell delay of each group's worst path. Layouts
+that had not closed are read before recovery where noted, because the recovery
+stage's floor is the lower of 10 ps and the worst slack, so on such a layout it
+swaps cells on every path down to the worst one. Hold at FF and mode ``shift``
+had no group in a0, a2, a4, a6 or the release; a5 was read for setup only. Layout a6 and the release have no group below
+0 ps on either extraction (the final table above).
+
+a0, release 1.3's RTL at 832 ps, after recovery (``6_final``), the flow's extraction: 1,267 failing endpoint paths in 14 groups.
+
+=========  ============  ===================  =====  ======  ========  ======  ====
+From       Unit          Endpoint class       Count  Worst   Total     Levels  Cell
+=========  ============  ===================  =====  ======  ========  ======  ====
+register   u_accum       register data input  213    -113.5  -11,502   15      678
+register   u_colgeom     register data input  475    -112.4  -20,146   16      769
+register   u_regs        register data input  31     -111.7  -1,927    13      763
+register   gen_lane      register data input  405    -111.4  -14,961   18      745
+register   gen_row_bank  SRAM input           23     -100.1  -825      12      615
+register   u_loader      register data input  16     -95.2   -777      12      732
+register   u_loader      clock-gate enable    2      -81.5   -146      10      491
+input      u_loader      clock-gate enable    3      -75.2   -206      4       98
+input      u_loader      register data input  22     -70.6   -339      7       298
+register   u_seq         register data input  16     -68.3   -771      12      667
+register   u_regs        clock-gate enable    33     -67.0   -1,207    10      536
+register   u_seq         clock-gate enable    2      -42.9   -66       12      494
+register   gen_lane      clock-gate enable    21     -38.8   -501      12      514
+register   u_colgeom     clock-gate enable    5      -33.3   -79       13      479
+=========  ============  ===================  =====  ======  ========  ======  ====
+
+a2, attempt 1, before recovery (``5_1_eco``), the flow's extraction: 50 in 6 groups. Layout a1, with the synthesis margins alone, read 11 in 2 groups there, all from ``s_proj_tvalid`` (-50.5 and -13.4 ps); a2 differs by the layout's constraints, and its own run of the flow moved the column geometry's group over the edge.
+
+=========  ============  ===================  =====  ======  ========  ======  ====
+From       Unit          Endpoint class       Count  Worst   Total     Levels  Cell
+=========  ============  ===================  =====  ======  ========  ======  ====
+input      u_loader      clock-gate enable    3      -115.0  -218      5       104
+input      u_loader      register data input  11     -25.8   -180      9       232
+register   u_colgeom     register data input  32     -21.3   -234      18      645
+register   gen_lane      register data input  2      -3.7    -6        17      641
+input      u_accum       register data input  1      -3.1    -3        16      301
+input      gen_acc_bank  SRAM input           1      -2.1    -2        10      218
+=========  ============  ===================  =====  ======  ========  ======  ====
+
+a4, attempt 2 without the port changes, before recovery: 9 in 2 groups.
+
+=========  ============  ===================  =====  ======  ========  ======  ====
+From       Unit          Endpoint class       Count  Worst   Total     Levels  Cell
+=========  ============  ===================  =====  ======  ========  ======  ====
+input      u_loader      clock-gate enable    3      -56.3   -161      5       113
+input      u_loader      register data input  6      -4.9    -17       11      200
+=========  ============  ===================  =====  ======  ========  ======  ====
+
+a5, with the port changes, after recovery, the flow's extraction: one group below 0 ps, the loader's data inputs from ``s_proj_tvalid`` at -0.8 ps; sign-off's extraction read +0.4 ps. Its groups within 30 ps:
+
+=========  ============  ===================  =====  ======  ========  ======  ====
+From       Unit          Endpoint class       Count  Worst   Total     Levels  Cell
+=========  ============  ===================  =====  ======  ========  ======  ====
+input      u_loader      register data input  241    -0.8    +3,691    8       194
+register   u_colgeom     register data input  246    +2.0    +3,447    17      581
+register   gen_lane      register data input  251    +2.3    +4,113    19      628
+register   u_accum       register data input  60     +2.8    +1,084    16      567
+register   gen_row_bank  SRAM input           4      +17.6   +90       9       518
+register   u_loader      register data input  3      +20.0   +74       15      584
+register   gen_lane      clock-gate enable    1      +29.9   +30       13      420
+register   u_seq         register data input  1      +30.0   +30       15      541
+=========  ============  ===================  =====  ======  ========  ======  ====
+
 Before and after, against release 1.3
 -------------------------------------
 
