@@ -124,7 +124,7 @@ a4          attempt 2: register file and column geometry      -59.0        +9.7 
             shortened within their ranks
 a5          and the stream ports off every clock gate         +2.0,        +9.8    65,092  9,523  10.5%  31.0%   not run
             (loader, accumulator)                             +0.4 s/o
-a6          attempt 3: every port keeps its buffer; the ECO   +5.0,        +9.8,   65,080  9,514  8.1%   31.0%   not run
+a6          attempt 3: every port keeps its buffer; the ECO   +5.0,        +9.8,   65,080  9,514  8.1%   31.0%   5.946
             stage mends setup to 10 ps                        +3.5 s/o     +8.9
                                                                            s/o
 run 14      the same commit from a clean checkout             +3.5 s/o     +8.9    65,080  9,514  8.1%   31.0%   5.946
@@ -132,9 +132,9 @@ run 14      the same commit from a clean checkout             +3.5 s/o     +8.9 
 ==========  ================================================  ===========  ======  ======  =====  =====  ======  ==========
 
 The walk energy was measured by sign-off's power check over the workload's
-walk, with the window of the run's own period; a1 to a6 were not measured.
-The flow's worst setup of a1 and a2 is a path that sign-off never times
-(below), and that of a4 the ``s_proj_tvalid`` gates.
+walk, with the window of the run's own period; a1 to a5 were not measured, and
+a6 is the release's layout. The flow's worst setup of a1 and a2 is a path that
+sign-off never times (below), and that of a4 the ``s_proj_tvalid`` gates.
 
 Attempt 1: synthesis margins
     Synthesis keeps no margin of its own and times its estimate with ideal
@@ -497,7 +497,7 @@ What failed or was not checked
   rest on 20,000 random cycles.
 - Power, drop and the paths through the SRAMs rest on their typical-only
   views and on the locked per-macro power, and are estimates. The walk energy
-  of layouts a1 to a6 was not measured.
+  of layouts a1 to a5 was not measured.
 - The accumulator takes its banks' address from the drain flag, which is right
   because the walk of a tile waits for the previous drain; the assertion
   ``drain_alone`` checks that in the bench's four-state runs, and no proof
