@@ -506,8 +506,8 @@ a second level below the larger gates gave some branches an eighth cell (364 ps
 with release 1.2's pins). The 1.2 GHz grade's layout, with 9,374 sinks and
 65,080 cells, has eight cells on its longest branches, root, trunk and
 regional buffers, a leaf buffer, the gate and two cells below it, and reads
-357 ps at the latest register, over the target. None of six settings of the
-tree builder brought it under 350 ps (run 14 in the run records).
+357 ps at the latest register, over the target. None of eleven settings of
+the tree builder met both 350 ps and 40 ps of skew (run 14 in the run records).
 
 Hold at FF is padded to 6 ps after routing. Flat timing at the top reads hold
 inside an ASAP7 block 4 to 6 ps worse than the block alone, so the block keeps

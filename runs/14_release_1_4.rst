@@ -399,7 +399,7 @@ The structure is release 1.3's: the longest branches have eight cells, the
 root, three or four trunk and regional buffers, a leaf buffer, the group's
 clock gate and two cells below it, at 38 to 55 ps a cell at SS. The grade's
 layout has 9,374 clock sinks against 9,227, and 65,080 cells against 56,279,
-and each cell on the branch comes out a little slower. Six variants of the
+and each cell on the branch comes out a little slower. Eleven variants of the
 tree were laid out from the same source, each read by the same check:
 
 ===============================================  ==============  ===========  ============
@@ -412,10 +412,17 @@ non-default rule on every level but the leaves   356.3           34.1         +5
 the same, with the slew aim scaled to 0.45       357.0           37.8         -4.7
 clock routing on M6 and M7 only (placed again)   360.5           34.4         +10.0
 clock gates copied by the tree builder (483)     355.9           39.0         -3.9
+leaf buffers of the strongest size (BUFx16f)     346.8           42.4         +2.1
+the same, skew limit 34 ps                       374.6           40.8         -2.0
+the same, skew limit 38 ps                       355.0           32.4         -7.5
+BUFx16f leaves and the non-default rule          345.3           41.2         -0.0
+the same, skew limit 38 or 36 ps                 353.4           34.6         -7.3
 ===============================================  ==============  ===========  ============
 
-None reached 350 ps, so the release keeps the tree as built and the miss is
-open. The chip balances its clock against the block's own figures, which the
+None met both 350 ps and 40 ps. The strongest leaf buffers bring the latest
+register under 350 ps, but the skew then rises over 40 ps, and a tighter skew
+limit for the tree builder makes the tree slower again and costs setup. The
+release keeps the tree as built, and the miss is open. The chip balances its clock against the block's own figures, which the
 Liberty views carry (integration notes).
 
 Carried from release 1.3

@@ -103,8 +103,9 @@ back against sign-off, slack by slack and port arc by port arc.
 Open:
 
 - The clock tree's latest register is at 357.0 ps at SS, over the plan's
-  350 ps (`check-clock` fails). Six variants of the tree builder's settings
-  gave 355.9 to 361.6 ps ([runs/14_release_1_4.rst](runs/14_release_1_4.rst)).
+  350 ps (`check-clock` fails). Of eleven variants of the tree builder's
+  settings, none met both 350 ps and 40 ps of skew: the two that reached 345
+  and 347 ps had 41 and 42 ps of skew ([runs/14_release_1_4.rst](runs/14_release_1_4.rst)).
   The chip balances its clock against the figures in the Liberty views.
 - `test-check-views` fails on two of its seven bad inputs, which rest on the
   layout: the flow's own SPEF and the shift budgets measured with the port
