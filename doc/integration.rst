@@ -84,13 +84,24 @@ workload activity in any case, so the views take the full run's files.
 ``make check-views`` reads the netlist, the SPEF, the SDC of each mode and
 corner and the kit's Liberty in a fresh timer session for each mode at SS and
 FF, and compares the worst setup and hold slack with sign-off's figures in the
-``report.json`` of the same run. It allows 1.0 ps in both modes. It fails on
-constraints without port budgets, on a partial sign-off run and on a run of
-another layout (``make test-check-views``). It failed on the flow's SPEF of
-release 1.3 (4.3 ps of setup away) and on shift constraints whose budgets were
-measured with ``scan_en`` held at the port (2.1 and 3.4 ps of hold away on
-releases 1.1 and 1.2). On release 1.4 both read within 1 ps of sign-off and do
-not fail (run record). In run 14 it read:
+``report.json`` of the same run, and the worst setup and hold slack of every
+endpoint with the list of them that the same run writes for each mode and
+corner (its ``timing/MODE/CORNER/sta.tsv``, where an endpoint may have a line
+for each path group; the views take the worst of them). It allows 1.0 ps at
+each, and fails on an endpoint that the views do not time and on a line of
+that list that it cannot read. It fails on constraints without port budgets,
+on a partial sign-off run and on a run of another layout (``make
+test-check-views``). It failed on the flow's SPEF of release 1.3 (4.3 ps of
+setup away) and on shift constraints whose budgets were measured with
+``scan_en`` held at the port (2.1 and 3.4 ps of hold away on releases 1.1 and
+1.2). On release 1.4's layout both moved the worst slacks by less than 1 ps,
+so the comparison of worst slacks alone passed them; the comparison by
+endpoint, added after run 14, fails on both: on run 14's layout the flow's SPEF
+moves 15,643 setup and 13,721 hold endpoints by more than 1 ps (the worst by
+24.4 ps, at an SRAM's data input), and the held port 1,267 setup and 1,201
+hold endpoints (the worst by 5.0 ps), while the good views meet every one of
+40,259 endpoints in ``func`` and 40,243 in ``shift`` to 0.001 ps. In run 14 it
+read:
 
 =====  ======  =====================  =====================
 Mode   Corner  Setup (ps), sign-off   Hold (ps), sign-off

@@ -245,19 +245,21 @@ $(VIEWS)/$(TOP)_vt_leakage.rst: $(BUILD)/5_1_eco.def
 # The views check must fail on constraints without port budgets, on sign-off
 # runs that are partial or of another layout, on shift constraints whose
 # budgets were measured with the scan enable held at the port, and on the
-# flow's own SPEF. The last two run last and both run, because they rest on
-# the layout: the flow's setup at SS lay 4 ps from sign-off's on release 1.3
-# and 0.4 ps on release 1.4, and the held port moved shift hold at SS by 2.1
-# and 3.4 ps on releases 1.1 and 1.2 and not at all on release 1.4, so
-# neither fails there.
+# flow's own SPEF. The last two run last and both run. Until release 1.4 the
+# check held only the worst slacks to sign-off's, and on release 1.4's layout
+# neither of them moved those by 1 ps (the flow's setup at SS lay 0.4 ps from
+# sign-off's, and the held port moved no worst slack), so both passed it. The
+# check now holds every endpoint's worst slack to sign-off's list of them, and
+# fails on both: the flow's SPEF moves 15,643 setup and 13,721 hold endpoints
+# of release 1.4 by more than 1 ps, the held port 1,267 and 1,201.
 # $(call expect_views_failure,case,description,views,sign-off run,expected line[,mode])
 expect_views_failure = VIEWS=$(3) VIEW_MODE=$(or $(6),func) VIEW_CORNER=ss VIEW_SIGNOFF=$(4) VIEW_LAYOUT=$(BUILD)/6_final.def \
 	$(PINNED) sta -no_init -exit scripts/read_views.tcl > $(3)/read_$(1).log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q -e '$(5)' $(3)/read_$(1).log; then echo "views check fails on $(2) as expected"; \
 	else echo "views check did not fail on $(2) as expected (exit $$status, $(3)/read_$(1).log)"; exit 1; fi
 NO_BUDGETS_FAILURE = ^views: FAIL, .* unconstrained endpoints [1-9]
-FLOW_SPEF_FAILURE = ^views: FAIL, .* setup [-+][0-9.]* ps from sign-off
-SHIFT_PORT_FAILURE = ^views: FAIL, shift at ss, .* hold [-+][0-9.]* ps from sign-off
+FLOW_SPEF_FAILURE = ^views: FAIL, func at ss, .* endpoints over [0-9.]* ps from sign-off.s: setup [1-9][0-9]*, hold [1-9]
+SHIFT_PORT_FAILURE = ^views: FAIL, shift at ss, .* endpoints over [0-9.]* ps from sign-off.s: setup [0-9]*, hold [1-9]
 PARTIAL_RUN_FAILURE = ^views: FAIL, .* is not of a full sign-off run
 OTHER_LAYOUT_FAILURE = ^views: FAIL, .* is not of $(BUILD)/6_final.def as it is now
 

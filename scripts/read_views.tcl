@@ -96,9 +96,74 @@ foreach check {setup hold} {
     if {abs($difference) > $tolerance} { lappend apart [format "%s %+.1f ps from sign-off's" $check $difference] }
 }
 
-set failed [expr {$setup < 0 || $hold < 0 || $unannotated || $unconstrained || [llength $apart]}]
+# Every endpoint, not the worst alone: sign-off's run lists the worst setup and
+# hold slack of each endpoint for each path group, and the views must give each
+# endpoint its worst of these to the same tolerance. On release 1.4 the worst
+# slacks of the flow's own SPEF lay 0.4 ps from sign-off's, and shift budgets
+# measured with the port held moved no worst slack at all, while the good views
+# met every endpoint to 0.001 ps.
+set table $run/timing/$mode/[string toupper $corner]/sta.tsv
+if {![file exists $table]} {
+    puts "views: FAIL, $mode at $corner, no endpoint slacks $table"
+    exit 1
+}
+set handle [open $table]
+set listed [dict create]
+set line_number 0
+while {[gets $handle row] >= 0} {
+    incr line_number
+    if {![string match "slack\t*" $row]} continue
+    set fields [split $row "\t"]
+    lassign $fields - kind check - value endpoint
+    if {[llength $fields] != 7 || !($kind in {max min}) || !($check in [dict get {max {setup {output setup} recovery} min {hold {output hold}}} $kind]) || ![string is double -strict $value] || $endpoint eq ""} {
+        puts "views: FAIL, $mode at $corner, line $line_number of $table not read: $row"
+        exit 1
+    }
+    set check [expr {$kind eq "max" ? "setup" : "hold"}]
+    set key [list $check $endpoint]
+    set value [expr {$value * 1000.0}]
+    if {![dict exists $listed $key] || $value < [dict get $listed $key]} { dict set listed $key $value }
+}
+close $handle
+if {![dict size $listed]} {
+    puts "views: FAIL, $mode at $corner, $table lists no endpoint slack"
+    exit 1
+}
+set endpoint_apart [dict create setup 0 hold 0]
+set not_found 0
+set worst_endpoint ""
+set worst_difference 0.0
+dict for {key value} $listed {
+    lassign $key check endpoint
+    set object [get_pins -quiet $endpoint]
+    if {$object eq ""} { set object [get_ports -quiet $endpoint] }
+    if {[llength $object] != 1} {
+        incr not_found
+        continue
+    }
+    set slack [get_property $object [expr {$check eq "setup" ? "slack_max" : "slack_min"}]]
+    if {![string is double -strict $slack]} {
+        incr not_found
+        continue
+    }
+    set difference [expr {$slack - $value}]
+    if {abs($difference) > $tolerance} { dict incr endpoint_apart $check }
+    if {abs($difference) > abs($worst_difference)} {
+        set worst_difference $difference
+        set worst_endpoint "$check at $endpoint"
+    }
+}
+set endpoints_apart [expr {[dict get $endpoint_apart setup] + [dict get $endpoint_apart hold]}]
+
+set failed [expr {$setup < 0 || $hold < 0 || $unannotated || $unconstrained || [llength $apart] || $endpoints_apart || $not_found}]
 set line [format "views: %s, %s at %s, setup %+.1f ps, hold %+.1f ps (sign-off %+.1f and %+.1f ps), nets without parasitics %d, unconstrained endpoints %d" \
     [expr {$failed ? "FAIL" : "PASS"}] $mode $corner $setup $hold $signoff(setup) $signoff(hold) $unannotated $unconstrained]
 if {[llength $apart]} { append line [format ", %s, over %.1f ps" [join $apart ", "] $tolerance] }
+append line [format ", endpoints %d" [dict size $listed]]
+if {$not_found} { append line [format ", %d of them not timed in the views" $not_found] }
+if {$endpoints_apart} {
+    append line [format ", endpoints over %.1f ps from sign-off's: setup %d, hold %d, the worst %+.1f ps (%s)" \
+        $tolerance [dict get $endpoint_apart setup] [dict get $endpoint_apart hold] $worst_difference $worst_endpoint]
+}
 puts $line
 exit $failed
