@@ -59,6 +59,59 @@ bar_cells $dont_use_cells
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Early leaves
+# With the strongest buffer at every leaf, leaves that drive a few registers,
+# such as a spare cluster's flip-flops, and clock gates that drive their
+# registers themselves come out of the tree builder well ahead of the rest.
+# Each leaf whose latest register arrives more than clock_leaf_span before the
+# latest register of the clock at ss gets a buffer of the strongest kind of the
+# tree's list ahead of its registers: before the leaf buffer's input, or after
+# a clock gate's output. The tree is timed again after every pass.
+proc leaf_arrivals {clock corner} {
+    set leaves [dict create]
+    foreach pin [register_clock_pins $clock] {
+        set arrival [clock_arrival $pin $corner]
+        if {$arrival eq ""} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $arrival
+    }
+    return $leaves
+}
+set delay_buffer [lindex $clock_buffers end]
+unset_dont_use [get_lib_cells $delay_buffer]
+set delayed 0
+set delayed_gates 0
+for {set pass 0} {$pass < $clock_leaf_passes} {incr pass} {
+    lassign [latency_figures clk ss] mean low high
+    set count 0
+    dict for {name times} [leaf_arrivals clk ss] {
+        if {[tcl::mathfunc::max {*}$times] >= $high - $clock_leaf_span} continue
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {[lsearch -exact $clock_buffers $master] >= 0} {
+            insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $name/A] \
+                -buffer_name clock_leaf_delay_$delayed -net_name clock_leaf_delay_$delayed
+        } elseif {[string match ICG* $master]} {
+            insert_buffer -buffer_cell $delay_buffer -net [get_nets [[[$inst findITerm GCLK] getNet] getName]] \
+                -buffer_name clock_leaf_delay_$delayed -net_name clock_leaf_delay_$delayed
+            incr delayed_gates
+        } else {
+            continue
+        }
+        incr delayed
+        incr count
+    }
+    puts [format "early leaves, pass %d: clk at ss mean %.1f ps, from %.1f to %.1f ps; %d leaves delayed" \
+        $pass $mean $low $high $count]
+    if {!$count} break
+    estimate_parasitics -placement
+}
+bar_cells $dont_use_cells
+lassign [latency_figures clk ss] mean low high
+puts [format "after the early leaves: clk at ss mean %.1f ps, from %.1f to %.1f ps, %d leaves delayed, %d of them behind a clock gate" \
+    $mean $low $high $delayed $delayed_gates]
+
 # tree nets that carry the free-running clock, from its port through buffers alone
 proc free_tree_nets {port} {
     set block [ord::get_db_block]

@@ -102,8 +102,14 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 # clock tree
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_R
+# from the weakest to the strongest
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_max_skew 40
+# a leaf whose latest register comes more than this before the latest register
+# of the clock, in ps at ss on the placement estimate with the late derate,
+# gets a delay buffer, for at most so many passes
+set clock_leaf_span 34
+set clock_leaf_passes 2
 
 # SRAM clock pins hang on the register tree this far ahead of the mean register
 # arrival at ff, because every SRAM input needs 50 ps of hold at every corner. At
