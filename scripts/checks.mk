@@ -56,13 +56,15 @@ test-check-pins:
 	@$(call expect_failure,pin check with clk moved,python3 scripts/pin_table.py $(CHECK_DESIGN) $(CHECKS)/test/pins_moved.tsv --check,$(CHECKS)/test/pins.out,^pins: FAIL$(comma) 1 pins)
 
 # worst setup at SS and hold at FF of each class of endpoint, in both modes, on
-# sign-off's extraction of the layout
+# sign-off's extraction of the layout. Where that is missing the four jobs
+# extract the layout each into a work folder of its own: with one folder, a job
+# read the SPEF that another was still writing.
 ENDPOINT_SPEF ?= $(SIGNOFF_RUN)/parasitics
 report-endpoints:
 	@mkdir -p $(CHECKS)/endpoints
 	@jobs=; for mode in func shift; do for check in setup:ss hold:ff; do \
 		CHECK_SPEF=$(ENDPOINT_SPEF) CLASS_SDC=constraints/$$mode.sdc CLASS_CHECK=$${check%%:*} CLASS_CORNER=$${check##*:} \
-			CHECK_DESIGN=$(CHECK_DESIGN) $(OPENROAD_CHECK) scripts/endpoint_classes.tcl \
+			CHECK_WORK=$(CHECKS)/endpoints/$$mode.$${check%%:*} CHECK_DESIGN=$(CHECK_DESIGN) $(OPENROAD_CHECK) scripts/endpoint_classes.tcl \
 			> $(CHECKS)/endpoints/$$mode.$${check%%:*}.log 2>&1 & jobs="$$jobs $$!"; \
 	done; done; status=0; for job in $$jobs; do wait $$job || status=1; done; \
 	for log in $(CHECKS)/endpoints/func.setup.log $(CHECKS)/endpoints/func.hold.log \
@@ -80,7 +82,7 @@ speed-table:
 	@jobs=; for mode in func shift; do for check in setup:ss:0 hold:ff:5; do \
 		name=$${check%%:*}; rest=$${check#*:}; corner=$${rest%%:*}; limit=$${rest#*:}; \
 		CHECK_SPEF=$(SPEED_SPEF) CLASS_SDC=constraints/$$mode.sdc CLASS_CHECK=$$name CLASS_CORNER=$$corner CLASS_LIMIT=$$limit \
-			CLASS_PATHS=$(SPEED)/$$mode.$$name.paths CHECK_WORK=$(SPEED) CHECK_DESIGN=$(CHECK_DESIGN) \
+			CLASS_PATHS=$(SPEED)/$$mode.$$name.paths CHECK_WORK=$(SPEED)/$$mode.$$name CHECK_DESIGN=$(CHECK_DESIGN) \
 			$(OPENROAD_CHECK) scripts/speed_table.tcl > $(SPEED)/$$mode.$$name.log 2>&1 & jobs="$$jobs $$!"; \
 	done; done; status=0; for job in $$jobs; do wait $$job || status=1; done; \
 	for log in $(SPEED)/func.setup.log $(SPEED)/func.hold.log $(SPEED)/shift.setup.log $(SPEED)/shift.hold.log; do \
