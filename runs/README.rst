@@ -23,13 +23,15 @@ Run  Commit   Stage reached  Setup (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  Ar
 12   50dcbfe  sign-off PASS  +8.1 s/o    0         +8.8 s/o    0         0    8,464     ``12_folded_base.rst``
 13   446e89c  release        +13.6 s/o   0         +9.0 s/o    0         0    8,613     ``13_release_1_3.rst``
 14   ae99ab6  release        +3.5 s/o    0         +8.9 s/o    0         0    9,514     ``14_release_1_4.rst``
+15   5ca65bc  release        +2.9 s/o    0         +9.4 s/o    0         0    9,532     ``15_release_1_4.rst``
 ===  =======  =============  ==========  ========  ==========  ========  ===  ========  ====================================
 
 "s/o" marks the sign-off command's figure. The DRC column counts markers in
 rules that stock blocks do not break. From run 14 the setup figures are at
 832 ps, the 1.2 GHz grade's clock, and before it at 1.0 ns. ``signoff.csv``
-holds the main figures of run 14, release 1.4 (``bp_slice-1g2``), written by
-``signoff run --record``; the main line no longer signs off the 1.0 GHz
+holds the main figures of run 15, release 1.4 (``bp_slice-1g2``), written by
+``signoff run --record``; run 14's stand in its record and in the history at
+5ca65bc; the main line no longer signs off the 1.0 GHz
 configurations, so the figures of runs 10 to 13 (``bp_slice`` and
 ``bp_slice-saturation``) stand in their records and in the history at
 9d4ab42, and those of the folded base (run 12) at 636d02d. Run 6 passed
@@ -37,7 +39,8 @@ sign-off but one own check, and run 7 repeated it whole. Run 8 ran the logic,
 timing, layout and decks groups only. Run 10 is release 1.2, whose layout is
 release 1.1's with 50 spare cells wired, and its row gives release 1.2. Run 11
 repeats it whole with the views' read-back mended, and rebuilt the same
-layouts.
-``layout_routed.png`` is the routed view of the layout of run 14, and
+layouts. Run 15 repeats release 1.4 on a new clock tree and views check, after
+run 14 had passed sign-off with two own checks failing.
+``layout_routed.png`` is the routed view of the layout of run 15, and
 ``layout_saturation.png`` that of release 1.2 with the ECO's new nets
 highlighted.
