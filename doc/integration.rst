@@ -3,10 +3,10 @@ Integration notes
 
 ``bp_slice`` is delivered as a hard macro, and the processor places sixteen
 copies. This page gives what the top level must provide and what it can rely
-on, for release 1.4, the 1.2 GHz grade (run 14 in the run records): the
+on, for release 1.4, the 1.2 GHz grade (run 15 in the run records): the
 function and the cycles at every port of release 1.3, the 1.0 GHz grade,
 synthesized for ``clk`` at 832 ps and laid out anew on the same outline and
-pins. Every figure below comes from run 14 unless another source is named.
+pins. Every figure below comes from run 15 unless another source is named.
 
 Release 1.4
 -----------
@@ -23,7 +23,7 @@ GDS                       new layout; the M9 straps end at the die edge
 Liberty                   the same pins and arcs with new values at 832 ps
 SDC                       ``clk`` at 832 ps; the port budgets stay 500, 400 and
                           900 ps, and ``hclk`` 2.0 ns
-netlist                   new: 65,080 cells, 145 clock gates
+netlist                   new: 64,879 cells, 145 clock gates
 SPEF                      new with the layout, from sign-off's extraction
 power and drop            higher at the grade's clock, at the workload and at
                           the dense activity (below)
@@ -100,16 +100,18 @@ endpoint, added after run 14, fails on both: on run 14's layout the flow's SPEF
 moves 15,643 setup and 13,721 hold endpoints by more than 1 ps (the worst by
 24.4 ps, at an SRAM's data input), and the held port 1,267 setup and 1,201
 hold endpoints (the worst by 5.0 ps), while the good views meet every one of
-40,259 endpoints in ``func`` and 40,243 in ``shift`` to 0.001 ps. In run 14 it
-read:
+40,259 endpoints in ``func`` and 40,243 in ``shift`` to 0.001 ps. On run 15's
+layout the check fails on all seven bad inputs, the flow's SPEF with 15,632
+setup and 13,702 hold endpoints apart and the held port with 83 and 1,212. In
+run 15 it read:
 
 =====  ======  =====================  =====================
 Mode   Corner  Setup (ps), sign-off   Hold (ps), sign-off
 =====  ======  =====================  =====================
-func   SS      +3.5, +3.5             +29.0, +29.0
-func   FF      +65.8, +65.8           +8.9, +8.9
-shift  SS      +511.1, +511.1         +29.0, +29.0
-shift  FF      +769.7, +769.7         +8.9, +8.9
+func   SS      +2.9, +2.9             +30.0, +30.0
+func   FF      +65.8, +65.8           +9.4, +9.4
+shift  SS      +516.4, +516.4         +30.0, +30.0
+shift  FF      +769.4, +769.4         +9.4, +9.4
 =====  ======  =====================  =====================
 
 The same target then holds each port arc of the timing views to the flat
@@ -142,7 +144,7 @@ by the mode or left unconnected (``scan_en``, ``test_mode``,
 resets to the outputs and the clock tree's insertion delays are not compared.
 It read on the views of release 1.1 (run 11), on views written the same way
 from the folded base and its sign-off run (run 12), on release 1.3, and on
-release 1.4:
+release 1.4 in runs 14 and 15:
 
 ===========  ======  ============  ===========  ======================  ================================
 Layout       Corner  Setup values  Hold values  Clock-to-output values  Worst difference
@@ -156,9 +158,12 @@ folded base  FF      386           382          350                     -0.001 p
 release 1.3  SS      386           382          350                     -0.000 ps, ``s_ahb_haddr[6]``
 release 1.3  TT      386           382          350                     +0.001 ps, ``s_proj_tdata[80]``
 release 1.3  FF      386           382          350                     -0.000 ps, ``s_ahb_hwdata[31]``
-release 1.4  SS      386           382          350                     -0.001 ps, ``s_ahb_hwdata[7]``
-release 1.4  TT      386           382          350                     -0.001 ps, ``s_ahb_hwdata[1]``
-release 1.4  FF      386           382          350                     +0.001 ps, ``s_proj_tdata[64]``
+run 14       SS      386           382          350                     -0.001 ps, ``s_ahb_hwdata[7]``
+run 14       TT      386           382          350                     -0.001 ps, ``s_ahb_hwdata[1]``
+run 14       FF      386           382          350                     +0.001 ps, ``s_proj_tdata[64]``
+run 15       SS      386           382          350                     -0.001 ps, ``s_ahb_hwdata[16]``
+run 15       TT      386           382          350                     -0.001 ps, ``s_ahb_hwdata[23]``
+run 15       FF      386           382          350                     -0.001 ps, ``s_ahb_hsize[1]``
 ===========  ======  ============  ===========  ======================  ================================
 
 A value is one edge of one arc, so each arc gives two. Because each corner's
@@ -314,19 +319,22 @@ Liberty views (rising edges), is:
 ========  ======  =============  ===========
 Clock     Corner  Earliest (ps)  Latest (ps)
 ========  ======  =============  ===========
-``clk``   SS      223.4          321.4
-``clk``   TT      161.3          235.8
-``clk``   FF      125.6          188.6
-``hclk``  SS      84.4           98.8
-``hclk``  TT      60.1           69.7
-``hclk``  FF      46.1           53.6
+``clk``   SS      209.5          314.6
+``clk``   TT      152.8          228.8
+``clk``   FF      120.1          180.8
+``hclk``  SS      79.2           96.7
+``hclk``  TT      57.1           68.1
+``hclk``  FF      44.6           52.3
 ========  ======  =============  ===========
 
 These views are written without derates. Sign-off, with 5% derates, measures
 the mean arrival at the registers, from which the port budgets count, at
-332.8 ps (SS), 237.7 ps (TT) and 184.3 ps (FF) for ``clk``, and at 111.4, 77.8
-and 58.9 ps for ``hclk``. The project's clock check reads the latest ``clk``
-register at 357.0 ps at SS, over the plan's 350 ps (run record). The top
+321.1 ps (SS), 230.0 ps (TT) and 179.2 ps (FF) for ``clk``, and at 110.7, 76.9
+and 58.1 ps for ``hclk``. The project's clock check reads the latest ``clk``
+register at 346.8 ps at SS, within the plan's 350 ps, with 36.9 ps of skew
+(run record). The tree ends in ``BUFx16f`` leaf buffers, and 20 leaves whose
+registers came early carry one more ``BUFx16f`` ahead of them, 7 of them
+behind a clock gate. The top
 balances its own tree to the block's clock pins so that the arrival at the
 block's registers (the arrival at its pin plus the figures above) matches the
 arrival at the top registers that talk to the block.
@@ -354,7 +362,7 @@ Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF in the
 block's own sign-off. The minimum delay at every port is 0 ps, so the block
 meets hold with a top register clocked at the same arrival as its own.
 
-Inside the block hold at FF has 10.5 ps of slack at sign-off. Flat timing
+Inside the block hold at FF has 9.4 ps of slack at sign-off. Flat timing
 at the top reads hold inside an ASAP7 block 4 to 6 ps worse than the block
 alone (the sign-off command's closing notes, ASAP7 blocks at size), and the
 block keeps at least 5 ps for that.
@@ -397,7 +405,7 @@ Power and IR drop
 -----------------
 
 At the workload run (``workload`` of the testbench, 832 ps, TT) the block
-draws 79.5 mW, of which 58.5 mW is the SRAMs' (their Liberty figures plus the
+draws 80.2 mW, of which 58.5 mW is the SRAMs' (their Liberty figures plus the
 grade's 1.8 mW for each row bank and 4.8 mW for each accumulator bank, the
 specification's 1.5 and 4 mW scaled with the clock) and 1.38 mW is leakage,
 nearly all of it the SRAMs'. Release 1.3 drew 65.5 mW at 1.0 GHz
@@ -409,12 +417,12 @@ in mode ``func`` with each corner in a session of its own and parasitics
 extracted from each database. Its leakage is read at TT (0.7 V, 25 C) and
 weights the states of each cell by the workload activity of the layout's
 sign-off run (``activity/activity.tcl``), with the SRAMs' power view of the
-same run, as sign-off's power check does. After Vt recovery it gives 86.50 uW,
-with setup +3.5 ps at SS and hold +8.9 ps at FF. The database before recovery
+same run, as sign-off's power check does. After Vt recovery it gives 78.28 uW,
+with setup +2.9 ps at SS and hold +9.4 ps at FF. The database before recovery
 takes the same activity by instance and pin name, because it has the same
 instances and nets with other masters, and the workload simulation has no cell
-delays. It gives 125.55 uW, with +4.3 ps and +8.6 ps. Release 1.3 gave 57.18
-and 73.59 uW: the grade has 8,800 more cells, more of them LVT and SLVT.
+delays. It gives 103.66 uW, with +2.7 ps and +7.4 ps. Release 1.3 gave 57.18
+and 73.59 uW: the grade has 8,600 more cells, more of them LVT and SLVT.
 
 The recovery stage prints its own worst slack before and after recovery
 (``5_2_vt.rpt``), and its figure before recovery has stood apart from the
@@ -519,7 +527,7 @@ IR checks run it on the final netlist with ``signoff/bp_slice-dense.toml`` and
 count its activity from 2,330 to 15,870 ns, inside the walk, which runs from
 2,284.3 to 15,914.1 ns at 832 ps.
 
-Both columns are of the release 1.4 layout (commit ae99ab6, run 14), at TT with
+Both columns are of the release 1.4 layout (commit 5ca65bc, run 15), at TT with
 the supply ideal at every M9 pin. The workload column is that layout's full
 sign-off run, whose activity covers the whole run, with the configuration, the
 first load and the drain. The dense column is the run of the power and IR
@@ -533,19 +541,19 @@ Run                         full sign-off             ``--only power,ir``
 Activity window             whole run, 19,577 ns      walk, 2,330 to 15,870 ns
 Updates kept                50,008 of 65,536          65,536 of 65,536
 Stall cycles in the walk    1,285                     0
-Power                       79.53 mW                  91.10 mW
-Clock network               4.90 mW                   6.39 mW
-Sequential                  7.79 mW                   12.05 mW
-Combinational               8.38 mW                   13.53 mW
-SRAMs                       58.46 mW                  59.13 mW
-Leakage, of all the above   1.38 mW                   1.38 mW
+Power                       80.17 mW                  92.08 mW
+Clock network               5.57 mW                   7.44 mW
+Sequential                  7.79 mW                   12.03 mW
+Combinational               8.35 mW                   13.48 mW
+SRAMs                       58.45 mW                  59.13 mW
+Leakage, of all the above   1.37 mW                   1.37 mW
 VDD drop                    1.83% (12.8 mV)           1.87% (13.1 mV)
 VSS drop                    1.54% (10.8 mV)           1.58% (11.0 mV)
 Left to the top, VDD        1.17% (8.2 mV)            1.13% (7.9 mV)
 Left to the top, VSS        1.46% (10.2 mV)           1.42% (10.0 mV)
 ==========================  ========================  ========================
 
-The standard cells draw 32.0 mW in the dense walk against 21.1 mW over the
+The standard cells draw 32.9 mW in the dense walk against 21.7 mW over the
 workload run. Release 1.3 drew 74.30 mW at the dense activity at 1.0 GHz
 (run 13), with 1.56% and 1.31% of drop; the grade's clock and the SRAMs'
 scaled power raise both. The worst drop lies at row bank 0 (8.4, 141.7) um on
@@ -575,7 +583,7 @@ its complement in turn. Each chain of odd length ends in an inverter, so after
 as many shifts as it has flip-flops a chain gives back at its output exactly
 the bits that entered it. ``scan_en`` low returns every flip-flop to its
 functional input for the capture cycle. The project's scan shift check
-simulates this on the routed netlist (run 14). The chains include the 224
+simulates this on the routed netlist (run 15). The chains include the 224
 spare flip-flops.
 
 Spare cells and metal-only ECOs

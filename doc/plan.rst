@@ -504,10 +504,19 @@ the tree builder clusters the sinks, 30 to a leaf buffer within 60 um, and
 builds the trunk of ``BUFx16f`` alone. Without both, weaker trunk buffers and
 a second level below the larger gates gave some branches an eighth cell (364 ps
 with release 1.2's pins). The 1.2 GHz grade's layout, with 9,374 sinks and
-65,080 cells, has eight cells on its longest branches, root, trunk and
-regional buffers, a leaf buffer, the gate and two cells below it, and reads
-357 ps at the latest register, over the target. None of eleven settings of
-the tree builder met both 350 ps and 40 ps of skew (run 14 in the run records).
+about 65,000 cells, has eight cells on its longest branches, root, trunk and
+regional buffers, a leaf buffer, the gate and two cells below it. With leaf
+buffers sized by their load it read 357 ps at the latest register, over the
+target, and none of eleven settings of the tree builder met both 350 ps and
+40 ps of skew (run 14 in the run records). The leaves of the gated branches
+were the slowest stage, so from release 1.4's second layout every leaf buffer
+is a ``BUFx16f`` as well. That alone left leaves with few sinks, and gates
+that drive their registers themselves, well ahead of the rest (42 ps of
+skew), so the clock tree stage then puts one more ``BUFx16f`` ahead of the
+registers of each leaf whose latest register comes more than 34 ps before the
+clock's latest: before a leaf buffer, or on a gate's output, so that no gate
+moves. The release reads 346.8 ps at the latest register and 36.9 ps of skew
+at SS, with 20 such buffers (run 15).
 
 Hold at FF is padded to 6 ps after routing. Flat timing at the top reads hold
 inside an ASAP7 block 4 to 6 ps worse than the block alone, so the block keeps

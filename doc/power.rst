@@ -147,26 +147,33 @@ Release 1.4
 
 The 1.2 GHz grade runs the same function in the same cycles at 832 ps, so the
 walk takes 14,723.9 ns in place of 17,697 ns, and the standard cells do the
-same work in less time. Over the workload's walk (run 14, sign-off's power
+same work in less time. Over the workload's walk (run 15, sign-off's power
 check, TT):
 
 =========================================  ===========  ===========  =======
 Figure                                     Release 1.3  Release 1.4  Change
 =========================================  ===========  ===========  =======
-workload walk, standard cells (mW)         20.708       26.467       +27.8%
-workload walk, energy per update (pJ)      5.592        5.946        +6.3%
-``twotiles`` walk, standard cells (mW)     16.807       21.618       +28.6%
-``twotiles`` walk, energy per update (pJ)  5.707        6.107        +7.0%
-whole run, all (mW)                        65.548       79.529       +21.3%
-whole run, macros (mW, estimate)           48.899       58.455       +19.5%
-whole run, standard cells (mW)             16.649       21.073       +26.6%
+workload walk, standard cells (mW)         20.708       27.272       +31.7%
+workload walk, energy per update (pJ)      5.592        6.127        +9.6%
+``twotiles`` walk, standard cells (mW)     16.807       22.289       +32.6%
+``twotiles`` walk, energy per update (pJ)  5.707        6.297        +10.3%
+whole run, all (mW)                        65.548       80.167       +22.3%
+whole run, macros (mW, estimate)           48.899       58.454       +19.5%
+whole run, standard cells (mW)             16.649       21.712       +30.4%
 =========================================  ===========  ===========  =======
 
-The energy per update stays within the grade's 6.15 pJ. Over the workload's
-walk the lanes take 11.777 mW (9.219 mW in release 1.3), the clock tree
-5.623 mW (4.384), the column geometry 2.946 mW (2.216), the accumulator
-1.796 mW (1.385) and the hold buffers 0.519 mW (0.453). The flip-flops are
+The energy per update stays within the grade's 6.15 pJ, by 0.023 pJ. Over the
+workload's walk the lanes take 11.729 mW (9.219 mW in release 1.3), the clock
+tree 6.475 mW (4.384), the column geometry 2.932 mW (2.216), the accumulator
+1.798 mW (1.385) and the hold buffers 0.554 mW (0.453). The flip-flops are
 clocked in 46.0% of the walk's flip-flop cycles and carry a new value in 12.4%
 (46.4% and 12.6% in release 1.3). The macros' figures use the grade's 1.8 and
 4.8 mW a macro and the typical-only SRAM views, and are estimates.
+
+Run 14, the first layout of the grade, drew 26.467 mW in its standard cells
+over the workload's walk (5.946 pJ per update) and 6.107 pJ per update over
+the ``twotiles`` walk. Its clock tree took 5.623 mW; the tree of run 15, with
+the strongest buffer at every leaf and 20 delay buffers ahead of its early
+leaves, takes 0.85 mW more, and brought the latest register from 357.0 to
+346.8 ps at SS, within the plan's 350 ps.
 

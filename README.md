@@ -5,7 +5,7 @@ tile of 512 voxel columns by eight z-slices in two accumulator SRAMs, and for
 every view of a shared, filtered projection stream it adds the weighted,
 bilinearly interpolated detector sample to each voxel inside the Pi-window.
 Finished tiles leave on a voxel stream, and configuration sits behind AHB-Lite.
-The block is one flat ASAP7 macro of 65,080 standard cells, 1,736 of them spare
+The block is one flat ASAP7 macro of 64,879 standard cells, 1,736 of them spare
 cells for metal-only changes, and ten SRAM macros. **Release 1.4, the 1.2 GHz
 grade**, is signed off with `clk` at 832 ps at the SS corner, cycle for cycle
 with release 1.3 at every port, on release 1.3's outline, pins, register map
@@ -13,36 +13,36 @@ and keep-out. Release 1.3 stays the 1.0 GHz grade.
 
 ![bp_slice floorplan: eight row banks, two accumulator banks, the keep-out at the north-east corner and the 56 spare-cell clusters in yellow](doc/layout.png)
 
-The figures are those of the delivered layout, release 1.4, in run 14 at
-commit ae99ab6.
+The figures are those of the delivered layout, release 1.4, in run 15 at
+commit 5ca65bc.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock, setup at SS, mode func | 832 ps (limit 0.833 ns), slack >= 0 | +3.5 ps | sign-off, run 14 |
-| Hold at FF, modes func and shift | slack >= 0, and 5 ps at every endpoint (plan) | +8.9 ps | sign-off, run 14 |
-| Fabric clock and port budgets | 500 MHz; 500, 400 and 900 ps | met (slack, clocks and sdc pass) | sign-off, run 14 |
-| Scan shift, setup at SS | 100 MHz | +511.1 ps | sign-off, run 14 |
-| Cycle for cycle with release 1.3 | every output port in every cycle; 19,243 workload cycles exactly | equal in all 36 lockstep runs; 19,243 cycles | `make lockstep`; sign-off goal, run 14 |
-| Outline | 1.4:1, at most 36,970 um2 | 227.448 x 162.540 um, 36,969 um2 | sign-off goal, run 14 |
-| Pins and pin order | those of release 1.2 | 373 signal pins equal, in layer, place and size | `check-pins`, run 14 |
-| Keep-out, north-east | 25 x 25 um, no cells, no M1 to M7; open in the abstract | empty, and open on M1 to M7 in the LEF | floorplan check in CI; `check-abstract`, run 14 |
-| Layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7 | sign-off routing, run 14 |
-| Static IR drop, each rail | at most 3% | VDD 1.83% at the workload, 1.87% at the dense activity, estimates | sign-off, run 14, and its power and IR run of the dense case |
-| Vt mix | SLVT at most 35%, RVT at least 30% | 8.1% and 31.0% | `scripts/vt_mix.tcl`, run 14 |
-| Sustained throughput | at least 0.7 updates per lane per cycle | 0.8514 | sign-off goal (bench `workload`), run 14 |
-| Cells | at most 100,000 | 56,531 synthesized, 65,080 placed | sign-off, run 14 |
-| Standard-cell energy per update, workload walk | at most 10% above release 1.3's 5.592 pJ, so 6.15 pJ | 5.946 pJ (+6.3%) | goal of the walk configuration, run 14 |
-| Second run, `twotiles` walk | reported | 6.107 pJ against 5.707 pJ | power over the walk, run 14 |
-| Standard-cell leakage at TT, workload activity | reported before and after Vt recovery | 125.5 uW (setup +4.3, hold +8.6 ps) before, 86.5 uW (+3.5, +8.9 ps) after | Vt and leakage report, run 14 |
-| Clock insertion delay (plan) | 350 ps at the latest register at SS | **357.0 ps (341.5 ps mean), missed** | `scripts/clock_tree.tcl`, run 14 |
-| Clock skew (plan) | 40 ps at SS | 34 ps | `scripts/clock_tree.tcl`, run 14 |
-| Spare cells (plan) | about 2% of the cells, every cell within 25 um of a cluster, a `clk` cluster by the register block | 1,736 cells (2.7%) in 56 clusters, farthest cell 23.5 um | `scripts/check_spares.tcl`, run 14 |
-| Coverage, lines and branches | at least 90% | 100% and 99.7% | sign-off, run 14 |
-| Mutants, all and control | 85% and 70% | 96.7% and 95% (two equivalent survivors, below) | sign-off, run 14 |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on the draw of 79 of the 391 windows) | sign-off, run 14 |
+| Compute clock, setup at SS, mode func | 832 ps (limit 0.833 ns), slack >= 0 | +2.9 ps | sign-off, run 15 |
+| Hold at FF, modes func and shift | slack >= 0, and 5 ps at every endpoint (plan) | +9.4 ps | sign-off, run 15 |
+| Fabric clock and port budgets | 500 MHz; 500, 400 and 900 ps | met (slack, clocks and sdc pass) | sign-off, run 15 |
+| Scan shift, setup at SS | 100 MHz | +516.4 ps | sign-off, run 15 |
+| Cycle for cycle with release 1.3 | every output port in every cycle; 19,243 workload cycles exactly | equal in all 36 lockstep runs; 19,243 cycles | `make lockstep`; sign-off goal, run 15 |
+| Outline | 1.4:1, at most 36,970 um2 | 227.448 x 162.540 um, 36,969 um2 | sign-off goal, run 15 |
+| Pins and pin order | those of release 1.2 | 373 signal pins equal, in layer, place and size | `check-pins`, run 15 |
+| Keep-out, north-east | 25 x 25 um, no cells, no M1 to M7; open in the abstract | empty, and open on M1 to M7 in the LEF | floorplan check in CI; `check-abstract`, run 15 |
+| Layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7 | sign-off routing, run 15 |
+| Static IR drop, each rail | at most 3% | VDD 1.83% at the workload, 1.87% at the dense activity, estimates | sign-off, run 15, and its power and IR run of the dense case |
+| Vt mix | SLVT at most 35%, RVT at least 30% | 6.9% and 31.0% | `scripts/vt_mix.tcl`, run 15 |
+| Sustained throughput | at least 0.7 updates per lane per cycle | 0.8514 | sign-off goal (bench `workload`), run 15 |
+| Cells | at most 100,000 | 56,531 synthesized, 64,879 placed | sign-off, run 15 |
+| Standard-cell energy per update, workload walk | at most 10% above release 1.3's 5.592 pJ, so 6.15 pJ | 6.127 pJ (+9.6%) | goal of the walk configuration, run 15 |
+| Second run, `twotiles` walk | reported | 6.297 pJ against 5.707 pJ | power over the walk, run 15 |
+| Standard-cell leakage at TT, workload activity | reported before and after Vt recovery | 103.7 uW (setup +2.7, hold +7.4 ps) before, 78.3 uW (+2.9, +9.4 ps) after | Vt and leakage report, run 15 |
+| Clock insertion delay (plan) | 350 ps at the latest register at SS | 346.8 ps (331.6 ps mean) | `scripts/clock_tree.tcl`, run 15 |
+| Clock skew (plan) | 40 ps at SS | 36.9 ps | `scripts/clock_tree.tcl`, run 15 |
+| Spare cells (plan) | about 2% of the cells, every cell within 25 um of a cluster, a `clk` cluster by the register block | 1,736 cells (2.7%) in 56 clusters, farthest cell 23.5 um | `scripts/check_spares.tcl`, run 15 |
+| Coverage, lines and branches | at least 90% | 100% and 99.7% | sign-off, run 15 |
+| Mutants, all and control | 85% and 70% | 96.7% and 95% (two equivalent survivors, below) | sign-off, run 15 |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on the draw of 79 of the 391 windows) | sign-off, run 15 |
 
-Power of the whole workload run is 79.5 mW at TT, of which 58.5 mW is the
-SRAMs' at the locked 1.8 and 4.8 mW a macro (run 14; 65.5 and 48.9 mW for
+Power of the whole workload run is 80.2 mW at TT, of which 58.5 mW is the
+SRAMs' at the locked 1.8 and 4.8 mW a macro (run 15; 65.5 and 48.9 mW for
 release 1.3 at 1.0 GHz). Figures that rest on the SRAMs' typical-only timing
 and power views are estimates: power, IR drop, leakage of the SRAMs and the
 paths through them. [doc/power.rst](doc/power.rst) gives the method and the
@@ -56,7 +56,7 @@ split.
 | 1.1 | 74a149e | run 9 | 40 clusters of spare cells, a rehearsed metal-only ECO stage, a bench run that catches every mutant, the leakage report read as sign-off reads a layout |
 | 1.2 | 12ae5d3 | run 11 | STATUS.SATURATED and its enable, made in metal on the release 1.1 layout with 50 spare cells; hand-off views from sign-off's extraction that read sign-off's slack; leakage at the workload's activity |
 | 1.3 | 446e89c | run 13 | the 1.0 GHz grade: the saturation flag in the RTL on a new layout; a clock gate for each register rank and SRAM selects for real accesses only, 16.2% less standard-cell energy per update over the walk than the folded base (16.0% less than release 1.2); the keep-out open in the abstract; port arcs of the views held to flat timing |
-| 1.4 | ae99ab6 | run 14 | the 1.2 GHz grade, cycle for cycle with 1.3: synthesis with margins of its own, paths shortened within their ranks, the stream ports off every clock gate, every port buffer kept; release 1.3's RTL runs beside it in a lockstep check; the abstract inside the outline |
+| 1.4 | 5ca65bc | run 15 | the 1.2 GHz grade, cycle for cycle with 1.3: synthesis with margins of its own, paths shortened within their ranks, the stream ports off every clock gate, every port buffer kept; release 1.3's RTL runs beside it in a lockstep check; the abstract inside the outline; the clock tree within the plan's 350 ps, and the views held to sign-off at every endpoint |
 
 Each release is rebuilt from its commit. The main line builds and signs off the
 1.2 GHz grade with `signoff/bp_slice-1g2.toml`, which includes the grade's
@@ -75,13 +75,19 @@ stand as they were written.
 
 ## Release 1.4, the 1.2 GHz grade
 
-Release 1.4 is the layout of `build/bp_slice/` at commit ae99ab6, judged by
-run 14 in [runs/](runs/README.rst). From a clean checkout with `build/`
+Release 1.4 is the layout of `build/bp_slice/` at commit 5ca65bc, judged by
+run 15 in [runs/](runs/README.rst). From a clean checkout with `build/`
 empty, `make signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** for
-`bp_slice-1g2` (28 checks), and 17 of the project's 19 own checks passed; the
-two that failed are below. `signoff run signoff/bp_slice-1g2.toml --release`
-then gave **SIGNOFF PASS** on 29 checks, the record of the first run's
-figures included. [signoff/pending](signoff/pending) is empty.
+`bp_slice-1g2` (28 checks), and all 19 of the project's own checks passed.
+`signoff run signoff/bp_slice-1g2.toml --release` then gave **SIGNOFF PASS**
+on 29 checks, the record of the first run's figures included.
+[signoff/pending](signoff/pending) is empty. Run 14, at ae99ab6, had signed
+off the same RTL with two own checks failing: the clock tree's latest register
+at 357.0 ps against the plan's 350 ps, and two bad inputs that the views check
+did not fail on. The tree builder now puts its strongest buffer at every leaf,
+the clock tree stage puts a delay buffer ahead of each leaf that comes more
+than 34 ps before the latest register, and the views check holds every
+endpoint's slack to sign-off's, not only the worst.
 
 The grade was chosen table by table: release 1.3's layout timed at 832 ps
 missed on 2,124 endpoint paths, by up to 154 ps, grouped by unit and endpoint
@@ -100,18 +106,9 @@ drop at the workload and at a dense activity, the energy goal of the walk, the
 spares' plan, the metal ECO stage rehearsed on the release, and the views read
 back against sign-off, slack by slack and port arc by port arc.
 
-Open:
-
-- The clock tree's latest register is at 357.0 ps at SS, over the plan's
-  350 ps (`check-clock` fails). Of eleven variants of the tree builder's
-  settings, none met both 350 ps and 40 ps of skew: the two that reached 345
-  and 347 ps had 41 and 42 ps of skew ([runs/14_release_1_4.rst](runs/14_release_1_4.rst)).
-  The chip balances its clock against the figures in the Liberty views.
-- `test-check-views` fails on two of its seven bad inputs, which rest on the
-  layout: the flow's own SPEF and the shift budgets measured with the port
-  held now read within 1 ps of sign-off, so the read-back passes on them. The
-  other five fail as expected. Both stay in, at the end of the target, as
-  misses.
+Open: nothing in [signoff/pending](signoff/pending). The known limits are
+below, and the misses and unchecked items of the release in its record,
+[runs/15_release_1_4.rst](runs/15_release_1_4.rst).
 
 ### What changed for the top-level team since 1.3
 
@@ -121,10 +118,10 @@ Open:
 | Pins and outline | none: every signal pin is release 1.2's, in layer, place and size (`flow/pins.tsv`) |
 | LEF | the same pins and obstructions, cut back to the outline: the obstructions reached 0.023 um and the M9 supply pins 0.009 um past the south and north edges ([doc/integration.rst](doc/integration.rst)) |
 | GDS | new layout; the M9 straps end at the die edge |
-| Liberty | new figures at 832 ps on the same arcs; every port arc agrees with flat timing on sign-off's parasitics to 0.5 ps |
+| Liberty | new figures at 832 ps on the same arcs, with the block's clock insertion (`clk` 331.6 ps mean at SS); every port arc agrees with flat timing on sign-off's parasitics to 0.5 ps |
 | SDC | `clk` at 832 ps; the port budgets stay 500, 400 and 900 ps, and `hclk` 2.0 ns |
-| Power and drop | 79.5 mW at the workload (65.5 mW for release 1.3), VDD drop 1.83%, and the dense activity's power and drop in the integration notes, for the supply grid |
-| Netlist | new: 65,080 cells, 145 clock gates |
+| Power and drop | 80.2 mW at the workload (65.5 mW for release 1.3), VDD drop 1.83%, and the dense activity's power and drop in the integration notes, for the supply grid |
+| Netlist | new: 64,879 cells, 145 clock gates |
 | SPEF | new, sign-off's extraction |
 
 ### What the top-level team receives
@@ -152,13 +149,16 @@ scan, spare cells and the rules for the top.
   the paths through them are estimates, and the GDS holds them as empty cells.
 - DRC runs on the sign-off command's draw of 79 of the die's 391 windows of
   10 um, not on the whole die.
-- Setup at SS keeps +3.5 ps, on the stream's data into the loader through the
+- Setup at SS keeps +2.9 ps, on the stream's data into the loader through the
   multiplexers that `s_proj_tvalid` selects; the stall-fed clock-gate enables
-  keep 16.8 ps.
-- The clock tree misses the plan's 350 ps of insertion delay by 7 ps (above).
-- The hold buffers are 4,332 (4,552 in release 1.3). Hold repair is unchanged.
-- Standard-cell leakage at TT is 86.5 uW after recovery (57.2 uW in release
-  1.3): the grade has 8,800 more cells, more of them LVT and SLVT.
+  keep 15.6 ps. The flow reads +10.0 ps on the same layout.
+- The clock tree meets the plan with 3.2 ps to spare at the latest register
+  (346.8 ps) and 3.1 ps of skew (36.9 ps). Its strongest leaf buffers and 20
+  delay buffers draw 0.85 mW more over the walk than run 14's tree, and the
+  walk's energy per update keeps 0.023 pJ under the grade's 6.15 pJ.
+- The hold buffers are 4,294 (4,552 in release 1.3). Hold repair is unchanged.
+- Standard-cell leakage at TT is 78.3 uW after recovery (57.2 uW in release
+  1.3): the grade has 8,600 more cells, more of them LVT and SLVT.
 - The spare cells are 2.7% of the cells, against about 2% in the plan, because
   the way from the chain 8 scan pin at the south-east to the bridge's `hclk`
   flip-flops at the west is covered as well.
