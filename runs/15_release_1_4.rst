@@ -353,7 +353,15 @@ What failed or was not checked
   sign-off, and 54 for the views, the own checks and the ECO rehearsal, of
   which the views check took 13 and its bad inputs 7. Two speed-table runs
   of four timer jobs each ran beside it for about 9 minutes. Run 14's record
-  gives 33 minutes for the same call; the difference was not taken apart.
+  gives 33 minutes for the same call. This run's machine has 2.0 GHz cores
+  and ran the lockstep check in 3 minutes where run 14's had taken under
+  one; the rest of the difference was not taken apart.
+- On the same machine, CI's test command (``.ci/run`` on a clean clone of
+  dbba758) took 49 minutes and failed one of its 39 steps: the proof of
+  mutant 23 was cut off by its 10-minute budget while PDR was still working.
+  The budget is now 30 minutes (``MUTANT_PROOF_SECONDS``), and the proof then
+  passed in 12 minutes with CI's layout steps running beside it. The other 38
+  steps passed.
 - ``make speed-table`` and ``make report-endpoints`` run four timer jobs side by
   side. Called without a sign-off run, each job extracts the layout itself,
   and all four wrote one file: in this run a job read the SPEF while another

@@ -56,10 +56,14 @@ src/bp_accum_mutant_miter.sv
 src/bp_accum_mutant_proof.sv
 SBY
 
-( cd "$out" && timeout 600 sby -f equiv.sby > sby.log 2>&1 )
+# The prover's budget: the proof took about 4 minutes on the machine of run 14,
+# and was still working after 10 on a slower one (2.0 GHz cores), run 15's;
+# a proof cut off by the budget fails.
+budget=${MUTANT_PROOF_SECONDS:-1800}
+( cd "$out" && timeout $budget sby -f equiv.sby > sby.log 2>&1 )
 status=$?
 verdict=$(awk '{print $1}' "$out/equiv/status" 2>/dev/null)
-[ "$status" -eq 124 ] && fail "the prover timed out after 10 minutes ($out/sby.log)"
+[ "$status" -eq 124 ] && fail "the prover timed out after $budget s ($out/sby.log)"
 if [ "$verdict" = PASS ] && [ "$status" -eq 0 ]; then
     echo "accum mutant equivalence: PASS, $name: every output of the accumulator equals the RTL's in every cycle from power-up, the write address and data in every cycle that writes a bank (PDR, $out/sby.log)"
     exit 0
