@@ -313,8 +313,11 @@ What failed or was not checked
 - The release's setup margin is +2.9 ps at SS on sign-off's extraction, on
   the stream's data into the loader. The flow read +10.0 ps on the same
   layout, where it read +5.0 against +3.5 ps in run 14: the ECO stage mends
-  setup to 10 ps on the flow's extraction, and sign-off's extraction reads
-  this path 7.1 ps slower. The gap was not taken apart on this layout.
+  setup to 10 ps on its own reading. The flow's SPEF, timed by the views'
+  timer with sign-off's constraints (a bad input of the views check), reads
+  +3.4 ps, so extraction accounts for 0.5 ps of the 7.1 ps; the rest lies
+  between the router's timing with ``flow.sdc`` and sign-off's, and was not
+  taken apart on this layout.
 - The standard cells' energy per update over the walk keeps 0.023 pJ (0.4%)
   under the grade's bound of 6.15 pJ, after the clock tree's strongest leaves
   added 0.85 mW over the walk.
