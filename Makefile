@@ -1,8 +1,5 @@
 TOP = bp_slice
-GRADE = 1g2
-CONFIG = signoff/$(TOP)-$(GRADE).toml
-SIGNOFF_OUT = build/signoff
-SIGNOFF_RUN = $(SIGNOFF_OUT)/$(TOP)-$(GRADE)
+include flow/outline.mk
 
 include flow/flow.mk
 include flow/eco.mk
@@ -12,6 +9,7 @@ include scripts/accum_proof.mk
 include scripts/lockstep.mk
 include scripts/spares.mk
 include scripts/power.mk
+-include scripts/outline_checks.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all test model-test check-cases function xbar-unit dense-run test-dense-run early check-placed test-check-placed check-spares-placed signoff
@@ -114,4 +112,4 @@ check-spares-placed: $(BUILD)/3_place.def
 # the views take sign-off's extraction and activity, so they are written after
 # its run, and the metal-only ECO rehearsal follows on the release
 signoff: gds
-	bash scripts/signoff.sh $(SIGNOFF_ARGS)
+	SIGNOFF_CONFIG_NAME=$(CONFIG_NAME) SIGNOFF_BUILD=$(BUILD) SIGNOFF_OUTLINE=$(OUTLINE) bash scripts/signoff.sh $(SIGNOFF_ARGS)

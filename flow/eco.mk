@@ -2,14 +2,14 @@
 # none of its stage rules is named here, so that no stage of the release runs
 # again. ECO_NAME names the change in eco/; the rehearsal changes no function.
 ECO_NAME ?= rehearsal
-ECO_RELEASE ?= build/$(TOP)
-ECO_BUILD ?= build/$(TOP)_$(ECO_NAME)
+ECO_RELEASE ?= $(BUILD)
+ECO_BUILD ?= $(BUILD)_$(ECO_NAME)
 ECO_FUNCTION = eco/$(ECO_NAME)/function.patch
 ECO_GATES = eco/$(ECO_NAME)/gates.txt
 ECO_PATCH ?= $(ECO_BUILD)/$(ECO_NAME).eco
 ECO_SYNTH = $(ECO_BUILD)/synth
 ECO_VIEWS = $(ECO_BUILD)/views
-ECO_RUN = $(SIGNOFF_OUT)/$(TOP)-$(ECO_NAME)
+ECO_RUN = $(SIGNOFF_OUT)/$(OUTLINE_NAME)-$(ECO_NAME)
 ECO_OUTPUTS = $(foreach suffix,odb def v spef,$(ECO_BUILD)/6_final.$(suffix))
 
 # The patched copy of the source lies outside build/, because the sign-off
@@ -67,7 +67,7 @@ $(ECO_PATCH) $(ECO_BUILD)/mapping.rst &: $(ECO_GATES) scripts/eco_map.py flow/se
 
 $(ECO_BUILD)/stamps/inputs.sha256: $(ECO_PATCH) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_BUILD)/stamps/release.sha256 $(ECO_PATCH) flow/eco_metal.tcl flow/settings.tcl \
+	@sha256sum $(ECO_BUILD)/stamps/release.sha256 $(ECO_PATCH) flow/eco_metal.tcl flow/settings.tcl $(OUTLINE_SETTINGS) \
 		$(CORNER_FILES) $(SDC_FILES) > $@.new || { rm -f $@.new; echo "eco: missing inputs"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

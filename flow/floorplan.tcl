@@ -80,13 +80,32 @@ if {$die_width eq ""} {
 }
 puts [format "outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" $cell_area $macro_area $width $height]
 
-# core and die are one: the rows run to the edge, and taps close each row
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
+# In the full outline core and die are one: the rows run to the edge, and taps
+# close each row. Every cell's M1 supply pin reaches 0.009 um past its row, so
+# where the outline is inset the core lies that many rows inside the die at the
+# south and north edges, and no rail or cell reaches past the outline.
+if {$core_inset_rows == 0} {
+    initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
+} else {
+    set inset [expr {$core_inset_rows * $row_height}]
+    initialize_floorplan -die_area "0 0 $width $height" -core_area [list 0 $inset $width [expr {$height - $inset}]] \
+        -site asap7sc7p5t
+}
 source $platform/openRoad/make_tracks.tcl
+set core [$block getCoreArea]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set core_north [expr {[$core yMax] / double($dbu)}]
 
 # macros
-# instance names carry escaped brackets in the database, which the patterns do not expect
-set scale [expr {$width / $reference_width}]
+# instance names carry escaped brackets in the database, which the patterns do not expect.
+# The full outline scales the plan's places from its reference width; an
+# outline without a reference width gives them in um.
+set scale [expr {$reference_width eq "" ? 1.0 : $width / $reference_width}]
+# the macros' M4 pins must sit on the M4 tracks, not on the row grid, or the
+# router finds no access point on them
+set pin_pitch [expr {[[[$db getTech] findLayer M4] getPitch] / double($dbu)}]
+proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+set south_y [expr {$core_south == 0 ? 0 : [snap_up $core_south $pin_pitch]}]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
@@ -97,12 +116,9 @@ foreach inst [$block getInsts] {
         set x [snap_down [expr {[lindex $row_bank_x $slot] * $scale}] $site_width]
         set orient [lindex $row_bank_orient $slot]
         if {$bank < 4} {
-            # the macro's M4 pins must sit on the M4 tracks, not on the row grid, or the
-            # router finds no access point on them
-            set pin_pitch [expr {[[[$db getTech] findLayer M4] getPitch] / double($dbu)}]
-            set y [snap_down [expr {$height - [[$inst getMaster] getHeight] / double($dbu)}] $pin_pitch]
+            set y [snap_down [expr {$core_north - [[$inst getMaster] getHeight] / double($dbu)}] $pin_pitch]
         } else {
-            set y 0
+            set y $south_y
         }
     } elseif {$master eq "fakeram7_256x256"} {
         if {![regexp $acc_bank_pattern $plain_name -> bank]} { error "accumulator bank without an index: $name" }
@@ -114,7 +130,7 @@ foreach inst [$block getInsts] {
             set x [snap_down [expr {$width - $macro_width}] $site_width]
             set orient R0
         }
-        set y 0
+        set y $south_y
     } else {
         continue
     }

@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 TOP ?= bp_slice
-BUILD ?= build/$(TOP)
+include flow/outline.mk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 MACROS = fakeram_256x64 fakeram7_256x256
@@ -9,7 +9,7 @@ MACROS = fakeram_256x64 fakeram7_256x256
 # RTL in the order of the design description, else every file in rtl/
 RTL_FILES ?= $(or $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 SDC_FILES = $(filter-out constraints/views.sdc,$(sort $(wildcard constraints/*.sdc)))
-LAYOUT_FILES = flow/setup.tcl flow/settings.tcl tools/tools.mk
+LAYOUT_FILES = flow/setup.tcl flow/settings.tcl $(OUTLINE_SETTINGS) tools/tools.mk
 
 export PLATFORM_DIR
 export FLOW_BUILD = $(BUILD)
@@ -50,7 +50,7 @@ $(BUILD)/1_synth.v: $(call hashes,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tool
 	$(call synthesize,$(TOP),$(RTL_FILES),constraints/flow.sdc,$(BUILD))
 
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: \
-		$(call hashes,$(BUILD)/1_synth.v flow/floorplan.tcl flow/pins.tsv $(LAYOUT_FILES) $(SDC_FILES))
+		$(call hashes,$(BUILD)/1_synth.v flow/floorplan.tcl $(PIN_TABLE) $(LAYOUT_FILES) $(SDC_FILES))
 	$(call layout_stage,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: \
@@ -58,7 +58,7 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def &: \
 	$(call layout_stage,flow/place.tcl,$(BUILD)/3_place.log)
 
 # stages behind placement time setup at ss and hold at ff together
-CORNER_FILES = flow/corners.tcl flow/settings.tcl tools/tools.mk tools/hooks.tcl
+CORNER_FILES = flow/corners.tcl flow/settings.tcl $(OUTLINE_SETTINGS) tools/tools.mk tools/hooks.tcl
 
 $(BUILD)/4_cts.odb: $(call hashes,$(BUILD)/3_place.odb flow/cts.tcl $(CORNER_FILES) $(SDC_FILES))
 	$(call layout_stage,flow/cts.tcl,$(BUILD)/4_cts.log)

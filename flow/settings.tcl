@@ -9,23 +9,13 @@ set clock_layers M4-M7
 set eco_signal_layers M2-M5
 
 # floorplan
-set utilization 0.52
 set aspect 1.4
 set keepout_size {25 25}
 
-# the outline followed synthesis until RTL freeze, which fixed it at the size
-# that 52% of the core less the keep-out gave then
-set die_width 227.448
-set die_height 162.540
-
-# macro places of the plan at its reference width, scaled with the computed one.
-# the index comes from the instance name.
-set reference_width 229.0
+# the index of a bank comes from the instance name
 set row_bank_pattern {gen_row_bank\[(\d+)\]}
 set acc_bank_pattern {gen_acc_bank\[(\d+)\]}
-set row_bank_x {0 32 58 90}
 set row_bank_orient {MY R0 MY R0}
-set acc_bank_x 130
 set macro_halo 2.0
 
 # gaps between the backs of two macros narrower than this get a placement blockage.
@@ -37,7 +27,6 @@ set tap_distance 25
 # pins by edge, and the pins of release 1.2 that the floorplan places
 set west_ports {s_proj_*}
 set east_ports {m_vox_*}
-set pin_table flow/pins.tsv
 
 # power grid
 set rail_width 0.018
@@ -45,7 +34,6 @@ set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set mesh_width 1.6
 set mesh_pitch_in_m6 4
-set m9_offset 5.0
 set m7_strap {width 0.544 spacing 4.0 pitch 21.6 offset 8.0}
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
@@ -61,9 +49,6 @@ set clk_chains {0 1 2 3 4 5 6 7}
 set hclk_chains {8}
 set chain_balance 0.05
 set chain_inverter INVx2_ASAP7_75t_L
-
-# place
-set place_density 0.62
 
 # spare cells, RVT at drive 1 or 2, as {kind master count} a cluster. The mix
 # follows what the control units map to, and the reasons are in the plan.
@@ -105,10 +90,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 # from the weakest to the strongest
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_max_skew 40
-# a leaf whose latest register comes more than this before the latest register
-# of the clock, in ps at ss on the placement estimate with the late derate,
-# gets a delay buffer, for at most so many passes
-set clock_leaf_span 34
+# a leaf whose latest register comes more than clock_leaf_span (set by the
+# outline) before the latest register of the clock, in ps at ss on the
+# placement estimate with the late derate, gets a delay buffer, for at most so
+# many passes
 set clock_leaf_passes 2
 
 # SRAM clock pins hang on the register tree this far ahead of the mean register
@@ -128,20 +113,10 @@ set sram_wire_delay 0.1
 
 # repair margins, in ps. At global route hold is mended only where it fails,
 # without padding the ends that meet it narrowly, and what routing then breaks
-# is left to the ECO stage.
-set setup_margin 15
+# is left to the ECO stage. The setup margin and the ECO's targets are the
+# outline's.
 set hold_margin 2
 set route_hold_margin -0.5
-
-# the ECO pads hold at ff to this. Flat timing at the top reads hold inside a
-# block 4 to 6 ps worse than the block alone, so the block keeps at least 5 ps,
-# and the stage's own reading is 0.4 ps below sign-off's.
-set eco_hold_target 6
-
-# and setup at ss to this, so that the threshold recovery keeps its margin and
-# sign-off's extraction, which differs from the flow's by a few ps either way,
-# finds setup met
-set eco_setup_target 10
 
 # route
 set route_adjustment 0.25
@@ -150,9 +125,17 @@ set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLER
 # threshold voltage recovery
 set slvt_ceiling 0.35
 set rvt_floor 0.30
-set recovery_setup_margin 10
-set recovery_hold_margin 5
 set recovery_round 2000
 
 # RVT is raised a little past its floor, because a later fix adds LVT cells
 set recovery_cushion 0.01
+
+# what differs between the outlines: outline_full.tcl for the full outline of
+# releases 1.0 to 1.4, outline_compact.tcl for the compact one. The make
+# variable OUTLINE sets FLOW_OUTLINE, and a script that reads the settings
+# without it stops, so that no stage or check takes one outline for the other.
+if {![info exists ::env(FLOW_OUTLINE)] || $::env(FLOW_OUTLINE) ni {full compact}} {
+    error "settings: FLOW_OUTLINE must be full or compact"
+}
+set outline $::env(FLOW_OUTLINE)
+source [file join [file dirname [info script]] outline_$outline.tcl]

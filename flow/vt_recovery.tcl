@@ -1,4 +1,6 @@
-set timing_corners {ss ff tt}
+# the outline's settings name the corners that recovery loads
+source [file join [file dirname [info script]] settings.tcl]
+set timing_corners $recovery_corners
 source [file join [file dirname [info script]] corners.tcl]
 set build $::env(FLOW_BUILD)
 
@@ -19,17 +21,18 @@ foreach corner $timing_corners {
 
 # leakage of the standard cells at tt, in mW
 proc cell_leakage {} {
-    global macro_masters
+    global macro_masters timing_corners
+    if {"tt" ni $timing_corners} { return "not read" }
     set total 0.0
     foreach cell [get_cells *] {
         if {[get_property $cell ref_name] in $macro_masters} continue
         set total [expr {$total + [lindex [sta::instance_power $cell tt] 2]}]
     }
-    expr {$total * 1e3}
+    format "%.4f mW" [expr {$total * 1e3}]
 }
 
 proc figures {} {
-    format "setup at ss %.1f ps, hold at ff %.1f ps, leakage at tt %.4f mW, %s" \
+    format "setup at ss %.1f ps, hold at ff %.1f ps, leakage at tt %s, %s" \
         [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff] [cell_leakage] [vt_mix_text]
 }
 

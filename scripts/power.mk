@@ -2,10 +2,13 @@ ifndef SIM_TOOL
 include tools/tools.mk
 endif
 
+include flow/outline.mk
+
 comma := ,
-POWER = build/power
-POWER_PROBE = $(POWER)/probe
+POWER = $(BUILD)/power
+POWER_PROBE = build/power/probe
 POWER_SIGNOFF = build/signoff
+POWER_PREFIX = $(patsubst %-1g2,%,$(CONFIG_NAME))
 WALK_WINDOWS = signoff/walk_windows.tsv
 POWER_BAD = tests/cases/power_bad
 
@@ -26,7 +29,7 @@ walk-windows: walk-probe
 
 # the committed windows equal what the model and the RTL give now
 check-walk-windows: walk-windows
-	git diff --exit-code --stat -- $(WALK_WINDOWS) signoff/bp_slice-walk.toml signoff/bp_slice-twotiles.toml
+	git diff --exit-code --stat -- $(WALK_WINDOWS) $(foreach prefix,bp_slice bp_slice-compact,signoff/$(prefix)-walk.toml signoff/$(prefix)-twotiles.toml)
 
 # $(call power_tables,run folder,window,name): the split and rank tables of one power run
 power_tables = $(PINNED) python3 scripts/power_split.py $(1) --window $(2) --windows $(WALK_WINDOWS) \
@@ -39,8 +42,8 @@ power_tables = $(PINNED) python3 scripts/power_split.py $(1) --window $(2) --win
 POWER_CHECKS_walk = bench,placement,power,goals
 POWER_CHECKS_twotiles = power
 power-walk power-twotiles: power-%: walk-windows
-	$(PINNED) signoff run signoff/bp_slice-$*.toml --only $(POWER_CHECKS_$*) --out $(POWER_SIGNOFF)/power-$*
-	@$(call power_tables,$(POWER_SIGNOFF)/power-$*,walk,$*)
+	$(PINNED) signoff run signoff/$(POWER_PREFIX)-$*.toml --only $(POWER_CHECKS_$*) --out $(POWER_SIGNOFF)/$(POWER_PREFIX)-power-$*
+	@$(call power_tables,$(POWER_SIGNOFF)/$(POWER_PREFIX)-power-$*,walk,$*)
 
 # the tables of the whole workload run, from a full sign-off run
 power-whole:
@@ -48,7 +51,7 @@ power-whole:
 
 # selects counted in the RTL runs, and compared with the netlist's activity
 # where the power runs over the walks exist
-SELECT_ACTIVITY = $(foreach run,walk:workload twotiles:twotiles,$(if $(wildcard $(POWER_SIGNOFF)/power-$(firstword $(subst :, ,$(run)))/activity/activity.tcl),--activity $(lastword $(subst :, ,$(run)))=$(POWER_SIGNOFF)/power-$(firstword $(subst :, ,$(run)))))
+SELECT_ACTIVITY = $(foreach run,walk:workload twotiles:twotiles,$(if $(wildcard $(POWER_SIGNOFF)/$(POWER_PREFIX)-power-$(firstword $(subst :, ,$(run)))/activity/activity.tcl),--activity $(lastword $(subst :, ,$(run)))=$(POWER_SIGNOFF)/$(POWER_PREFIX)-power-$(firstword $(subst :, ,$(run)))))
 
 sram-selects: walk-windows
 	@$(PINNED) python3 scripts/sram_selects.py --probe $(POWER_PROBE) --windows $(WALK_WINDOWS) $(SELECT_ACTIVITY) \

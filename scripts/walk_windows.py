@@ -13,6 +13,9 @@ RUNS = ("workload", "twotiles")
 # the standard cells' energy per update over the workload's walk may rise 10%
 # above release 1.3's 5.592 pJ at the 1.2 GHz grade
 WALK_ENERGY_BOUND_PJ = 6.15
+
+# walk configurations of each outline, as PREFIX-walk.toml, with the configuration they include
+OUTLINES = (("bp_slice", "bp_slice-1g2"), ("bp_slice-compact", "bp_slice-compact"))
 LAST_COLUMN = cycles.LAST_COLUMN
 PROBE_LINE = re.compile(r"^PROBE (\w+) (\d+(?:\.\d+)?)(?: cycle (\d+))?(?: column (\d+))?$")
 
@@ -169,10 +172,10 @@ def write_table(path, rows, probe_folder):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_configuration(path, row, table, energy_bound=None):
+def write_configuration(path, row, table, configuration, energy_bound=None):
     text = (f"# written by scripts/walk_windows.py from {table}: power over the walk of the {row['run']} run,\n"
             f"# {row['cycles']} cycles from the first column walked to the last column written\n"
-            f'include = "signoff/bp_slice-1g2.toml"\n'
+            f'include = "signoff/{configuration}.toml"\n'
             f"\n"
             f"[power]\n"
             f'workload = "test={row["run"]}"\n'
@@ -193,7 +196,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--probe", default="build/power/probe", help="folder of the probe logs, RUN.log")
     parser.add_argument("--table", default="signoff/walk_windows.tsv")
-    parser.add_argument("--configurations", default="signoff", help="folder of bp_slice-walk.toml and bp_slice-twotiles.toml")
+    parser.add_argument("--configurations", default="signoff", help="folder of the walk and twotiles configurations of each outline")
     arguments = parser.parse_args()
 
     probe_folder = Path(arguments.probe)
@@ -205,8 +208,9 @@ def main():
     table = Path(arguments.table)
     write_table(table, rows, probe_folder)
     folder = Path(arguments.configurations)
-    write_configuration(folder / "bp_slice-walk.toml", rows[0], table, WALK_ENERGY_BOUND_PJ)
-    write_configuration(folder / "bp_slice-twotiles.toml", rows[1], table)
+    for prefix, configuration in OUTLINES:
+        write_configuration(folder / f"{prefix}-walk.toml", rows[0], table, configuration, WALK_ENERGY_BOUND_PJ)
+        write_configuration(folder / f"{prefix}-twotiles.toml", rows[1], table, configuration)
     for row in rows:
         print(f"walk windows: PASS, {row['run']}: {row['from_ns']:.3f} to {row['to_ns']:.3f} ns, "
               f"{row['cycles']} cycles, {row['updates']} updates, model and simulation agree exactly")

@@ -1,0 +1,49 @@
+# The compact outline of release 1.5: release 1.4's design in a 1.4:1
+# rectangle of at most 31,500 um2.
+
+# 3,888 sites by 555 rows, with one row left free at the south and north edges
+set utilization 0.64
+set die_width 209.952
+set die_height 149.850
+set core_inset_rows 1
+set max_die_area 31500
+
+# macro places in um. The row banks keep release 1.4's places, accumulator bank
+# 1 is flush with the east edge and bank 0 leaves a 30 um channel for the adders.
+set reference_width ""
+set row_bank_x {0 31.752 57.564 89.370}
+set acc_bank_x 113.400
+
+set pin_table flow/pins_compact.tsv
+
+# M9 straps at 10.8 um from 2.4 to 207.6 um, each inside the outline
+set m9_offset 2.4
+
+# the M6 straps move 0.569 um north of release 1.4's, to where the moved groups
+# of west and east pins leave them room (scripts/pin_table_compact.py)
+dict set m6_strap offset 1.082
+
+# place
+set place_density 0.62
+
+# clock tree: the early-leaf span, in ps (see settings.tcl)
+set clock_leaf_span 34
+
+# setup margin of repair after the tree and at global route, in ps
+set setup_margin 15
+
+# the ECO's targets for hold at ff and setup at ss, in ps
+set eco_hold_target 6
+set eco_setup_target 10
+
+# Threshold voltage recovery loads ss and ff alone. With tt loaded as well the
+# port budgets' reference register, the one nearest the mean arrival at every
+# loaded corner, moved 12 ps later at ss on the first compact layout, so the
+# stage read a stream input at -7.7 ps where every other stage read +4.3 ps and
+# let the lanes slow down to that floor. Its log then gives no leakage, which
+# the Vt and leakage report gives from the sign-off runs.
+set recovery_corners {ss ff}
+
+# recovery keeps this much setup at ss and hold at ff, in ps
+set recovery_setup_margin 10
+set recovery_hold_margin 5

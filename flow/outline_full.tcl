@@ -1,0 +1,46 @@
+# The full outline of releases 1.0 to 1.4: the settings that the compact
+# outline sets otherwise, at the values that release 1.4 (run 15) was built
+# with, so that its layout stays as released.
+
+# the outline followed synthesis until RTL freeze, which fixed it at the size
+# that 52% of the core less the keep-out gave then. Core and die are one.
+set utilization 0.52
+set die_width 227.448
+set die_height 162.540
+set core_inset_rows 0
+set max_die_area 36970
+
+# macro places of the plan at its reference width, scaled with the die width
+set reference_width 229.0
+set row_bank_x {0 32 58 90}
+set acc_bank_x 130
+
+set pin_table flow/pins.tsv
+
+# the first M9 strap's offset from the core's west edge, in um
+set m9_offset 5.0
+
+# place
+set place_density 0.62
+
+# clock tree: the early-leaf span, in ps (see settings.tcl)
+set clock_leaf_span 34
+
+# setup margin of repair after the tree and at global route, in ps
+set setup_margin 15
+
+# the ECO pads hold at ff to this. Flat timing at the top reads hold inside a
+# block 4 to 6 ps worse than the block alone, so the block keeps at least 5 ps,
+# and the stage's own reading is 0.4 ps below sign-off's.
+set eco_hold_target 6
+
+# and setup at ss to this, so that the threshold recovery keeps its margin and
+# sign-off's extraction, which differs from the flow's by a few ps either way,
+# finds setup met
+set eco_setup_target 10
+
+# threshold voltage recovery loads these corners, and keeps this much setup at
+# ss and hold at ff, in ps
+set recovery_corners {ss ff tt}
+set recovery_setup_margin 10
+set recovery_hold_margin 5
