@@ -106,12 +106,19 @@ runs/layout_routed.png: $(BUILD)/6_final.def scripts/layout_picture.tcl
 		openroad -exit -no_init -no_splash scripts/layout_picture.tcl > $(BUILD)/picture_routed.log 2>&1
 	convert $@ -colors 64 PNG8:$@
 
-# the floorplan check must fail on the bad layout of tests/cases/floorplan_bad
+# the floorplan check must fail on the bad layout of its outline, read at
+# placement for the full outline and at the floorplan for the compact one
+ifeq ($(OUTLINE),compact)
+BAD_LAYOUT = tests/cases/floorplan_bad_compact
+BAD_LAYOUT_STAGE = floorplan
+else
 BAD_LAYOUT = tests/cases/floorplan_bad
+BAD_LAYOUT_STAGE = place
+endif
 .PHONY: test-check-floorplan
 test-check-floorplan:
 	@mkdir -p $(BUILD)
-	@CHECK_DEF=$(BAD_LAYOUT)/bp_slice.def CHECK_STAGE=place openroad -exit -no_init -no_splash \
+	@CHECK_DEF=$(BAD_LAYOUT)/bp_slice.def CHECK_STAGE=$(BAD_LAYOUT_STAGE) openroad -exit -no_init -no_splash \
 		scripts/check_floorplan.tcl > $(BUILD)/check_bad_layout.log 2>&1; \
 	status=$$?; missing=0; \
 	while IFS= read -r line; do \

@@ -2,10 +2,12 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set def_file $::env(CHECK_DEF)
 set stage $::env(CHECK_STAGE)
 
-# utilization counts cells and macros, taps aside, over the core less the keep-out.
-# At the floorplan it must be the target within 1 point below and 3 above, since
-# the outline is frozen and the 1.2 GHz grade's synthesis fills it to about 54%,
-# and placement may add 5 points of port buffers and repair.
+# utilization counts cells and macros, taps aside, over the core less the
+# keep-out, against the target of the outline's settings. At the floorplan it
+# must lie within 1 point below and 3 above the target: the full outline was
+# frozen at 52% and the 1.2 GHz grade's synthesis fills it to about 54%, and the
+# compact outline was sized from that synthesis for 64%. Placement may add 5
+# points of port buffers and repair.
 set tolerance(floorplan) {1.0 3.0}
 set tolerance(place) {1.0 5.0}
 set aspect_tolerance 0.01
@@ -60,6 +62,50 @@ set ratio [expr {$width / $height}]
 verdict aspect [expr {abs($ratio - $aspect) > $aspect_tolerance ? [list [format "%.3f against %.2f" $ratio $aspect]] : {}}] \
     [format "%.3f (%.3f x %.3f um)" $ratio $width $height]
 
+set rows [$block getRows]
+set site_width 0
+set row_height 0
+if {[llength $rows]} {
+    set site [[lindex $rows 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+}
+
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+verdict die_area [expr {$die_area > $max_die_area ? [list [format "%.1f um2 over %s um2" $die_area $max_die_area]] : {}}] \
+    [format "%.1f um2 (at most %s um2)" $die_area $max_die_area]
+
+# die on the site and row grid
+set faults {}
+if {![llength $rows]} {
+    lappend faults "no rows"
+} else {
+    foreach {edge value step} [list west [$die xMin] $site_width east [$die xMax] $site_width \
+                                   south [$die yMin] $row_height north [$die yMax] $row_height] {
+        if {$value % $step} {
+            lappend faults [format "%s edge at %.3f um, off the %.3f um grid" $edge [expr {$value / double($dbu)}] [expr {$step / double($dbu)}]]
+        }
+    }
+}
+verdict die_grid $faults [expr {[llength $faults] ? "" : "([expr {[$die dx] / $site_width}] sites by [expr {[$die dy] / $row_height}] rows)"}]
+
+# rows keep core_inset_rows rows from the south and north edges, because every
+# cell's M1 supply pin reaches 0.009 um past its row
+set inset [expr {$core_inset_rows * $row_height}]
+set faults {}
+if {![llength $rows]} { lappend faults "no rows" }
+foreach row $rows {
+    set box [$row getBBox]
+    set gaps [list south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+    foreach {edge gap} $gaps {
+        if {$gap < $inset} {
+            lappend faults [format "%s at %.3f um from the %s edge, under %.3f um" [$row getName] [expr {$gap / double($dbu)}] $edge [expr {$inset / double($dbu)}]]
+        }
+    }
+    if {[$box xMin] < [$die xMin] || [$box xMax] > [$die xMax]} { lappend faults "[$row getName] past the west or east edge" }
+}
+verdict core_inset $faults [format "(%d rows, each at least %.3f um inside the south and north edges)" [llength $rows] [expr {$inset / double($dbu)}]]
+
 # utilization
 set cell_area 0.0
 set macro_area 0.0
@@ -72,7 +118,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set free [expr {$width * $height - $keepout_width * $keepout_height}]
+set core [$block getCoreArea]
+set keepout_in_core [expr {max(0, min([$core xMax], [$keepout xMax]) - max([$core xMin], [$keepout xMin])) *
+                           double(max(0, min([$core yMax], [$keepout yMax]) - max([$core yMin], [$keepout yMin])))}]
+set free [expr {(double([$core dx]) * [$core dy] - $keepout_in_core) / $dbu / $dbu}]
 set used [expr {100.0 * ($cell_area + $macro_area) / $free}]
 lassign $tolerance($stage) below above
 set target [expr {100.0 * $utilization}]

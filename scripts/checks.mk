@@ -5,13 +5,13 @@ endif
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-CHECKS = build/checks
+include flow/outline.mk
 CHECK_THREADS = 2
 OPENROAD_CHECK = timeout 1800 openroad -threads $(CHECK_THREADS) -exit -no_init -no_splash
 
 # the latest stage that the layout has reached
 STAGES = 6_final 5_route 4_cts 3_place
-LATEST_DESIGN = $(firstword $(wildcard $(foreach stage,$(STAGES),build/bp_slice/$(stage).def)))
+LATEST_DESIGN = $(firstword $(wildcard $(foreach stage,$(STAGES),$(BUILD)/$(stage).def)))
 CHECK_DESIGN ?= $(LATEST_DESIGN)
 
 # $(call openroad_check,script,design,log,environment): runs the script, prints its
@@ -44,16 +44,69 @@ test-mutant-equiv:
 	@$(call expect_failure,mutant proof of bit 0 stuck,scripts/mutant_equiv.sh $(MUTANT_EQUIV)/bad_phase_bit0.sed \
 		$(CHECKS)/mutant_equiv/bad_phase_bit0,$(TEST)/mutant_equiv_bad.out,^mutant equivalence: FAIL$(comma) bad_phase_bit0: the prover says FAIL (exit 2)$(comma) trace)
 
-# the signal pins of release 1.2, in layer, place and size
+# the signal pins of the outline's table, in layer, place and size. On the
+# compact outline the M4 pins of the west and east edges must also keep clear of
+# every macro that reaches the edge with its halo. Release 1.4's layout has
+# s_proj_tdata[60] 8 nm into the halo of row bank 0, so the full outline keeps
+# the released check of the table alone.
+MACRO_HALO = $(shell sed -n 's/^set macro_halo \([0-9.]*\)$$/\1/p' flow/settings.tcl)
+MACRO_LEFS = $(foreach macro,$(shell sed -n 's/^set macro_masters {\(.*\)}$$/\1/p' flow/settings.tcl),$(PLATFORM_DIR)/lef/$(macro).lef)
+ifeq ($(OUTLINE),compact)
+PIN_CHECK = --check --macro-halo $(MACRO_HALO) --macro-lef $(MACRO_LEFS)
+else
+PIN_CHECK = --check
+endif
+
 check-pins:
 	@mkdir -p $(CHECKS)/pins
-	python3 scripts/pin_table.py $(CHECK_DESIGN) flow/pins.tsv --check
+	python3 scripts/pin_table.py $(CHECK_DESIGN) $(PIN_TABLE) $(PIN_CHECK)
 
-# the check must fail on a table with one pin moved by a track
+# The check must fail on a table with one pin moved by a track. On the compact
+# outline it must also fail on a west M4 pin moved onto the span of row bank 4,
+# in both the layout and the table.
+PIN_BESIDE_MACRO = s_proj_tdata[115]
+PIN_BESIDE_MACRO_Y = 20.000
+PIN_BESIDE_MACRO_FAILURE = ^pins: FAIL$(comma) s_proj_tdata\[115\] on M4 at y 20.000 to 20.024 of the west edge lies beside gen_row_bank\[4\]\.
+
 test-check-pins:
-	@mkdir -p $(CHECKS)/test
-	@sed 's/^clk\tM7\t56.0000\t0.0000\t56.0320/clk\tM7\t56.0480\t0.0000\t56.0800/' flow/pins.tsv > $(CHECKS)/test/pins_moved.tsv
-	@$(call expect_failure,pin check with clk moved,python3 scripts/pin_table.py $(CHECK_DESIGN) $(CHECKS)/test/pins_moved.tsv --check,$(CHECKS)/test/pins.out,^pins: FAIL$(comma) 1 pins)
+	@mkdir -p $(TEST)
+	@sed 's/^clk\tM7\t56.0000\t0.0000\t56.0320/clk\tM7\t56.0480\t0.0000\t56.0800/' $(PIN_TABLE) > $(TEST)/pins_moved.tsv
+	@$(call expect_failure,pin check with clk moved,python3 scripts/pin_table.py $(CHECK_DESIGN) $(TEST)/pins_moved.tsv $(PIN_CHECK),$(TEST)/pins.out,^pins: FAIL$(comma) 1 pins)
+ifeq ($(OUTLINE),compact)
+	@awk -F'\t' -v OFS='\t' -v pin='$(PIN_BESIDE_MACRO)' -v y=$(PIN_BESIDE_MACRO_Y) \
+		'$$1 == pin { $$6 = sprintf("%.4f", y + $$6 - $$4); $$4 = sprintf("%.4f", y); moved++ } 1; END { exit moved != 1 }' \
+		$(PIN_TABLE) > $(TEST)/pins_beside_macro.tsv || { echo "no row of $(PIN_BESIDE_MACRO) in $(PIN_TABLE)"; exit 1; }
+	@awk -v pin='$(PIN_BESIDE_MACRO)' -v y=$(PIN_BESIDE_MACRO_Y) ' \
+		/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+		/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } \
+		!pins { found = 0 } \
+		pins && $$1 == "-" { name = $$2; gsub(/\\/, "", name); found = name == pin } \
+		found && $$2 == "LAYER" { low = $$6 } \
+		found && $$2 == "PLACED" { sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( " $$4 " " (int(y * units + 0.5) - low) " )"); moved++ } \
+		{ print } END { exit moved != 1 }' \
+		$(CHECK_DESIGN) > $(TEST)/pins_beside_macro.def || { echo "no placed pin $(PIN_BESIDE_MACRO) in $(CHECK_DESIGN)"; exit 1; }
+	@$(call expect_failure,pin check with $(PIN_BESIDE_MACRO) beside row bank 4,python3 scripts/pin_table.py $(TEST)/pins_beside_macro.def \
+		$(TEST)/pins_beside_macro.tsv $(PIN_CHECK),$(TEST)/pins_beside_macro.out,$(PIN_BESIDE_MACRO_FAILURE))
+	@! grep -q 'differ from' $(TEST)/pins_beside_macro.out || { echo "the moved pin's layout and table differ ($(TEST)/pins_beside_macro.out)"; exit 1; }
+endif
+
+# the compact pin table, from release 1.4's table, the free spans of the
+# compact outline's west and east edges and its M6 straps
+.PHONY: pin-table-compact check-pin-table-compact
+COMPACT_PIN_TABLE = flow/pins_compact.tsv
+COMPACT_PIN_ARGUMENTS = flow/pins.tsv --width 209.952 --west-span 44.288 105.568 --east-span 86.288 124.850 \
+	--m6-straps 1.352 5.4 0.288 0.096
+
+pin-table-compact:
+	python3 scripts/pin_table_compact.py $(COMPACT_PIN_ARGUMENTS) $(COMPACT_PIN_TABLE)
+
+check-pin-table-compact:
+	@mkdir -p $(CHECKS)/pins
+	@python3 scripts/pin_table_compact.py $(COMPACT_PIN_ARGUMENTS) $(CHECKS)/pins/pins_compact.tsv
+	@diff $(COMPACT_PIN_TABLE) $(CHECKS)/pins/pins_compact.tsv > $(CHECKS)/pins/pins_compact.diff \
+		&& echo "pin table: PASS, $(COMPACT_PIN_TABLE) equals the table generated now" \
+		|| { echo "pin table: FAIL, $(COMPACT_PIN_TABLE) differs from the table generated now ($(CHECKS)/pins/pins_compact.diff)"; \
+			head -10 $(CHECKS)/pins/pins_compact.diff; exit 1; }
 
 # worst setup at SS and hold at FF of each class of endpoint, in both modes, on
 # sign-off's extraction of the layout. Where that is missing the four jobs
@@ -97,7 +150,7 @@ check-clock:
 
 # leakage at the workload activity of the full sign-off run of a layout
 LEAKAGE_RUN ?= $(SIGNOFF_RUN)
-LEAKAGE_LAYOUT ?= build/bp_slice/6_final.def
+LEAKAGE_LAYOUT ?= $(BUILD)/6_final.def
 leakage_activity = CHECK_ACTIVITY_RUN=$(1) CHECK_ACTIVITY_LAYOUT=$(2)
 
 report-leakage:
@@ -105,12 +158,12 @@ report-leakage:
 
 # the databases before and after Vt recovery, read side by side, each with the
 # activity of a sign-off run and the layout that run judged
-VT_LEAKAGE_BEFORE ?= build/bp_slice/5_1_eco.def
+VT_LEAKAGE_BEFORE ?= $(BUILD)/5_1_eco.def
 VT_LEAKAGE_BEFORE_RUN ?= $(SIGNOFF_RUN)
-VT_LEAKAGE_BEFORE_LAYOUT ?= build/bp_slice/6_final.def
-VT_LEAKAGE_AFTER ?= build/bp_slice/6_final.def
+VT_LEAKAGE_BEFORE_LAYOUT ?= $(BUILD)/6_final.def
+VT_LEAKAGE_AFTER ?= $(BUILD)/6_final.def
 VT_LEAKAGE_AFTER_RUN ?= $(SIGNOFF_RUN)
-VT_LEAKAGE_REPORT ?= build/bp_slice/views/bp_slice_vt_leakage.rst
+VT_LEAKAGE_REPORT ?= $(BUILD)/views/$(VIEW_CELL)_vt_leakage.rst
 
 vt-leakage-report:
 	@OPENROAD_CHECK='$(OPENROAD_CHECK)' python3 scripts/vt_leakage_report.py --work $(CHECKS)/vt_leakage \
@@ -125,7 +178,7 @@ expect_failure = ( $(2) ) > $(3) 2>&1; status=$$?; \
 	else echo "$(1): did not fail as expected (exit $$status, $(3))"; tail -3 $(3); exit 1; fi
 
 TEST = $(CHECKS)/test
-PLACED_DESIGN = build/bp_slice/3_place.def
+PLACED_DESIGN = $(BUILD)/3_place.def
 
 SCAN_CUT = SIMULATE='$(SIMULATE)' scripts/scan_shift $(TEST)/scan_faults/cut.v $(TEST)/scan_cut
 SCAN_CUT_FAILURE = ^scan shift: FAIL, chain [0-9]*: cut after
@@ -146,7 +199,7 @@ LEAKAGE_PARTIAL = $(call openroad_check,scripts/leakage.tcl,$(LEAKAGE_LAYOUT),$(
 LEAKAGE_PARTIAL_FAILURE = ^leakage: FAIL, no workload activity (no tests/cases/signoff_runs/partial/activity/activity.tcl)
 LEAKAGE_OTHER = $(call openroad_check,scripts/leakage.tcl,$(LEAKAGE_LAYOUT),$(TEST)/leakage_other.log,$(call leakage_activity,tests/cases/signoff_runs/other_layout,$(LEAKAGE_LAYOUT)))
 LEAKAGE_OTHER_FAILURE = ^leakage: FAIL, the workload activity of tests/cases/signoff_runs/other_layout is not of $(LEAKAGE_LAYOUT) as it is now
-ROUTED_DESIGN = $(firstword $(wildcard build/bp_slice/6_final.def build/bp_slice/5_route.def))
+ROUTED_DESIGN = $(firstword $(wildcard $(BUILD)/6_final.def $(BUILD)/5_route.def))
 CLOCK_TARGETS = $(call openroad_check,scripts/clock_tree.tcl,$(ROUTED_DESIGN),$(TEST)/clock_targets.log,CLOCK_INSERTION_PS=100 CLOCK_SKEW_PS=5)
 CLOCK_TARGETS_FAILURE = ^clock tree: FAIL, clk insertion [0-9.]* ps over 100, clk skew [0-9.]* ps over 5
 LEAKAGE_FAILURE = ^leakage: FAIL, .* setup -[0-9.]* ps at SS
