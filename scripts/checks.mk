@@ -6,6 +6,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
 include flow/outline.mk
+comma := ,
 CHECK_THREADS = 2
 OPENROAD_CHECK = timeout 1800 openroad -threads $(CHECK_THREADS) -exit -no_init -no_splash
 
