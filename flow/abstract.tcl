@@ -18,6 +18,7 @@ if {![info exists block]} {
 # signal and implant layers alike, so that the chip can place and route its
 # monitor there.
 set lef $::env(VIEW_LEF)
+set view_cell $::env(VIEW_CELL)
 write_abstract_lef -bloat_occupied_layers $lef
 
 set dbu [$block getDefUnits]
@@ -73,6 +74,19 @@ foreach line [split $text "\n"] {
     lappend $part $line
 }
 if {$part ne "tail"} { error "abstract: the writer gave no obstructions" }
+
+# the macro and its GDS cell take the views' name
+set renamed 0
+foreach part {head tail} {
+    set $part [lmap line [set $part] {
+        if {[regexp {^( *)(MACRO|FOREIGN|END) (\S+)(.*)$} $line -> indent keyword name rest] && $name eq [$block getName]} {
+            set line "$indent$keyword $view_cell$rest"
+            incr renamed
+        }
+        set line
+    }]
+}
+if {$renamed != 3} { error "abstract: $renamed of the writer's MACRO, FOREIGN and END lines name [$block getName], where 3 were expected" }
 
 set cut {}
 dict for {layer rects} $obstructions {

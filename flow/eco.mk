@@ -89,9 +89,9 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def flow/stream_gds.py
 $(eval $(call layout_views,eco-,$(ECO_BUILD),$(ECO_VIEWS),$(ECO_RUN),$(ECO_RELEASE),$(SIGNOFF_RUN)))
 
 # the abstract is the release's, byte for byte
-eco-lef: $(ECO_VIEWS)/$(TOP).lef
-	@cmp $(VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP).lef && echo "abstract: PASS, $(ECO_VIEWS)/$(TOP).lef equals $(VIEWS)/$(TOP).lef" \
-		|| { echo "abstract: FAIL, $(ECO_VIEWS)/$(TOP).lef differs from $(VIEWS)/$(TOP).lef"; exit 1; }
+eco-lef: $(ECO_VIEWS)/$(VIEW_CELL).lef
+	@cmp $(VIEWS)/$(VIEW_CELL).lef $(ECO_VIEWS)/$(VIEW_CELL).lef && echo "abstract: PASS, $(ECO_VIEWS)/$(VIEW_CELL).lef equals $(VIEWS)/$(VIEW_CELL).lef" \
+		|| { echo "abstract: FAIL, $(ECO_VIEWS)/$(VIEW_CELL).lef differs from $(VIEWS)/$(VIEW_CELL).lef"; exit 1; }
 
 # the four-state reset check on the patched RTL, with its bench
 eco-check-xprop: $(ECO_SOURCE)/design.json

@@ -1,5 +1,6 @@
 set mode $::env(VIEW_MODE)
 set output $::env(VIEW_SDC)
+set view_cell $::env(VIEW_CELL)
 set corners [list $::env(VIEW_CORNER)]
 set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
 set sdc_file [file join $constraints $mode.sdc]
@@ -70,6 +71,10 @@ set handle [open $body_file]
 set body [read $handle]
 close $handle
 file delete $body_file
+if {![regsub -line "^current_design [$block getName]\$" $body "current_design $view_cell" body]} {
+    puts "FAIL the written constraints name no current design [$block getName]"
+    exit 1
+}
 
 set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $body]]
 if {![llength $references]} {
@@ -96,7 +101,7 @@ set commit [exec git rev-parse --short HEAD]
 if {[exec git status --porcelain --untracked-files=no] ne ""} { append commit " with uncommitted changes" }
 
 set handle [open $output w]
-puts $handle "# bp_slice, $mode mode, [string toupper [lindex $corners 0]] corner, for the routed layout [file tail $design] of commit $commit"
+puts $handle "# $view_cell, $mode mode, [string toupper [lindex $corners 0]] corner, for the routed layout [file tail $design] of commit $commit"
 puts $handle "# written by flow/views_sdc.tcl from constraints/$mode.sdc; times in ps, loads in fF"
 puts $handle "#"
 puts $handle "# Port budgets count from the register clock pin whose arrival lies nearest the"

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set design $::env(CHECK_DESIGN)
 set lef_file $::env(CHECK_LEF)
+set view_cell $::env(VIEW_CELL)
 foreach file [list $design $lef_file] {
     if {![file exists $file]} {
         puts "abstract: FAIL, no $file"
@@ -176,6 +177,8 @@ set handle [open $lef_file]
 set text [read $handle]
 close $handle
 set section ""
+set macros {}
+set foreign ""
 set size {}
 set unparsed {}
 set obstruction [dict create]
@@ -187,7 +190,7 @@ set layer ""
 set number {(-?[0-9.]+)}
 foreach line [split $text "\n"] {
     set line [string trim $line]
-    if {[regexp {^MACRO (\S+)$} $line]} { set section macro; continue }
+    if {[regexp {^MACRO (\S+)$} $line -> macro]} { lappend macros $macro; set section macro; continue }
     if {$section eq ""} continue
     if {[regexp "^SIZE $number BY $number ;$" $line -> width height]} {
         set size [list [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
@@ -219,13 +222,17 @@ foreach line [split $text "\n"] {
     if {$section eq "obs" && $line eq "END"} { set section macro; continue }
     if {$section eq "pin" && [regexp {^END \S+$} $line]} { set section macro; set layer ""; continue }
     if {$section eq "pin" && [regexp {^(DIRECTION|USE|SHAPE|CLASS) \S+ ;$|^PORT$|^END$} $line]} continue
-    if {$section eq "macro" && [regexp {^(FOREIGN|CLASS|SYMMETRY|SITE) |^END } $line]} continue
+    if {$section eq "macro" && [regexp {^FOREIGN (\S+) } $line -> foreign]} continue
+    if {$section eq "macro" && [regexp {^(CLASS|SYMMETRY|SITE) |^END } $line]} continue
     if {$section eq "macro" && [regexp {^END LIBRARY$} $line]} break
     if {$line eq ""} continue
     lappend unparsed $line
 }
 
 set faults {}
+if {$macros ne [list $view_cell] || $foreign ne $view_cell} {
+    lappend faults "macro [join $macros {, }] of GDS cell $foreign, where the views name $view_cell"
+}
 if {[llength $unparsed]} { lappend faults "[llength $unparsed] lines not understood, the first '[lindex $unparsed 0]'" }
 if {$size ne [list [$die dx] [$die dy]]} { lappend faults "size [join $size { by }] is not the outline's [$die dx] by [$die dy]" }
 set bterms [llength [$block getBTerms]]

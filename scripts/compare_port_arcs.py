@@ -15,9 +15,10 @@ def numbers(text):
 
 
 def read_liberty(path):
-    """Arcs as {(port, clock, check, transition): (index, values)} and pin capacitances."""
+    """Arcs as {(port, clock, check, transition): (index, values)}, pin capacitances, skipped arcs and names."""
     arcs = {}
     capacitance = {}
+    names = {'library': [], 'cell': []}
     skipped = []
     stack = []
     pin = timing = group = None
@@ -28,7 +29,9 @@ def read_liberty(path):
             if opened:
                 kind, name = opened.groups()
                 stack.append(kind)
-                if kind == 'pin':
+                if kind in names:
+                    names[kind].append(name)
+                elif kind == 'pin':
                     pin = name
                     capacitance[pin] = None
                 elif kind == 'timing':
@@ -69,7 +72,7 @@ def read_liberty(path):
                 group['index' if table.group(1) == 'index_1' else 'values'] = numbers(table.group(2))
     if stack:
         raise ValueError(f'{path}: groups left open: {" ".join(stack)}')
-    return arcs, capacitance, skipped
+    return arcs, capacitance, skipped, names
 
 
 def evaluate(table, load):
@@ -105,16 +108,23 @@ def read_flat(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--corner', required=True)
+    parser.add_argument('--cell', required=True, help="the views' cell name")
     parser.add_argument('--tolerance', type=float, required=True, help='ps')
     parser.add_argument('liberty')
     parser.add_argument('flat')
     arguments = parser.parse_args()
     label = f'port arcs: {{}}, {arguments.corner}'
     try:
-        arcs, capacitance, skipped = read_liberty(arguments.liberty)
+        arcs, capacitance, skipped, names = read_liberty(arguments.liberty)
         flat = read_flat(arguments.flat)
     except (OSError, ValueError) as error:
         print(f'{label.format("FAIL")}, {error}')
+        return 1
+    # one cell of the views' name, in a library named after it and a corner
+    library = ', '.join(names['library'])
+    if names['cell'] != [arguments.cell] or not re.fullmatch(re.escape(arguments.cell) + r'_(SS|TT|FF)', library):
+        print(f'{label.format("FAIL")}, {arguments.liberty.split("/")[-1]} holds cell {", ".join(names["cell"]) or "none"} '
+              f'of library {library or "none"}, where the views name {arguments.cell}')
         return 1
     if not arcs or not flat:
         print(f'{label.format("FAIL")}, no arcs in {arguments.liberty if not arcs else arguments.flat}')

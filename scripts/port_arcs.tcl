@@ -2,7 +2,7 @@ set views $::env(VIEWS)
 set corner $::env(VIEW_CORNER)
 set table $::env(PORT_ARCS_TABLE)
 set platform $::env(PLATFORM_DIR)
-set top bp_slice
+set top $::env(VIEW_CELL)
 
 foreach file [list $views/$top.v $views/$top.spef] {
     if {![file exists $file]} {

@@ -2,13 +2,31 @@ set views $::env(VIEWS)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set platform $::env(PLATFORM_DIR)
-set top bp_slice
+set top $::env(VIEW_CELL)
 
 foreach file [list $views/$top.v $views/$top.spef $views/${top}_${mode}_$corner.sdc] {
     if {![file exists $file]} {
         puts "views: FAIL, no $file"
         exit 1
     }
+}
+
+# the netlist's modules, the extraction's design and the constraints' current
+# design, where they name one, carry the views' name
+set handle [open $views/$top.v]
+set modules [lmap {- name} [regexp -all -inline -line {^module (\S+)} [read $handle]] { set name }]
+close $handle
+set handle [open $views/$top.spef]
+set design {}
+regexp -line {^\*DESIGN "([^"]*)"$} [read $handle 4096] -> design
+close $handle
+set handle [open $views/${top}_${mode}_$corner.sdc]
+set current [lmap {- name} [regexp -all -inline -line {^current_design (\S+)$} [read $handle]] { set name }]
+close $handle
+proc names {list} { expr {[llength $list] ? [join $list ", "] : "none"} }
+if {$modules ne [list $top] || $design ne $top || [llength [lsearch -all -exact -not $current $top]]} {
+    puts "views: FAIL, $mode at $corner, netlist modules [names $modules], SPEF design [names $design] and SDC design [names $current], where the views name $top"
+    exit 1
 }
 
 # sign-off's own reading of the same layout, from its full run
