@@ -1,10 +1,13 @@
 # the tree builder spends skew on data paths unless a limit bounds it. Sinks
-# are clustered 30 to a leaf buffer within 60 um, and the trunk takes the
+# are clustered as the settings give (30 to a leaf buffer within 60 um on the
+# full outline), and the trunk takes the
 # strongest buffer, because weaker trunk buffers added a level to some branches.
 # The leaves take the strongest buffer too: with leaves sized by load, the
 # leaves of the gated branches, which drive full clusters, were the slowest
 # stage, and the latest register came 357 ps after the clock port at SS.
 proc clock_tree_options {max_skew} {
-    list -max_skew $max_skew -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+    global clock_cluster_size clock_cluster_diameter
+    list -max_skew $max_skew -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+        -sink_clustering_max_diameter $clock_cluster_diameter \
         -tree_buf BUFx16f_ASAP7_75t_R -sink_clustering_buffer BUFx16f_ASAP7_75t_R
 }
