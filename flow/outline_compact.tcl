@@ -8,11 +8,15 @@ set die_height 149.850
 set core_inset_rows 1
 set max_die_area 31500
 
-# macro places in um. The row banks keep release 1.4's places, accumulator bank
-# 1 is flush with the east edge and bank 0 leaves a 30 um channel for the adders.
+# macro places in um. The row banks keep release 1.4's places, and accumulator
+# bank 1 is flush with the east edge. Bank 0 leaves a 24 um channel for the
+# adders and a 13.3 um gap beside row bank 7, which stays open to cells: with
+# the plan's 30 um channel that gap was 7.3 um and blocked, and the layout met
+# setup by 4.2 ps at sign-off against 8.4 ps here, with the latest register
+# 353 ps after the clock port against 348 ps (run 16).
 set reference_width ""
 set row_bank_x {0 31.752 57.564 89.370}
-set acc_bank_x 113.400
+set acc_bank_x 119.400
 
 set pin_table flow/pins_compact.tsv
 
@@ -26,8 +30,14 @@ dict set m6_strap offset 1.082
 # place
 set place_density 0.62
 
-# clock tree: the early-leaf span, in ps (see settings.tcl)
-set clock_leaf_span 34
+# clock tree: sinks a leaf buffer and the leaf's diameter in um
+set clock_cluster_size 30
+set clock_cluster_diameter 60
+
+# clock tree: the early-leaf span, in ps (see settings.tcl). The plan allows
+# 40 ps of skew at ss, and routing added 4.0 ps to the placement estimate's
+# spread on this outline (20.9 ps after the tree, 24.9 ps routed, run 16).
+set clock_leaf_span 36
 
 # setup margin of repair after the tree and at global route, in ps
 set setup_margin 15

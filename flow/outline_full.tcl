@@ -23,6 +23,10 @@ set m9_offset 5.0
 # place
 set place_density 0.62
 
+# clock tree: sinks a leaf buffer and the leaf's diameter in um
+set clock_cluster_size 30
+set clock_cluster_diameter 60
+
 # clock tree: the early-leaf span, in ps (see settings.tcl)
 set clock_leaf_span 34
 

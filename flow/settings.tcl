@@ -139,3 +139,4 @@ if {![info exists ::env(FLOW_OUTLINE)] || $::env(FLOW_OUTLINE) ni {full compact}
 }
 set outline $::env(FLOW_OUTLINE)
 source [file join [file dirname [info script]] outline_$outline.tcl]
+if {[info exists ::env(FLOW_VARIANT)]} { source $::env(FLOW_VARIANT) }
