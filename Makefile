@@ -10,6 +10,7 @@ include scripts/lockstep.mk
 include scripts/spares.mk
 include scripts/power.mk
 -include scripts/outline_checks.mk
+include scripts/gap.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all test model-test check-cases function xbar-unit dense-run test-dense-run early check-placed test-check-placed check-spares-placed signoff

@@ -13,7 +13,7 @@ set max_die_area 31500
 # adders and a 13.3 um gap beside row bank 7, which stays open to cells: with
 # the plan's 30 um channel that gap was 7.3 um and blocked, and the layout met
 # setup by 4.2 ps at sign-off against 8.4 ps here, with the latest register
-# 353 ps after the clock port against 348 ps (run 16).
+# 353 ps after the clock port against 348 ps (run 17).
 set reference_width ""
 set row_bank_x {0 31.752 57.564 89.370}
 set acc_bank_x 119.400
@@ -36,7 +36,7 @@ set clock_cluster_diameter 60
 
 # clock tree: the early-leaf span, in ps (see settings.tcl). The plan allows
 # 40 ps of skew at ss, and routing added 4.0 ps to the placement estimate's
-# spread on this outline (20.9 ps after the tree, 24.9 ps routed, run 16).
+# spread on this outline (20.9 ps after the tree, 24.9 ps routed, run 17).
 set clock_leaf_span 36
 
 # setup margin of repair after the tree and at global route, in ps
