@@ -45,6 +45,18 @@ proc bar_cells {patterns} {
     set_dont_use $barred
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. Where the outline sets
+# constraints_on_wires, the stages after routing read them again once their
+# wires are read, as sign-off does: read before the wires, the pick made the
+# flow's setup on release 1.4 read 7.1 ps above sign-off's (run 16).
+proc read_constraints_on_wires {} {
+    global constraints_on_wires
+    if {!$constraints_on_wires} return
+    uplevel #0 [list read_sdc $::env(FLOW_SDC)]
+    set_propagated_clock [all_clocks]
+}
+
 # layers and wire values of every stage after placement
 proc read_wire_values {} {
     global platform m8_resistance m9_resistance signal_layers clock_layers

@@ -32,6 +32,7 @@ proc figures {} {
 # the routing stage's extraction, because extraction here would drop the
 # router's patches from the database
 read_parasitics $build/5_route.spef
+read_constraints_on_wires
 set lines [list "before: [figures]"]
 
 if {[misses] eq {0 0 0 0}} {
@@ -112,6 +113,7 @@ if {[misses] eq {0 0 0 0}} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/5_1_eco.spef
     read_parasitics $build/5_1_eco.spef
+    read_constraints_on_wires
     lappend lines "after: [figures]"
 }
 lappend lines [vt_mix_text]

@@ -52,6 +52,7 @@ if {![file exists $spef]} {
     exit 1
 }
 read_parasitics $spef
+read_constraints_on_wires
 set lines [list "start: $start" "patch: $patch" "before: [figures]"]
 
 # every cell as it stands, to show afterwards that none was placed, moved or resized
@@ -374,6 +375,7 @@ write_verilog -remove_cells $physical_cells $build/6_final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_parasitics $build/6_final.spef
+read_constraints_on_wires
 lappend lines "after: [figures]"
 
 # slack at the drivers of each touched net, tie nets aside

@@ -28,6 +28,7 @@ write_spef $build/6_final.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $build/6_final.spef
 }
+read_constraints_on_wires
 
 # reports
 set cell_count 0

@@ -42,9 +42,16 @@ set clock_leaf_span 36
 # setup margin of repair after the tree and at global route, in ps
 set setup_margin 15
 
-# the ECO's targets for hold at ff and setup at ss, in ps
+# The stages after routing read the constraints again on their wires (see
+# corners.tcl). Their setup at ss then differs from sign-off's by the pick of
+# the port budgets' register among those nearest the mean, whose late arrivals
+# spread over 5.4 ps on release 1.4, and by 0.2 ps of extraction on the port
+# paths (run 16). The ECO's setup target and recovery's setup margin cover
+# that, rounded up to 6 ps. The flow reads hold at ff 0.15 ps above sign-off,
+# so the ECO's 6 ps keeps the 5 ps that every endpoint needs.
+set constraints_on_wires 1
 set eco_hold_target 6
-set eco_setup_target 10
+set eco_setup_target 6
 
 # Threshold voltage recovery loads ss and ff alone. With tt loaded as well the
 # port budgets' reference register, the one nearest the mean arrival at every
@@ -55,5 +62,5 @@ set eco_setup_target 10
 set recovery_corners {ss ff}
 
 # recovery keeps this much setup at ss and hold at ff, in ps
-set recovery_setup_margin 10
+set recovery_setup_margin 6
 set recovery_hold_margin 5

@@ -33,6 +33,10 @@ set clock_leaf_span 34
 # setup margin of repair after the tree and at global route, in ps
 set setup_margin 15
 
+# the stages after routing read the constraints before their wires (see
+# corners.tcl)
+set constraints_on_wires 0
+
 # the ECO pads hold at ff to this. Flat timing at the top reads hold inside a
 # block 4 to 6 ps worse than the block alone, so the block keeps at least 5 ps,
 # and the stage's own reading is 0.4 ps below sign-off's.

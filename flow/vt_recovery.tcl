@@ -18,6 +18,7 @@ set block [ord::get_db_block]
 foreach corner $timing_corners {
     read_spef -corner $corner $build/5_1_eco.spef
 }
+read_constraints_on_wires
 
 # leakage of the standard cells at tt, in mW
 proc cell_leakage {} {
