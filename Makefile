@@ -11,6 +11,7 @@ include scripts/spares.mk
 include scripts/power.mk
 -include scripts/outline_checks.mk
 include scripts/gap.mk
+include scripts/pictures.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all test model-test check-cases function xbar-unit dense-run test-dense-run early check-placed test-check-placed check-spares-placed signoff

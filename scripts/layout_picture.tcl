@@ -16,6 +16,12 @@ read_def $::env(PICTURE_DEF)
 set routed [info exists ::env(PICTURE_ROUTED)]
 set resolution [expr {$routed ? 0.4 : 0.27}]
 
+# PICTURE_HEATMAP=rudy draws the estimated congestion in place of the cells
+set heatmap [expr {[info exists ::env(PICTURE_HEATMAP)] ? $::env(PICTURE_HEATMAP) : ""}]
+if {$heatmap ni {"" rudy}} {
+    error "layout picture: PICTURE_HEATMAP must be rudy, not $heatmap"
+}
+
 # stacked labels, one line of a 10 point font apart
 proc stacked_label {x y anchor color lines} {
     global resolution
@@ -46,7 +52,7 @@ proc draw_routed {file} {
 }
 
 proc draw_floorplan {file} {
-    global resolution row_bank_pattern acc_bank_pattern west_ports east_ports
+    global resolution heatmap row_bank_pattern acc_bank_pattern west_ports east_ports signal_layers clock_layers
     set block [ord::get_db_block]
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set die [$block getDieArea]
@@ -67,6 +73,20 @@ proc draw_floorplan {file} {
     gui::set_display_controls "Shape Types/Routing/Vias" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Instances/Names" visible false
+
+    # estimated congestion over the placement's routing layers, on a fixed scale
+    # of 0 to 100 % so that the pictures of different layouts compare. The map is
+    # opaque, because over the black background a translucent one no longer
+    # matches its legend.
+    if {$heatmap eq "rudy"} {
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        gui::set_heatmap RUDY DisplayMin 0
+        gui::set_heatmap RUDY DisplayMax 100
+        gui::set_heatmap RUDY Alpha 255
+        gui::set_heatmap RUDY ShowLegend 1
+        gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+    }
 
     # macros
     foreach inst [$block getInsts] {
@@ -145,10 +165,12 @@ proc draw_floorplan {file} {
         }
     }
 
-    # room for the pin labels beside the die
+    # room for the pin labels beside the die, and east of them for the legend
+    # of a heat map, which the viewer draws in the top right corner
     set side 25.0
+    set east [expr {$heatmap eq "rudy" ? 62.0 : $side}]
     set area [list [expr {$die_left - $side}] [expr {$die_bottom - 10}] \
-        [expr {$die_right + $side}] [expr {$die_top + 4}]]
+        [expr {$die_right + $east}] [expr {$die_top + 4}]]
     save_image -resolution $resolution -area $area $file
 }
 
