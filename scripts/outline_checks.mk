@@ -36,3 +36,18 @@ test-check-gds-outline:
 	@$(call expect_gds_outline,east,a cell pin moved past the east edge,$(GDS_OUTLINE_TEST)/east.gds,$(GDS_OUTLINE_TEST)/layout.def,1,$(SMALL_EAST_FAILURE),$(SMALL_EAST_EXAMPLE))
 	@$(call expect_gds_outline,no_diearea,a DEF without DIEAREA,$(GDS_OUTLINE_TEST)/good.gds,$(GDS_OUTLINE_TEST)/no_diearea.def,1,$(NO_DIEAREA_FAILURE))
 	@$(call expect_gds_outline,release,release 1.4,$(RELEASE_LAYOUT)/6_final.gds,$(RELEASE_LAYOUT)/6_final.def,1,$(RELEASE_FAILURE),$(RELEASE_STRAP))
+
+# The static drop at the dense activity, held to release 1.4's dense figures,
+# from which the integration notes gave the chip its share of the 3%. The
+# check must fail on a run whose VSS drop lies over its bound.
+DENSE_DROP_RUN ?= build/signoff/$(patsubst %-1g2,%,$(CONFIG_NAME))-dense
+DENSE_DROP_BOUNDS = --bound VDD=1.87 --bound VSS=1.58
+.PHONY: check-dense-drop test-check-dense-drop
+check-dense-drop:
+	@python3 scripts/check_dense_drop.py $(DENSE_DROP_RUN)/report.json $(DENSE_DROP_BOUNDS)
+
+test-check-dense-drop:
+	@python3 scripts/check_dense_drop.py tests/cases/dense_drop_bad/report.json $(DENSE_DROP_BOUNDS) > $(CHECKS)/dense_drop_bad.log 2>&1; \
+	status=$$?; if [ $$status -ne 0 ] && grep -q '^dense drop: FAIL, VSS 1.65% over 1.58%' $(CHECKS)/dense_drop_bad.log; then \
+		echo "dense drop check fails on a VSS drop over its bound as expected"; \
+	else cat $(CHECKS)/dense_drop_bad.log; echo "dense drop check did not fail as expected (exit $$status)"; exit 1; fi

@@ -40,7 +40,11 @@ dense_job=$!
 # side by side in sessions of one thread
 step views make --no-print-directory OUTLINE=$outline -j 4 views
 design=$build/6_final.def
-for check in check-pins test-check-pins check-scan check-xprop check-vt check-clock check-spares report-leakage check-views test-check-views check-abstract report-endpoints; do
+# the compact outline's own checks: its outline in the GDS, its pin table
+# against its generator
+outline_checks=
+[ "$outline" = compact ] && outline_checks="check-gds-outline check-pin-table-compact"
+for check in $outline_checks check-pins test-check-pins check-scan check-xprop check-vt check-clock check-spares report-leakage check-views test-check-views check-abstract report-endpoints; do
     step $check make --no-print-directory OUTLINE=$outline $check CHECK_DESIGN=$design
 done
 
@@ -66,6 +70,13 @@ for job in "$config-power-walks $walk_job" "$config-power-dense $dense_job"; do
     fi
     grep -h -E '^[A-Za-z -]+: (PASS|FAIL)|^SIGNOFF' build/signoff/$1.log | sed 's/^/    /'
 done
+
+# the dense drop of the compact outline against release 1.4's dense figures
+if [ "$outline" = compact ]; then
+    for check in check-dense-drop test-check-dense-drop; do
+        step $check make --no-print-directory OUTLINE=$outline $check
+    done
+fi
 
 echo "$verdict"
 echo "own checks: $passed passed, $failed failed"
