@@ -20,7 +20,12 @@ set acc_bank_x 119.400
 
 set pin_table flow/pins_compact.tsv
 
-# M9 straps at 10.8 um from 2.4 to 207.6 um, each inside the outline
+# M7, M8 and M9 straps every 16.2 um (three M6 pitches) in place of release
+# 1.4's 21.6 um. At release 1.4's pitch the static drop at the dense activity
+# read 1.83% on VSS against the 1.58% that release 1.4 gave the chip; every
+# 16.2 um it read 1.51% on VDD and 1.44% on VSS (run 17). The M9 straps lie
+# 8.1 um apart from 2.4 to 204.9 um, each inside the outline.
+set mesh_pitch_in_m6 3
 set m9_offset 2.4
 
 # the M6 straps move 0.569 um north of release 1.4's, to where the moved groups
