@@ -6,7 +6,8 @@ independent passes: ordinary operation; limits, errors and mode changes; and the
 budgets. A second review of the plan, by reading alone, added six cases (S1 to
 S6). The release 1.2 change was reviewed in one pass that looked for all three
 kinds of failure (R13 to R15), and so were the power recovery of release 1.3
-(R16 to R22) and the 1.2 GHz grade of release 1.4 (R23 to R30). Each finding
+(R16 to R22), the 1.2 GHz grade of release 1.4 (R23 to R30) and the compact
+outline of release 1.5 (R31 to R39). Each finding
 below has its failing case, its severity, the fix taken into the plan and the
 specification, and the bench run or layout run that covers it. Bench runs are
 named by their ``+test`` argument.
@@ -138,4 +139,41 @@ R29     The reason given for shrinking the          minor     Each bound derived
 R30     The walk windows assume a 1.0 ns period     minor     The windows come from the probe run's own   ``check-walk-windows`` in CI
         and run into the drain at 832 ps                      period                                      against the cycle model and the
                                                                                                           RTL probe at 832 ps
+R31     Stream pins cannot cross the row banks on   serious   Pins keep edges, order, layers and widths;  ``check-pins`` on the compact
+        their layers: the SRAMs block M1 to M4,               each group of pins moves along its edge     outline and its failing copy in
+        and release 1.4's pin places, or places               into the free span, and M4 pins keep clear  ``test-check-pins``; setup at SS
+        scaled to the new edges, put M4 pins                  of every macro and its halo                 of the stream port groups in the
+        beside row bank 0 and accumulator bank 1,                                                         endpoint-class table of run 18
+        or move the outermost pins about 75 um
+        from the loader
+R32     Stage changes shared by both outlines move  serious   Every new behavior is a setting of the      release 1.4's final DEF rebuilt
+        release 1.4's layout, its energy margin               outline, with release 1.4's file holding    at the release commit at 8
+        and its views                                         today's values; the gap was taken apart as  threads, its hash against run
+                                                              a reading first (run 16)                    15's (run 18)
+R33     The area saving was called 15%, but the     minor     The specification states 14.8%, and 31,500  sign-off's area goal
+        bound of 31,500 um2 is 14.8% less than                um2 binds
+        36,969 um2
+R34     Trimming the rails cannot keep every shape  serious   The core is inset from the die by one row   ``check-gds-outline`` and its
+        inside the outline: each cell's M1 supply             at the south and north edges                bad inputs in
+        pin reaches 0.009 um past its row                                                                 ``test-check-gds-outline``;
+                                                                                                          sign-off's DRC
+R35     Accumulator bank 0 at 113 um leaves 6 to 7  minor     The places are chosen from the placed and   the floorplan variants at
+        um beside row bank 7, under the 12 um                 routed variants; the bridge and the         placement and global route in
+        channel rule, and takes the place planned             register file sit by the AHB pins           run 17
+        for the bridge and the register file
+R36     Standard-cell power density rises about     serious   The dense drop stays at most 1.87% on VDD   the dense power and drop run on
+        28%, and the chip's share of the dense                and 1.58% on VSS; the grid is tightened if  the compact layout in ``make
+        drop was set from release 1.4's figures               needed                                      signoff OUTLINE=compact``, held
+                                                                                                          to those bounds by
+                                                                                                          ``check-dense-drop``
+R37     Release 1.4's M9 pattern puts a 1.6 um      minor     The M9 straps start at 2.4 um and the last  ``check-gds-outline``;
+        strap past the compact outline                        ends at 208.4 um                            sign-off's grid and drop checks
+R38     Both outlines' views would carry one cell   minor     The derivative's views carry                ``check-views`` reading the
+        name with different sizes and pins, and               ``bp_slice_compact``; the tables that are   compact views back under their
+        the derivative's configuration would copy             not limits sit in                           name, and the renamed copies
+        release 1.4's tables                                  ``signoff/bp_slice-common.toml``            that ``test-check-views`` must
+                                                                                                          reject
+R39     The requirements fix the outline at 52% at  minor     The full outline stays that of releases     the specification's compact
+        RTL freeze, and the derivative starts at              1.0 to 1.4, and the specification gives     outline section
+        about 64%                                             the compact outline as its own requirement
 ======  ==========================================  ========  ==========================================  ================================

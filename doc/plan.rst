@@ -467,6 +467,69 @@ pins are on the west and east edges, the voxel pins between accumulator bank 1
 and the keep-out, and the configuration, clock, reset and test pins on the
 south edge, on M5 to M7 where a macro lies under them.
 
+The compact outline
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is a derivative of release 1.4 in a smaller outline, for a
+processor floorplan of sixteen slices that the full outline does not fit. Its
+RTL, clock, macros, ports, pin edges and order, register map, keep-out and
+supply layers are release 1.4's, and its hand-off cell is ``bp_slice_compact``.
+The requirement above, 52% at RTL freeze, remains the outline of releases 1.0
+to 1.4. The compact outline has its own requirement: a 1.4:1 rectangle of at
+most 31,500 um2, 14.8% less than the full outline. At 3,888 sites by 555 rows
+it is 209.952 by 149.850 um (31,461 um2). Release 1.4's cells (about
+8,570 um2 after synthesis) and the macros fill 64% of its rows less the
+keep-out, against 54% in the full outline.
+
+Every cell's M1 supply pin reaches 0.009 um past its row, so a row on the
+south or north die edge would put shapes outside the outline. The core is
+therefore inset from the die by one row (0.270 um) at the south and north
+edges, and no shape of the GDS lies past the outline. The 25 by 25 um keep-out
+sits at the new north-east corner.
+
+====================  =======================  ===========  ==========================
+Macro                 Lower left (um)          Orientation  Pins face
+====================  =======================  ===========  ==========================
+Row banks 0, 2        (0, 107.568) and         MY           east, into their channel
+                      (57.564, 107.568)
+Row banks 1, 3        (31.752, 107.568) and    R0           west, into their channel
+                      (89.370, 107.568)
+Row banks 4 to 7      as 0 to 3, y = 0.288     as 0 to 3    as 0 to 3
+Accumulator bank 0    (119.400, 0.288)         MY           east
+Accumulator bank 1    (176.688, 0.288)         R0           west
+====================  =======================  ===========  ==========================
+
+The row banks keep release 1.4's places. The macros sit on the M4 track pitch
+inside the core, so the south ones start at 0.288 um. Accumulator bank 1 is
+flush with the east edge. Bank 0 leaves a 24.0 um channel for the
+accumulator's adders and a 13.3 um gap beside row bank 7, which is left open
+to cells. The plan's first sketch, a 30 um channel with bank 0 at 113.4 um,
+leaves that gap 7.3 um wide, and gaps under 12 um are blocked; its layout met
+setup by less and its clock reached the latest register 5 ps later. The
+bridge and the register file are placed by the placer next to the AHB pins,
+between row banks 4 and 5 and north of them, with their ``clk`` spare cluster.
+
+Pins keep their edges, order, layers and widths. Because the SRAMs block M1 to
+M4, an M4 pin on the west or east edge lies only in the edge's free span,
+outside every macro that reaches the edge and its 2 um halo: on the west edge
+44.3 to 105.6 um, on the east edge 86.3 to 124.9 um. The west pins come in
+three groups and the east pins in one. Each group keeps its own spacing and
+is moved along its edge as a whole, by a multiple of 0.192 um that keeps the
+M4 and M6 pins on their tracks and the M6 pins clear of the M6 straps. The
+west groups move by +0.768, -9.024 and -14.784 um and the east group by
++0.768 um. South pins keep their places. ``flow/pins_compact.tsv`` is
+generated from release 1.4's table by ``scripts/pin_table_compact.py``.
+
+The supply grid keeps release 1.4's layers and widths. The static drop at the
+dense activity must stay at most release 1.4's 1.87% on VDD and 1.58% on VSS,
+because the integration notes gave the chip its share of the 3% from those
+figures. At release 1.4's 21.6 um mesh pitch the compact layout read 1.83% on
+VSS, so its M7, M8 and M9 straps lie every 16.2 um (three M6 pitches). The M9
+straps of both nets alternate 8.1 um apart from 2.4 to 204.9 um, each inside
+the outline. The M6 straps (and the M8 straps that follow them) start
+0.569 um further north than in the full outline, where the moved pin groups
+leave them room.
+
 Power grid
 ----------
 
