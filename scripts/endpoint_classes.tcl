@@ -64,6 +64,47 @@ foreach class {"data inputs of flip-flops" "scan inputs of flip-flops" "spare fl
     }
     puts [format "%-28s %9d %10.1f  %s" $class [dict get $count $class] [dict get $worst $class] [dict get $where $class]]
 }
+# Paths from the input ports by group, with the clock arrival at the register
+# that captures the worst of them. The port budgets count from the mean clock
+# arrival, so a group whose registers are clocked early loses that much.
+set groups {
+    "projection stream inputs" s_proj_*
+    "voxel stream inputs" m_vox_*
+    "AHB inputs" s_ahb_*
+}
+puts [format "%-28s %9s %10s  %s" "input port group" ports "$check ps" "capture clock ps, worst path"]
+foreach {group pattern} $groups {
+    set ports [get_ports -quiet -filter "direction == input" $pattern]
+    if {![llength $ports]} {
+        puts "endpoint classes: FAIL, no input port matches $pattern"
+        exit 1
+    }
+    set ranked {}
+    foreach port $ports {
+        set slack [get_property $port $property]
+        if {[string is double -strict $slack] && $slack < 1e29} { lappend ranked [list $slack $port] }
+    }
+    # the worst port that a timed path leaves; an unread input has a slack but no path
+    set endpoint ""
+    foreach entry [lsort -real -index 0 $ranked] {
+        lassign $entry worst_slack worst_port
+        with_output_to_variable text [list report_checks -from $worst_port -path_delay [expr {$check eq "setup" ? "max" : "min"}]]
+        if {[regexp {Endpoint: (\S+)} $text -> endpoint]} break
+    }
+    if {$endpoint eq ""} {
+        puts [format "%-28s %9d %10s" $group [llength $ports] "-"]
+        continue
+    }
+    set clock_pin [get_pins -quiet -of_objects [get_cells $endpoint] -filter "lib_pin_name == CLK || lib_pin_name == clk"]
+    if {[llength $clock_pin] != 1} {
+        puts "endpoint classes: FAIL, $endpoint has no single clock pin"
+        exit 1
+    }
+    set latency [get_property $clock_pin [expr {$check eq "setup" ? "arrival_max_rise" : "arrival_min_rise"}]]
+    puts [format "%-28s %9d %10.1f  %.1f, %s to %s" $group [llength $ports] $worst_slack $latency \
+        [get_full_name $worst_port] $endpoint]
+}
+
 if {![dict size $worst]} {
     puts "endpoint classes: FAIL, no endpoint has a $check slack"
     exit 1
