@@ -35,14 +35,19 @@ dict set m6_strap offset 1.082
 # place
 set place_density 0.62
 
-# clock tree: sinks a leaf buffer and the leaf's diameter in um
-set clock_cluster_size 30
-set clock_cluster_diameter 60
+# Clock tree: sinks a leaf buffer and the leaf's diameter in um. With release
+# 1.4's 30 sinks within 60 um the compact tree took 768 buffers against 612 and
+# drew 7.37 mW over the workload's walk against 6.48 mW, and the walk's energy
+# per update read 6.346 pJ. With 35 sinks within 80 um it takes 667 buffers and
+# reads 6.211 pJ; 40 sinks within 80 um and leaves of 100 um took the latest
+# register past 350 ps (run 18).
+set clock_cluster_size 35
+set clock_cluster_diameter 80
 
 # clock tree: the early-leaf span, in ps (see settings.tcl). The plan allows
-# 40 ps of skew at ss, and routing added 4.0 ps to the placement estimate's
-# spread on this outline (20.9 ps after the tree, 24.9 ps routed, run 17).
-set clock_leaf_span 36
+# 40 ps of skew at ss, and routing added 6.0 ps to the placement estimate's
+# spread on this layout (28.6 ps after the tree, 34.6 ps routed, run 18).
+set clock_leaf_span 34
 
 # setup margin of repair after the tree and at global route, in ps
 set setup_margin 15

@@ -1,0 +1,1 @@
+set clock_cluster_size 40

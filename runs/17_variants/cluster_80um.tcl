@@ -1,0 +1,1 @@
+set clock_cluster_diameter 80
