@@ -6,7 +6,9 @@ copies. This page gives what the top level must provide and what it can rely
 on, for release 1.4, the 1.2 GHz grade (run 15 in the run records): the
 function and the cycles at every port of release 1.3, the 1.0 GHz grade,
 synthesized for ``clk`` at 832 ps and laid out anew on the same outline and
-pins. Every figure below comes from run 15 unless another source is named.
+pins. Release 1.5, the same design in the compact outline (run 18), has its
+own section. Every other figure comes from run 15 unless another source is
+named.
 
 Release 1.4
 -----------
@@ -28,6 +30,74 @@ SPEF                      new with the layout, from sign-off's extraction
 power and drop            higher at the grade's clock, at the workload and at
                           the dense activity (below)
 ========================  =====================================================
+
+Release 1.5, the compact outline
+--------------------------------
+
+Release 1.5 (run 18) is release 1.4's design in a smaller outline, delivered
+as the cell ``bp_slice_compact`` so that a library can hold both outlines.
+Its function, cycles, register map, constraints, port budgets, keep-out and
+supply layers are release 1.4's, and so are the sections below unless this
+section gives the compact outline's own figure. ``make signoff
+OUTLINE=compact`` writes its views into ``build/bp_slice-compact/views/``,
+named ``bp_slice_compact.*`` as the files of the table below.
+
+========================  =====================================================
+View                      Change from release 1.4
+========================  =====================================================
+register map              none
+cell name                 ``bp_slice_compact`` in every view
+outline                   209.952 by 149.850 um (31,461 um2); the core is inset
+                          one row (0.270 um) from the south and north edges
+keep-out                  25 by 25 um, x from 184.952 to 209.952 um and y from
+                          124.850 to 149.850 um
+pins                      the same edges, order, layers and widths, moved along
+                          their edges (below), from ``flow/pins_compact.tsv``
+LEF                       new size and pins; nothing lies past the outline
+GDS                       new layout; no shape lies past the outline
+Liberty                   the same arcs with this layout's values
+SDC                       the same constraints, with the budgets resolved
+                          against this layout's clock tree
+netlist                   new: 65,122 cells
+SPEF                      new, from sign-off's extraction
+power and drop            80.4 mW at the workload, drop 1.47% (VDD) and
+                          1.14% (VSS); at the dense activity 92.6 mW, 1.50%
+                          and 1.21%
+========================  =====================================================
+
+The west pins come in three groups, which keep their own spacing and move by
++0.768, -9.024 and -14.784 um, and the east pins in one group, which moves by
++0.768 um and follows the east edge. They lie in the free spans of the edges,
+outside every macro that reaches the edge and its 2 um halo, because the SRAMs
+block M1 to M4. The south pins keep their places.
+
+=======================  =====  =========  =====  ======  =============
+Pins                     Edge   Direction  Count  Layers  Position (um)
+=======================  =====  =========  =====  ======  =============
+``s_proj_tdata[127:0]``  west   input      128    M4, M6  46.5 to 103.7
+``s_proj_tready``        west   output     1      M4      70.4
+``s_proj_tvalid``        west   input      1      M4      71.5
+``s_proj_tlast``         west   input      1      M4      73.0
+``m_vox_tdata[127:0]``   east   output     128    M4, M6  86.9 to 95.8
+``m_vox_tlast``          east   output     1      M6      95.8
+``m_vox_tready``         east   input      1      M4      95.9
+``m_vox_tvalid``         east   output     1      M6      96.0
+=======================  =====  =========  =====  ======  =============
+
+``VDD`` and ``VSS`` are pins on M9, upright straps 1.6 um wide over the
+height of the core: ``VSS`` at x = 2.4 + 16.2 k um and ``VDD`` at
+x = 10.5 + 16.2 k um, thirteen of each, so the rails alternate every 8.1 um.
+The M8 straps below them run east to west every 8.1 um, alternating between
+the rails. The mesh is denser than release 1.4's 21.6 um, because at that
+pitch the compact layout's static drop at the dense activity reached 1.83% on
+``VSS``, over the 1.58% that release 1.4 gave the chip.
+
+The clock insertion, read from the compact Liberty views (rising edges), is
+217.9 to 321.9 ps for ``clk`` and 79.1 to 95.8 ps for ``hclk`` at SS, 157.6
+to 234.9 and 56.9 to 67.5 ps at TT, and 123.0 to 186.6 and 44.3 to 51.8 ps at
+FF. The project's clock check reads the latest ``clk`` register at 347.7 ps at
+SS and 34.6 ps of skew. Inside the block, setup at SS keeps +4.0 ps and hold
+at FF +9.0 ps at sign-off.
 
 Hand-off views
 --------------

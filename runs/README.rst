@@ -24,6 +24,9 @@ Run  Commit   Stage reached  Setup (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  Ar
 13   446e89c  release        +13.6 s/o   0         +9.0 s/o    0         0    8,613     ``13_release_1_3.rst``
 14   ae99ab6  release        +3.5 s/o    0         +8.9 s/o    0         0    9,514     ``14_release_1_4.rst``
 15   5ca65bc  release        +2.9 s/o    0         +9.4 s/o    0         0    9,532     ``15_release_1_4.rst``
+16   012b2a5  reading        +2.9 s/o    0         +9.4 s/o    n/a       n/a  9,532     ``16_measure_first.rst``
+17   12accd5  sign-off part  +9.1 s/o    0         +8.8 s/o    0         n/a  9,599     ``17_compact_floorplan.rst``
+18   d810c6d  release        +4.0 s/o    0         +9.0 s/o    0         0    9,561     ``18_release_1_5.rst``
 ===  =======  =============  ==========  ========  ==========  ========  ===  ========  ====================================
 
 "s/o" marks the sign-off command's figure. The DRC column counts markers in
@@ -41,6 +44,11 @@ release 1.1's with 50 spare cells wired, and its row gives release 1.2. Run 11
 repeats it whole with the views' read-back mended, and rebuilt the same
 layouts. Run 15 repeats release 1.4 on a new clock tree and views check, after
 run 14 had passed sign-off with two own checks failing.
+Run 16 read release 1.4's final layout only, and changed no stage. Runs 17
+and 18 are of the compact outline (``bp_slice-compact``); run 17's row gives
+the layout it took, whose sign-off ran the timing groups and the power and
+drop groups. ``signoff.csv`` also holds the main figures of run 18, release
+1.5. ``layout_compact_routed.png`` is the routed view of run 18's layout.
 ``layout_routed.png`` is the routed view of the layout of run 15, and
 ``layout_saturation.png`` that of release 1.2 with the ECO's new nets
 highlighted.

@@ -37,3 +37,9 @@ $(VARIANT_RAW)/rudy_palette.png: $(foreach name,$(VARIANT_NAMES),$(VARIANT_RAW)/
 
 $(VARIANT_PICTURES)/%_rudy.png: $(VARIANT_RAW)/%_rudy.png $(VARIANT_RAW)/rudy_palette.png
 	convert $< -strip +dither -remap $(VARIANT_RAW)/rudy_palette.png PNG8:$@
+
+# the routed view of the compact outline's release layout
+runs/layout_compact_routed.png: build/bp_slice-compact/6_final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_ROUTED=1 FLOW_OUTLINE=compact QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash scripts/layout_picture.tcl > build/picture_compact_routed.log 2>&1
+	convert $@ -colors 64 PNG8:$@

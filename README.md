@@ -5,45 +5,44 @@ tile of 512 voxel columns by eight z-slices in two accumulator SRAMs, and for
 every view of a shared, filtered projection stream it adds the weighted,
 bilinearly interpolated detector sample to each voxel inside the Pi-window.
 Finished tiles leave on a voxel stream, and configuration sits behind AHB-Lite.
-The block is one flat ASAP7 macro of 64,879 standard cells, 1,736 of them spare
-cells for metal-only changes, and ten SRAM macros. **Release 1.4, the 1.2 GHz
-grade**, is signed off with `clk` at 832 ps at the SS corner, cycle for cycle
-with release 1.3 at every port, on release 1.3's outline, pins, register map
-and keep-out. Release 1.3 stays the 1.0 GHz grade.
+The block is one flat ASAP7 macro of about 65,000 standard cells, about 1,600
+of them spare cells for metal-only changes, and ten SRAM macros, with `clk` at
+832 ps at the SS corner (the 1.2 GHz grade). **Release 1.5, the compact
+outline**, is release 1.4's design in a 209.952 x 149.850 um outline, 14.8%
+less area than release 1.4's, as the cell `bp_slice_compact`. Release 1.4, the
+full outline, stays a product and is built from the main line exactly as
+released.
 
-![bp_slice floorplan: eight row banks, two accumulator banks, the keep-out at the north-east corner and the 56 spare-cell clusters in yellow](doc/layout.png)
+![bp_slice_compact floorplan: eight row banks, two accumulator banks with the adders' channel between them, the keep-out at the north-east corner and the spare-cell clusters in yellow](doc/layout.png)
 
-The figures are those of the delivered layout, release 1.4, in run 15 at
-commit 5ca65bc.
+The figures are those of the delivered layouts: release 1.5 in run 18 at
+commit 9463c14, and release 1.4 in run 15 at commit 5ca65bc.
 
-| Target (the specification's) | Limit | Measured | Source |
-|---|---|---|---|
-| Compute clock, setup at SS, mode func | 832 ps (limit 0.833 ns), slack >= 0 | +2.9 ps | sign-off, run 15 |
-| Hold at FF, modes func and shift | slack >= 0, and 5 ps at every endpoint (plan) | +9.4 ps | sign-off, run 15 |
-| Fabric clock and port budgets | 500 MHz; 500, 400 and 900 ps | met (slack, clocks and sdc pass) | sign-off, run 15 |
-| Scan shift, setup at SS | 100 MHz | +516.4 ps | sign-off, run 15 |
-| Cycle for cycle with release 1.3 | every output port in every cycle; 19,243 workload cycles exactly | equal in all 36 lockstep runs; 19,243 cycles | `make lockstep`; sign-off goal, run 15 |
-| Outline | 1.4:1, at most 36,970 um2 | 227.448 x 162.540 um, 36,969 um2 | sign-off goal, run 15 |
-| Pins and pin order | those of release 1.2 | 373 signal pins equal, in layer, place and size | `check-pins`, run 15 |
-| Keep-out, north-east | 25 x 25 um, no cells, no M1 to M7; open in the abstract | empty, and open on M1 to M7 in the LEF | floorplan check in CI; `check-abstract`, run 15 |
-| Layers | signals M1 to M7, supply M8 and M9 | signals on M2 to M7 | sign-off routing, run 15 |
-| Static IR drop, each rail | at most 3% | VDD 1.83% at the workload, 1.87% at the dense activity, estimates | sign-off, run 15, and its power and IR run of the dense case |
-| Vt mix | SLVT at most 35%, RVT at least 30% | 6.9% and 31.0% | `scripts/vt_mix.tcl`, run 15 |
-| Sustained throughput | at least 0.7 updates per lane per cycle | 0.8514 | sign-off goal (bench `workload`), run 15 |
-| Cells | at most 100,000 | 56,531 synthesized, 64,879 placed | sign-off, run 15 |
-| Standard-cell energy per update, workload walk | at most 10% above release 1.3's 5.592 pJ, so 6.15 pJ | 6.127 pJ (+9.6%) | goal of the walk configuration, run 15 |
-| Second run, `twotiles` walk | reported | 6.297 pJ against 5.707 pJ | power over the walk, run 15 |
-| Standard-cell leakage at TT, workload activity | reported before and after Vt recovery | 103.7 uW (setup +2.7, hold +7.4 ps) before, 78.3 uW (+2.9, +9.4 ps) after | Vt and leakage report, run 15 |
-| Clock insertion delay (plan) | 350 ps at the latest register at SS | 346.8 ps (331.6 ps mean) | `scripts/clock_tree.tcl`, run 15 |
-| Clock skew (plan) | 40 ps at SS | 36.9 ps | `scripts/clock_tree.tcl`, run 15 |
-| Spare cells (plan) | about 2% of the cells, every cell within 25 um of a cluster, a `clk` cluster by the register block | 1,736 cells (2.7%) in 56 clusters, farthest cell 23.5 um | `scripts/check_spares.tcl`, run 15 |
-| Coverage, lines and branches | at least 90% | 100% and 99.7% | sign-off, run 15 |
-| Mutants, all and control | 85% and 70% | 96.7% and 95% (two equivalent survivors, below) | sign-off, run 15 |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on the draw of 79 of the 391 windows) | sign-off, run 15 |
+| Target (the specification's) | Limit | Release 1.5, compact | Release 1.4, full | Source |
+|---|---|---|---|---|
+| Compute clock, setup at SS, mode func | 832 ps (limit 0.833 ns), slack >= 0 | +4.0 ps | +2.9 ps | sign-off |
+| Hold at FF, modes func and shift | slack >= 0, and 5 ps at every endpoint (plan) | +9.0 ps | +9.4 ps | sign-off |
+| Fabric clock and port budgets | 500 MHz; 500, 400 and 900 ps | met | met | sign-off slack, clocks and sdc |
+| Cycle for cycle with release 1.3 | every output port in every cycle; 19,243 workload cycles exactly | 19,243 cycles, the same RTL | equal in all 36 lockstep runs; 19,243 cycles | `make lockstep`; sign-off goal |
+| Outline | 1.5: 1.4:1, at most 31,500 um2; 1.4: 1.4:1, at most 36,970 um2 | 209.952 x 149.850 um, 31,461 um2 | 227.448 x 162.540 um, 36,969 um2 | sign-off goal |
+| Pins and pin order | edges, order, layers and widths of release 1.2 | 373 pins equal to `flow/pins_compact.tsv`, no M4 pin beside a macro | 373 pins equal to `flow/pins.tsv` | `check-pins` |
+| Keep-out, north-east | 25 x 25 um, no cells, no M1 to M7; open in the abstract | empty, open on M1 to M7 in the LEF | the same | floorplan check; `check-abstract` |
+| No shape past the outline | GDS inside the die (release 1.5) | none | rails 0.023 um past the south and north edges | `check-gds-outline` |
+| Static IR drop, each rail | at most 3%; release 1.5 at most 1.87% (VDD) and 1.58% (VSS) at the dense activity | VDD 1.47%, VSS 1.14% at the workload; 1.50%, 1.21% dense | VDD 1.83%, VSS 1.54% at the workload; 1.87%, 1.58% dense | sign-off; `check-dense-drop` |
+| Vt mix | SLVT at most 35%, RVT at least 30% | 7.1% and 31.0% | 6.9% and 31.0% | `scripts/vt_mix.tcl` |
+| Sustained throughput | at least 0.7 updates per lane per cycle | 0.8514 | 0.8514 | sign-off goal |
+| Standard-cell energy per update, workload walk | 6.15 pJ | **6.211 pJ, 1.0% over (open)** | 6.127 pJ | goal of the walk configuration |
+| Second run, `twotiles` walk | reported | 6.369 pJ | 6.297 pJ | power over the walk |
+| Standard-cell leakage at TT, workload activity | reported before and after Vt recovery | 112.3 uW (setup +6.1, hold +9.2 ps) before, 81.1 uW (+4.0, +9.0 ps) after | 103.7 uW before, 78.3 uW after | Vt and leakage report |
+| Clock insertion delay (plan) | 350 ps at the latest register at SS | 347.7 ps (330.9 ps mean) | 346.8 ps (331.6 ps mean) | `scripts/clock_tree.tcl` |
+| Clock skew (plan) | 40 ps at SS | 34.6 ps | 36.9 ps | `scripts/clock_tree.tcl` |
+| Spare cells (plan) | about 2% of the cells, every cell within 25 um of a cluster, a `clk` cluster by the register block | 1,581 cells (2.4%) in 51 clusters, farthest 20.7 um | 1,736 cells (2.7%) in 56 clusters, farthest 23.5 um | `scripts/check_spares.tcl` |
+| Cells | at most 100,000 | 56,531 synthesized, 65,122 placed | 56,531 synthesized, 64,879 placed | sign-off |
+| Coverage, mutants, DRC and LVS | as in release 1.4 | pass | pass | sign-off |
 
-Power of the whole workload run is 80.2 mW at TT, of which 58.5 mW is the
-SRAMs' at the locked 1.8 and 4.8 mW a macro (run 15; 65.5 and 48.9 mW for
-release 1.3 at 1.0 GHz). Figures that rest on the SRAMs' typical-only timing
+Power of the whole workload run is 80.4 mW at TT for release 1.5 and
+80.2 mW for release 1.4, of which about 58.5 mW is the SRAMs' at the locked
+1.8 and 4.8 mW a macro. Figures that rest on the SRAMs' typical-only timing
 and power views are estimates: power, IR drop, leakage of the SRAMs and the
 paths through them. [doc/power.rst](doc/power.rst) gives the method and the
 split.
@@ -57,10 +56,18 @@ split.
 | 1.2 | 12ae5d3 | run 11 | STATUS.SATURATED and its enable, made in metal on the release 1.1 layout with 50 spare cells; hand-off views from sign-off's extraction that read sign-off's slack; leakage at the workload's activity |
 | 1.3 | 446e89c | run 13 | the 1.0 GHz grade: the saturation flag in the RTL on a new layout; a clock gate for each register rank and SRAM selects for real accesses only, 16.2% less standard-cell energy per update over the walk than the folded base (16.0% less than release 1.2); the keep-out open in the abstract; port arcs of the views held to flat timing |
 | 1.4 | 5ca65bc | run 15 | the 1.2 GHz grade, cycle for cycle with 1.3: synthesis with margins of its own, paths shortened within their ranks, the stream ports off every clock gate, every port buffer kept; release 1.3's RTL runs beside it in a lockstep check; the abstract inside the outline; the clock tree within the plan's 350 ps, and the views held to sign-off at every endpoint |
+| 1.5 | 9463c14 | run 18 | the compact outline, 14.8% less area: release 1.4's RTL, clock, macros, pins in their edges and order, register map and keep-out in 209.952 x 149.850 um, as the cell `bp_slice_compact`; the core inset one row, so that no shape lies past the outline; a denser supply mesh for the dense drop; the walk's energy goal open, 1.0% over |
 
-Each release is rebuilt from its commit. The main line builds and signs off the
-1.2 GHz grade with `signoff/bp_slice-1g2.toml`, which includes the grade's
-locked limits, `signoff/bp_slice-1g2.limits.toml`. The 1.0 GHz limits,
+Each release is rebuilt from its commit. The main line builds and signs off
+both outlines of the 1.2 GHz grade from one flow: `make signoff` builds release
+1.4's full outline in `build/bp_slice/` and signs it off with
+`signoff/bp_slice-1g2.toml`, and `make signoff OUTLINE=compact` builds release
+1.5's compact outline in `build/bp_slice-compact/` and signs it off with
+`signoff/bp_slice-compact.toml`. Each includes its locked limits
+(`signoff/bp_slice-1g2.limits.toml`, `signoff/bp_slice-compact.limits.toml`)
+and the shared tables of `signoff/bp_slice-common.toml`; what differs between
+the outlines is in `flow/outline_full.tcl` and `flow/outline_compact.tcl`. At
+the release commit of 1.5, release 1.4's final DEF is the one released. The 1.0 GHz limits,
 `signoff/bp_slice.limits.toml`, stay in the project for release 1.3 and
 earlier, which are rebuilt from their commits:
 
@@ -73,7 +80,85 @@ saturation ECO, release 1.2, and signs off both; at 74a149e it builds release
 1.1, and at 954d5c7 release 1.0. Their records in [runs/](runs/README.rst)
 stand as they were written.
 
-## Release 1.4, the 1.2 GHz grade
+## Release 1.5, the compact outline
+
+Release 1.5 is the layout of `build/bp_slice-compact/` at commit 9463c14,
+judged by run 18 in [runs/](runs/README.rst). From a clean checkout with
+`build/` empty, `make signoff OUTLINE=compact SIGNOFF_ARGS=--record` gave
+**SIGNOFF PASS** for `bp_slice-compact` (28 checks), and all 23 of the project's own checks passed.
+`signoff run signoff/bp_slice-compact.toml --release` then gave **SIGNOFF
+PASS** on 29 checks. The first call ran at d810c6d, which differs from
+9463c14 only by the figures it recorded in `runs/signoff.csv`. At both commits
+`make OUTLINE=full` rebuilt
+release 1.4's outline at 8 threads with the final DEF of run 15 (SHA-256
+b3f3541f9e6e11b1...).
+
+The compact outline keeps release 1.4's RTL, constraints, synthesis, macros,
+pins in their edges and order, register map, keep-out and supply layers. What
+the layout needed is in `flow/outline_compact.tcl`, and
+[runs/17_compact_floorplan.rst](runs/17_compact_floorplan.rst) gives each
+choice with the variants laid out against release 1.4:
+
+- the core inset one row from the south and north edges, so that no cell or
+  rail reaches past the outline;
+- accumulator bank 0 at 119.4 um, which leaves a 24 um adder channel and an
+  open 13.3 um gap beside row bank 7;
+- the west and east pins moved along their edges in groups into the free spans
+  between the macros' halos (`scripts/pin_table_compact.py`);
+- M7, M8 and M9 straps every 16.2 um, for the dense drop;
+- the stages after routing read the constraints again on their wires, and
+  their setup margins are 6 ps, from the flow's reading against sign-off's
+  ([runs/16_measure_first.rst](runs/16_measure_first.rst));
+- a clock tree of 35 sinks within 80 um a leaf, for the walk's energy.
+
+Open: the standard cells' energy per update over the workload's walk is
+6.211 pJ, 1.0% over the 6.15 pJ goal of `signoff/bp_slice-compact-walk.toml`,
+and stands in [signoff/pending](signoff/pending). The compact clock tree draws
+6.76 mW over the walk against release 1.4's 6.48 mW, because the lanes' gated
+branches take more buffers on the denser die. Three clustering settings of
+the tree were tried (run 18); the lanes' placement and weaker trunk buffers
+were not.
+
+### What changed for the top-level team
+
+| View | Change from release 1.4 |
+|---|---|
+| Register map | none |
+| Cell name | `bp_slice_compact` in the LEF, Liberty, GDS, netlist, SPEF and SDC, so that both outlines can sit in one library |
+| Outline | 209.952 x 149.850 um (31,461 um2); the keep-out 25 x 25 um at the new north-east corner |
+| Pins | the same edges, order, layers and widths; west and east pins moved along their edges in four groups, south pins in place (`flow/pins_compact.tsv`, [doc/integration.rst](doc/integration.rst)) |
+| LEF | new size and pins; M9 supply pins 1.6 um wide every 8.1 um from 2.4 to 204.9 um, alternating VSS and VDD; nothing past the outline |
+| GDS | new layout; no shape past the outline |
+| Liberty | the same arcs with the compact layout's values; `clk` insertion 330.9 ps mean at SS |
+| SDC | unchanged constraints; the port budgets count from this layout's mean clock arrival |
+| Netlist | new: 65,122 cells |
+| SPEF | new, sign-off's extraction |
+| Power and drop | 80.4 mW at the workload (80.2 mW for release 1.4); drop 1.47% on VDD and 1.14% on VSS at the workload, 1.50% and 1.21% at the dense activity (92.6 mW), within the 1.87% and 1.58% that release 1.4 gave the chip |
+
+`make signoff OUTLINE=compact` writes the views into
+`build/bp_slice-compact/views/` as `bp_slice_compact.gds`, `.lef`, `_ss.lib`,
+`_tt.lib`, `_ff.lib`, `.v`, `.spef`, `_func_ss.sdc` to `_shift_ff.sdc` and
+`_vt_leakage.rst`. None of them is committed.
+
+### Known limits of release 1.5
+
+- The walk's energy per update is open, 1.0% over its goal (above).
+- The flow's final report reads setup at SS 1.0 ps above sign-off's on this
+  layout (+5.0 against +4.0 ps). What remains between the two is the
+  extraction of register paths and the pick of the register that the stream
+  ports' budgets count from, each up to about 5 ps either way on the layouts
+  of runs 16 and 17; the ECO and recovery keep 6 ps for it.
+- Release 1.4's own layout breaks two rules that release 1.5 keeps: its M1 and
+  M2 rails and vias reach 0.023 um past the south and north edges (the GDS
+  outline check fails on it, as its bad input), and its west pin
+  `s_proj_tdata[60]` lies 8 nm inside row bank 0's halo. Its pin check keeps
+  the released table alone.
+- The floorplan variants were routed once each, and three of them had no
+  sign-off run (run 17).
+- The limits of release 1.4 below on the SRAM views, DRC windows, mutants,
+  proofs and lockstep hold for release 1.5 as well.
+
+## Release 1.4, the full outline
 
 Release 1.4 is the layout of `build/bp_slice/` at commit 5ca65bc, judged by
 run 15 in [runs/](runs/README.rst). From a clean checkout with `build/`
@@ -196,6 +281,11 @@ scan, spare cells and the rules for the top.
 | `make test` | the test command of CI (`.ci/run`): model tests, case check, the walk windows against the cycle model and the RTL, the power scripts on their bad inputs, four-state reset simulation, the design's assertions in four states and on their bad inputs, the proofs of the surviving mutants and their failure on bad ones, the lockstep check against release 1.3 and its failing copy, the crossbar unit bench, the dense case through the RTL bench, sign-off's lock, design, bench, coverage and mutant groups, the flow through placement with its floorplan, abstract, placed-design and spare-cell checks, scan shift and equivalence of the placed netlist, sign-off's early checks, then the layout to GDS with its pin and spare checks, and the metal ECO rehearsal with its equivalence and refused patches |
 | `make` | the layout to GDS in `build/bp_slice/` (stages are redone when the content of their inputs changes) |
 | `make signoff` | the layout, its whole sign-off with the installed `signoff` command, the power checks over the walks and at the dense activity, the hand-off views from sign-off's extraction, the project's own checks and the metal ECO rehearsal, ending with the verdict; `SIGNOFF_ARGS=--record` or `--release` go to the command |
+| `make signoff OUTLINE=compact` | the same for release 1.5's compact outline in `build/bp_slice-compact/`, with its GDS outline, pin table and dense drop checks; `OUTLINE=compact` goes with every target below for the compact layout |
+| `make OUTLINE=compact VARIANT=runs/17_variants/NAME.tcl place` | a floorplan or tree variant, its settings read after the outline's, in a folder of its own; `signoff run signoff/bp_slice-compact.toml -D layout=bp_slice-compact-NAME` judges it |
+| `make check-gds-outline test-check-gds-outline check-dense-drop test-check-dense-drop check-pin-table-compact` | no GDS shape past the outline, the dense drop against release 1.4's figures, the compact pin table against its generator, and the first two on their bad inputs |
+| `make flow-signoff-gap` | the flow's final setup and hold against sign-off's on the same layout, one timer session a term ([runs/16_measure_first.rst](runs/16_measure_first.rst)) |
+| `make variant-pictures` | the placement pictures and congestion maps of the floorplan variants in `runs/17_variants/` |
 | `make views check-views test-check-views check-abstract` | after the sign-off run: the hand-off views, read back in a fresh timer session for each mode and corner and held to sign-off's slack and, port arc by port arc, to flat timing; the read-back on its bad inputs; the abstract against the layout and the keep-out |
 | `make power-walk power-twotiles power-whole sram-selects` | sign-off's power check over the walk of `workload` and of `twotiles`, and the split, rank and select tables ([doc/power.rst](doc/power.rst)) |
 | `make report-endpoints` | the worst setup at SS and hold at FF of each class of endpoint in both modes, on sign-off's extraction |
@@ -208,9 +298,10 @@ scan, spare cells and the rules for the top.
 | `make check-spares test-check-spares` | the spare cells of the final layout (`CHECK_DESIGN=` another, `SPARES_USED=` the ECO patch of a variant), and the check on bad layouts, where it must fail |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's case files, the dense case included, from the reference model |
 
-The sign-off command `signoff` (configuration `signoff/bp_slice-1g2.toml`,
-with the locked limits in `signoff/bp_slice-1g2.limits.toml`) must be
-installed. Only its
+The sign-off command `signoff` (configurations `signoff/bp_slice-1g2.toml`
+and `signoff/bp_slice-compact.toml`, with the locked limits in
+`signoff/bp_slice-1g2.limits.toml` and `signoff/bp_slice-compact.limits.toml`)
+must be installed. Only its
 SIGNOFF PASS signs the block off. The synthesis, layout, simulation and
 equivalence tools, their versions and which step each runs, are in
 [tools/README.rst](tools/README.rst). The flow also needs OpenROAD, OpenSTA,
@@ -227,7 +318,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`).
 | `tb/` | the testbench, the crossbar unit bench, the scan shift, four-state, walk and dense probes, the SRAM models |
 | `tests/` | the model's tests and the cases of the bench and of every check, with their generator |
 | `constraints/` | the constraints of modes `func` and `shift` and of the flow |
-| `flow/` | the layout stages, settings by stage, release 1.2's pin table, the hand-off views, make rules |
+| `flow/` | the layout stages, settings by stage and for each outline (`outline_full.tcl`, `outline_compact.tcl`), the pin tables of both outlines, the hand-off views, make rules |
 | `scripts/` | the project's checks, reports, power tables, pictures and CI steps |
 | `signoff/` | the sign-off configuration, the power configurations of the walks and the dense case, the walk windows, locked limits, open items |
 | `eco/` | metal-only ECOs: the rehearsal's gates |
