@@ -530,6 +530,13 @@ the outline. The M6 straps (and the M8 straps that follow them) start
 0.569 um further north than in the full outline, where the moved pin groups
 leave them room.
 
+The clock tree of the compact outline clusters 35 sinks within 80 um to a
+leaf, against 30 within 60 um in the full outline. With the full outline's
+clustering the denser die took 768 tree buffers against 612, mostly in the
+lanes' gated branches, and the walk's energy per update rose 3.6%. Its early-leaf
+span is 34 ps, the plan's 40 ps of skew less the 6.0 ps that routing added to
+the tree's estimate on this layout.
+
 Power grid
 ----------
 

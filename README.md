@@ -115,7 +115,7 @@ Open: the standard cells' energy per update over the workload's walk is
 6.211 pJ, 1.0% over the 6.15 pJ goal of `signoff/bp_slice-compact-walk.toml`,
 and stands in [signoff/pending](signoff/pending). The compact clock tree draws
 6.76 mW over the walk against release 1.4's 6.48 mW, because the lanes' gated
-branches take more buffers on the denser die. Three clustering settings of
+branches take more buffers on the denser die. Four clustering settings of
 the tree were tried (run 18); the lanes' placement and weaker trunk buffers
 were not.
 
