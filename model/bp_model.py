@@ -456,6 +456,7 @@ class SliceModel:
         self.saturating_writes = 0
         self.view_results = []
         self.keep_view_results = False
+        self.hold_drains = False
         self.reset()
 
     def reset(self):
@@ -469,12 +470,14 @@ class SliceModel:
         self.tile_open = False
         self.first_view_pending = False
         self.abandon_pending = False
+        # beats of closed tiles that the voxel stream has not taken yet
+        self.waiting_drains = []
 
     # status
 
     @property
     def idle(self):
-        return not (self.beat_index > 0 and self.packet_loading)
+        return not (self.beat_index > 0 and self.packet_loading) and not self.waiting_drains
 
     @property
     def disabled(self):
@@ -506,7 +509,7 @@ class SliceModel:
         response, data = self.registers.read(address, size)
         if response == OKAY and address == STATUS:
             data |= IDLE if self.idle else 0
-            data |= TILE_OPEN if self.tile_open else 0
+            data |= TILE_OPEN if self.tile_open or self.waiting_drains else 0
         return response, data
 
     def finish_abandon(self):
@@ -581,10 +584,22 @@ class SliceModel:
         self.add_view(result)
 
         if header.last:
-            self.voxel_beats += drain_beats(self.sums)
             self.tile_open = False
-            self.set_flag(TILE_DONE)
-            self.count_up(TILE_COUNT)
+            self.waiting_drains.append(drain_beats(self.sums))
+            if not self.hold_drains:
+                self.take_voxel_beats(len(self.waiting_drains[-1]))
+
+    def take_voxel_beats(self, count):
+        while count and self.waiting_drains:
+            drain = self.waiting_drains[0]
+            taken = min(count, len(drain))
+            self.voxel_beats += drain[:taken]
+            del drain[:taken]
+            count -= taken
+            if not drain:
+                self.waiting_drains.pop(0)
+                self.set_flag(TILE_DONE)
+                self.count_up(TILE_COUNT)
 
     def add_view(self, result):
         if self.first_view_pending:

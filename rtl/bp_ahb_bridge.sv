@@ -207,8 +207,7 @@ module bp_ahb_bridge (
         ERROR_SECOND:
           state <= IDLE;
 
-        default:
-          state <= IDLE;
+        default: state <= IDLE;
       endcase
 
   // held for the compute side

@@ -59,6 +59,8 @@ module bp_loader (
   logic used;
   logic checked;
   logic tile_open_state;
+  logic in_packet;
+  logic abandon;
   logic count_ok;
   logic [15:0] window_field;
 
@@ -270,7 +272,7 @@ module bp_loader (
     case (position)
       HEADER0: begin
         checked_taken = enable;
-        used_taken = enable && count_ok && (s_proj_tdata[64] || tile_open_state);
+        used_taken = enable && count_ok && (s_proj_tdata[64] || (tile_open_state && !abandon));
         discard_error_taken = !count_ok;
         if (s_proj_tlast)
           position_taken = HEADER0;
@@ -325,17 +327,22 @@ module bp_loader (
 
   // views and tiles
   assign view_commit = commit_pending && pending == '0;
+  assign in_packet = used && position != HEADER0;
 
+  // A clear of ENABLE inside a used packet is held until the packet has ended,
+  // so that setting ENABLE again before its last beat still abandons the tile.
   always_ff @(posedge clk)
     if (!rst_n) begin
       commit_pending <= 1'b0;
       tile_open_state <= 1'b0;
+      abandon <= 1'b0;
     end
     else begin
       commit_pending <= commit_pending_next;
+      abandon <= in_packet && (abandon || !enable);
       if (finish)
         tile_open_state <= first ? !last : tile_open_state && !last;
-      else if (!enable && !(used && position != HEADER0))
+      else if (!in_packet && (abandon || !enable))
         tile_open_state <= 1'b0;
     end
 

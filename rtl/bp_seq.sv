@@ -217,12 +217,12 @@ module bp_seq #(
 
   // tile and status
   logic [1:0] accumulating;
-  logic tile_closing;
+  logic [1:0] closed_tiles;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       drain_pending <= 1'b0;
-      tile_closing <= 1'b0;
+      closed_tiles <= '0;
       accumulating <= '0;
     end
     else begin
@@ -230,14 +230,15 @@ module bp_seq #(
         drain_pending <= 1'b1;
       else if (tile_done)
         drain_pending <= 1'b0;
-      if (view_commit && commit_last)
-        tile_closing <= 1'b1;
-      else if (tile_done)
-        tile_closing <= 1'b0;
+      closed_tiles <= closed_tiles + 2'(view_commit && commit_last) - 2'(tile_done);
       accumulating <= accumulating + 2'(release_slot) - 2'(view_done);
     end
 
   assign idle = !loader_busy && slot_full == '0 && !walking && accumulating == '0 && !drain_pending;
-  assign tile_open = loader_tile_open || tile_closing;
+  // closed tiles not yet drained: one draining and one in each slot
+  assign tile_open = loader_tile_open || closed_tiles != '0;
+
+  closed_tiles_counted: assert property (@(posedge clk) disable iff (!rst_n)
+    !(tile_done && closed_tiles == '0) && !(view_commit && commit_last && closed_tiles == 2'd3));
 
 endmodule

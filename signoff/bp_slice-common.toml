@@ -27,7 +27,7 @@ reason = "scan chains are stitched by placement after the first global placement
 
 [[coverage.exclude]]
 module = "bp_ahb_bridge"
-text = ["default:"]
+text = ["default: state <= IDLE"]
 reason = "the access state is reset to IDLE and only ever loaded with one of its seven named codes, so no input reaches the default arm of its case"
 
 [[allow]]

@@ -258,6 +258,42 @@ def test_enable_clear_lets_view_finish():
     assert len(slice_model.voxel_beats) == 1024 and not slice_model.tile_open
 
 
+def test_tile_open_until_drained():
+    slice_model = tiny_slice()
+    slice_model.hold_drains = True
+    feed(slice_model, tiny_packet(first=True, last=True))
+    feed(slice_model, tiny_packet(first=True, last=True, value=-300))
+    assert status(slice_model) == model.TILE_OPEN
+    slice_model.take_voxel_beats(1024)
+    assert status(slice_model) == model.TILE_DONE | model.TILE_OPEN
+    slice_model.take_voxel_beats(1024)
+    assert status(slice_model) == model.TILE_DONE | model.IDLE
+    assert slice_model.registers.values[model.TILE_COUNT] == 2
+
+
+def test_enable_restart_in_packet_abandons():
+    packets = {
+        "well formed": tiny_packet(),
+        "malformed": tiny_packet(length=20),
+    }
+    for name, second in packets.items():
+        slice_model = tiny_slice()
+        feed(slice_model, tiny_packet(first=True))
+        feed(slice_model, second[:10])
+        assert slice_model.write_register(model.CTRL, 0) == model.OKAY
+        assert slice_model.write_register(model.CTRL, 1) == model.OKAY
+        assert status(slice_model) & model.TILE_OPEN, name
+        feed(slice_model, second[10:])
+        assert not slice_model.tile_open, name
+        feed(slice_model, tiny_packet(last=True))
+        assert slice_model.voxel_beats == [], name
+        assert not status(slice_model) & (model.TILE_OPEN | model.TILE_DONE), name
+
+        # the next tile starts cleanly
+        feed(slice_model, tiny_packet(first=True, last=True))
+        assert len(slice_model.voxel_beats) == 1024, name
+
+
 def test_reset_takes_next_beat_as_header():
     slice_model = tiny_slice()
     packet = tiny_packet(first=True, last=True)
@@ -269,6 +305,22 @@ def test_reset_takes_next_beat_as_header():
     assert slice_model.malformed_packets == 1
     assert slice_model.voxel_beats == []
     feed(slice_model, packet)
+    assert len(slice_model.voxel_beats) == 1024
+
+
+def test_reset_uses_well_formed_remainder():
+    # a compute reset cannot be told from a system reset, so the rest of the
+    # interrupted packet is used where its beats read as a well formed packet
+    slice_model = tiny_slice()
+    interrupted = tiny_packet(first=True, last=True, columns=200)[:40] + tiny_packet(first=True, last=True)
+    for beat in interrupted[:-1]:
+        beat.last = False
+    feed(slice_model, interrupted[:40])
+    slice_model.reset()
+    for address, data in model.geometry_writes(tiny_geometry()) + [(model.CTRL, 1)]:
+        slice_model.write_register(address, data)
+    feed(slice_model, interrupted[40:])
+    assert slice_model.malformed_packets == 0
     assert len(slice_model.voxel_beats) == 1024
 
 
