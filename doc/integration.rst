@@ -458,9 +458,16 @@ The 500 ps budgets leave no time for a sixteen-way AND between a ready and a
 valid in one cycle.
 
 After a system reset the source sends a header first. A slice that is reset
-alone finds the packet boundary again at the next ``s_proj_tlast``, and starts
-work at the next packet with FIRST set once software has enabled it. The
-source does not need to know about it.
+alone cannot tell its reset from a system reset, so it takes the first beat
+after the reset as a header. If that beat lies inside a packet, the rest of the
+packet is used as a view where the slice is enabled by then and the rest reads
+as a well formed packet with FIRST set, and is otherwise skipped or discarded
+(the specification, Projection stream). To keep such a slice out of the
+interrupted packet, the source must offer it no beat between the reset and the
+first beat of the next packet. For example, the broadcaster counts the
+remaining beats of the packet in progress as taken by that slice once its
+``rst_n`` is asserted. The slice then starts work at the next packet with FIRST
+set once software has enabled it.
 
 Every packet must satisfy WINDOW_COLUMN + 65 <= C for all sixteen slices, or the
 slices whose window ends beyond C discard it and flag a packet error.

@@ -13,7 +13,8 @@ Ports
 =====================  ====  =====  ======  ==================================
 Port                   Dir   Width  Clock   Function
 =====================  ====  =====  ======  ==================================
-clk                    in    1              compute clock, 1.000 ns
+clk                    in    1              compute clock, 0.832 ns
+                                            (1.000 ns in release 1.3)
 rst_n                  in    1              compute reset, active low, async
 hclk                   in    1              fabric clock, 2.000 ns
 hresetn                in    1              fabric reset, active low, async
@@ -50,14 +51,16 @@ Projection stream
 -----------------
 
 ``s_proj`` is an AXI4-Stream subordinate. A beat is taken at a rising edge of
-``clk`` with ``s_proj_tvalid`` and ``s_proj_tready`` both high. The slice takes
-every beat of a packet that it does not keep at full rate. ``s_proj_tready`` is
-low:
+``clk`` with ``s_proj_tvalid`` and ``s_proj_tready`` both high. Header beat 2
+aside, the slice takes every beat of a packet that it does not keep at full
+rate. ``s_proj_tready`` is low:
 
 * while ``rst_n`` is asserted and until the compute reset synchronizer has
   released, so no beat is taken in reset;
-* at a header beat of a used packet while the slot for that view is still being
-  walked;
+* at header beat 2 of a packet that header beat 0 shows to be used (ENABLE set,
+  C from 1 to 510, FIRST or a tile open), whatever its window or length then
+  shows, while the slot for that view is still being walked or the previous
+  view is not yet committed;
 * for one cycle at a sample beat when the loader's buffer still holds the
   previous column, and its writes wait for the lanes.
 
@@ -129,9 +132,9 @@ Offset   Name             Access  Content
 0x01C    SOURCE_RADIUS    RW-G    bits 11:0
 0x020    COLUMN_SCALE     RW-G    bits 11:0
 0x024    ROW_SCALE        RW-G    bits 11:0
-0x028    CENTER_COLUMN    RW-G    bits 17:0, Q10.8
-0x02C    CENTER_ROW       RW-G    bits 17:0, Q10.8
-0x030    SLICE_PITCH      RW-G    bits 11:0, Q4.8
+0x028    CENTER_COLUMN    RW-G    bits 17:0, unsigned Q10.8
+0x02C    CENTER_ROW       RW-G    bits 17:0, unsigned Q10.8
+0x030    SLICE_PITCH      RW-G    bits 11:0, unsigned Q4.8
 0x034    ROW_TILT         RW-G    bits 11:0, signed Q0.12
 0x038    VIEW_COUNT       RO      bits 15:0, views accumulated since reset, wrapping
 0x03C    TILE_COUNT       RO      bits 15:0, tiles drained since reset, wrapping
@@ -140,10 +143,12 @@ Offset   Name             Access  Content
 
 RW-G registers can be written only while the slice is disabled, and read at any
 time. IDLE is set when no view is being loaded or walked and no drain is in
-progress. TILE_OPEN is set from the packet that opens a tile until the tile is
-drained or abandoned. TILE_DONE is set when the last beat of a drain is taken,
-and PACKET_ERROR when a malformed packet ends. Where a write clears a flag in
-the cycle that the hardware sets it, the set wins and the flag stays set.
+progress. TILE_OPEN is set from the packet that opens a tile until no tile is
+open and every closed tile has been drained or abandoned. Up to three closed
+tiles can be outstanding, one draining and one in each slot. TILE_DONE is
+set when the last beat of a drain is taken, and PACKET_ERROR when a malformed
+packet ends. Where a write clears a flag in the cycle that the hardware sets
+it, the set wins and the flag stays set.
 
 SATURATED is set when a sum that is written to an accumulator bank saturated,
 that is, when the exact 33-bit total of the stored partial sum and the
@@ -155,13 +160,14 @@ tile therefore also returns SATURATED for every saturating sum of that tile,
 because the drain starts only after the tile's last write. In releases 1.0
 and 1.1, bit 2 of STATUS and of IRQ_ENABLE reads as zero and ignores writes.
 
-``irq`` is high while any flag of STATUS is set with its bit of IRQ_ENABLE.
-It is formed in the compute domain and synchronized to ``hclk`` in two stages,
-so it follows the flags within about two ``hclk`` cycles, and it is low when a
-write that cleared the last enabled flag completes. STATUS follows the events of
-the datapath one ``clk`` cycle late. Where the hardware sets a flag again one
-``clk`` cycle after a write cleared it, ``irq`` can fall for one ``hclk`` cycle
-before that write completes, and is high again when it completes.
+``irq`` is high while any flag of STATUS is set with its bit of IRQ_ENABLE. It
+is formed in the compute domain and synchronized to ``hclk`` in two stages, so
+it follows the flags within about two ``hclk`` cycles, and it is low when a
+write completes that cleared the last enabled flag or that cleared its bit of
+IRQ_ENABLE. STATUS follows the events of the datapath one ``clk`` cycle late.
+Where the hardware sets a flag again one ``clk`` cycle after a write cleared
+it, ``irq`` can fall for one ``hclk`` cycle before that write completes, and is
+high again when it completes.
 
 Contention and order
 --------------------
@@ -184,9 +190,17 @@ as it changes
 Write to a RW-G register while the slice   ERROR, nothing changes
 is not disabled
 CTRL.ENABLE cleared in a tile              the packet in progress and every committed
-                                           view finish, later packets are skipped,
-                                           and the tile is abandoned unless the packet
-                                           in progress closed it
+                                           view finish, and later packets are skipped
+                                           while ENABLE is clear. If a packet that
+                                           header beat 0 showed to be used is in
+                                           progress, the clearing is kept until its
+                                           ``s_proj_tlast``, even if ENABLE is set
+                                           again before then (a write of 0 and then
+                                           one of 1) or the packet proves malformed,
+                                           and the tile is abandoned there unless the
+                                           packet closed it. Otherwise the tile is
+                                           abandoned at once. The next packet finds
+                                           no tile open.
 =========================================  ===========================================
 
 Resets
@@ -198,18 +212,23 @@ Each clock domain can be reset alone.
 disabled), the loader, the walk, the accumulator pipeline and the drain. It
 abandons any open tile and any drain in progress and frees both slots. The
 accumulator SRAMs are not cleared. ``s_proj_tready`` and ``m_vox_tvalid`` fall
-as soon as ``rst_n`` is asserted and rise no earlier than the third ``clk`` edge
-after it is released. The next beat after the reset is taken as a header.
+as soon as ``rst_n`` is asserted. ``s_proj_tready`` rises at the third or fourth
+``clk`` edge after ``rst_n`` is released, and ``m_vox_tvalid`` stays low until
+a tile drains. The next beat after the reset is taken as header beat 0, even
+inside a packet, and the rest of that packet is then skipped, used or
+discarded as a packet of its own (see the specification, Projection stream).
 
 In the fabric domain, ``rst_n`` sets the compute-reset flag at once. The flag is
 released by ``hclk`` two cycles after ``rst_n`` rises and is then passed through
 two more ``hclk`` flip-flops before the bridge uses it. While the flag is set,
 the bridge ends an access in progress with ERROR and answers every new access
-with ERROR. The flag reaches the bridge at the third ``hclk`` edge after
-``rst_n`` falls at the latest, so only an access that the compute side had
-acknowledged before the reset can still complete with OKAY in that time. A
-write acknowledged before the reset has taken effect, and the reset then
-returned the register to zero.
+with ERROR. An access whose address phase falls in the first four ``hclk``
+cycles after ``rst_n`` rises gets ERROR or is served, and which one is free.
+The flag reaches the bridge at the third ``hclk`` edge after ``rst_n`` falls at
+the latest, so only an access that the compute side had acknowledged before
+the reset can still complete with OKAY in that time. A write acknowledged
+before the reset has taken effect, and the reset then returned the register to
+zero.
 
 After its own reset the compute side answers its first request without any
 effect. After every fabric reset, and every time the compute-reset flag clears,
@@ -228,6 +247,9 @@ a fabric reset if ``s_ahb_hready`` is low then. After its reset, and after the
 compute-reset flag clears, the bridge waits eight ``hclk`` cycles and for the
 synchronized acknowledge to be low before it sends its next request, so a late
 acknowledge of an access from before the reset is never taken as the answer to a
-new one. The compute domain keeps running.
+new one. ``irq`` is low from the first ``hclk`` edge of the fabric reset until
+the fourth or fifth ``hclk`` edge after ``hresetn`` rises, and then follows the
+flags, which the fabric reset does not change. The compute domain keeps
+running.
 
 Neither reset changes the other domain's registers.

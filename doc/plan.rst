@@ -37,23 +37,23 @@ which the voxel pitch is 1 in x, y and z.
 
 The tile is placed by registers of the slice:
 
-=============  ======  ============  ===============================================
-Register       Width   Format        Meaning
-=============  ======  ============  ===============================================
-TILE_X0        12      signed        x of column x = 0, in voxels
-TILE_Y0        12      signed        y of column y = 0, in voxels
-TILE_Z0        16      signed Q12.4  z of slice 0, in voxels
-SLICE_PITCH    12      Q4.8          z distance between slices (DZ)
-SOURCE_RADIUS  12      unsigned      source to rotation axis (R), in voxels
-COLUMN_SCALE   12      unsigned      source to detector distance in column pitches
-                                     per voxel (DU)
-ROW_SCALE      12      unsigned      the same in row pitches per voxel (DV)
-CENTER_COLUMN  18      Q10.8         detector column of the central ray (UC)
-CENTER_ROW     18      Q10.8         detector row of the central ray (VC)
-ROW_TILT       12      signed Q0.12  detector rows per column of the helical tilt
-SLICE_INDEX    4       unsigned      which window column of the header is this
-                                     slice's
-=============  ======  ============  ===============================================
+=============  ======  ==============  ===============================================
+Register       Width   Format          Meaning
+=============  ======  ==============  ===============================================
+TILE_X0        12      signed          x of column x = 0, in voxels
+TILE_Y0        12      signed          y of column y = 0, in voxels
+TILE_Z0        16      signed Q12.4    z of slice 0, in voxels
+SLICE_PITCH    12      unsigned Q4.8   z distance between slices (DZ)
+SOURCE_RADIUS  12      unsigned        source to rotation axis (R), in voxels
+COLUMN_SCALE   12      unsigned        source to detector distance in column pitches
+                                       per voxel (DU)
+ROW_SCALE      12      unsigned        the same in row pitches per voxel (DV)
+CENTER_COLUMN  18      unsigned Q10.8  detector column of the central ray (UC)
+CENTER_ROW     18      unsigned Q10.8  detector row of the central ray (VC)
+ROW_TILT       12      signed Q0.12    detector rows per column of the helical tilt
+SLICE_INDEX    4       unsigned        which window column of the header is this
+                                       slice's
+=============  ======  ==============  ===============================================
 
 Projection stream
 -----------------
@@ -97,22 +97,28 @@ STATUS.PACKET_ERROR and changes no accumulator:
   discarded up to the next ``s_proj_tlast``.
 
 The slice keeps track of packet boundaries whenever it is out of reset,
-whether enabled or not. After the reset ends, the next beat is taken as a
-header. Every beat with ``s_proj_tlast`` ends a packet, so a slice whose reset
-fell inside a packet finds the boundary again at the next ``s_proj_tlast``,
-with at most one malformed packet on the way. At a system reset the source
-and all slices are reset together, so the first beat is a header.
+whether enabled or not, and every beat with ``s_proj_tlast`` ends a packet.
+After every compute reset the next beat is taken as header beat 0. At a system
+reset the source and all slices are reset together, so that beat is a header.
+A slice cannot tell a compute reset inside a packet from a system reset, so the
+rest of the interrupted packet is framed as a packet of its own, up to the next
+``s_proj_tlast``. It is used as a view if CTRL.ENABLE is set at its first beat
+and it reads as a well formed packet with FIRST set, counting its first beat as
+beat 0. Otherwise it is skipped or discarded like any other packet, and sets
+STATUS.PACKET_ERROR if it is malformed and ENABLE was set at its first beat.
+The integration notes give the source's part in keeping such a slice out of
+the interrupted packet.
 
 Views and tiles
 ---------------
 
 A packet is every beat up to and including the next ``s_proj_tlast``. A packet
-whose header arrives while CTRL.ENABLE is clear is skipped to its
-``s_proj_tlast`` without any check. A packet whose header arrives while ENABLE
-is set is checked, and it is used when it is well formed and either has FIRST
-set or finds a tile open. FIRST, LAST and the abandoning of a tile act at the
-last beat of a used packet, so a malformed packet never opens, closes or
-abandons a tile.
+whose header beat 0 is taken while CTRL.ENABLE is clear is skipped to its
+``s_proj_tlast`` without any check. A packet whose header beat 0 is taken while
+ENABLE is set is checked, and it is used when it is well formed and either has
+FIRST set or finds a tile open. FIRST, LAST and the abandoning of a tile act at
+the last beat of a used packet, so the FIRST and LAST of a malformed packet
+never open, close or abandon a tile.
 
 A used packet with FIRST opens a tile. A used packet with FIRST while a tile is
 open abandons that tile, whose sums are never sent. The view whose packet has
@@ -126,10 +132,15 @@ A view is committed to its slot, and the slot parity toggles, once its last
 words are written. Every committed view is walked, even when its tile is
 abandoned later, and VIEW_COUNT counts every walked view.
 
-Clearing ENABLE abandons the open tile as soon as no used packet is in progress,
-unless that packet closed the tile, which then drains as usual. Views already
-committed are still walked. After ENABLE is set again the slice waits for a
-used packet with FIRST.
+Clearing ENABLE while no used packet is in progress abandons the open tile at
+once. A clearing during a packet that header beat 0 showed to be used is kept
+until that packet's ``s_proj_tlast``, even if ENABLE is set again before then
+(a write of 0 and then one of 1 within the packet), and also when the packet
+has proved malformed and is being discarded. At that beat the open tile is
+abandoned unless the packet closed it, in which case the tile drains as usual,
+and the next packet's header finds no tile open. Views already committed are
+still walked. After ENABLE is set again the slice waits for a used packet with
+FIRST.
 
 Column geometry
 ---------------
@@ -329,10 +340,11 @@ written stalls as in a conflict. The beat that completes a column is taken only
 when each bank holds at most one word after that cycle's writes. The loader
 therefore holds the stream for at most one cycle per column, and a 65-column
 window costs at most about 130 stall cycles per view. Header beats 0 and 1 are
-always taken. Header beat 2 of a used packet is held while the slot for its
-view is still being walked or the previous view is not yet committed. If the
-next view is not loaded when the walk reaches it, the walk waits, which is a
-bubble and not a stall.
+always taken. Header beat 2 of a packet that header beat 0 shows to be used
+(ENABLE set, C from 1 to 510, FIRST or a tile open) is held while the slot for
+its view is still being walked or the previous view is not yet committed,
+whatever its window or length then shows. If the next view is not loaded when
+the walk reaches it, the walk waits, which is a bubble and not a stall.
 
 The slice is idle (STATUS.IDLE) when no used packet is in progress, no words are
 pending in the loader, no view is committed, being walked or in the pipeline,
@@ -372,6 +384,10 @@ LANES  Walk    Conflict  Loader  Parity  First  Bubble  Drain  Total   Rate
 8      8,192   2,662     1,888   8,192   331    0       1,024  22,289  0.368
 =====  ======  ========  ======  ======  =====  ======  =====  ======  =====
 
+The table is the architectural count, and the register-level count of the
+reference model, which the RTL matches and the bench's workload run measures
+(sign-off, run 7), is 19,243 cycles at LANES = 4 (0.8514).
+
 At LANES = 8 a column lasts one cycle, so the rule that columns start on an even
 count of enabled cycles costs a cycle for every column (the parity column), and
 the eight rows of a column span seven row steps, so two rows share a bank at
@@ -379,8 +395,7 @@ every column. LANES = 2 and 4 reach 0.7. The first synthesis of the whole slice
 at LANES = 4 gives 47,851 cells, of which the four lanes take 20,748 (about
 5,190 each). Two lanes fewer would leave about 37,500 cells, by subtraction and
 not by synthesis, so LANES = 4, the value nearest 50,000
-cells, is chosen. The bench's workload run measures 0.8514 at LANES = 4
-(sign-off, run 7).
+cells, is chosen.
 
 Clocks and resets
 -----------------
