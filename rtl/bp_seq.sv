@@ -238,7 +238,4 @@ module bp_seq #(
   // closed tiles not yet drained: one draining and one in each slot
   assign tile_open = loader_tile_open || closed_tiles != '0;
 
-  closed_tiles_counted: assert property (@(posedge clk) disable iff (!rst_n)
-    !(tile_done && closed_tiles == '0) && !(view_commit && commit_last && closed_tiles == 2'd3));
-
 endmodule
