@@ -14,7 +14,7 @@ include scripts/gap.mk
 include scripts/pictures.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all test model-test check-cases function xbar-unit dense-run test-dense-run early check-placed test-check-placed check-spares-placed signoff
+.PHONY: all test model-test check-cases function xbar-unit reset-in-packet dense-run test-dense-run early check-placed test-check-placed check-spares-placed signoff
 
 # the views take sign-off's extraction and activity, so make signoff writes them
 all: gds
@@ -52,6 +52,29 @@ xbar-unit:
 		cat $(XBAR_UNIT)/xbar_tb.log; \
 		[ $$status -ne 124 ] || echo "xbar-unit: timed out after 300 s"; \
 		echo "xbar-unit: FAIL, simulator exit $$status ($(XBAR_UNIT)/xbar_tb.log)"; exit 1; \
+	fi
+
+# a compute reset inside a packet whose rest reads as a well formed packet. The
+# run expects none of that rest to be used, which the slice does not give (README,
+# Known limits), so the target fails
+RESET_IN_PACKET = build/reset_in_packet
+BENCH_FILES = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	tb/models/fakeram_256x64.sv tb/models/fakeram7_256x256.sv \
+	$(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+reset-in-packet:
+	@mkdir -p $(RESET_IN_PACKET)
+	@for file in $(BENCH_FILES); do \
+		[ -f $$file ] || { echo "reset-in-packet: missing $$file" >&2; exit 1; }; echo $$file; \
+	done > $(RESET_IN_PACKET)/files.f
+	@list=$(RESET_IN_PACKET)/files.f; top=bp_slice_tb; plusargs=+test=reset_in_packet; \
+	timeout 300 $(SIMULATE) > $(RESET_IN_PACKET)/bench.log 2>&1; status=$$?; \
+	grep -e '^event' -e 'errors in run' -e '^BENCH' $(RESET_IN_PACKET)/bench.log | head -8; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(RESET_IN_PACKET)/bench.log; then \
+		echo "reset-in-packet: PASS"; \
+	else \
+		[ $$status -ne 124 ] || echo "reset-in-packet: timed out after 300 s"; \
+		echo "reset-in-packet: FAIL, simulator exit $$status ($(RESET_IN_PACKET)/bench.log)"; exit 1; \
 	fi
 
 # the workload run on the dense case, which must pass with no stall and no held beat

@@ -33,6 +33,8 @@ module bp_slice_tb;
   localparam logic [31:0] SATURATED = 32'h004;
   localparam logic [31:0] FLAGS = 32'h007;
   localparam logic [31:0] IDLE = 32'h100;
+  localparam logic [31:0] TILE_OPEN = 32'h200;
+  localparam int DRAIN_BEATS = 1024;
 
   localparam int UNMAPPED = 0;
   localparam int READ_WRITE = 1;
@@ -329,7 +331,8 @@ module bp_slice_tb;
       fail($sformatf("summary.hex gives %0d events, stream.hex marks %0d", summary[5], source.event_count));
     $display("run %s: %0d configuration writes, %0d stream beats, %0d voxel beats, %0d events",
              test, config_count, source.count, sink.count, source.event_count);
-    if (source.event_count > 0 && test != "reset_compute" && test != "saturated" && config_count == config_end)
+    if (source.event_count > 0 && test != "reset_compute" && test != "saturated" && test != "enable_restart"
+        && test != "reset_in_packet" && config_count == config_end)
       $display("event markers are played through in this run");
   endtask
 
@@ -346,6 +349,7 @@ module bp_slice_tb;
     int total;
     total = errors + ahb.errors + source.errors + sink.errors + sink.mismatches + rules.errors;
     if (sink.mismatches > 0) $display("%0d voxel beats differ from expect.hex", sink.mismatches);
+    if (sink.beyond > 0) $display("%0d voxel beats beyond those of expect.hex", sink.beyond);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1357,6 +1361,175 @@ module bp_slice_tb;
     check_interrupt();
   endtask
 
+  task automatic expect_status(input string where, input logic [31:0] expected);
+    logic [31:0] status;
+    ahb.read(STATUS, status);
+    if (status !== expected) fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h", where, status, expected));
+  endtask
+
+  task automatic wait_for_waiting_beat(input string where);
+    int waited;
+    waited = 0;
+    while (m_vox_tvalid !== 1'b1 && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (m_vox_tvalid !== 1'b1) fail($sformatf("%s: no voxel beat offered in 4000 cycles", where));
+    wait_clk(50);
+  endtask
+
+  // Tile B is opened while the drain of tile A waits, so TILE_OPEN stays set
+  // after tile A has drained.
+  task automatic run_tile_open_drain();
+    bit stopped;
+    sink.limit_ready(0);
+    apply_config();
+    check_config();
+    source.play(1'b0, stopped);
+    wait_for_waiting_beat("tile A");
+    expect_status("tile A waiting to drain, tile B committed", TILE_OPEN);
+
+    sink.limit_ready(DRAIN_BEATS);
+    while (sink.received < DRAIN_BEATS) @(negedge clk);
+    $display("tile A drained at cycle %0d, m_vox_tready low again", sink.last_cycle);
+    wait_clk(100);
+    expect_status("100 cycles after the drain of tile A", TILE_OPEN | TILE_DONE);
+    wait_for_waiting_beat("tile B");
+    expect_status("tile B waiting to drain", TILE_OPEN | TILE_DONE);
+
+    sink.limit_ready(-1);
+    wait_for_voxels();
+    check_end_state();
+    check_interrupt();
+  endtask
+
+  // scripted events of enable_restart and reset_in_packet
+  localparam int RESTART = 8;
+  localparam int CHECKPOINT = 9;
+  localparam int RESET_IN_PACKET = 10;
+
+  // CTRL cleared and set again while the source holds back a used packet
+  task automatic restart_event();
+    logic [31:0] status;
+    wait_clk(20);
+    ahb.read(STATUS, status);
+    if (status[9] !== 1'b1)
+      fail($sformatf("event %0d: STATUS 0x%08h before CTRL is cleared, expected TILE_OPEN", marker, status));
+    ahb.write_expect(CTRL, 32'h0, OKAY);
+    ahb.write_expect(CTRL, 32'h1, OKAY);
+    $display("event %0d: CTRL written 0 and 1 by cycle %0d, before stream beat %0d", marker, cycle,
+             source.position);
+  endtask
+
+  // A packet that the slice takes by mistake is walked and drained well
+  // within the 3,000 cycles of the wait. The counts are compared as steps from
+  // the last checkpoint, so that each part of the stream is judged alone.
+  // Either value of PACKET_ERROR is allowed after a reset inside a packet.
+  int checkpoint_beats = 0;
+  int checkpoints_left = 0;
+  bit drain_reported = 1'b0;
+  logic [31:0] checkpoint_views = '0;
+  logic [31:0] checkpoint_tiles = '0;
+  logic [31:0] model_views = '0;
+
+  task automatic checkpoint_event();
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] either;
+    logic [31:0] views;
+    logic [31:0] tiles;
+    wait_clk(3000);
+    wait_idle(status);
+    either = (test == "reset_in_packet") ? PACKET_ERROR : 32'h0;
+    expected = IDLE | (status_words[marker] & FLAGS);
+    if ((status & ~either) !== (expected & ~either))
+      fail($sformatf("event %0d: STATUS 0x%08h, expected 0x%08h", marker, status, expected));
+    if (either != 0) $display("event %0d: PACKET_ERROR %b", marker, status[1]);
+    if (sink.received != checkpoint_beats)
+      fail($sformatf("event %0d: %0d voxel beats taken since the last checkpoint, expected none", marker,
+                     sink.received - checkpoint_beats));
+    ahb.read(VIEW_COUNT, views);
+    if (views - checkpoint_views !== 32'(status_words[marker][30:16]) - model_views)
+      fail($sformatf("event %0d: VIEW_COUNT %0d, up %0d since the last checkpoint, expected up %0d", marker, views,
+                     views - checkpoint_views, 32'(status_words[marker][30:16]) - model_views));
+    ahb.read(TILE_COUNT, tiles);
+    if (tiles !== checkpoint_tiles)
+      fail($sformatf("event %0d: TILE_COUNT %0d, up %0d since the last checkpoint, expected no change", marker, tiles,
+                     tiles - checkpoint_tiles));
+    ahb.write_expect(STATUS, FLAGS, OKAY);
+    checkpoints_left--;
+    drain_reported = 1'b0;
+    checkpoint_beats = sink.received;
+    checkpoint_views = views;
+    checkpoint_tiles = tiles;
+    model_views = 32'(status_words[marker][30:16]);
+  endtask
+
+  // No tile drains before the last checkpoint. The beat is seen at the falling
+  // edge, before the sink compares it, so that Verilator stops here first.
+  always @(negedge clk) begin
+    if (checkpoints_left > 0 && rst_n === 1'b1 && m_vox_tvalid === 1'b1 && !drain_reported) begin
+      drain_reported = 1'b1;
+      fail($sformatf("voxel beat offered at cycle %0d, before a checkpoint where no tile may have drained", cycle));
+    end
+  end
+
+  // rst_n for 3 ns while the source pauses, then the configuration once the
+  // compute-reset flag has cleared
+  task automatic reset_in_packet_event();
+    logic [31:0] status;
+    int response;
+    int polls;
+    wait_clk(10);
+    #(0.3 * clk_period);
+    rst_n = 1'b0;
+    $display("event %0d: rst_n asserted at cycle %0d, before stream beat %0d", marker, cycle, source.position);
+    #3.0;
+    step_off_clk_edge();
+    rst_n = 1'b1;
+    polls = 0;
+    do begin
+      ahb.transfer(1'b0, STATUS, 3'd2, 32'h0, 1'b0, response, status);
+      polls++;
+    end while (response != OKAY && polls < 64);
+    if (response != OKAY) fail($sformatf("event %0d: STATUS still %s after %0d reads", marker,
+                                         ahb.response_name(response), polls));
+    else if (status !== IDLE) fail($sformatf("event %0d: STATUS 0x%08h after rst_n, expected 0x%08h", marker,
+                                             status, IDLE));
+    apply_config();
+    checkpoint_views = '0;
+    checkpoint_tiles = '0;
+    model_views = '0;
+    $display("event %0d: configured again at cycle %0d after %0d reads of STATUS", marker, cycle, polls);
+  endtask
+
+  task automatic run_scripted();
+    bit stopped;
+    int action;
+    for (int i = 0; i < source.count; i++)
+      if (source.words[i][141] === 1'b1 && int'(source.words[i][140:137]) == CHECKPOINT) checkpoints_left++;
+    apply_config();
+    check_config();
+    forever begin
+      source.play(1'b1, stopped);
+      if (!stopped) break;
+      marker++;
+      action = int'(source.words[source.position][140:137]);
+      case (action)
+        RESTART: restart_event();
+        CHECKPOINT: checkpoint_event();
+        RESET_IN_PACKET: reset_in_packet_event();
+        default: fail($sformatf("event %0d: unknown scripted event %0d", marker, action));
+      endcase
+      source.release_marker();
+    end
+    if (marker != status_count - 1)
+      fail($sformatf("%0d scripted events played, status.hex gives %0d", marker, status_count - 1));
+    wait_for_voxels();
+    check_end_state();
+    check_interrupt();
+  endtask
+
   initial begin : main
     real limit;
     if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -1380,6 +1553,8 @@ module bp_slice_tb;
       "reset_compute": run_reset_compute();
       "reset_fabric": run_reset_fabric();
       "saturated": run_saturated();
+      "tile_open_drain": run_tile_open_drain();
+      "enable_restart", "reset_in_packet": run_scripted();
       default: fail({"unknown test ", test});
     endcase
     finish_run();

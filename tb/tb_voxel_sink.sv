@@ -24,9 +24,14 @@ module tb_voxel_sink (
   logic [63:0] last_cycle = '0;
   bit compare = 1'b1;
 
+  int beyond = 0;
+
   bit back_pressure = 1'b0;
   logic [31:0] random_state = 32'h1;
   int low_run = 0;
+
+  // beats still allowed without back-pressure, -1 for no limit
+  int ready_beats = -1;
 
   task automatic load(input string path);
     count = -1;
@@ -49,10 +54,15 @@ module tb_voxel_sink (
     back_pressure = 1'b1;
   endtask
 
+  // tready high for the given number of beats, then low
+  task automatic limit_ready(input int beats);
+    ready_beats = beats;
+  endtask
+
   // random back-pressure
   always @(negedge clk) begin
     if (!back_pressure) begin
-      tready <= 1'b1;
+      tready <= (ready_beats != 0);
     end else begin
       random_state = random_state ^ (random_state << 13);
       random_state = random_state ^ (random_state >> 17);
@@ -82,12 +92,15 @@ module tb_voxel_sink (
         end
       end else if (compare) begin
         errors++;
-        $error("voxel beat %0d: beyond the %0d beats expected (tdata 0x%032h tlast %b)",
-               received, count, tdata, tlast);
+        beyond++;
+        if (beyond <= REPORT_LIMIT)
+          $error("voxel beat %0d: beyond the %0d beats expected (tdata 0x%032h tlast %b)",
+                 received, count, tdata, tlast);
       end else begin
         extra++;
       end
       if (received < count || compare) received++;
+      if (ready_beats > 0) ready_beats--;
       if (tlast === 1'b1) tiles_received++;
       last_cycle <= cycle;
     end
