@@ -114,8 +114,9 @@ test-dense-run:
 		cat build/dense_run_bad.log; echo "dense-run failed on the workload case for another reason"; exit 1; \
 	fi
 
+# the command empties its folder first, so each outline and variant has its own
 early: $(BUILD)/3_place.def
-	signoff run $(CONFIG) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/early
+	$(PINNED) signoff run $(CONFIG) --early $(BUILD)/3_place.def --out $(EARLY_RUN)
 
 check-placed: $(BUILD)/3_place.def
 	CHECK_DESIGN=$(BUILD)/3_place.def openroad -exit -no_init -no_splash scripts/check_placed.tcl \

@@ -22,12 +22,14 @@ BUILD = build/$(OUTLINE_NAME)
 SIGNOFF_OUT = build/signoff
 CONFIG = signoff/$(CONFIG_NAME).toml
 SIGNOFF_RUN = $(SIGNOFF_OUT)/$(CONFIG_NAME)
+EARLY_RUN = $(SIGNOFF_RUN).early
 # a floorplan variant: a settings file read after the outline's, laid out in a
 # folder of its own
 ifdef VARIANT
 export FLOW_VARIANT = $(VARIANT)
 BUILD = build/$(OUTLINE_NAME)-$(basename $(notdir $(VARIANT)))
 OUTLINE_SETTINGS += $(VARIANT)
+EARLY_RUN = $(SIGNOFF_RUN)-$(basename $(notdir $(VARIANT))).early
 endif
 CHECKS = $(BUILD)/checks
 endif

@@ -24,7 +24,9 @@ openroad_check = mkdir -p $(dir $(3)); \
 
 .PHONY: check-pins test-check-pins report-endpoints speed-table check-scan check-xprop check-assertions test-assertions check-mutant-equiv test-mutant-equiv check-vt check-clock report-leakage vt-leakage-report test-checks
 
+# with no layout yet the script would take the folder for the design
 check-scan:
+	@test -n "$(CHECK_DESIGN)" || { echo "scan shift: FAIL, no layout in $(BUILD)"; exit 1; }
 	SIMULATE='$(SIMULATE)' scripts/scan_shift $(CHECK_DESIGN) $(CHECKS)/scan
 
 check-xprop:

@@ -278,7 +278,7 @@ scan, spare cells and the rules for the top.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI (`.ci/run`): model tests, case check, the walk windows against the cycle model and the RTL, the power scripts on their bad inputs, four-state reset simulation, the design's assertions in four states and on their bad inputs, the proofs of the surviving mutants and their failure on bad ones, the lockstep check against release 1.3 and its failing copy, the crossbar unit bench, the dense case through the RTL bench, sign-off's lock, design, bench, coverage and mutant groups, the flow through placement with its floorplan, abstract, placed-design and spare-cell checks, scan shift and equivalence of the placed netlist, sign-off's early checks, then the layout to GDS with its pin and spare checks, and the metal ECO rehearsal with its equivalence and refused patches |
+| `make test` | the test command of CI (`.ci/run`): model tests, case check, the walk windows against the cycle model and the RTL, the power scripts on their bad inputs, four-state reset simulation, the design's assertions in four states and on their bad inputs, the proofs of the surviving mutants and their failure on bad ones, the lockstep check against release 1.3 and its failing copy, the crossbar unit bench, the dense case through the RTL bench, sign-off's lock, design, bench, coverage and mutant groups, the flow through placement with its floorplan, abstract, placed-design and spare-cell checks, scan shift and equivalence of the placed netlist, sign-off's early checks, then the layout to GDS with its pin and spare checks, the metal ECO rehearsal with its equivalence and refused patches, and the GDS outline check on its bad inputs; then the compact outline through placement with its floorplan, placed-design, spare-cell and scan shift checks, the equivalence of its placed netlist, sign-off's early checks, its pin table and its pins. The early checks of the two outlines are kept in `build/signoff/bp_slice-1g2.early` and `build/signoff/bp_slice-compact.early` |
 | `make` | the layout to GDS in `build/bp_slice/` (stages are redone when the content of their inputs changes) |
 | `make signoff` | the layout, its whole sign-off with the installed `signoff` command, the power checks over the walks and at the dense activity, the hand-off views from sign-off's extraction, the project's own checks and the metal ECO rehearsal, ending with the verdict; `SIGNOFF_ARGS=--record` or `--release` go to the command |
 | `make signoff OUTLINE=compact` | the same for release 1.5's compact outline in `build/bp_slice-compact/`, with its GDS outline, pin table and dense drop checks; `OUTLINE=compact` goes with every target below for the compact layout |
