@@ -7,7 +7,8 @@ budgets. A second review of the plan, by reading alone, added six cases (S1 to
 S6). The release 1.2 change was reviewed in one pass that looked for all three
 kinds of failure (R13 to R15), and so were the power recovery of release 1.3
 (R16 to R22), the 1.2 GHz grade of release 1.4 (R23 to R30) and the compact
-outline of release 1.5 (R31 to R39). Each finding
+outline of release 1.5 (R31 to R39). R40 to R44 are faults of the tile and
+framing logic, of a coverage exclusion and of CI found after release 1.5. Each finding
 below has its failing case, its severity, the fix taken into the plan and the
 specification, and the bench run or layout run that covers it. Bench runs are
 named by their ``+test`` argument.
@@ -61,7 +62,8 @@ S4      An access in the reset synchronizer's       serious   An address-phase r
 S5      A disabled or newly reset slice has no      serious   Framing is kept whenever out of reset and   ``malformed``, ``reset_compute``
         defined behaviour on the shared stream                found again at each tlast; a disabled
                                                               slice takes and discards beats; work
-                                                              starts at a packet with FIRST
+                                                              starts at a packet with FIRST; a compute
+                                                              reset inside a packet is R42
 S6      The compute-reset flag changes inside the   serious   Its catcher's output passes two ordinary    ``reset_compute``; crossing check
         running fabric domain, so its flip-flops              ``hclk`` flip-flops before use, and the     at sign-off
         can disagree                                          catcher is a reset synchronizer
@@ -127,8 +129,8 @@ R26     Only ``pause`` is checked cycle by cycle,   serious   The workload goal 
         a stall one cycle longer after each                   new RTL and every output port is compared
         conflict passes                                       in every cycle
 R27     Joining the sixteen ``s_proj_tready``       minor     The premise is dropped; the drop-in rule    the integration notes'
-        outputs lets a ready slice take a repeated            rests on the processor's scheduling,        projection stream section,
-        beat twice                                            firmware and verification                   unchanged
+        outputs lets a ready slice take a repeated            rests on the processor's scheduling,        projection stream section
+        beat twice                                            firmware and verification
 R28     A clock gate cloned lower in the tree adds  minor     Each move budgeted against 5 ps of enable   hold at FF of the gate-enable
         enables to the stall's load and takes its             hold; clones counted in the stall's load    class in both modes, in the run
         clock delay off the enable's hold at FF                                                           record
@@ -176,4 +178,29 @@ R38     Both outlines' views would carry one cell   minor     The derivative's v
 R39     The requirements fix the outline at 52% at  minor     The full outline stays that of releases     the specification's compact
         RTL freeze, and the derivative starts at              1.0 to 1.4, and the specification gives     outline section
         about 64%                                             the compact outline as its own requirement
+R40     TILE_OPEN is one bit, set when a closing    serious   A count of the closed tiles not yet         ``tile_open_drain``; the model
+        view commits and cleared by any drain, so             drained, up to three: one draining and one  test of a tile open until drained
+        with two closed tiles waiting the first               in each slot
+        drain clears it (STATUS 0x001 for 0x201)
+R41     A clear of ENABLE inside a used packet is   serious   The clear is held until the packet's        ``enable_restart`` (well formed,
+        taken from ENABLE's level after the packet            ``s_proj_tlast``, and the next header       short and long held packets); the
+        ends, so a write of 0 and then 1 within               finds the tile abandoned                    model test of a restart in a
+        the packet, also one being discarded as                                                           packet
+        malformed, leaves the tile open and the
+        next views join it and are drained
+R42     A compute reset inside a packet: the next   serious   Not mended in the slice, whose ports show   ``reset_in_packet``, a listed
+        beat is taken as a header, and a rest that            a compute reset and a system reset alike;   miss (``make reset-in-packet``
+        reads as a well formed packet with FIRST              state kept across ``rst_n`` would need      fails); the model test of a rest
+        is used as a view and drained                         another reset to clear it at a system       that reads as a packet
+                                                              reset. The specification states what
+                                                              happens, and the integration notes give
+                                                              the source's part: no beat to a reset
+                                                              slice before the next packet's first beat
+R43     The bridge's coverage exclusion matched     minor     The access state's default arm is one       sign-off's coverage check
+        every uncovered ``default:`` line, the                line, and the exclusion matches it alone
+        ready decode's wait-state arm included
+R44     CI placed the compact outline but ran its   minor     ``compact:check-scan``,                     CI
+        early sign-off, scan shift and placed                 ``compact:equiv-place`` and
+        equivalence on the full outline alone, and            ``compact:early``; an early sign-off
+        both early runs shared one output folder              folder for each outline
 ======  ==========================================  ========  ==========================================  ================================
