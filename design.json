@@ -35,8 +35,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=gaps +seed=1", "+test=saturated +seed=2", "+test=conflict", "+test=edges",
                  "+test=saturate", "+test=malformed", "+test=twotiles", "+test=ahb", "+test=reset_compute",
-                 "+test=reset_fabric", "+test=pause",
-                 "+test=tile_open_drain", "+test=enable_restart"]
+                 "+test=reset_fabric", "+test=pause"]
   },
   "spec": "doc/plan.rst",
   "model": "model/bp_model.py",

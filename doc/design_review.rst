@@ -178,15 +178,15 @@ R38     Both outlines' views would carry one cell   minor     The derivative's v
 R39     The requirements fix the outline at 52% at  minor     The full outline stays that of releases     the specification's compact
         RTL freeze, and the derivative starts at              1.0 to 1.4, and the specification gives     outline section
         about 64%                                             the compact outline as its own requirement
-R40     TILE_OPEN is one bit, set when a closing    serious   A count of the closed tiles not yet         ``tile_open_drain``; the model
-        view commits and cleared by any drain, so             drained, up to three: one draining and one  test of a tile open until drained
-        with two closed tiles waiting the first               in each slot
+R40     TILE_OPEN is one bit, set when a closing    serious   A count of the closed tiles not yet         ``gaps`` (its second case,
+        view commits and cleared by any drain, so             drained, up to three: one draining and one  ``tile_open_drain``); the model
+        with two closed tiles waiting the first               in each slot                                test of a tile open until drained
         drain clears it (STATUS 0x001 for 0x201)
-R41     A clear of ENABLE inside a used packet is   serious   The clear is held until the packet's        ``enable_restart`` (well formed,
-        taken from ENABLE's level after the packet            ``s_proj_tlast``, and the next header       short and long held packets); the
-        ends, so a write of 0 and then 1 within               finds the tile abandoned                    model test of a restart in a
-        the packet, also one being discarded as                                                           packet
-        malformed, leaves the tile open and the
+R41     A clear of ENABLE inside a used packet is   serious   The clear is held until the packet's        ``malformed`` (its second case,
+        taken from ENABLE's level after the packet            ``s_proj_tlast``, and the next header       ``enable_restart``: well formed,
+        ends, so a write of 0 and then 1 within               finds the tile abandoned                    short and long held packets);
+        the packet, also one being discarded as                                                           the model test of a restart in
+        malformed, leaves the tile open and the                                                           a packet
         next views join it and are drained
 R42     A compute reset inside a packet: the next   serious   Not mended in the slice, whose ports show   ``reset_in_packet``, a listed
         beat is taken as a header, and a rest that            a compute reset and a system reset alike;   miss (``make reset-in-packet``

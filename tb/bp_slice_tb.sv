@@ -158,7 +158,10 @@ module bp_slice_tb;
 
   // case files
   string test;
+  string case_root;
+  string case_name;
   string case_directory;
+  realtime deadline = 0.0;
   logic [63:0] config_words [0:255];
   int config_count = 0;
   int config_end = 0;
@@ -300,7 +303,9 @@ module bp_slice_tb;
     $error("%s", message);
   endtask
 
-  task automatic load_cases();
+  task automatic load_cases(input string name);
+    case_name = name;
+    case_directory = {case_root, "/", name};
     $readmemh({case_directory, "/config.hex"}, config_words);
     config_end = -1;
     for (int i = 0; i < 256; i++) begin
@@ -329,10 +334,11 @@ module bp_slice_tb;
       fail($sformatf("summary.hex gives %0d voxel beats, expect.hex holds %0d", summary[0], sink.count));
     if (summary[5] !== source.event_count)
       fail($sformatf("summary.hex gives %0d events, stream.hex marks %0d", summary[5], source.event_count));
-    $display("run %s: %0d configuration writes, %0d stream beats, %0d voxel beats, %0d events",
-             test, config_count, source.count, sink.count, source.event_count);
-    if (source.event_count > 0 && test != "reset_compute" && test != "saturated" && test != "enable_restart"
-        && test != "reset_in_packet" && config_count == config_end)
+    $display("run %s%s: %0d configuration writes, %0d stream beats, %0d voxel beats, %0d events",
+             test, (name == test) ? "" : {", case ", name}, config_count, source.count, sink.count,
+             source.event_count);
+    if (source.event_count > 0 && name != "reset_compute" && name != "saturated" && name != "enable_restart"
+        && name != "reset_in_packet" && config_count == config_end)
       $display("event markers are played through in this run");
   endtask
 
@@ -340,14 +346,18 @@ module bp_slice_tb;
     real cycles;
     cycles = 40000.0 + 3.0 * source.count + source.idle_total + 4.0 * sink.count + summary[4] / 2.0
              + 8000.0 * source.event_count;
-    if (test == "ahb" || test == "reset_compute" || test == "reset_fabric") cycles += 60000.0;
-    if (test == "saturated") cycles += 200000.0;
+    if (case_name == "ahb" || case_name == "reset_compute" || case_name == "reset_fabric") cycles += 60000.0;
+    if (case_name == "saturated") cycles += 200000.0;
     return cycles * ((clk_period > 1.0) ? clk_period : 1.0);
+  endfunction
+
+  function automatic int error_total();
+    return errors + ahb.errors + source.errors + sink.errors + sink.mismatches + rules.errors;
   endfunction
 
   task automatic finish_run();
     int total;
-    total = errors + ahb.errors + source.errors + sink.errors + sink.mismatches + rules.errors;
+    total = error_total();
     if (sink.mismatches > 0) $display("%0d voxel beats differ from expect.hex", sink.mismatches);
     if (sink.beyond > 0) $display("%0d voxel beats beyond those of expect.hex", sink.beyond);
     if (total == 0) begin
@@ -1440,7 +1450,7 @@ module bp_slice_tb;
     logic [31:0] tiles;
     wait_clk(3000);
     wait_idle(status);
-    either = (test == "reset_in_packet") ? PACKET_ERROR : 32'h0;
+    either = (case_name == "reset_in_packet") ? PACKET_ERROR : 32'h0;
     expected = IDLE | (status_words[marker] & FLAGS);
     if ((status & ~either) !== (expected & ~either))
       fail($sformatf("event %0d: STATUS 0x%08h, expected 0x%08h", marker, status, expected));
@@ -1530,25 +1540,53 @@ module bp_slice_tb;
     check_interrupt();
   endtask
 
+  // compute reset between the two cases of a run
+  task automatic next_case(input string name);
+    $display("run %s: case %s ends with %0d errors, case %s follows", test, case_name, error_total(), name);
+    @(negedge clk);
+    #(0.3 * clk_period);
+    rst_n = 1'b0;
+    wait_hclk(4);
+    ahb.read_expect(CTRL, 32'h0, ERROR);
+    release_compute_reset();
+    wait_hclk(8);
+    ahb.read_expect(STATUS, IDLE, OKAY);
+    ahb.read_expect(IRQ_ENABLE, 32'h0, OKAY);
+    ahb.read_expect(VIEW_COUNT, 32'h0, OKAY);
+    ahb.read_expect(TILE_COUNT, 32'h0, OKAY);
+    if (irq !== 1'b0) fail("irq high after rst_n");
+    load_cases(name);
+    deadline = $ceil($realtime + watchdog_limit());
+  endtask
+
   initial begin : main
-    real limit;
     if (!$value$plusargs("test=%s", test)) test = "workload";
-    if (!$value$plusargs("cases=%s", case_directory)) case_directory = "tests/cases";
-    case_directory = {case_directory, "/", test};
-    load_cases();
-    limit = watchdog_limit();
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+    load_cases(test);
+
+    // The deadline is a whole ns, so no wait rounds to zero.
+    deadline = $ceil(watchdog_limit());
     fork
       begin
-        #(limit);
-        fail($sformatf("watchdog: run %s still going after %0.0f ns", test, limit));
+        while ($realtime < deadline) #(deadline - $realtime);
+        fail($sformatf("watchdog: run %s, case %s, still going after %0.0f ns", test, case_name, $realtime));
         finish_run();
       end
     join_none
 
     power_up();
     case (test)
-      "workload", "conflict", "edges", "saturate", "malformed", "twotiles", "pause": run_plain(1'b0);
-      "gaps": run_plain(1'b1);
+      "workload", "conflict", "edges", "saturate", "twotiles", "pause": run_plain(1'b0);
+      "gaps": begin
+        run_plain(1'b1);
+        next_case("tile_open_drain");
+        run_tile_open_drain();
+      end
+      "malformed": begin
+        run_plain(1'b0);
+        next_case("enable_restart");
+        run_scripted();
+      end
       "ahb": run_ahb();
       "reset_compute": run_reset_compute();
       "reset_fabric": run_reset_fabric();

@@ -73,6 +73,10 @@ module tb_projection_source (
     bit ended;
     $readmemh(path, lines);
     count = 0;
+    event_count = 0;
+    idle_total = 0;
+    position = 0;
+    released_event = -1;
     packet_start = 0;
     previous_start = 0;
     previous_end = 0;

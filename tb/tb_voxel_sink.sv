@@ -35,6 +35,7 @@ module tb_voxel_sink (
 
   task automatic load(input string path);
     count = -1;
+    received = 0;
     $readmemh(path, words);
     for (int i = 0; i < DEPTH; i++) begin
       if (words[i][135] === 1'b1) begin
@@ -54,8 +55,10 @@ module tb_voxel_sink (
     back_pressure = 1'b1;
   endtask
 
-  // tready high for the given number of beats, then low
+  // tready high for the given number of beats, then low, without random back-pressure
   task automatic limit_ready(input int beats);
+    back_pressure = 1'b0;
+    low_run = 0;
     ready_beats = beats;
   endtask
 
