@@ -112,6 +112,56 @@ lassign [latency_figures clk ss] mean low high
 puts [format "after the early leaves: clk at ss mean %.1f ps, from %.1f to %.1f ps, %d leaves delayed, %d of them behind a clock gate" \
     $mean $low $high $delayed $delayed_gates]
 
+# Late branches
+# The tree builder ends some gated branches a level deeper than the rest, and
+# their registers arrive latest. A clock buffer whose every register arrives
+# more than clock_late_span after the mean register at ss takes the LVT flavour
+# of its cell, which has the same footprint and pins and is faster. Clock gates
+# keep theirs: with an LVT gate the repair after the tree took the branch behind
+# it for data and rebuilt it with small buffers and inverters.
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { return [$other getInst] }
+    }
+    return ""
+}
+
+set faster 0
+if {$clock_late_span > 0} {
+    lassign [latency_figures clk ss] mean low high
+    set earliest_below [dict create]
+    foreach pin [register_clock_pins clk] {
+        set arrival [clock_arrival $pin ss]
+        if {$arrival eq ""} continue
+        set inst [clock_driver [$block findITerm [get_full_name $pin]]]
+        while {$inst ne ""} {
+            set master [[$inst getMaster] getName]
+            if {![string match BUF*_R $master] && ![string match ICG*_R $master]} break
+            set name [$inst getName]
+            if {![dict exists $earliest_below $name] || $arrival < [dict get $earliest_below $name]} {
+                dict set earliest_below $name $arrival
+            }
+            set inst [clock_driver [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]]
+        }
+    }
+    set db [ord::get_db]
+    dict for {name earliest} $earliest_below {
+        if {$earliest <= $mean + $clock_late_span} continue
+        set inst [$block findInst $name]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set flavour [$db findMaster [regsub {_R$} [[$inst getMaster] getName] _L]]
+        if {$flavour eq "NULL"} continue
+        $inst swapMaster $flavour
+        incr faster
+    }
+    estimate_parasitics -placement
+}
+lassign [latency_figures clk ss] mean low high
+puts [format "after the late branches: clk at ss mean %.1f ps, from %.1f to %.1f ps, %d cells in LVT" \
+    $mean $low $high $faster]
+
 # tree nets that carry the free-running clock, from its port through buffers alone
 proc free_tree_nets {port} {
     set block [ord::get_db_block]

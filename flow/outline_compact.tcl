@@ -38,16 +38,23 @@ set place_density 0.62
 # Clock tree: sinks a leaf buffer and the leaf's diameter in um. With release
 # 1.4's 30 sinks within 60 um the compact tree took 768 buffers against 612 and
 # drew 7.37 mW over the workload's walk against 6.48 mW, and the walk's energy
-# per update read 6.346 pJ. With 35 sinks within 80 um it takes 667 buffers and
-# reads 6.211 pJ; 40 sinks within 80 um and leaves of 100 um took the latest
-# register past 350 ps (run 18).
-set clock_cluster_size 35
-set clock_cluster_diameter 80
+# per update read 6.346 pJ. With 35 sinks within 80 um it took 667 buffers and
+# read 6.211 pJ; 40 sinks within 80 um and leaves of 100 um took the latest
+# register past 350 ps (run 18). On the layout of the repaired tile logic every
+# clustering from 25 to 40 sinks within 50 to 80 um left the latest register at
+# 351.4 ps or later, and 40 sinks within 60 um, with the late branches below,
+# bring it to 348.6 ps with 575 buffers (run 19).
+set clock_cluster_size 40
+set clock_cluster_diameter 60
 
 # clock tree: the early-leaf span, in ps (see settings.tcl). The plan allows
 # 40 ps of skew at ss, and routing added 6.0 ps to the placement estimate's
 # spread on this layout (28.6 ps after the tree, 34.6 ps routed, run 18).
 set clock_leaf_span 34
+
+# clock tree: cells of branches whose registers all come this many ps after the
+# mean register at ss take the LVT flavour (see cts.tcl), 0 for none
+set clock_late_span 10
 
 # setup margin of repair after the tree and at global route, in ps
 set setup_margin 15

@@ -23,12 +23,19 @@ set m9_offset 5.0
 # place
 set place_density 0.62
 
-# clock tree: sinks a leaf buffer and the leaf's diameter in um
-set clock_cluster_size 30
-set clock_cluster_diameter 60
+# Clock tree: sinks a leaf buffer and the leaf's diameter in um. With release
+# 1.4's 30 sinks within 60 um the layout of the repaired tile logic took 628
+# buffers, its latest register came at 360.6 ps and the walk's energy per
+# update read 6.170 pJ. With 35 sinks within 80 um it takes 583 buffers, 337.5
+# ps and 6.087 pJ (run 19).
+set clock_cluster_size 35
+set clock_cluster_diameter 80
 
 # clock tree: the early-leaf span, in ps (see settings.tcl)
 set clock_leaf_span 34
+
+# clock tree: late branches in LVT (see cts.tcl), none
+set clock_late_span 0
 
 # setup margin of repair after the tree and at global route, in ps
 set setup_margin 15
