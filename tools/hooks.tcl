@@ -1,6 +1,5 @@
 # the tree builder spends skew on data paths unless a limit bounds it. Sinks
-# are clustered as the settings give (30 to a leaf buffer within 60 um on the
-# full outline), and the trunk takes the
+# are clustered as each outline's settings give, and the trunk takes the
 # strongest buffer, because weaker trunk buffers added a level to some branches.
 # The leaves take the strongest buffer too: with leaves sized by load, the
 # leaves of the gated branches, which drive full clusters, were the slowest
