@@ -6,8 +6,9 @@ copies. This page gives what the top level must provide and what it can rely
 on, for release 1.4, the 1.2 GHz grade (run 15 in the run records): the
 function and the cycles at every port of release 1.3, the 1.0 GHz grade,
 synthesized for ``clk`` at 832 ps and laid out anew on the same outline and
-pins. Release 1.5, the same design in the compact outline (run 18), has its
-own section. Every other figure comes from run 15 unless another source is
+pins. Release 1.5, the same design in the compact outline (run 18), and
+release 1.6, both outlines with the repaired tile logic (run 19), have their
+own sections. Every other figure comes from run 15 unless another source is
 named.
 
 Release 1.4
@@ -30,6 +31,36 @@ SPEF                      new with the layout, from sign-off's extraction
 power and drop            higher at the grade's clock, at the workload and at
                           the dense activity (below)
 ========================  =====================================================
+
+Release 1.6, the repaired tile logic
+------------------------------------
+
+Release 1.6 (run 19) delivers both outlines from one commit, ``bp_slice`` in
+the full outline and ``bp_slice_compact`` in the compact one, with two repairs
+of the tile logic: STATUS.TILE_OPEN stays set while any closed tile waits for
+its drain, and a clear of CTRL.ENABLE inside a used packet abandons the tile at
+the packet's end even if ENABLE is set again before it (the interface
+specification, Registers and Contention and order). Pins, outline, keep-out,
+abstract, register map and constraints are those of releases 1.4 and 1.5.
+
+========================  =====================================================
+View                      Change from releases 1.4 and 1.5
+========================  =====================================================
+netlist                   new: 64,722 cells (full), 64,157 cells (compact)
+GDS, SPEF                 new layouts, sign-off's extraction
+Liberty                   the same arcs with the new layouts' values
+clock tree                ``clk`` 321.7 ps mean and 337.5 ps latest at SS
+                          (full), 335.3 and 348.6 ps (compact); the compact
+                          tree has LVT buffers on its latest branches
+power and drop            80.0 mW (full) and 79.9 mW (compact) at the
+                          workload; drop 1.83% and 1.54% (full), 1.48% and
+                          1.15% (compact); at the dense activity 1.87% and
+                          1.58% (full), 1.51% and 1.19% (compact)
+========================  =====================================================
+
+The timing tables of the sections below are of runs 15 and 18. The views that
+``make signoff`` writes for release 1.6 are read back against its sign-off in
+the same way (run 19).
 
 Release 1.5, the compact outline
 --------------------------------
@@ -383,7 +414,8 @@ Clocks
 
 ``clk`` (832 ps) and ``hclk`` (2.000 ns) enter at the south edge and are
 asynchronous to each other. Each has its own tree of RVT buffers inside the
-block. The insertion delay from the clock pin to the registers, read from the
+block, and from release 1.6 the compact outline's latest ``clk`` branches have
+LVT buffers. The insertion delay from the clock pin to the registers, read from the
 Liberty views (rising edges), is:
 
 ========  ======  =============  ===========

@@ -7,41 +7,41 @@ bilinearly interpolated detector sample to each voxel inside the Pi-window.
 Finished tiles leave on a voxel stream, and configuration sits behind AHB-Lite.
 The block is one flat ASAP7 macro of about 65,000 standard cells, about 1,600
 of them spare cells for metal-only changes, and ten SRAM macros, with `clk` at
-832 ps at the SS corner (the 1.2 GHz grade). **Release 1.5, the compact
-outline**, is release 1.4's design in a 209.952 x 149.850 um outline, 14.8%
-less area than release 1.4's, as the cell `bp_slice_compact`. Release 1.4, the
-full outline, stays a product and is built from the main line exactly as
-released.
+832 ps at the SS corner (the 1.2 GHz grade). **Release 1.6** repairs two
+faults of the tile logic and delivers both outlines of the grade from one
+commit: the compact outline (209.952 x 149.850 um, the cell
+`bp_slice_compact`, first released as 1.5) and the full outline (227.448 x
+162.540 um, the cell `bp_slice`, first released as 1.4).
 
 ![bp_slice_compact floorplan: eight row banks, two accumulator banks with the adders' channel between them, the keep-out at the north-east corner and the spare-cell clusters in yellow](doc/layout.png)
 
-The figures are those of the delivered layouts: release 1.5 in run 18 at
-commit 9463c14, and release 1.4 in run 15 at commit 5ca65bc.
+The figures are those of release 1.6, run 19 at commit 70c681b, for both
+outlines.
 
-| Target (the specification's) | Limit | Release 1.5, compact | Release 1.4, full | Source |
+| Target (the specification's) | Limit | Compact outline | Full outline | Source |
 |---|---|---|---|---|
-| Compute clock, setup at SS, mode func | 832 ps (limit 0.833 ns), slack >= 0 | +4.0 ps | +2.9 ps | sign-off |
-| Hold at FF, modes func and shift | slack >= 0, and 5 ps at every endpoint (plan) | +9.0 ps | +9.4 ps | sign-off |
+| Compute clock, setup at SS, mode func | 832 ps (limit 0.833 ns), slack >= 0 | +4.5 ps | +2.3 ps | sign-off |
+| Hold at FF, modes func and shift | slack >= 0, and 5 ps at every endpoint (plan) | +8.9 ps | +8.2 ps | sign-off |
 | Fabric clock and port budgets | 500 MHz; 500, 400 and 900 ps | met | met | sign-off slack, clocks and sdc |
-| Cycle for cycle with release 1.3 | every output port in every cycle; 19,243 workload cycles exactly | 19,243 cycles, the same RTL | equal in all 36 lockstep runs; 19,243 cycles | `make lockstep`; sign-off goal |
-| Outline | 1.5: 1.4:1, at most 31,500 um2; 1.4: 1.4:1, at most 36,970 um2 | 209.952 x 149.850 um, 31,461 um2 | 227.448 x 162.540 um, 36,969 um2 | sign-off goal |
+| Cycle for cycle with release 1.3 | every output port in every cycle, but where the tile repairs act; 19,243 workload cycles exactly | the same RTL | equal to release 1.3 with the tile repairs in all 36 lockstep runs; 19,243 cycles | `make lockstep`; sign-off goal |
+| Outline | compact: 1.4:1, at most 31,500 um2; full: 1.4:1, at most 36,970 um2 | 209.952 x 149.850 um, 31,461 um2 | 227.448 x 162.540 um, 36,969 um2 | sign-off goal |
 | Pins and pin order | edges, order, layers and widths of release 1.2 | 373 pins equal to `flow/pins_compact.tsv`, no M4 pin beside a macro | 373 pins equal to `flow/pins.tsv` | `check-pins` |
 | Keep-out, north-east | 25 x 25 um, no cells, no M1 to M7; open in the abstract | empty, open on M1 to M7 in the LEF | the same | floorplan check; `check-abstract` |
-| No shape past the outline | GDS inside the die (release 1.5) | none | rails 0.023 um past the south and north edges | `check-gds-outline` |
-| Static IR drop, each rail | at most 3%; release 1.5 at most 1.87% (VDD) and 1.58% (VSS) at the dense activity | VDD 1.47%, VSS 1.14% at the workload; 1.50%, 1.21% dense | VDD 1.83%, VSS 1.54% at the workload; 1.87%, 1.58% dense | sign-off; `check-dense-drop` |
-| Vt mix | SLVT at most 35%, RVT at least 30% | 7.1% and 31.0% | 6.9% and 31.0% | `scripts/vt_mix.tcl` |
+| No shape past the outline | GDS inside the die (compact outline) | none | rails 0.023 um past the south and north edges | `check-gds-outline` |
+| Static IR drop, each rail | at most 3%; compact at most 1.87% (VDD) and 1.58% (VSS) at the dense activity | VDD 1.48%, VSS 1.15% at the workload; 1.51%, 1.19% dense | VDD 1.83%, VSS 1.54% at the workload; 1.87%, 1.58% dense | sign-off; `check-dense-drop` |
+| Vt mix | SLVT at most 35%, RVT at least 30% | 7.7% and 31.0% | 8.2% and 31.0% | `scripts/vt_mix.tcl` |
 | Sustained throughput | at least 0.7 updates per lane per cycle | 0.8514 | 0.8514 | sign-off goal |
-| Standard-cell energy per update, workload walk | 6.15 pJ | **6.211 pJ, 1.0% over (open)** | 6.127 pJ | goal of the walk configuration |
-| Second run, `twotiles` walk | reported | 6.369 pJ | 6.297 pJ | power over the walk |
-| Standard-cell leakage at TT, workload activity | reported before and after Vt recovery | 112.3 uW (setup +6.1, hold +9.2 ps) before, 81.1 uW (+4.0, +9.0 ps) after | 103.7 uW before, 78.3 uW after | Vt and leakage report |
-| Clock insertion delay (plan) | 350 ps at the latest register at SS | 347.7 ps (330.9 ps mean) | 346.8 ps (331.6 ps mean) | `scripts/clock_tree.tcl` |
-| Clock skew (plan) | 40 ps at SS | 34.6 ps | 36.9 ps | `scripts/clock_tree.tcl` |
-| Spare cells (plan) | about 2% of the cells, every cell within 25 um of a cluster, a `clk` cluster by the register block | 1,581 cells (2.4%) in 51 clusters, farthest 20.7 um | 1,736 cells (2.7%) in 56 clusters, farthest 23.5 um | `scripts/check_spares.tcl` |
-| Cells | at most 100,000 | 56,531 synthesized, 65,122 placed | 56,531 synthesized, 64,879 placed | sign-off |
+| Standard-cell energy per update, workload walk | 6.15 pJ | 6.079 pJ | 6.087 pJ | goal of the walk configuration |
+| Second run, `twotiles` walk | reported | 6.235 pJ | 6.256 pJ | power over the walk |
+| Standard-cell leakage at TT, workload activity | reported before and after Vt recovery | 119.3 uW (setup +18.1, hold +8.8 ps) before, 83.9 uW (+4.5, +8.9 ps) after | 122.6 uW (+2.2, +8.4 ps) before, 86.2 uW (+2.3, +8.2 ps) after | Vt and leakage report |
+| Clock insertion delay (plan) | 350 ps at the latest register at SS | 348.6 ps (335.3 ps mean) | 337.5 ps (321.7 ps mean) | `scripts/clock_tree.tcl` |
+| Clock skew (plan) | 40 ps at SS | 26.9 ps | 31.9 ps | `scripts/clock_tree.tcl` |
+| Spare cells (plan) | about 2% of the cells, every cell within 25 um of a cluster, a `clk` cluster by the register block | 1,426 cells (2.2%) in 46 clusters, farthest 19.8 um | 1,674 cells (2.6%) in 54 clusters, farthest 20.3 um | `scripts/check_spares.tcl` |
+| Cells | at most 100,000 | 56,391 synthesized, 64,157 placed | 56,391 synthesized, 64,722 placed | sign-off |
 | Coverage, mutants, DRC and LVS | as in release 1.4 | pass | pass | sign-off |
 
-Power of the whole workload run is 80.4 mW at TT for release 1.5 and
-80.2 mW for release 1.4, of which about 58.5 mW is the SRAMs' at the locked
+Power of the whole workload run is 79.9 mW at TT for the compact outline and
+80.0 mW for the full one, of which about 58.5 mW is the SRAMs' at the locked
 1.8 and 4.8 mW a macro. Figures that rest on the SRAMs' typical-only timing
 and power views are estimates: power, IR drop, leakage of the SRAMs and the
 paths through them. [doc/power.rst](doc/power.rst) gives the method and the
@@ -57,19 +57,20 @@ split.
 | 1.3 | 446e89c | run 13 | the 1.0 GHz grade: the saturation flag in the RTL on a new layout; a clock gate for each register rank and SRAM selects for real accesses only, 16.2% less standard-cell energy per update over the walk than the folded base (16.0% less than release 1.2); the keep-out open in the abstract; port arcs of the views held to flat timing |
 | 1.4 | 5ca65bc | run 15 | the 1.2 GHz grade, cycle for cycle with 1.3: synthesis with margins of its own, paths shortened within their ranks, the stream ports off every clock gate, every port buffer kept; release 1.3's RTL runs beside it in a lockstep check; the abstract inside the outline; the clock tree within the plan's 350 ps, and the views held to sign-off at every endpoint |
 | 1.5 | 9463c14 | run 18 | the compact outline, 14.8% less area: release 1.4's RTL, clock, macros, pins in their edges and order, register map and keep-out in 209.952 x 149.850 um, as the cell `bp_slice_compact`; the core inset one row, so that no shape lies past the outline; a denser supply mesh for the dense drop; the walk's energy goal open, 1.0% over |
+| 1.6 | 70c681b | run 19 | both outlines from one commit with two repairs of the tile logic: TILE_OPEN stays set while any closed tile waits for its drain, and a clear of ENABLE inside a used packet abandons the tile even if ENABLE is set again before the packet ends; new clock tree settings for the plan's 350 ps on both layouts; the walk's energy goal met on both |
 
 Each release is rebuilt from its commit. The main line builds and signs off
-both outlines of the 1.2 GHz grade from one flow: `make signoff` builds release
-1.4's full outline in `build/bp_slice/` and signs it off with
-`signoff/bp_slice-1g2.toml`, and `make signoff OUTLINE=compact` builds release
-1.5's compact outline in `build/bp_slice-compact/` and signs it off with
+both outlines of the 1.2 GHz grade from one flow: `make signoff` builds the
+full outline in `build/bp_slice/` and signs it off with
+`signoff/bp_slice-1g2.toml`, and `make signoff OUTLINE=compact` builds the
+compact outline in `build/bp_slice-compact/` and signs it off with
 `signoff/bp_slice-compact.toml`. Each includes its locked limits
 (`signoff/bp_slice-1g2.limits.toml`, `signoff/bp_slice-compact.limits.toml`)
 and the shared tables of `signoff/bp_slice-common.toml`; what differs between
-the outlines is in `flow/outline_full.tcl` and `flow/outline_compact.tcl`. At
-the release commit of 1.5, release 1.4's final DEF is the one released. The 1.0 GHz limits,
-`signoff/bp_slice.limits.toml`, stay in the project for release 1.3 and
-earlier, which are rebuilt from their commits:
+the outlines is in `flow/outline_full.tcl` and `flow/outline_compact.tcl`.
+Releases 1.4 and 1.5 are rebuilt from their commits, 5ca65bc and 9463c14, as
+are the 1.0 GHz releases, whose limits `signoff/bp_slice.limits.toml` stay in
+the project:
 
     git worktree add ../rimbey-bp-1.3 446e89c
     cd ../rimbey-bp-1.3 && make signoff
@@ -79,6 +80,82 @@ grade, with `signoff/bp_slice.toml`. At 12ae5d3 it builds release 1.1 and its
 saturation ECO, release 1.2, and signs off both; at 74a149e it builds release
 1.1, and at 954d5c7 release 1.0. Their records in [runs/](runs/README.rst)
 stand as they were written.
+
+## Release 1.6, the repaired tile logic
+
+Release 1.6 is the layouts of `build/bp_slice/` and `build/bp_slice-compact/`
+at commit 70c681b, judged by run 19 in [runs/](runs/README.rst). From clean
+checkouts of 0fce810 with `build/` empty, `make signoff SIGNOFF_ARGS=--record`
+gave **SIGNOFF PASS** for `bp_slice-1g2` (28 checks) with all 19 of the
+project's own checks passed, and `make signoff OUTLINE=compact
+SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** for `bp_slice-compact` (28
+checks) with all 23 passed. The two runs' figures were committed as 70c681b,
+which changes nothing else, and `signoff run ... --release` gave **SIGNOFF
+PASS** on 29 checks for each configuration there. [signoff/pending](signoff/pending)
+is empty.
+
+Two faults of the tile logic, present since release 1.0, are repaired:
+
+- STATUS.TILE_OPEN stays set while any closed tile waits for its drain. It was
+  cleared by the first drain, so with two closed tiles waiting STATUS read
+  0x001 where 0x201 is right.
+- A clear of CTRL.ENABLE inside a used packet is held until the packet's
+  `s_proj_tlast`, and the tile is abandoned there unless the packet closed it.
+  A write of 0 and then 1 within the packet, or within a used packet being
+  discarded as malformed, used to leave the tile open, and the views that
+  followed were added to it and drained.
+
+A compute reset inside a packet is not repaired: the slice takes the next beat
+as a header, as a system reset needs, and uses the rest of the packet as a view
+where it reads as a well formed packet with FIRST. The integration notes give
+the source's part in keeping a reset slice out of the rest of the packet. The
+bench run of the case, `make reset-in-packet`, fails and is kept as a listed
+miss.
+
+`make lockstep` compares the RTL with release 1.3 with the same two repairs
+applied (`tests/lockstep/tile_repairs.patch`), so every output port is still
+compared in every cycle. The designs differ from release 1.3 where the repairs
+act: in TILE_OPEN while a closed tile waits, and in a tile whose used packet saw
+ENABLE cleared and set again. Against release 1.3 itself, 16 of the 36 runs
+differ: `gaps` and `malformed`, whose second cases exercise the repairs, and
+the six generated streams, each first at a STATUS read of 0x201 against 0x001.
+The other ten bench runs agree.
+
+The clock tree settings changed with the new layouts, on which the latest
+register came at 360.6 ps (full) and 359.7 ps (compact) against the plan's 350
+ps: the full outline takes 35 sinks within 80 um a leaf, and the compact
+outline 40 within 60 um, with the clock buffers of its latest branches in LVT
+(run 19). No ECO or metal change was needed. The metal-only ECO rehearsal runs
+on both new layouts as before, and no ECO script of an earlier release was
+retired.
+
+### What changed for the top-level team
+
+| View | Change from releases 1.4 (full) and 1.5 (compact) |
+|---|---|
+| Register map | none; STATUS.TILE_OPEN and the abandoning of a tile behave as the interface specification now states |
+| Pins, outline, keep-out, LEF abstract | none |
+| Netlist | new: 64,722 cells (full) and 64,157 cells (compact) |
+| GDS, SPEF | new layouts, sign-off's extraction |
+| Liberty | the same arcs with the new layouts' values; `clk` insertion 321.7 ps (full) and 335.3 ps (compact) mean at SS |
+| SDC | unchanged constraints, with the budgets resolved against each new tree |
+| Power and drop | 80.0 mW (full) and 79.9 mW (compact) at the workload; drop within release 1.4's and 1.5's figures at two decimals |
+| Source of the stream | to keep a slice that is reset alone out of the packet in progress, the source offers it no beat before the next packet's first beat ([doc/integration.rst](doc/integration.rst)) |
+
+### Known limits of release 1.6
+
+- A compute reset inside a packet is not repaired (above), and its bench run
+  fails (`make reset-in-packet`).
+- Setup at SS keeps +2.3 ps on the full outline and +4.5 ps on the compact one.
+  The clock tree keeps 1.4 ps under the plan's 350 ps on the compact outline,
+  and the full outline's dense drop on VDD reads 1.874% against release 1.4's
+  1.87%.
+- The lockstep check compares against release 1.3 with the tile repairs
+  patched into it, so the repaired lines are not compared with an independent
+  design there; the bench runs `gaps` and `malformed` check them.
+- The limits of releases 1.4 and 1.5 below on the SRAM views, DRC windows,
+  mutants, proofs, lockstep and the flow's reading against sign-off hold for
+  release 1.6 as well.
 
 ## Release 1.5, the compact outline
 
@@ -111,13 +188,11 @@ choice with the variants laid out against release 1.4:
   ([runs/16_measure_first.rst](runs/16_measure_first.rst));
 - a clock tree of 35 sinks within 80 um a leaf, for the walk's energy.
 
-Open: the standard cells' energy per update over the workload's walk is
-6.211 pJ, 1.0% over the 6.15 pJ goal of `signoff/bp_slice-compact-walk.toml`,
-and stands in [signoff/pending](signoff/pending). The compact clock tree draws
-6.76 mW over the walk against release 1.4's 6.48 mW, because the lanes' gated
-branches take more buffers on the denser die. Four clustering settings of
-the tree were tried (run 18); the lanes' placement and weaker trunk buffers
-were not.
+At release 1.5 the standard cells' energy per update over the workload's walk
+was 6.211 pJ, 1.0% over the 6.15 pJ goal of
+`signoff/bp_slice-compact-walk.toml`, and stood on the pending list. The
+compact clock tree drew 6.76 mW over the walk against release 1.4's 6.48 mW.
+Release 1.6 meets the goal (6.079 pJ).
 
 ### What changed for the top-level team
 
@@ -142,7 +217,7 @@ were not.
 
 ### Known limits of release 1.5
 
-- The walk's energy per update is open, 1.0% over its goal (above).
+- The walk's energy per update was open, 1.0% over its goal (above).
 - The flow's final report reads setup at SS 1.0 ps above sign-off's on this
   layout (+5.0 against +4.0 ps). What remains between the two is the
   extraction of register paths and the pick of the register that the stream
@@ -281,7 +356,7 @@ scan, spare cells and the rules for the top.
 | `make test` | the test command of CI (`.ci/run`): model tests, case check, the walk windows against the cycle model and the RTL, the power scripts on their bad inputs, four-state reset simulation, the design's assertions in four states and on their bad inputs, the proofs of the surviving mutants and their failure on bad ones, the lockstep check against release 1.3 and its failing copy, the crossbar unit bench, the dense case through the RTL bench, sign-off's lock, design, bench, coverage and mutant groups, the flow through placement with its floorplan, abstract, placed-design and spare-cell checks, scan shift and equivalence of the placed netlist, sign-off's early checks, then the layout to GDS with its pin and spare checks, the metal ECO rehearsal with its equivalence and refused patches, and the GDS outline check on its bad inputs; then the compact outline through placement with its floorplan, placed-design, spare-cell and scan shift checks, the equivalence of its placed netlist, sign-off's early checks, its pin table and its pins. The early checks of the two outlines are kept in `build/signoff/bp_slice-1g2.early` and `build/signoff/bp_slice-compact.early` |
 | `make` | the layout to GDS in `build/bp_slice/` (stages are redone when the content of their inputs changes) |
 | `make signoff` | the layout, its whole sign-off with the installed `signoff` command, the power checks over the walks and at the dense activity, the hand-off views from sign-off's extraction, the project's own checks and the metal ECO rehearsal, ending with the verdict; `SIGNOFF_ARGS=--record` or `--release` go to the command |
-| `make signoff OUTLINE=compact` | the same for release 1.5's compact outline in `build/bp_slice-compact/`, with its GDS outline, pin table and dense drop checks; `OUTLINE=compact` goes with every target below for the compact layout |
+| `make signoff OUTLINE=compact` | the same for the compact outline in `build/bp_slice-compact/`, with its GDS outline, pin table and dense drop checks; `OUTLINE=compact` goes with every target below for the compact layout |
 | `make OUTLINE=compact VARIANT=runs/17_variants/NAME.tcl place` | a floorplan or tree variant, its settings read after the outline's, in a folder of its own; `signoff run signoff/bp_slice-compact.toml -D layout=bp_slice-compact-NAME` judges it |
 | `make check-gds-outline test-check-gds-outline check-dense-drop test-check-dense-drop check-pin-table-compact` | no GDS shape past the outline, the dense drop against release 1.4's figures, the compact pin table against its generator, and the first two on their bad inputs |
 | `make flow-signoff-gap` | the flow's final setup and hold against sign-off's on the same layout, one timer session a term ([runs/16_measure_first.rst](runs/16_measure_first.rst)) |
@@ -292,7 +367,8 @@ scan, spare cells and the rules for the top.
 | `make eco-map eco-metal equiv-eco test-eco-refusals` | the metal-only ECO of `eco/$(ECO_NAME)` (the rehearsal unless named) on the release, its equivalence with the RTL, and the patches that the stage must refuse ([doc/eco.rst](doc/eco.rst)) |
 | `make -f scripts/checks.mk check-pins check-scan check-xprop check-vt check-clock report-leakage test-checks` | the project's own checks of what `signoff` does not measure, and each of them on its bad input |
 | `make check-assertions test-assertions` | the bench in four states with the design's assertions, and the bad RTL of each assertion, where it must fail |
-| `make lockstep test-lockstep` | release 1.3's RTL beside the RTL of the commit on the bench's runs and on generated streams, every output port compared in every cycle, at 832 ps and 1.0 ns; and the check failing on a copy that stalls one cycle longer after each conflict |
+| `make reset-in-packet` | the bench run of a compute reset inside a packet, a listed miss that fails |
+| `make lockstep test-lockstep` | release 1.3's RTL with the tile repairs (`tests/lockstep/tile_repairs.patch`) beside the RTL of the commit on the bench's runs and on generated streams, every output port compared in every cycle, at 832 ps and 1.0 ns; and the check failing on a copy that stalls one cycle longer after each conflict |
 | `make speed-table` | failing endpoints by unit and endpoint class, paths from input ports apart, each group's worst path taken apart for its cause (`SPEED_SPEF=` the extraction to read) |
 | `make check-mutant-equiv check-accum-phase check-mutant23-equiv` | the proofs that the surviving mutants of sign-off's mutant group change no output; `test-` of each shows it failing on a mutant that does |
 | `make check-spares test-check-spares` | the spare cells of the final layout (`CHECK_DESIGN=` another, `SPARES_USED=` the ECO patch of a variant), and the check on bad layouts, where it must fail |
