@@ -27,12 +27,13 @@ Run  Commit   Stage reached  Setup (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  Ar
 16   012b2a5  reading        +2.9 s/o    0         +9.4 s/o    n/a       n/a  9,532     ``16_measure_first.rst``
 17   12accd5  sign-off part  +9.1 s/o    0         +8.8 s/o    0         n/a  9,599     ``17_compact_floorplan.rst``
 18   d810c6d  release        +4.0 s/o    0         +9.0 s/o    0         0    9,561     ``18_release_1_5.rst``
+19   0fce810  release        +2.3 s/o    0         +8.2 s/o    0         0    9,528     ``19_release_1_6.rst``
 ===  =======  =============  ==========  ========  ==========  ========  ===  ========  ====================================
 
 "s/o" marks the sign-off command's figure. The DRC column counts markers in
 rules that stock blocks do not break. From run 14 the setup figures are at
 832 ps, the 1.2 GHz grade's clock, and before it at 1.0 ns. ``signoff.csv``
-holds the main figures of run 15, release 1.4 (``bp_slice-1g2``), written by
+held the main figures of run 15, release 1.4 (``bp_slice-1g2``), written by
 ``signoff run --record``; run 14's stand in its record and in the history at
 5ca65bc; the main line no longer signs off the 1.0 GHz
 configurations, so the figures of runs 10 to 13 (``bp_slice`` and
@@ -47,8 +48,11 @@ run 14 had passed sign-off with two own checks failing.
 Run 16 read release 1.4's final layout only, and changed no stage. Runs 17
 and 18 are of the compact outline (``bp_slice-compact``); run 17's row gives
 the layout it took, whose sign-off ran the timing groups and the power and
-drop groups. ``signoff.csv`` also holds the main figures of run 18, release
-1.5. ``layout_compact_routed.png`` is the routed view of run 18's layout.
-``layout_routed.png`` is the routed view of the layout of run 15, and
-``layout_saturation.png`` that of release 1.2 with the ECO's new nets
-highlighted.
+drop groups. ``signoff.csv`` then also held the main figures of run 18,
+release 1.5. Run 19 is release 1.6, both outlines; its row gives the full outline, and the
+compact one read +4.5 and +8.9 ps with 9,471 um2. ``signoff.csv`` now holds the
+main figures of run 19 for both configurations, and those of runs 15 and 18
+stand in the history at 9463c14. ``layout_compact_routed.png`` and
+``layout_routed.png`` are the routed views of run 19's layouts.
+``layout_saturation.png`` is the routed view of release 1.2 with the ECO's new
+nets highlighted.
