@@ -457,11 +457,18 @@ class SliceModel:
         self.view_results = []
         self.keep_view_results = False
         self.hold_drains = False
-        self.reset()
+        self.beat_index = 0
+        self.skipping = False
+        self.reset(system=True)
 
-    def reset(self):
+    def reset(self, system=False):
+        """A compute reset alone, or a system reset, which asserts both resets.
+        A compute reset alone keeps the framing, so that the rest of a packet
+        that it interrupts is skipped to its tlast without any check. After a
+        system reset the next beat is a header."""
         # the accumulator SRAMs keep their contents
         self.registers = RegisterFile()
+        self.skipping = not system and (self.beat_index > 0 or self.skipping)
         self.beat_index = 0
         self.header = None
         self.packet_checked = False
@@ -520,6 +527,9 @@ class SliceModel:
     # projection stream
 
     def receive_beat(self, data, last):
+        if self.skipping:
+            self.skipping = not last
+            return
         index = self.beat_index
         if index == 0:
             self.start_packet(data)

@@ -1,6 +1,7 @@
 module bp_loader (
   input  logic clk,
   input  logic rst_n,
+  input  logic fabric_rst_n,
   input  logic scan_en,
 
   input  logic enable,
@@ -61,6 +62,7 @@ module bp_loader (
   logic tile_open_state;
   logic in_packet;
   logic abandon;
+  logic skip_rest;
   logic count_ok;
   logic [15:0] window_field;
 
@@ -73,7 +75,7 @@ module bp_loader (
   // port's budget cannot meet.
   logic header_armed;
 
-  assign header_armed = ready && (position == HEADER0 || position == HEADER1 || position == HEADER2);
+  assign header_armed = ready && ((position == HEADER0 && !skip_rest) || position == HEADER1 || position == HEADER2);
 
   bp_clock_gate u_header_gate (
     .clk(clk),
@@ -237,6 +239,17 @@ module bp_loader (
     if (pending_after == '0)
       pending_column <= offset[5:0] - 6'd1;
 
+  // A compute reset alone may fall inside a packet, and the rest of that packet
+  // is then skipped to its s_proj_tlast without any check, like a packet whose
+  // header beat 0 is taken while ENABLE is clear. A system reset asserts hresetn
+  // as well (fabric_rst_n, synchronized to clk), and the source then starts
+  // with a header.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      skip_rest <= fabric_rst_n && (skip_rest || position != HEADER0);
+    else if (transfer && s_proj_tlast)
+      skip_rest <= 1'b0;
+
   // packet framing
   logic packet_checked;
   logic malformed;
@@ -304,9 +317,9 @@ module bp_loader (
       view_start <= 1'b0;
     end
     else begin
-      packet_error <= s_proj_tvalid && s_proj_tready && packet_error_taken;
+      packet_error <= s_proj_tvalid && s_proj_tready && !skip_rest && packet_error_taken;
       view_start <= s_proj_tvalid && s_proj_tready && view_start_taken;
-      if (s_proj_tvalid && s_proj_tready) begin
+      if (s_proj_tvalid && s_proj_tready && !skip_rest) begin
         position <= position_taken;
         checked <= checked_taken;
         used <= used_taken;

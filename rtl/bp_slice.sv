@@ -55,6 +55,17 @@ module bp_slice #(
     .rst_n(fabric_rst_n)
   );
 
+  // The fabric reset as the compute domain sees it, so that the loader can
+  // tell a system reset, which asserts both resets, from a compute reset alone.
+  logic fabric_rst_clk_n;
+
+  bp_reset_sync u_reset_sync_fabric_clk (
+    .clk(clk),
+    .async_rst_n(hresetn),
+    .test_mode(test_mode),
+    .rst_n(fabric_rst_clk_n)
+  );
+
   // configuration
   logic request;
   logic [11:2] request_address;
@@ -168,6 +179,7 @@ module bp_slice #(
   bp_loader u_loader (
     .clk(clk),
     .rst_n(compute_rst_n),
+    .fabric_rst_n(fabric_rst_clk_n),
     .scan_en(scan_en),
     .enable(enable),
     .slice_index(slice_index),

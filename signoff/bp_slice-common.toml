@@ -43,8 +43,8 @@ reason = "the four-phase request and acknowledge of the configuration bridge, an
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_reset_sync_hclk.first_stage", "u_reset_sync_hclk.second_stage"]
-reason = "the fabric reset synchronizer"
+to = ["u_reset_sync_hclk.first_stage", "u_reset_sync_hclk.second_stage", "u_reset_sync_fabric_clk.first_stage", "u_reset_sync_fabric_clk.second_stage"]
+reason = "the fabric reset synchronizer, and its copy in the clk domain that the loader reads only while the compute reset is asserted, to tell a system reset from a compute reset alone"
 
 [[crossing]]
 scheme = "reset"

@@ -29,6 +29,7 @@ WATCH = 7
 RESTART = 8
 CHECKPOINT = 9
 RESET_IN_PACKET = 10
+SYSTEM_RESET = 11
 
 
 # detector and tiles
@@ -948,8 +949,9 @@ def tile_sums(case):
 class ScriptedCase(Case):
     """Events as the testbench carries them out: RESTART writes CTRL 0 and
     then 1, CHECKPOINT clears the flags, RESET_IN_PACKET resets the compute
-    domain and applies the configuration again. Each event's status.hex word
-    holds VIEW_COUNT in bits 30:16 and the flags in bits 2:0."""
+    domain and SYSTEM_RESET both domains, and both apply the configuration
+    again. Each event's status.hex word holds VIEW_COUNT in bits 30:16 and the
+    flags in bits 2:0."""
 
     def run_model(self, keep_view_results=False):
         slice_model = model.SliceModel()
@@ -957,17 +959,9 @@ class ScriptedCase(Case):
         self.apply_configuration(slice_model)
         self.expected_flags = []
         self.checkpoints = []
-        skipping = False
         for beat in self.beats:
             if beat.event:
-                skipping = self.scripted_event(slice_model, beat.action, None) == RESET_IN_PACKET
-
-            # The integration notes have a slice that was reset inside a packet
-            # use none of that packet's beats, while the model takes the next
-            # beat as a header, so it gets nothing up to the packet's tlast.
-            if skipping:
-                skipping = not beat.last
-                continue
+                self.scripted_event(slice_model, beat.action, None)
             slice_model.receive_beat(beat.data, beat.last)
         self.result = slice_model
         return slice_model
@@ -983,8 +977,8 @@ class ScriptedCase(Case):
             assert not slice_model.voxel_beats and not slice_model.tile_open
             self.checkpoints.append(self.expected_flags[-1])
             assert slice_model.write_register(model.STATUS, model.FLAGS) == model.OKAY
-        elif action == RESET_IN_PACKET:
-            slice_model.reset()
+        elif action in (RESET_IN_PACKET, SYSTEM_RESET):
+            slice_model.reset(system=action == SYSTEM_RESET)
             self.apply_configuration(slice_model)
         else:
             raise ValueError(action)
@@ -1048,37 +1042,127 @@ def checkpoint_notes(case):
 # C = 510 puts beat 200 on the upper half of packet column 98 and beats 201
 # and 202 on column 99, which carry a header of C = 410 and its window
 # columns, so that the last 823 beats form a well formed packet of their own.
+# The second reset falls after the window, and the last 723 beats of its
+# packet read as a packet of C = 360 with FIRST and without LAST. The third
+# falls inside the window of a packet of C = 128, and the rest reads as a
+# header of C = 128 that ends early.
 INTERRUPTED_COLUMNS = 510
 RESUME_BEAT = 200
 REMAINDER_COLUMNS = 410
+SECOND_RESUME_BEAT = 300
+SECOND_REMAINDER_COLUMNS = 360
+SHORT_REMAINDER_OFFSET = 10
+
+
+def interrupted_packet(maker, angle_turns, last, resume_beat, remainder_turns, remainder_columns,
+                       remainder_last, packet_columns=INTERRUPTED_COLUMNS):
+    beats = maker.view(turns(angle_turns), first=True, last=last, packet_columns=packet_columns)
+    remainder = maker.view(turns(remainder_turns), first=True, last=remainder_last,
+                           packet_columns=remainder_columns)
+    for offset in range(3):
+        beats[resume_beat + offset] = Beat(remainder[offset].data)
+    return marked(beats, resume_beat, RESET_IN_PACKET)
 
 
 def reset_in_packet_case():
     maker = standard_maker(SMALL_DETECTOR, 4, seed=1813)
     case = ScriptedCase("reset_in_packet", maker.geometry, check=remainder_check)
-    interrupted = maker.view(turns(0.20), first=True, last=True, packet_columns=INTERRUPTED_COLUMNS)
-    remainder = maker.view(turns(0.60), first=True, last=True, packet_columns=REMAINDER_COLUMNS)
-    for offset in range(3):
-        interrupted[RESUME_BEAT + offset] = Beat(remainder[offset].data)
-    case.add(marked(interrupted, RESUME_BEAT, RESET_IN_PACKET))
-    case.add(marked(maker.view(turns(0.35), first=True, last=True), 0, CHECKPOINT))
+    slice_index = maker.geometry.slice_index
+    columns = SMALL_DETECTOR.columns
+
+    # a remainder with FIRST and LAST
+    case.add(interrupted_packet(maker, 0.20, True, RESUME_BEAT, 0.60, REMAINDER_COLUMNS, True))
+
+    # a remainder with FIRST alone, and then a view with LAST alone
+    second = interrupted_packet(maker, 0.35, False, SECOND_RESUME_BEAT, 0.05, SECOND_REMAINDER_COLUMNS, False)
+    case.add(marked(second, 0, CHECKPOINT))
+    case.add(marked(maker.view(turns(0.42), last=True), 0, CHECKPOINT))
+
+    # a remainder that ends early
+    window = maker.window_columns(turns(0.46), maker.geometry.tile_z0, columns)[slice_index]
+    resume_beat = 3 + 2 * (window + SHORT_REMAINDER_OFFSET)
+    third = interrupted_packet(maker, 0.46, True, resume_beat, 0.10, columns, True, packet_columns=columns)
+    case.add(marked(third, 0, CHECKPOINT))
+
+    # The source abandons the packet at the system reset and goes on with a
+    # header, so the packet has no tlast.
+    cut = maker.view(turns(0.50), first=True, last=True)
+    case.add(marked(cut[:window_beat(cut, slice_index, 20)], 0, CHECKPOINT))
+    case.add(marked(maker.view(turns(0.58), first=True, last=True), 0, SYSTEM_RESET))
     return case
 
 
+# The stream again with every reset taken as a system reset, or every one as
+# a compute reset alone. Gives the voxel beats drained since the last
+# checkpoint, TILE_OPEN and the flags at each checkpoint, and the voxel beats
+# in all.
+def replay_resets(case, system):
+    slice_model = model.SliceModel()
+    case.apply_configuration(slice_model)
+    checkpoints = []
+    taken = 0
+    for beat in case.beats:
+        if beat.action == CHECKPOINT:
+            checkpoints.append((len(slice_model.voxel_beats) - taken, slice_model.tile_open,
+                                Case.flags(slice_model)))
+            taken = len(slice_model.voxel_beats)
+            assert slice_model.write_register(model.STATUS, model.FLAGS) == model.OKAY
+        elif beat.action in (RESET_IN_PACKET, SYSTEM_RESET):
+            slice_model.reset(system=system)
+            case.apply_configuration(slice_model)
+        slice_model.receive_beat(beat.data, beat.last)
+    return checkpoints, len(slice_model.voxel_beats)
+
+
 def remainder_check(case):
-    beats = case.beats[RESUME_BEAT:3 + 2 * INTERRUPTED_COLUMNS]
-    header = model.parse_header(beats[0].data)
-    assert beats[0].data >> 66 == 0 and header.first and header.last
-    assert header.columns == REMAINDER_COLUMNS and len(beats) == 3 + 2 * REMAINDER_COLUMNS
-    alone = model.SliceModel()
-    case.apply_configuration(alone)
-    for beat in beats:
-        alone.receive_beat(beat.data, beat.last)
-    window = model.unpack_halfwords(beats[1].data, signed=False)[case.geometry.slice_index]
-    assert window + model.WINDOW_COLUMNS <= header.columns
-    assert alone.malformed_packets == 0 and len(alone.voxel_beats) == model.DRAIN_BEATS
-    return (f"remainder alone: C {header.columns}, window column {window}, "
-            f"{len(alone.voxel_beats)} voxel beats; " + checkpoint_notes(case))
+    drain = model.DRAIN_BEATS
+    markers = [index for index, beat in enumerate(case.beats) if beat.action == RESET_IN_PACKET]
+    notes = []
+    for start, last, short in zip(markers, (True, False, True), (False, False, True)):
+        end = next(index for index in range(start, len(case.beats)) if case.beats[index].last) + 1
+        beats = case.beats[start:end]
+        header = model.parse_header(beats[0].data)
+        assert beats[0].data >> 66 == 0 and header.first and header.last == last
+        assert (len(beats) < 3 + 2 * header.columns) if short else (len(beats) == 3 + 2 * header.columns)
+        alone = model.SliceModel()
+        case.apply_configuration(alone)
+        for beat in beats:
+            alone.receive_beat(beat.data, beat.last)
+        window = model.unpack_halfwords(beats[1].data, signed=False)[case.geometry.slice_index]
+        assert window + model.WINDOW_COLUMNS <= header.columns
+        assert alone.malformed_packets == int(short)
+        if not last:
+            # the view with LAST after it joins the tile that it opens
+            assert alone.tile_open and not alone.voxel_beats
+            following = next(index for index in range(end, len(case.beats)) if case.beats[index].last) + 1
+            assert not model.parse_header(case.beats[end].data).first
+            for beat in case.beats[end:following]:
+                alone.receive_beat(beat.data, beat.last)
+        assert len(alone.voxel_beats) == (0 if short else drain)
+        notes.append(f"C {header.columns} in {len(beats)} beats, FIRST{' LAST' if last else ''}, "
+                     f"window column {window}, {len(alone.voxel_beats)} voxel beats, "
+                     f"{alone.malformed_packets} malformed")
+
+    # the system reset cuts a packet, and the packet after it is used
+    marker = next(index for index, beat in enumerate(case.beats) if beat.action == SYSTEM_RESET)
+    header = model.parse_header(case.beats[marker].data)
+    cut = max(index for index in range(marker) if case.beats[index].action == CHECKPOINT)
+    assert not any(beat.last for beat in case.beats[cut:marker])
+    assert header.first and header.last and len(case.beats) - marker == 3 + 2 * header.columns
+    assert len(case.result.voxel_beats) == drain and case.result.malformed_packets == 0
+
+    # Skipped after every reset, the packet after the system reset is lost.
+    # Taken as a header after every reset, the first remainder drains a tile,
+    # the second opens one that the view with LAST drains, and the third sets
+    # PACKET_ERROR.
+    always_skipped, total = replay_resets(case, system=False)
+    assert all(beats == 0 and not tile_open and not flags for beats, tile_open, flags in always_skipped)
+    assert total == 0
+    never_skipped, _ = replay_resets(case, system=True)
+    assert [(beats, tile_open) for beats, tile_open, _ in never_skipped] == \
+        [(drain, False), (0, True), (drain, False), (0, False)]
+    assert never_skipped[3][2] == model.PACKET_ERROR
+    return "remainders alone: " + "; ".join(notes) + "\n" + " " * 15 + checkpoint_notes(case)
 
 
 BUILDERS = {

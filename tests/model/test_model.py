@@ -294,13 +294,18 @@ def test_enable_restart_in_packet_abandons():
         assert len(slice_model.voxel_beats) == 1024, name
 
 
-def test_reset_takes_next_beat_as_header():
+def reconfigure(slice_model):
+    for address, data in model.geometry_writes(tiny_geometry()) + [(model.CTRL, 1)]:
+        assert slice_model.write_register(address, data) == model.OKAY
+
+
+def test_system_reset_takes_next_beat_as_header():
+    # a system reset asserts both resets, and the source then sends a header
     slice_model = tiny_slice()
     packet = tiny_packet(first=True, last=True)
     feed(slice_model, packet[:40])
-    slice_model.reset()
-    for address, data in model.geometry_writes(tiny_geometry()) + [(model.CTRL, 1)]:
-        slice_model.write_register(address, data)
+    slice_model.reset(system=True)
+    reconfigure(slice_model)
     feed(slice_model, packet[40:])
     assert slice_model.malformed_packets == 1
     assert slice_model.voxel_beats == []
@@ -308,20 +313,71 @@ def test_reset_takes_next_beat_as_header():
     assert len(slice_model.voxel_beats) == 1024
 
 
-def test_reset_uses_well_formed_remainder():
-    # a compute reset cannot be told from a system reset, so the rest of the
-    # interrupted packet is used where its beats read as a well formed packet
+def test_compute_reset_skips_rest_of_packet():
+    # a compute reset alone inside a packet: the rest of the packet is skipped
+    # without any check, and the next packet is taken as one
+    slice_model = tiny_slice()
+    packet = tiny_packet(first=True, last=True)
+    feed(slice_model, packet[:40])
+    slice_model.reset()
+    reconfigure(slice_model)
+    feed(slice_model, packet[40:])
+    assert slice_model.malformed_packets == 0
+    assert not status(slice_model) & model.PACKET_ERROR
+    assert slice_model.voxel_beats == []
+    feed(slice_model, packet)
+    assert len(slice_model.voxel_beats) == 1024
+
+
+def test_compute_reset_skips_remainder_that_reads_as_packet():
+    # the rest of the interrupted packet reads as a well formed packet with
+    # FIRST and LAST, and is still skipped
     slice_model = tiny_slice()
     interrupted = tiny_packet(first=True, last=True, columns=200)[:40] + tiny_packet(first=True, last=True)
     for beat in interrupted[:-1]:
         beat.last = False
     feed(slice_model, interrupted[:40])
     slice_model.reset()
-    for address, data in model.geometry_writes(tiny_geometry()) + [(model.CTRL, 1)]:
-        slice_model.write_register(address, data)
+    reconfigure(slice_model)
     feed(slice_model, interrupted[40:])
     assert slice_model.malformed_packets == 0
-    assert len(slice_model.voxel_beats) == 1024
+    assert slice_model.voxel_beats == []
+    assert not status(slice_model) & (model.TILE_OPEN | model.TILE_DONE | model.PACKET_ERROR)
+
+
+def test_compute_reset_skips_remainder_read_as_first_without_last():
+    # a remainder that reads as FIRST without LAST opens no tile that the
+    # following views without FIRST could join
+    slice_model = tiny_slice()
+    interrupted = tiny_packet(first=True, last=True, columns=200)[:40] + tiny_packet(first=True)
+    for beat in interrupted[:-1]:
+        beat.last = False
+    feed(slice_model, interrupted[:40])
+    slice_model.reset()
+    reconfigure(slice_model)
+    feed(slice_model, interrupted[40:])
+    assert not status(slice_model) & model.TILE_OPEN
+    feed(slice_model, tiny_packet(last=True))
+    assert slice_model.voxel_beats == []
+
+
+def test_compute_reset_between_packets_and_again_while_skipping():
+    # between packets the next beat is a header; a second compute reset while
+    # the rest of a packet is skipped keeps skipping it
+    slice_model = tiny_slice()
+    packet = tiny_packet(first=True, last=True)
+    feed(slice_model, packet)
+    slice_model.reset()
+    reconfigure(slice_model)
+    feed(slice_model, packet[:40])
+    slice_model.reset()
+    feed(slice_model, packet[40:50])
+    slice_model.reset()
+    reconfigure(slice_model)
+    feed(slice_model, packet[50:])
+    assert len(slice_model.voxel_beats) == 1024 and slice_model.malformed_packets == 0
+    feed(slice_model, packet)
+    assert len(slice_model.voxel_beats) == 2048
 
 
 # port timing
