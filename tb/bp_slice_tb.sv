@@ -1417,6 +1417,7 @@ module bp_slice_tb;
   localparam int RESTART = 8;
   localparam int CHECKPOINT = 9;
   localparam int RESET_IN_PACKET = 10;
+  localparam int SYSTEM_RESET = 11;
 
   // CTRL cleared and set again while the source holds back a used packet
   task automatic restart_event();
@@ -1434,7 +1435,7 @@ module bp_slice_tb;
   // A packet that the slice takes by mistake is walked and drained well
   // within the 3,000 cycles of the wait. The counts are compared as steps from
   // the last checkpoint, so that each part of the stream is judged alone.
-  // Either value of PACKET_ERROR is allowed after a reset inside a packet.
+  localparam int CHECKPOINT_CYCLES = 3000;
   int checkpoint_beats = 0;
   int checkpoints_left = 0;
   bit drain_reported = 1'b0;
@@ -1445,16 +1446,13 @@ module bp_slice_tb;
   task automatic checkpoint_event();
     logic [31:0] status;
     logic [31:0] expected;
-    logic [31:0] either;
     logic [31:0] views;
     logic [31:0] tiles;
-    wait_clk(3000);
+    wait_clk(CHECKPOINT_CYCLES);
     wait_idle(status);
-    either = (case_name == "reset_in_packet") ? PACKET_ERROR : 32'h0;
     expected = IDLE | (status_words[marker] & FLAGS);
-    if ((status & ~either) !== (expected & ~either))
+    if (status !== expected)
       fail($sformatf("event %0d: STATUS 0x%08h, expected 0x%08h", marker, status, expected));
-    if (either != 0) $display("event %0d: PACKET_ERROR %b", marker, status[1]);
     if (sink.received != checkpoint_beats)
       fail($sformatf("event %0d: %0d voxel beats taken since the last checkpoint, expected none", marker,
                      sink.received - checkpoint_beats));
@@ -1484,19 +1482,31 @@ module bp_slice_tb;
     end
   end
 
-  // rst_n for 3 ns while the source pauses, then the configuration once the
-  // compute-reset flag has cleared
-  task automatic reset_in_packet_event();
+  // rst_n, or rst_n and hresetn together, for 3 ns while the source pauses,
+  // then the configuration once the port answers with OKAY
+  task automatic reset_in_packet_event(input bit system);
     logic [31:0] status;
     int response;
     int polls;
+    string resets;
     wait_clk(10);
-    #(0.3 * clk_period);
+    if (system) begin
+      @(negedge hclk);
+      #0.3;
+      step_off_clk_edge();
+      resets = "rst_n and hresetn";
+    end else begin
+      #(0.3 * clk_period);
+      resets = "rst_n";
+    end
     rst_n = 1'b0;
-    $display("event %0d: rst_n asserted at cycle %0d, before stream beat %0d", marker, cycle, source.position);
+    if (system) hresetn = 1'b0;
+    $display("event %0d: %s asserted at cycle %0d, before stream beat %0d", marker, resets, cycle,
+             source.position);
     #3.0;
     step_off_clk_edge();
     rst_n = 1'b1;
+    if (system) hresetn = 1'b1;
     polls = 0;
     do begin
       ahb.transfer(1'b0, STATUS, 3'd2, 32'h0, 1'b0, response, status);
@@ -1504,13 +1514,29 @@ module bp_slice_tb;
     end while (response != OKAY && polls < 64);
     if (response != OKAY) fail($sformatf("event %0d: STATUS still %s after %0d reads", marker,
                                          ahb.response_name(response), polls));
-    else if (status !== IDLE) fail($sformatf("event %0d: STATUS 0x%08h after rst_n, expected 0x%08h", marker,
+    else if (status !== IDLE) fail($sformatf("event %0d: STATUS 0x%08h after the reset, expected 0x%08h", marker,
                                              status, IDLE));
     apply_config();
     checkpoint_views = '0;
     checkpoint_tiles = '0;
     model_views = '0;
     $display("event %0d: configured again at cycle %0d after %0d reads of STATUS", marker, cycle, polls);
+  endtask
+
+  // The packets after the last checkpoint are walked and drained within the
+  // checkpoint's wait, so a tile that the slice loses fails here and not at
+  // the watchdog.
+  task automatic wait_for_last_tiles();
+    int waited;
+    waited = 0;
+    while (sink.received < sink.count && waited < CHECKPOINT_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (sink.received < sink.count)
+      fail($sformatf("%0d of %0d voxel beats taken %0d cycles after the last stream beat", sink.received,
+                     sink.count, CHECKPOINT_CYCLES));
+    wait_clk(2000);
   endtask
 
   task automatic run_scripted();
@@ -1528,14 +1554,15 @@ module bp_slice_tb;
       case (action)
         RESTART: restart_event();
         CHECKPOINT: checkpoint_event();
-        RESET_IN_PACKET: reset_in_packet_event();
+        RESET_IN_PACKET: reset_in_packet_event(1'b0);
+        SYSTEM_RESET: reset_in_packet_event(1'b1);
         default: fail($sformatf("event %0d: unknown scripted event %0d", marker, action));
       endcase
       source.release_marker();
     end
     if (marker != status_count - 1)
       fail($sformatf("%0d scripted events played, status.hex gives %0d", marker, status_count - 1));
-    wait_for_voxels();
+    wait_for_last_tiles();
     check_end_state();
     check_interrupt();
   endtask
@@ -1588,7 +1615,11 @@ module bp_slice_tb;
         run_scripted();
       end
       "ahb": run_ahb();
-      "reset_compute": run_reset_compute();
+      "reset_compute": begin
+        run_reset_compute();
+        next_case("reset_in_packet");
+        run_scripted();
+      end
       "reset_fabric": run_reset_fabric();
       "saturated": run_saturated();
       "tile_open_drain": run_tile_open_drain();
