@@ -54,9 +54,8 @@ xbar-unit:
 		echo "xbar-unit: FAIL, simulator exit $$status ($(XBAR_UNIT)/xbar_tb.log)"; exit 1; \
 	fi
 
-# a compute reset inside a packet whose rest reads as a well formed packet. The
-# run expects none of that rest to be used, which the slice does not give (README,
-# Known limits), so the target fails
+# the case of resets inside packets alone, which the bench's reset_compute run
+# plays after its own case
 RESET_IN_PACKET = build/reset_in_packet
 BENCH_FILES = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	tb/models/fakeram_256x64.sv tb/models/fakeram7_256x256.sv \

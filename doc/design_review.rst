@@ -8,7 +8,9 @@ S6). The release 1.2 change was reviewed in one pass that looked for all three
 kinds of failure (R13 to R15), and so were the power recovery of release 1.3
 (R16 to R22), the 1.2 GHz grade of release 1.4 (R23 to R30) and the compact
 outline of release 1.5 (R31 to R39). R40 to R44 are faults of the tile and
-framing logic, of a coverage exclusion and of CI found after release 1.5. Each finding
+framing logic, of a coverage exclusion and of CI found after release 1.5. The
+fourth reset synchronizer of release 1.7 was reviewed in one pass that looked
+for all three kinds of failure (R45 to R47). Each finding
 below has its failing case, its severity, the fix taken into the plan and the
 specification, and the bench run or layout run that covers it. Bench runs are
 named by their ``+test`` argument.
@@ -188,14 +190,13 @@ R41     A clear of ENABLE inside a used packet is   serious   The clear is held 
         the packet, also one being discarded as                                                           the model test of a restart in
         malformed, leaves the tile open and the                                                           a packet
         next views join it and are drained
-R42     A compute reset inside a packet: the next   serious   Not mended in the slice, whose ports show   ``reset_in_packet``, a listed
-        beat is taken as a header, and a rest that            a compute reset and a system reset alike;   miss (``make reset-in-packet``
-        reads as a well formed packet with FIRST              state kept across ``rst_n`` would need      fails); the model test of a rest
-        is used as a view and drained                         another reset to clear it at a system       that reads as a packet
-                                                              reset. The specification states what
-                                                              happens, and the integration notes give
-                                                              the source's part: no beat to a reset
-                                                              slice before the next packet's first beat
+R42     A compute reset inside a packet: the next   serious   The loader keeps its place in the packet    ``reset_compute`` (its second
+        beat is taken as a header, and a rest that            through a compute reset alone and skips     case, ``reset_in_packet``: rests
+        reads as a well formed packet with FIRST              the rest up to its ``s_proj_tlast``         that read as a packet with FIRST
+        is used as a view and drained, or opens a             without a check; a system reset, which      and LAST and with FIRST alone,
+        tile that later views join                            asserts both resets, takes the next beat    and a system reset inside a
+                                                              as a header (R45)                           packet); the model tests of
+                                                                                                          both resets
 R43     The bridge's coverage exclusion matched     minor     The access state's default arm is one       sign-off's coverage check
         every uncovered ``default:`` line, the                line, and the exclusion matches it alone
         ready decode's wait-state arm included
@@ -203,4 +204,18 @@ R44     CI placed the compact outline but ran its   minor     ``compact:check-sc
         early sign-off, scan shift and placed                 ``compact:equiv-place`` and
         equivalence on the full outline alone, and            ``compact:early``; an early sign-off
         both early runs shared one output folder              folder for each outline
+R45     The loader cannot tell a compute reset      serious   A fourth reset synchronizer brings          ``reset_in_packet``; sign-off's
+        alone from a system reset, so it must                 ``hresetn`` into the ``clk`` domain, and    crossing check; the
+        either skip the rest of a packet after a              the loader reads it only while the compute  specification's Clocks and
+        system reset or use it after a compute                reset is asserted                           resets
+        reset
+R46     A fabric reset alone marks the compute      serious   The fabric reset reaches the loader's       ``reset_fabric``, whose fabric
+        domain, and a later compute reset then                position only at a clock edge at which the  resets fall while the stream
+        takes a beat inside a packet as a header              compute reset is also asserted, and no      runs; a compute reset just after
+                                                              other compute register reads it             a fabric reset is not run
+R47     A system reset whose two resets do not      minor     The integration notes and the interface     integration notes; not testable
+        overlap, or with ``clk`` stopped until                specification require an overlap and        at the slice's ports
+        both have released, counts as a compute               ``clk`` running until the compute reset
+        reset alone, and the first packet after it            has released, which every synchronous
+        is skipped if the source was inside one               reset of the domain already needs
 ======  ==========================================  ========  ==========================================  ================================

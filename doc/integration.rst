@@ -475,7 +475,9 @@ Resets
 Both resets are asserted asynchronously and released inside the block by its
 reset synchronizers, so they need no timing at the top beyond a maximum delay
 of 1.0 ns. ``rst_n`` and ``hresetn`` can be asserted independently, with the
-outcomes given in the interface specification.
+outcomes given in the interface specification. A system reset must assert both
+so that they overlap, and ``clk`` must run until the slice's compute reset has
+released, because the slice takes the overlap as the mark of a system reset.
 
 Projection stream
 -----------------
@@ -489,17 +491,11 @@ ready, because a slice that was ready would then take a repeated beat twice.
 The 500 ps budgets leave no time for a sixteen-way AND between a ready and a
 valid in one cycle.
 
-After a system reset the source sends a header first. A slice that is reset
-alone cannot tell its reset from a system reset, so it takes the first beat
-after the reset as a header. If that beat lies inside a packet, the rest of the
-packet is used as a view where the slice is enabled by then and the rest reads
-as a well formed packet with FIRST set, and is otherwise skipped or discarded
-(the specification, Projection stream). To keep such a slice out of the
-interrupted packet, the source must offer it no beat between the reset and the
-first beat of the next packet. For example, the broadcaster counts the
-remaining beats of the packet in progress as taken by that slice once its
-``rst_n`` is asserted. The slice then starts work at the next packet with FIRST
-set once software has enabled it.
+A system reset asserts ``rst_n`` and ``hresetn`` of the slices together and
+resets the source, which then sends a header first. A slice that is reset alone
+finds the packet boundary again at the next ``s_proj_tlast``, and starts work at
+the next packet with FIRST set once software has enabled it. The source does
+not need to know about it and keeps offering that slice every beat.
 
 Every packet must satisfy WINDOW_COLUMN + 65 <= C for all sixteen slices, or the
 slices whose window ends beyond C discard it and flag a packet error.
@@ -673,7 +669,7 @@ columns are estimates.
 Scan
 ----
 
-Every flip-flop but the six of the three reset synchronizers is on one of
+Every flip-flop but the eight of the four reset synchronizers is on one of
 nine scan chains, stitched by placement:
 
 ======  ========  ==========  ================================  ==================================

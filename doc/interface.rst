@@ -214,9 +214,16 @@ abandons any open tile and any drain in progress and frees both slots. The
 accumulator SRAMs are not cleared. ``s_proj_tready`` and ``m_vox_tvalid`` fall
 as soon as ``rst_n`` is asserted. ``s_proj_tready`` rises at the third or fourth
 ``clk`` edge after ``rst_n`` is released, and ``m_vox_tvalid`` stays low until
-a tile drains. The next beat after the reset is taken as header beat 0, even
-inside a packet, and the rest of that packet is then skipped, used or
-discarded as a packet of its own (see the specification, Projection stream).
+a tile drains. A compute reset alone keeps the loader's place in the stream:
+if it falls inside a packet, the rest of that packet is skipped up to its
+``s_proj_tlast`` without any check. That rest is never used and sets no
+STATUS.PACKET_ERROR, and the slice starts work at the next packet with FIRST
+once software has enabled it.
+
+A system reset asserts ``rst_n`` and ``hresetn`` so that both are asserted at
+once for a moment, in either order, with ``clk`` running until the compute
+reset synchronizer has released. The loader then takes the next beat as header
+beat 0, so the source starts with a header.
 
 In the fabric domain, ``rst_n`` sets the compute-reset flag at once. The flag is
 released by ``hclk`` two cycles after ``rst_n`` rises and is then passed through
@@ -252,4 +259,4 @@ the fourth or fifth ``hclk`` edge after ``hresetn`` rises, and then follows the
 flags, which the fabric reset does not change. The compute domain keeps
 running.
 
-Neither reset changes the other domain's registers.
+Neither reset alone changes the other domain's registers.

@@ -98,16 +98,15 @@ STATUS.PACKET_ERROR and changes no accumulator:
 
 The slice keeps track of packet boundaries whenever it is out of reset,
 whether enabled or not, and every beat with ``s_proj_tlast`` ends a packet.
-After every compute reset the next beat is taken as header beat 0. At a system
-reset the source and all slices are reset together, so that beat is a header.
-A slice cannot tell a compute reset inside a packet from a system reset, so the
-rest of the interrupted packet is framed as a packet of its own, up to the next
-``s_proj_tlast``. It is used as a view if CTRL.ENABLE is set at its first beat
-and it reads as a well formed packet with FIRST set, counting its first beat as
-beat 0. Otherwise it is skipped or discarded like any other packet, and sets
-STATUS.PACKET_ERROR if it is malformed and ENABLE was set at its first beat.
-The integration notes give the source's part in keeping such a slice out of
-the interrupted packet.
+A system reset asserts ``rst_n`` and ``hresetn`` together and resets the source
+as well, so the next beat is taken as header beat 0. A compute reset alone
+keeps the position in the packet: if it falls inside a packet, the rest of that
+packet is skipped up to its ``s_proj_tlast`` without any check, like a packet
+whose header beat 0 is taken while CTRL.ENABLE is clear. It is never used,
+sets no STATUS.PACKET_ERROR and is not counted as malformed, and the slice
+starts work at the next packet with FIRST once software has enabled it. The
+loader tells the two resets apart by ``hresetn``, which a fourth reset
+synchronizer brings into the ``clk`` domain (Clocks and resets).
 
 Views and tiles
 ---------------
@@ -417,9 +416,10 @@ The two clocks are asynchronous. Both resets are active low, asserted
 asynchronously and released synchronously through one reset synchronizer per
 domain. A third reset synchronizer, clocked by ``hclk`` and cleared by
 ``rst_n``, catches a compute reset for the bridge, and its output passes two
-more ``hclk`` flip-flops before use. The six flip-flops of the three reset
-synchronizers are the only ones with an asynchronous control, and the only
-ones that are not scan flops. Every other flip-flop has a synchronous reset or
+more ``hclk`` flip-flops before use. A fourth, clocked by ``clk`` and cleared
+by ``hresetn``, shows the loader whether a compute reset is part of a system
+reset. The eight flip-flops of the four reset synchronizers are the only ones
+with an asynchronous control, and the only ones that are not scan flops. Every other flip-flop has a synchronous reset or
 none, because no ASAP7 scan flop has an asynchronous reset. In ``test_mode`` the
 reset synchronizers are bypassed.
 
@@ -437,6 +437,12 @@ the order in which the RTL loads and takes it:
   after its synchronizer first samples the acknowledge, at least 4.0 ns later.
 - The interrupt request and the compute-reset flag are single bits through
   two-stage synchronizers, and no other wire is taken with them.
+- The fabric reset reaches the loader through the clear of its ``clk``
+  synchronizer and is used only while the compute reset is asserted, which
+  lasts two ``clk`` edges at least after ``rst_n`` rises. A system reset asserts
+  ``hresetn`` while ``rst_n`` is asserted, so the synchronizer's output is low
+  at those edges whatever the order of the two releases. A fabric reset alone
+  changes no register of the compute domain.
 - The compute reset asserts through the clear of its synchronizer and reaches
   every synchronous reset and clock-gate enable of the domain. It is held for
   two ``clk`` edges at least, and its release is synchronous.
@@ -608,7 +614,7 @@ inside an ASAP7 block 4 to 6 ps worse than the block alone, so the block keeps
 at least 5 ps at sign-off, and the layout's own timing reads about 0.4 ps less
 than sign-off's.
 
-Every flip-flop but the six of the three reset synchronizers is a scan flop.
+Every flip-flop but the eight of the four reset synchronizers is a scan flop.
 The chains are stitched by placement after a first global placement: chains 0
 to 7 in the ``clk`` domain, balanced within 5%, and chain 8 in the ``hclk``
 domain. The spare flip-flops are on the chains of their domain. No chain ends on the first stage of a synchronizer.

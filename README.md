@@ -367,7 +367,7 @@ scan, spare cells and the rules for the top.
 | `make eco-map eco-metal equiv-eco test-eco-refusals` | the metal-only ECO of `eco/$(ECO_NAME)` (the rehearsal unless named) on the release, its equivalence with the RTL, and the patches that the stage must refuse ([doc/eco.rst](doc/eco.rst)) |
 | `make -f scripts/checks.mk check-pins check-scan check-xprop check-vt check-clock report-leakage test-checks` | the project's own checks of what `signoff` does not measure, and each of them on its bad input |
 | `make check-assertions test-assertions` | the bench in four states with the design's assertions, and the bad RTL of each assertion, where it must fail |
-| `make reset-in-packet` | the bench run of a compute reset inside a packet, a listed miss that fails |
+| `make reset-in-packet` | the bench's case of compute and system resets inside packets alone, which the run `reset_compute` plays after its own case |
 | `make lockstep test-lockstep` | release 1.3's RTL with the tile repairs (`tests/lockstep/tile_repairs.patch`) beside the RTL of the commit on the bench's runs and on generated streams, every output port compared in every cycle, at 832 ps and 1.0 ns; and the check failing on a copy that stalls one cycle longer after each conflict |
 | `make speed-table` | failing endpoints by unit and endpoint class, paths from input ports apart, each group's worst path taken apart for its cause (`SPEED_SPEF=` the extraction to read) |
 | `make check-mutant-equiv check-accum-phase check-mutant23-equiv` | the proofs that the surviving mutants of sign-off's mutant group change no output; `test-` of each shows it failing on a mutant that does |
