@@ -36,6 +36,25 @@ foreach corner $timing_corners {
     }
 }
 
+# the cell that drives the net on a pin, or "" for a port or no net
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { return [$other getInst] }
+    }
+    return ""
+}
+
+# the twin of a cell in another flavour has the same function, size and pins,
+# so a swap needs no new routing
+proc twin {master flavor} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem]} { return "" }
+    set found [[ord::get_db] findMaster $stem$flavor]
+    if {$found eq "NULL"} { return "" }
+    return $found
+}
+
 proc bar_cells {patterns} {
     set barred [get_lib_cells $patterns]
     foreach cell [get_lib_cells *] {

@@ -119,15 +119,6 @@ puts [format "after the early leaves: clk at ss mean %.1f ps, from %.1f to %.1f 
 # of its cell, which has the same footprint and pins and is faster. Clock gates
 # keep theirs: with an LVT gate the repair after the tree took the branch behind
 # it for data and rebuilt it with small buffers and inverters.
-proc clock_driver {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { return [$other getInst] }
-    }
-    return ""
-}
-
 set faster 0
 if {$clock_late_span > 0} {
     lassign [latency_figures clk ss] mean low high

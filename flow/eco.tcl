@@ -33,7 +33,50 @@ proc figures {} {
 # router's patches from the database
 read_parasitics $build/5_route.spef
 read_constraints_on_wires
-set lines [list "before: [figures]"]
+
+# Late clock branches
+# After routing no repair rebuilds a clock branch, so a clock buffer or gate
+# whose every register arrives more than clock_late_routed_span after the mean
+# register at ss takes its LVT twin ahead of the repairs, which the tree stage
+# cannot give a gate. A swap keeps every pin where it was, and recovery never
+# swaps a clock cell back.
+set clock_swaps {}
+if {$clock_late_routed_span > 0} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+        set master [get_property [get_property $pin instance] ref_name]
+        if {[string match ICG* $master] || [string match fakeram* $master]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} { lappend arrivals [list $pin $arrival] }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
+    set earliest_below [dict create]
+    foreach entry $arrivals {
+        lassign $entry pin arrival
+        set inst [clock_driver [$block findITerm [get_full_name $pin]]]
+        while {$inst ne ""} {
+            set master [[$inst getMaster] getName]
+            if {![string match BUF*_R $master] && ![string match ICG*_R $master]} break
+            set name [$inst getName]
+            if {![dict exists $earliest_below $name] || $arrival < [dict get $earliest_below $name]} {
+                dict set earliest_below $name $arrival
+            }
+            set inst [clock_driver [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]]
+        }
+    }
+    dict for {name earliest} $earliest_below {
+        if {$earliest <= $mean + $clock_late_routed_span} continue
+        set inst [$block findInst $name]
+        set target [twin [$inst getMaster] L]
+        if {$target eq ""} continue
+        $inst swapMaster $target
+        lappend clock_swaps $name
+    }
+    puts [format "late clock branches: mean register at ss %.1f ps, %d cells to LVT: %s" \
+        $mean [llength $clock_swaps] [join $clock_swaps {, }]]
+}
+
+set lines [list "late clock branches in LVT: [llength $clock_swaps]" "before: [figures]"]
 
 if {[misses] eq {0 0 0 0}} {
     lappend lines "nothing to mend"

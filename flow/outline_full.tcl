@@ -23,19 +23,25 @@ set m9_offset 5.0
 # place
 set place_density 0.62
 
-# Clock tree: sinks a leaf buffer and the leaf's diameter in um. With release
-# 1.4's 30 sinks within 60 um the layout of the repaired tile logic took 628
-# buffers, its latest register came at 360.6 ps and the walk's energy per
-# update read 6.170 pJ. With 35 sinks within 80 um it takes 583 buffers, 337.5
-# ps and 6.087 pJ (run 19).
-set clock_cluster_size 35
-set clock_cluster_diameter 80
+# Clock tree: sinks a leaf buffer and the leaf's diameter in um. With 35 sinks
+# within 80 um (release 1.6) the layout of the reset repair took one more tree
+# level, 599 buffers, and its latest register came at 368.8 ps with 50.6 ps of
+# skew. 40 sinks within 60 um with the late branches below give eight levels
+# and 354.9 ps, with the latest registers behind clock gates, which the tree
+# stage keeps in RVT (run 20).
+set clock_cluster_size 40
+set clock_cluster_diameter 60
 
 # clock tree: the early-leaf span, in ps (see settings.tcl)
 set clock_leaf_span 34
 
-# clock tree: late branches in LVT (see cts.tcl), none
-set clock_late_span 0
+# clock tree: cells of branches whose registers all come this many ps after the
+# mean register at ss take the LVT flavour (see cts.tcl), 0 for none
+set clock_late_span 10
+
+# and on the routed layout, gates included, ahead of the ECO stage's repairs
+# (see eco.tcl): 346.4 ps with 127 cells in LVT (run 20)
+set clock_late_routed_span 5
 
 # setup margin of repair after the tree and at global route, in ps
 set setup_margin 15

@@ -95,6 +95,10 @@ set clock_max_skew 40
 # placement estimate with the late derate, gets a delay buffer, for at most so
 # many passes
 set clock_leaf_passes 2
+# clock buffers and gates whose every register arrives this many ps after the
+# mean register at ss on the routed layout take LVT ahead of the ECO stage's
+# repairs, 0 for none (set by the outline)
+set clock_late_routed_span 0
 
 # SRAM clock pins hang on the register tree this far ahead of the mean register
 # arrival at ff, because every SRAM input needs 50 ps of hold at every corner. At

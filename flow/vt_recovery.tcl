@@ -10,7 +10,6 @@ read_sdc $::env(FLOW_SDC)
 read_wire_values
 set_propagated_clock [all_clocks]
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 
 # the last extraction holds, since a swap keeps every pin where it was. A new
@@ -35,16 +34,6 @@ proc cell_leakage {} {
 proc figures {} {
     format "setup at ss %.1f ps, hold at ff %.1f ps, leakage at tt %s, %s" \
         [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff] [cell_leakage] [vt_mix_text]
-}
-
-# the twin of a cell in another flavour has the same function, size and pins,
-# so a swap needs no new routing
-proc twin {master flavor} {
-    global db
-    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem]} { return "" }
-    set found [$db findMaster $stem$flavor]
-    if {$found eq "NULL"} { return "" }
-    return $found
 }
 
 # worst setup slack through a cell, at its outputs

@@ -1,0 +1,4 @@
+# leaves of 45 sinks within 60 um, and the late branches' clock buffers in LVT
+set clock_cluster_size 45
+set clock_cluster_diameter 60
+set clock_late_span 10
