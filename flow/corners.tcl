@@ -20,12 +20,14 @@ foreach macro $macro_masters {
 if {![info exists timing_corners]} { set timing_corners {ss ff} }
 define_corners {*}$timing_corners
 
-# the SRAMs have typical views only, which stand in at every corner
+# Every flavour's sequential cells are read, so that a clock gate in LVT is
+# timed as one, and bar_cells keeps repair to the RVT flops and gates. The
+# SRAMs have typical views only, which stand in at every corner.
 set nldm $platform/lib/NLDM
 foreach corner $timing_corners {
     set suffix [string toupper $corner]
-    read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_RVT_${suffix}_nldm_220123.lib
     foreach vt {RVT LVT SLVT} {
+        read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
         read_liberty -corner $corner $nldm/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz
         read_liberty -corner $corner $nldm/asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz
         read_liberty -corner $corner $nldm/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz

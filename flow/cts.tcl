@@ -117,8 +117,10 @@ puts [format "after the early leaves: clk at ss mean %.1f ps, from %.1f to %.1f 
 # their registers arrive latest. A clock buffer whose every register arrives
 # more than clock_late_span after the mean register at ss takes the LVT flavour
 # of its cell, which has the same footprint and pins and is faster. Clock gates
-# keep theirs: with an LVT gate the repair after the tree took the branch behind
-# it for data and rebuilt it with small buffers and inverters.
+# keep theirs here. Before the flow read the sequential library of every
+# flavour, an LVT gate had no timing, and the repair after the tree took the
+# branch behind it for data and rebuilt it with small buffers and inverters.
+# The ECO stage swaps late gates after routing (see eco.tcl).
 set faster 0
 if {$clock_late_span > 0} {
     lassign [latency_figures clk ss] mean low high

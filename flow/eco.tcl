@@ -37,9 +37,9 @@ read_constraints_on_wires
 # Late clock branches
 # After routing no repair rebuilds a clock branch, so a clock buffer or gate
 # whose every register arrives more than clock_late_routed_span after the mean
-# register at ss takes its LVT twin ahead of the repairs, which the tree stage
-# cannot give a gate. A swap keeps every pin where it was, and recovery never
-# swaps a clock cell back.
+# register at ss takes its LVT twin ahead of the repairs. The tree stage swaps
+# buffers alone (see cts.tcl). A swap keeps every pin where it was, and
+# recovery never swaps a clock cell back.
 set clock_swaps {}
 if {$clock_late_routed_span > 0} {
     set arrivals {}
