@@ -65,3 +65,8 @@ set eco_setup_target 10
 set recovery_corners {ss ff tt}
 set recovery_setup_margin 10
 set recovery_hold_margin 5
+
+# and on every path through a swapped cell. Without it recovery took the stall's
+# path to a clock gate's enable down to the worst slack, +2.5 ps on the flow's
+# reading, and sign-off read -0.3 ps there (run 20)
+set recovery_path_margin 6

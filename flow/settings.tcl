@@ -134,6 +134,10 @@ set recovery_round 2000
 # RVT is raised a little past its floor, because a later fix adds LVT cells
 set recovery_cushion 0.01
 
+# setup that a swap must leave on every path through the cell, in ps, 0 for
+# none (set by the outline)
+set recovery_path_margin 0
+
 # what differs between the outlines: outline_full.tcl for the full outline of
 # releases 1.0 to 1.4, outline_compact.tcl for the compact one. The make
 # variable OUTLINE sets FLOW_OUTLINE, and a script that reads the settings

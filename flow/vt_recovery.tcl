@@ -77,7 +77,7 @@ proc timing_holds {} {
 # timing gives back its swapped cells on the failing paths, and these are not
 # tried again.
 proc recover {flavors flavor count} {
-    global recovery_round setup_floor
+    global recovery_round setup_floor recovery_path_margin
     set refused {}
     set swapped 0
     while {$swapped < $count} {
@@ -93,6 +93,23 @@ proc recover {flavors flavor count} {
             $inst swapMaster $target
         }
         if {![llength $round]} break
+
+        # A swapped cell gives back its flavour where it leaves a path through it
+        # under recovery_path_margin, whatever the worst slack, because the
+        # flow's reading and sign-off's differ by a few ps path by path.
+        if {$recovery_path_margin > 0} {
+            set kept {}
+            foreach entry $round {
+                lassign $entry inst original
+                if {[cell_slack $inst] < $recovery_path_margin} {
+                    $inst swapMaster $original
+                    dict set refused [$inst getName] 1
+                } else {
+                    lappend kept $entry
+                }
+            }
+            set round $kept
+        }
         while {![timing_holds] && [llength $round]} {
             set kept {}
             set returned 0
