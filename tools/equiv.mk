@@ -9,7 +9,8 @@ EQUIV_BAD = $(BUILD)/equiv_bad
 NLDM = $(PLATFORM_DIR)/lib/NLDM
 REFERENCE_LIBS = $(NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(foreach macro,$(MACROS),$(NLDM)/$(macro).lib)
 EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 \
-	AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(NLDM)/asap7sc7p5t_$(group).lib.gz)) $(REFERENCE_LIBS)
+	AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(NLDM)/asap7sc7p5t_$(group).lib.gz)) \
+	$(foreach vt,LVT SLVT,$(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(REFERENCE_LIBS)
 comma = ,
 quoted_list = [$(subst ' ','$(comma) ',$(patsubst %,'%',$(strip $(1))))]
 
