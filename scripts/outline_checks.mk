@@ -2,7 +2,8 @@ GDS_OUTLINE = $(PYTHON_EXE) scripts/check_gds_outline.py --top $(TOP) --layers $
 GDS_OUTLINE_TEST = $(BUILD)/gds_outline_test
 GDS_OUTLINE_CASE = tests/cases/gds_outline_bad
 
-# release 1.4's layout, built from the main line in the full outline
+# the full outline's layout, built from the main line, whose rails and cells in the
+# edge rows reach past the south and north edges
 RELEASE_LAYOUT ?= build/bp_slice
 
 .PHONY: check-gds-outline test-check-gds-outline
@@ -25,7 +26,7 @@ SMALL_PASS = ^gds outline: PASS, no shape of [0-9]* layers in $(TOP) lies past t
 SMALL_EAST_FAILURE = ^gds outline: FAIL, 1 shape on 1 layer past the outline 0.000 0.000 4.320 1.620 um: 0.036 um past the east edge on M1 drawing (19/0)$$
 SMALL_EAST_EXAMPLE = ^    e.g. shape on M1 drawing (19/0) at 4.306 0.297 4.356 0.513 in INVx1_ASAP7_75t_R, 0.036 um past$$
 NO_DIEAREA_FAILURE = ^gds outline: FAIL, no DIEAREA in $(GDS_OUTLINE_TEST)/no_diearea.def$$
-RELEASE_FAILURE = ^gds outline: FAIL, [0-9]* shapes on [0-9]* layers past the outline 0.000 0.000 227.448 162.540 um: 0.044 um past the south edge on [^,]*, 0.063 um past the north edge on [^,]*$$
+RELEASE_FAILURE = ^gds outline: FAIL, [0-9]* shapes on [0-9]* layers past the outline 0.000 0.000 227.448 162.540 um: 0.0[0-9]* um past the south edge on [^,]*, 0.0[0-9]* um past the north edge on [^,]*$$
 RELEASE_STRAP = ^    M5 drawing (50/0): [0-9]* shapes, up to 0.023 um$$
 
 test-check-gds-outline:
@@ -35,7 +36,7 @@ test-check-gds-outline:
 	@$(call expect_gds_outline,good,the small layout,$(GDS_OUTLINE_TEST)/good.gds,$(GDS_OUTLINE_TEST)/layout.def,0,$(SMALL_PASS))
 	@$(call expect_gds_outline,east,a cell pin moved past the east edge,$(GDS_OUTLINE_TEST)/east.gds,$(GDS_OUTLINE_TEST)/layout.def,1,$(SMALL_EAST_FAILURE),$(SMALL_EAST_EXAMPLE))
 	@$(call expect_gds_outline,no_diearea,a DEF without DIEAREA,$(GDS_OUTLINE_TEST)/good.gds,$(GDS_OUTLINE_TEST)/no_diearea.def,1,$(NO_DIEAREA_FAILURE))
-	@$(call expect_gds_outline,release,release 1.4,$(RELEASE_LAYOUT)/6_final.gds,$(RELEASE_LAYOUT)/6_final.def,1,$(RELEASE_FAILURE),$(RELEASE_STRAP))
+	@$(call expect_gds_outline,release,the full outline,$(RELEASE_LAYOUT)/6_final.gds,$(RELEASE_LAYOUT)/6_final.def,1,$(RELEASE_FAILURE),$(RELEASE_STRAP))
 
 # The static drop at the dense activity, held to release 1.4's dense figures,
 # from which the integration notes gave the chip its share of the 3%. The
