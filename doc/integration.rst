@@ -6,8 +6,9 @@ copies. This page gives what the top level must provide and what it can rely
 on, for release 1.4, the 1.2 GHz grade (run 15 in the run records): the
 function and the cycles at every port of release 1.3, the 1.0 GHz grade,
 synthesized for ``clk`` at 832 ps and laid out anew on the same outline and
-pins. Release 1.5, the same design in the compact outline (run 18), and
-release 1.6, both outlines with the repaired tile logic (run 19), have their
+pins. Release 1.5, the same design in the compact outline (run 18), release
+1.6, both outlines with the repaired tile logic (run 19), and release 1.7, both
+outlines with the framing kept through a compute reset (run 20), have their
 own sections. Every other figure comes from run 15 unless another source is
 named.
 
@@ -30,6 +31,39 @@ netlist                   new: 64,879 cells, 145 clock gates
 SPEF                      new with the layout, from sign-off's extraction
 power and drop            higher at the grade's clock, at the workload and at
                           the dense activity (below)
+========================  =====================================================
+
+Release 1.7, the framing kept through a compute reset
+-----------------------------------------------------
+
+Release 1.7 (run 20) delivers both outlines from one commit. A compute reset
+alone keeps the slice's place in the projection stream and skips the rest of a
+packet that it interrupts, and a system reset, which asserts ``rst_n`` and
+``hresetn`` together, is followed by a header (Resets and Projection stream
+below, and the interface specification, Resets). A fourth reset synchronizer,
+clocked by ``clk`` and cleared by ``hresetn``, tells the two apart. Pins,
+outline, keep-out, abstract, register map and constraints are those of release
+1.6.
+
+========================  =====================================================
+View                      Change from release 1.6
+========================  =====================================================
+resets                    a system reset asserts both resets so that they
+                          overlap, with ``clk`` running until the compute
+                          reset has released
+projection stream         the source keeps offering a slice that is reset
+                          alone every beat; the rule of release 1.6 that kept
+                          it out of the rest of the packet is withdrawn
+netlist                   new: 66,104 cells (full), 64,739 cells (compact)
+GDS, SPEF                 new layouts, sign-off's extraction
+Liberty                   the same arcs with the new layouts' values
+clock tree                ``clk`` 333.7 ps mean and 345.1 ps latest at SS
+                          (full), 331.6 and 347.5 ps (compact); the full
+                          tree's late buffers and gates are LVT
+power and drop            80.4 mW (full) and 80.2 mW (compact) at the
+                          workload; drop 1.83% and 1.55% (full), 1.48% and
+                          1.16% (compact); at the dense activity 1.88% and
+                          1.58% (full), 1.51% and 1.25% (compact)
 ========================  =====================================================
 
 Release 1.6, the repaired tile logic
@@ -414,8 +448,9 @@ Clocks
 
 ``clk`` (832 ps) and ``hclk`` (2.000 ns) enter at the south edge and are
 asynchronous to each other. Each has its own tree of RVT buffers inside the
-block, and from release 1.6 the compact outline's latest ``clk`` branches have
-LVT buffers. The insertion delay from the clock pin to the registers, read from the
+block, and the latest ``clk`` branches have LVT cells: buffers in the compact
+outline from release 1.6, and buffers and clock gates in the full outline from
+release 1.7. The insertion delay from the clock pin to the registers, read from the
 Liberty views (rising edges), is:
 
 ========  ======  =============  ===========

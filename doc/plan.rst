@@ -609,6 +609,16 @@ clock's latest: before a leaf buffer, or on a gate's output, so that no gate
 moves. The release reads 346.8 ps at the latest register and 36.9 ps of skew
 at SS, with 20 such buffers (run 15).
 
+Where the tree builder ends some branches later than the rest, their cells take
+the LVT twin, which has the same footprint and pins. At the tree stage this is
+done for the buffers of every branch whose registers all arrive more than
+10 ps after the mean register at SS (the compact outline from release 1.6, both
+outlines from release 1.7). Gates keep RVT there, because the repair after the
+tree rebuilt a branch behind an LVT gate for data. On the routed full outline,
+where no repair rebuilds a clock branch, the ECO stage does the same for the
+buffers and gates of every branch whose registers all arrive more than 5 ps
+after the mean, before it repairs setup and hold (release 1.7, run 20).
+
 Hold at FF is padded to 6 ps after routing. Flat timing at the top reads hold
 inside an ASAP7 block 4 to 6 ps worse than the block alone, so the block keeps
 at least 5 ps at sign-off, and the layout's own timing reads about 0.4 ps less
@@ -832,7 +842,8 @@ ECO procedure is described in the Rimbey-BP slice ECO procedure.
 Threshold voltages
 ------------------
 
-Flip-flops and the clock tree are RVT. Logic starts in LVT, with SLVT only
+Flip-flops and the clock tree are RVT, but for the late clock branches above.
+Logic starts in LVT, with SLVT only
 where timing needs it. After timing closes, a recovery step returns SLVT and
 then LVT cells with slack to RVT until SLVT is at most 35% and RVT at least 30%
 of the standard cells (fill, taps and decaps aside), with setup and hold still

@@ -28,6 +28,7 @@ Run  Commit   Stage reached  Setup (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  Ar
 17   12accd5  sign-off part  +9.1 s/o    0         +8.8 s/o    0         n/a  9,599     ``17_compact_floorplan.rst``
 18   d810c6d  release        +4.0 s/o    0         +9.0 s/o    0         0    9,561     ``18_release_1_5.rst``
 19   0fce810  release        +2.3 s/o    0         +8.2 s/o    0         0    9,528     ``19_release_1_6.rst``
+20   14f8858  release        +2.4 s/o    0         +8.5 s/o    0         0    9,684     ``20_release_1_7.rst``
 ===  =======  =============  ==========  ========  ==========  ========  ===  ========  ====================================
 
 "s/o" marks the sign-off command's figure. The DRC column counts markers in
@@ -52,7 +53,11 @@ drop groups. ``signoff.csv`` then also held the main figures of run 18,
 release 1.5. Run 19 is release 1.6, both outlines; its row gives the full outline, and the
 compact one read +4.5 and +8.9 ps with 9,471 um2. ``signoff.csv`` now holds the
 main figures of run 19 for both configurations, and those of runs 15 and 18
-stand in the history at 9463c14. ``layout_compact_routed.png`` and
-``layout_routed.png`` are the routed views of run 19's layouts.
+stand in the history at 9463c14. Run 20 is release 1.7, both outlines; its row
+gives the full outline, and the compact one (at f8b4217) read +1.5 and +8.8 ps
+with 9,518 um2. ``signoff.csv`` now holds the main figures of run 20 for both
+configurations, and those of run 19 stand in the history at 70c681b.
+``layout_compact_routed.png`` and ``layout_routed.png`` are the routed views
+of run 20's layouts.
 ``layout_saturation.png`` is the routed view of release 1.2 with the ECO's new
 nets highlighted.

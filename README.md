@@ -7,45 +7,45 @@ bilinearly interpolated detector sample to each voxel inside the Pi-window.
 Finished tiles leave on a voxel stream, and configuration sits behind AHB-Lite.
 The block is one flat ASAP7 macro of about 65,000 standard cells, about 1,600
 of them spare cells for metal-only changes, and ten SRAM macros, with `clk` at
-832 ps at the SS corner (the 1.2 GHz grade). **Release 1.6** repairs two
-faults of the tile logic and delivers both outlines of the grade from one
-commit: the compact outline (209.952 x 149.850 um, the cell
-`bp_slice_compact`, first released as 1.5) and the full outline (227.448 x
-162.540 um, the cell `bp_slice`, first released as 1.4).
+832 ps at the SS corner (the 1.2 GHz grade). **Release 1.7** keeps the
+slice's place in the projection stream through a compute reset and delivers
+both outlines of the grade from one commit: the compact outline (209.952 x
+149.850 um, the cell `bp_slice_compact`, first released as 1.5) and the full
+outline (227.448 x 162.540 um, the cell `bp_slice`, first released as 1.4).
 
 ![bp_slice_compact floorplan: eight row banks, two accumulator banks with the adders' channel between them, the keep-out at the north-east corner and the spare-cell clusters in yellow](doc/layout.png)
 
-The figures are those of release 1.6, run 19 at commit 70c681b, for both
+The figures are those of release 1.7, run 20 at commit 0b9ba42, for both
 outlines.
 
 | Target (the specification's) | Limit | Compact outline | Full outline | Source |
 |---|---|---|---|---|
-| Compute clock, setup at SS, mode func | 832 ps (limit 0.833 ns), slack >= 0 | +4.5 ps | +2.3 ps | sign-off |
-| Hold at FF, modes func and shift | slack >= 0, and 5 ps at every endpoint (plan) | +8.9 ps | +8.2 ps | sign-off |
+| Compute clock, setup at SS, mode func | 832 ps (limit 0.833 ns), slack >= 0 | +1.5 ps | +2.4 ps | sign-off |
+| Hold at FF, modes func and shift | slack >= 0, and 5 ps at every endpoint (plan) | +8.8 ps | +8.5 ps | sign-off |
 | Fabric clock and port budgets | 500 MHz; 500, 400 and 900 ps | met | met | sign-off slack, clocks and sdc |
-| Cycle for cycle with release 1.3 | every output port in every cycle, but where the tile repairs act; 19,243 workload cycles exactly | the same RTL | equal to release 1.3 with the tile repairs in all 36 lockstep runs; 19,243 cycles | `make lockstep`; sign-off goal |
+| Cycle for cycle with release 1.3 | every output port in every cycle, but where the repairs act; 19,243 workload cycles exactly | the same RTL | equal to release 1.3 with the repairs in all 36 lockstep runs; 19,243 cycles | `make lockstep`; sign-off goal |
 | Outline | compact: 1.4:1, at most 31,500 um2; full: 1.4:1, at most 36,970 um2 | 209.952 x 149.850 um, 31,461 um2 | 227.448 x 162.540 um, 36,969 um2 | sign-off goal |
 | Pins and pin order | edges, order, layers and widths of release 1.2 | 373 pins equal to `flow/pins_compact.tsv`, no M4 pin beside a macro | 373 pins equal to `flow/pins.tsv` | `check-pins` |
 | Keep-out, north-east | 25 x 25 um, no cells, no M1 to M7; open in the abstract | empty, open on M1 to M7 in the LEF | the same | floorplan check; `check-abstract` |
 | No shape past the outline | GDS inside the die (compact outline) | none | rails 0.023 um past the south and north edges | `check-gds-outline` |
-| Static IR drop, each rail | at most 3%; compact at most 1.87% (VDD) and 1.58% (VSS) at the dense activity | VDD 1.48%, VSS 1.15% at the workload; 1.51%, 1.19% dense | VDD 1.83%, VSS 1.54% at the workload; 1.87%, 1.58% dense | sign-off; `check-dense-drop` |
-| Vt mix | SLVT at most 35%, RVT at least 30% | 7.7% and 31.0% | 8.2% and 31.0% | `scripts/vt_mix.tcl` |
+| Static IR drop, each rail | at most 3%; compact at most 1.87% (VDD) and 1.58% (VSS) at the dense activity | VDD 1.48%, VSS 1.16% at the workload; 1.51%, 1.25% dense | VDD 1.83%, VSS 1.55% at the workload; 1.88%, 1.58% dense | sign-off; `check-dense-drop` |
+| Vt mix | SLVT at most 35%, RVT at least 30% | 9.1% and 31.0% | 9.4% and 31.0% | `scripts/vt_mix.tcl` |
 | Sustained throughput | at least 0.7 updates per lane per cycle | 0.8514 | 0.8514 | sign-off goal |
-| Standard-cell energy per update, workload walk | 6.15 pJ | 6.079 pJ | 6.087 pJ | goal of the walk configuration |
-| Second run, `twotiles` walk | reported | 6.235 pJ | 6.256 pJ | power over the walk |
-| Standard-cell leakage at TT, workload activity | reported before and after Vt recovery | 119.3 uW (setup +18.1, hold +8.8 ps) before, 83.9 uW (+4.5, +8.9 ps) after | 122.6 uW (+2.2, +8.4 ps) before, 86.2 uW (+2.3, +8.2 ps) after | Vt and leakage report |
-| Clock insertion delay (plan) | 350 ps at the latest register at SS | 348.6 ps (335.3 ps mean) | 337.5 ps (321.7 ps mean) | `scripts/clock_tree.tcl` |
-| Clock skew (plan) | 40 ps at SS | 26.9 ps | 31.9 ps | `scripts/clock_tree.tcl` |
-| Spare cells (plan) | about 2% of the cells, every cell within 25 um of a cluster, a `clk` cluster by the register block | 1,426 cells (2.2%) in 46 clusters, farthest 19.8 um | 1,674 cells (2.6%) in 54 clusters, farthest 20.3 um | `scripts/check_spares.tcl` |
-| Cells | at most 100,000 | 56,391 synthesized, 64,157 placed | 56,391 synthesized, 64,722 placed | sign-off |
+| Standard-cell energy per update, workload walk | 6.15 pJ | 6.137 pJ | 6.198 pJ, over the goal (pending) | goal of the walk configuration |
+| Second run, `twotiles` walk | reported | 6.300 pJ | not measured | power over the walk |
+| Standard-cell leakage at TT, workload activity | reported before and after Vt recovery | 108.2 uW (setup +1.0, hold +7.5 ps) before, 90.2 uW (+1.5, +8.8 ps) after | 145.2 uW (+2.3, +7.2 ps) before, 98.1 uW (+2.4, +8.5 ps) after | Vt and leakage report |
+| Clock insertion delay (plan) | 350 ps at the latest register at SS | 347.5 ps (331.6 ps mean) | 345.1 ps (333.7 ps mean) | `scripts/clock_tree.tcl` |
+| Clock skew (plan) | 40 ps at SS | 34.2 ps | 34.6 ps | `scripts/clock_tree.tcl` |
+| Spare cells (plan) | about 2% of the cells, every cell within 25 um of a cluster, a `clk` cluster by the register block | 1,488 cells (2.3%) in 48 clusters, farthest 20.6 um | 1,674 cells (2.5%) in 54 clusters, farthest 20.2 um | `scripts/check_spares.tcl` |
+| Cells | at most 100,000 | 56,726 synthesized, 64,739 placed | 56,726 synthesized, 66,104 placed | sign-off |
 | Coverage, mutants, DRC and LVS | as in release 1.4 | pass | pass | sign-off |
 
-Power of the whole workload run is 79.9 mW at TT for the compact outline and
-80.0 mW for the full one, of which about 58.5 mW is the SRAMs' at the locked
-1.8 and 4.8 mW a macro. Figures that rest on the SRAMs' typical-only timing
-and power views are estimates: power, IR drop, leakage of the SRAMs and the
-paths through them. [doc/power.rst](doc/power.rst) gives the method and the
-split.
+Power of the whole workload run is 80.2 mW at TT for the compact outline
+and 80.4 mW for the full one, of which about 58.5 mW is the SRAMs' at the
+locked 1.8 and 4.8 mW a macro. Figures that rest on the SRAMs' typical-only
+timing and power views are estimates: power, IR drop, leakage of the SRAMs and
+the paths through them. [doc/power.rst](doc/power.rst) gives the method and
+the split.
 
 ## Releases
 
@@ -58,6 +58,7 @@ split.
 | 1.4 | 5ca65bc | run 15 | the 1.2 GHz grade, cycle for cycle with 1.3: synthesis with margins of its own, paths shortened within their ranks, the stream ports off every clock gate, every port buffer kept; release 1.3's RTL runs beside it in a lockstep check; the abstract inside the outline; the clock tree within the plan's 350 ps, and the views held to sign-off at every endpoint |
 | 1.5 | 9463c14 | run 18 | the compact outline, 14.8% less area: release 1.4's RTL, clock, macros, pins in their edges and order, register map and keep-out in 209.952 x 149.850 um, as the cell `bp_slice_compact`; the core inset one row, so that no shape lies past the outline; a denser supply mesh for the dense drop; the walk's energy goal open, 1.0% over |
 | 1.6 | 70c681b | run 19 | both outlines from one commit with two repairs of the tile logic: TILE_OPEN stays set while any closed tile waits for its drain, and a clear of ENABLE inside a used packet abandons the tile even if ENABLE is set again before the packet ends; new clock tree settings for the plan's 350 ps on both layouts; the walk's energy goal met on both |
+| 1.7 | 0b9ba42 | run 20 | both outlines from one commit: a compute reset alone inside a packet skips the rest of that packet, and a system reset asserts both resets, through a fourth reset synchronizer; the full outline's tree at 40 sinks within 60 um, with its late clock buffers and gates in LVT after routing |
 
 Each release is rebuilt from its commit. The main line builds and signs off
 both outlines of the 1.2 GHz grade from one flow: `make signoff` builds the
@@ -68,9 +69,9 @@ compact outline in `build/bp_slice-compact/` and signs it off with
 (`signoff/bp_slice-1g2.limits.toml`, `signoff/bp_slice-compact.limits.toml`)
 and the shared tables of `signoff/bp_slice-common.toml`; what differs between
 the outlines is in `flow/outline_full.tcl` and `flow/outline_compact.tcl`.
-Releases 1.4 and 1.5 are rebuilt from their commits, 5ca65bc and 9463c14, as
-are the 1.0 GHz releases, whose limits `signoff/bp_slice.limits.toml` stay in
-the project:
+Releases 1.4 to 1.6 are rebuilt from their commits, 5ca65bc, 9463c14 and
+70c681b, as are the 1.0 GHz releases, whose limits
+`signoff/bp_slice.limits.toml` stay in the project:
 
     git worktree add ../rimbey-bp-1.3 446e89c
     cd ../rimbey-bp-1.3 && make signoff
@@ -79,83 +80,108 @@ At 446e89c, `make signoff` builds and signs off release 1.3, the 1.0 GHz
 grade, with `signoff/bp_slice.toml`. At 12ae5d3 it builds release 1.1 and its
 saturation ECO, release 1.2, and signs off both; at 74a149e it builds release
 1.1, and at 954d5c7 release 1.0. Their records in [runs/](runs/README.rst)
-stand as they were written.
+stand as they were written. No ECO or metal change of an earlier release was
+retired: the metal-only ECO rehearsal runs on every new layout, and the
+saturation ECO's patch and gates stand at 12ae5d3.
 
-## Release 1.6, the repaired tile logic
+## Release 1.7, the framing kept through a compute reset
 
-Release 1.6 is the layouts of `build/bp_slice/` and `build/bp_slice-compact/`
-at commit 70c681b, judged by run 19 in [runs/](runs/README.rst). From clean
-checkouts of 0fce810 with `build/` empty, `make signoff SIGNOFF_ARGS=--record`
-gave **SIGNOFF PASS** for `bp_slice-1g2` (28 checks) with all 19 of the
-project's own checks passed, and `make signoff OUTLINE=compact
-SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** for `bp_slice-compact` (28
-checks) with all 23 passed. The two runs' figures were committed as 70c681b,
-which changes nothing else, and `signoff run ... --release` gave **SIGNOFF
-PASS** on 29 checks for each configuration there. [signoff/pending](signoff/pending)
-is empty.
+Release 1.7 is the layouts of `build/bp_slice/` and `build/bp_slice-compact/`
+at commit 0b9ba42, judged by run 20 in [runs/](runs/README.rst). From clean checkouts with `build/` empty, `make signoff
+OUTLINE=compact SIGNOFF_ARGS=--record` at f8b4217 gave **SIGNOFF PASS** for
+`bp_slice-compact` (28 checks) with all 23 of the project's own checks passed,
+and `make signoff SIGNOFF_ARGS=--record` at 14f8858 gave **SIGNOFF PASS** for
+`bp_slice-1g2` (28 checks) with 17 of its 19 own checks passed. The commits
+between the two change only the full outline's recovery setting, and the
+compact DEF is the same at both. Of the full outline's two failed own checks,
+the ECO rehearsal's equivalence failed on the checker's library list, which
+ca32385 mends (EQUIVALENT on the same layout), and the walk's energy goal is
+open (below). The figures of both runs were committed as 0b9ba42, where
+`signoff run ... --release` gave **SIGNOFF PASS** on 29 checks for each
+configuration, the record of 17 items included.
+[signoff/pending](signoff/pending) holds the full outline's walk energy.
 
-Two faults of the tile logic, present since release 1.0, are repaired:
+A system reset asserts `rst_n` and `hresetn` together. A compute reset alone,
+`rst_n` without `hresetn`, keeps the loader's place in the projection stream:
+if it falls inside a packet, the rest of that packet is skipped up to its
+`s_proj_tlast` without any check. That rest is never used, opens no tile and
+sets no PACKET_ERROR, and the slice starts work at the next packet with FIRST
+once software has enabled it. After a system reset the next beat is taken as a
+header. A fourth reset synchronizer brings `hresetn` into the `clk` domain for
+this, and the loader reads it only while the compute reset is asserted. The
+bench's `reset_compute` run plays the case `reset_in_packet` after its own
+(`make reset-in-packet` runs that case alone): three compute resets inside
+packets whose rests read as packets, and a system reset that cuts a packet.
 
-- STATUS.TILE_OPEN stays set while any closed tile waits for its drain. It was
-  cleared by the first drain, so with two closed tiles waiting STATUS read
-  0x001 where 0x201 is right.
-- A clear of CTRL.ENABLE inside a used packet is held until the packet's
-  `s_proj_tlast`, and the tile is abandoned there unless the packet closed it.
-  A write of 0 and then 1 within the packet, or within a used packet being
-  discarded as malformed, used to leave the tile open, and the views that
-  followed were added to it and drained.
+`make lockstep` compares the RTL with release 1.3 with the same repairs applied
+(`tests/lockstep/tile_repairs.patch`, then `tests/lockstep/reset_repair.patch`),
+so every output port is still compared in every cycle, and all 36 runs agree.
+The designs differ from release 1.3 where the repairs act: in TILE_OPEN while a
+closed tile waits, in a tile whose used packet saw ENABLE cleared and set
+again, and in the rest of a packet after a compute reset. Against release 1.3
+with the tile repairs alone, `reset_compute` differs at both periods; against
+release 1.3 itself, 18 of the 36 runs differ (`gaps`, `malformed`,
+`reset_compute` and the six generated streams, at both periods).
 
-A compute reset inside a packet is not repaired: the slice takes the next beat
-as a header, as a system reset needs, and uses the rest of the packet as a view
-where it reads as a well formed packet with FIRST. The integration notes give
-the source's part in keeping a reset slice out of the rest of the packet. The
-bench run of the case, `make reset-in-packet`, fails and is kept as a listed
-miss.
-
-`make lockstep` compares the RTL with release 1.3 with the same two repairs
-applied (`tests/lockstep/tile_repairs.patch`), so every output port is still
-compared in every cycle. The designs differ from release 1.3 where the repairs
-act: in TILE_OPEN while a closed tile waits, and in a tile whose used packet saw
-ENABLE cleared and set again. Against release 1.3 itself, 16 of the 36 runs
-differ: `gaps` and `malformed`, whose second cases exercise the repairs, and
-the six generated streams, each first at a STATUS read of 0x201 against 0x001.
-The other ten bench runs agree.
-
-The clock tree settings changed with the new layouts, on which the latest
-register came at 360.6 ps (full) and 359.7 ps (compact) against the plan's 350
-ps: the full outline takes 35 sinks within 80 um a leaf, and the compact
-outline 40 within 60 um, with the clock buffers of its latest branches in LVT
-(run 19). No ECO or metal change was needed. The metal-only ECO rehearsal runs
-on both new layouts as before, and no ECO script of an earlier release was
-retired.
+The full outline's clock tree changed with the new layout, on which release
+1.6's settings built one more level (368.8 ps at the latest register): it now
+takes 40 sinks within 60 um a leaf, like the compact outline, with the late
+branches' buffers in LVT at the tree stage and the clock buffers and gates of
+branches whose registers all come more than 5 ps after the mean in LVT after
+routing, ahead of the ECO stage's repairs (run 20). The flow now reads the
+sequential library of every flavour, so that an LVT clock gate is timed as one.
 
 ### What changed for the top-level team
 
-| View | Change from releases 1.4 (full) and 1.5 (compact) |
+| View | Change from release 1.6 |
 |---|---|
-| Register map | none; STATUS.TILE_OPEN and the abandoning of a tile behave as the interface specification now states |
-| Pins, outline, keep-out, LEF abstract | none |
-| Netlist | new: 64,722 cells (full) and 64,157 cells (compact) |
+| Resets | a system reset must assert `rst_n` and `hresetn` so that they overlap, with `clk` running until the compute reset has released; a compute reset alone keeps the slice's place in the stream ([doc/integration.rst](doc/integration.rst)) |
+| Source of the stream | none: a slice that is reset alone skips the rest of the packet in progress itself, and the source keeps offering it every beat |
+| Register map, pins, outline, keep-out, LEF abstract | none |
+| Netlist | new: 66,104 cells (full) and 64,739 cells (compact); eight flip-flops of four reset synchronizers stay off the scan chains |
 | GDS, SPEF | new layouts, sign-off's extraction |
-| Liberty | the same arcs with the new layouts' values; `clk` insertion 321.7 ps (full) and 335.3 ps (compact) mean at SS |
-| SDC | unchanged constraints, with the budgets resolved against each new tree |
-| Power and drop | 80.0 mW (full) and 79.9 mW (compact) at the workload; drop within release 1.4's and 1.5's figures at two decimals |
-| Source of the stream | to keep a slice that is reset alone out of the packet in progress, the source offers it no beat before the next packet's first beat ([doc/integration.rst](doc/integration.rst)) |
+| Liberty | the same arcs with the new layouts' values; `clk` insertion 333.7 ps (full) and 331.6 ps (compact) mean at SS |
+| SDC | the same constraints, with the budgets resolved against each new tree |
+| Power and drop | 80.4 mW (full) and 80.2 mW (compact) at the workload; drop 1.83% and 1.55% (full), 1.48% and 1.16% (compact); at the dense activity 1.88% and 1.58% (full), 1.51% and 1.25% (compact) |
 
-### Known limits of release 1.6
+### Known limits of release 1.7
 
-- A compute reset inside a packet is not repaired (above), and its bench run
-  fails (`make reset-in-packet`).
-- Setup at SS keeps +2.3 ps on the full outline and +4.5 ps on the compact one.
-  The clock tree keeps 1.4 ps under the plan's 350 ps on the compact outline,
-  and the full outline's dense drop on VDD reads 1.874% against release 1.4's
-  1.87%.
-- The lockstep check compares against release 1.3 with the tile repairs
-  patched into it, so the repaired lines are not compared with an independent
-  design there; the bench runs `gaps` and `malformed` check them.
-- The limits of releases 1.4 and 1.5 below on the SRAM views, DRC windows,
+- The full outline's energy per update over the workload's walk is 6.198 pJ,
+  0.8% over the 6.15 pJ goal, and stands in [signoff/pending](signoff/pending).
+  Its standard cells draw 0.49 mW more over the walk than release 1.6's: hold
+  buffers 0.16 mW (5,122 against 4,366), other logic 0.17 mW and flip-flops
+  0.14 mW. Its `twotiles` walk was not measured, because the power step stops
+  at the failed goal.
+- Margins are thin: setup at SS +1.5 ps (compact) and +2.4 ps (full); the
+  compact walk 0.013 pJ under its goal; the latest register 2.5 ps (compact)
+  and 4.9 ps (full) under the plan's 350 ps; the full outline's dense drop on
+  VDD 1.875% against release 1.4's 1.87%.
+- Leakage at TT after recovery rose to 98.1 uW (full, 86.2 in release 1.6) and
+  90.2 uW (compact, 83.9).
+- The two records were made at two commits, f8b4217 (compact) and 14f8858
+  (full). The commits between change the full outline's recovery setting
+  alone, and the compact layout is the same at both (DEF SHA-256
+  7d88412390e03944...).
+- The lockstep check compares against release 1.3 with the repairs patched
+  into it, so the repaired lines are not compared with an independent design
+  there; the bench runs `gaps`, `malformed` and `reset_compute` check them.
+- A compute reset that comes just after a fabric reset alone, within two `clk`
+  cycles of its release, is taken as part of a system reset; no run of the
+  bench places the two so close.
+- The limits of releases 1.4 to 1.6 below on the SRAM views, DRC windows,
   mutants, proofs, lockstep and the flow's reading against sign-off hold for
-  release 1.6 as well.
+  release 1.7 as well.
+
+## Release 1.6, the repaired tile logic
+
+Release 1.6 (run 19, commit 70c681b) repaired two faults of the tile logic:
+STATUS.TILE_OPEN stays set while any closed tile waits for its drain, and a
+clear of CTRL.ENABLE inside a used packet is held until the packet's
+`s_proj_tlast`, where the tile is abandoned unless the packet closed it. It
+was signed off with **SIGNOFF PASS** for both outlines (28 checks with
+`--record`, 29 with `--release`) and every own check passed. Its figures,
+clock tree variants and limits are in
+[runs/19_release_1_6.rst](runs/19_release_1_6.rst).
 
 ## Release 1.5, the compact outline
 
@@ -368,7 +394,7 @@ scan, spare cells and the rules for the top.
 | `make -f scripts/checks.mk check-pins check-scan check-xprop check-vt check-clock report-leakage test-checks` | the project's own checks of what `signoff` does not measure, and each of them on its bad input |
 | `make check-assertions test-assertions` | the bench in four states with the design's assertions, and the bad RTL of each assertion, where it must fail |
 | `make reset-in-packet` | the bench's case of compute and system resets inside packets alone, which the run `reset_compute` plays after its own case |
-| `make lockstep test-lockstep` | release 1.3's RTL with the tile repairs (`tests/lockstep/tile_repairs.patch`) beside the RTL of the commit on the bench's runs and on generated streams, every output port compared in every cycle, at 832 ps and 1.0 ns; and the check failing on a copy that stalls one cycle longer after each conflict |
+| `make lockstep test-lockstep` | release 1.3's RTL with the repairs (`tests/lockstep/tile_repairs.patch`, `tests/lockstep/reset_repair.patch`) beside the RTL of the commit on the bench's runs and on generated streams, every output port compared in every cycle, at 832 ps and 1.0 ns; and the check failing on a copy that stalls one cycle longer after each conflict |
 | `make speed-table` | failing endpoints by unit and endpoint class, paths from input ports apart, each group's worst path taken apart for its cause (`SPEED_SPEF=` the extraction to read) |
 | `make check-mutant-equiv check-accum-phase check-mutant23-equiv` | the proofs that the surviving mutants of sign-off's mutant group change no output; `test-` of each shows it failing on a mutant that does |
 | `make check-spares test-check-spares` | the spare cells of the final layout (`CHECK_DESIGN=` another, `SPARES_USED=` the ECO patch of a variant), and the check on bad layouts, where it must fail |
