@@ -211,8 +211,16 @@ R45     The loader cannot tell a compute reset      serious   A fourth reset syn
         reset
 R46     A fabric reset alone marks the compute      serious   The fabric reset reaches the loader's       ``reset_fabric``, whose fabric
         domain, and a later compute reset then                position only at a clock edge at which the  resets fall while the stream
-        takes a beat inside a packet as a header              compute reset is also asserted, and no      runs; a compute reset just after
-                                                              other compute register reads it             a fabric reset is not run
+        takes a beat inside a packet as a header              compute reset is also asserted, and no      runs; resets less than three clk
+                                                              other compute register reads it. Two        cycles apart are not run
+                                                              resets that do not overlap but come less
+                                                              than three ``clk`` cycles apart, in either
+                                                              order (``rst_n`` after ``hresetn`` rises,
+                                                              or ``hresetn`` after ``rst_n`` rises), may
+                                                              still be taken as a system reset; this is
+                                                              a stated limit in the interface
+                                                              specification (Resets), the specification
+                                                              (Clocks and resets) and the README
 R47     A system reset whose two resets do not      minor     The integration notes and the interface     integration notes; not testable
         overlap, or with ``clk`` stopped until                specification require an overlap and        at the slice's ports
         both have released, counts as a compute               ``clk`` running until the compute reset

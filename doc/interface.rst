@@ -222,8 +222,11 @@ once software has enabled it.
 
 A system reset asserts ``rst_n`` and ``hresetn`` so that both are asserted at
 once for a moment, in either order, with ``clk`` running until the compute
-reset synchronizer has released. The loader then takes the next beat as header
-beat 0, so the source starts with a header.
+reset synchronizer has released. ``rst_n`` asserted less than three ``clk``
+cycles after ``hresetn`` rises, or ``hresetn`` asserted less than three ``clk``
+cycles after ``rst_n`` rises, may also be taken as a system reset. After a
+system reset the loader takes the next beat as header beat 0, so the source
+starts with a header.
 
 In the fabric domain, ``rst_n`` sets the compute-reset flag at once. The flag is
 released by ``hclk`` two cycles after ``rst_n`` rises and is then passed through
@@ -259,4 +262,4 @@ the fourth or fifth ``hclk`` edge after ``hresetn`` rises, and then follows the
 flags, which the fabric reset does not change. The compute domain keeps
 running.
 
-Neither reset alone changes the other domain's registers.
+Apart from that case, neither reset alone changes the other domain's registers.

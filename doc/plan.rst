@@ -442,7 +442,12 @@ the order in which the RTL loads and takes it:
   lasts two ``clk`` edges at least after ``rst_n`` rises. A system reset asserts
   ``hresetn`` while ``rst_n`` is asserted, so the synchronizer's output is low
   at those edges whatever the order of the two releases. A fabric reset alone
-  changes no register of the compute domain.
+  changes no register of the compute domain, apart from one case: ``rst_n``
+  asserted less than three ``clk`` cycles after ``hresetn`` rises, or
+  ``hresetn`` asserted less than three ``clk`` cycles after ``rst_n`` rises,
+  may also be taken as a system reset, because the synchronizer's output is
+  still low, or falls, at an edge at which the compute reset still holds the
+  loader.
 - The compute reset asserts through the clear of its synchronizer and reaches
   every synchronous reset and clock-gate enable of the domain. It is held for
   two ``clk`` edges at least, and its release is synchronous.

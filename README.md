@@ -165,9 +165,12 @@ sequential library of every flavour, so that an LVT clock gate is timed as one.
 - The lockstep check compares against release 1.3 with the repairs patched
   into it, so the repaired lines are not compared with an independent design
   there; the bench runs `gaps`, `malformed` and `reset_compute` check them.
-- A compute reset that comes just after a fabric reset alone, within two `clk`
-  cycles of its release, is taken as part of a system reset; no run of the
-  bench places the two so close.
+- Two resets that do not overlap may be taken as a system reset when they come
+  close together, in either order: `rst_n` asserted less than three `clk`
+  cycles after `hresetn` rises, or `hresetn` asserted less than three `clk`
+  cycles after `rst_n` rises. A packet that the compute reset interrupted is
+  then read from its next beat as a header instead of being skipped. No run of
+  the bench places the two so close.
 - The limits of releases 1.4 to 1.6 below on the SRAM views, DRC windows,
   mutants, proofs, lockstep and the flow's reading against sign-off hold for
   release 1.7 as well.
