@@ -66,6 +66,14 @@ proc bar_cells {patterns} {
     set_dont_use $barred
 }
 
+# hold repair to a margin, with the outline's hold cells allowed for it alone
+proc repair_hold {margin} {
+    global hold_cells dont_use_cells
+    if {[llength $hold_cells]} { unset_dont_use [get_lib_cells $hold_cells] }
+    repair_timing -hold -hold_margin $margin
+    if {[llength $hold_cells]} { bar_cells $dont_use_cells }
+}
+
 # The port budgets count from the register nearest the mean clock arrival,
 # which the constraints pick as they are read. Where the outline sets
 # constraints_on_wires, the stages after routing read them again once their

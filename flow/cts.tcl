@@ -302,7 +302,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 
 detailed_placement

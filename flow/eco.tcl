@@ -104,7 +104,7 @@ if {[misses] eq {0 0 0 0}} {
     lassign [misses] setup_missed hold_missed slews capacitances
     if {$slews || $capacitances} { repair_design }
     if {$setup_missed} { repair_timing -setup -setup_margin $eco_setup_target }
-    if {$hold_missed} { repair_timing -hold -hold_margin $eco_hold_target }
+    if {$hold_missed} { repair_hold $eco_hold_target }
 
     # only new and resized cells move in legalization
     set changed {}

@@ -25,7 +25,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 lappend lines "hold buffers added at global route: [expr {[llength [$block getInsts]] - $cells_before}]"
 detailed_placement
 check_placement -verbose

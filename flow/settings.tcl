@@ -122,6 +122,10 @@ set sram_wire_delay 0.1
 set hold_margin 2
 set route_hold_margin -0.5
 
+# cells that hold repair may add besides the buffers that the other repairs
+# use, or none (set by the outline)
+set hold_cells {}
+
 # route
 set route_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
