@@ -123,8 +123,12 @@ set hold_margin 2
 set route_hold_margin -0.5
 
 # cells that hold repair may add besides the buffers that the other repairs
-# use, or none (set by the outline)
-set hold_cells {}
+# use: the kit's RVT delay cells, which the bar on the weakest drives keeps from
+# every other repair. For a like delay at TT, HB1xp67 takes less than half the
+# internal energy of BUFx2 and a quarter of BUFx4's a transition, and a smaller
+# input capacitance, by the kit's Liberty. The full outline's hold buffers drew
+# 0.340 mW over the workload's walk, against 0.696 mW with buffers alone (run 21).
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # route
 set route_adjustment 0.25
