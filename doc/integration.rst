@@ -7,9 +7,10 @@ on, for release 1.4, the 1.2 GHz grade (run 15 in the run records): the
 function and the cycles at every port of release 1.3, the 1.0 GHz grade,
 synthesized for ``clk`` at 832 ps and laid out anew on the same outline and
 pins. Release 1.5, the same design in the compact outline (run 18), release
-1.6, both outlines with the repaired tile logic (run 19), and release 1.7, both
-outlines with the framing kept through a compute reset (run 20), have their
-own sections. Every other figure comes from run 15 unless another source is
+1.6, both outlines with the repaired tile logic (run 19), release 1.7, both
+outlines with the framing kept through a compute reset (run 20), and release
+1.8, both outlines laid out again with the kit's delay cells in hold repair
+(run 21), have their own sections. Every other figure comes from run 15 unless another source is
 named.
 
 Release 1.4
@@ -31,6 +32,36 @@ netlist                   new: 64,879 cells, 145 clock gates
 SPEF                      new with the layout, from sign-off's extraction
 power and drop            higher at the grade's clock, at the workload and at
                           the dense activity (below)
+========================  =====================================================
+
+Release 1.8, hold repair with the kit's delay cells
+---------------------------------------------------
+
+Release 1.8 (run 21) is release 1.7's design laid out again on both outlines
+from one commit. Hold repair now adds the kit's RVT delay cells as well as
+buffers, which brings the standard cells' energy per update over the
+workload's walk under the grade's 6.15 pJ on both outlines: 6.085 pJ (full)
+and 6.079 pJ (compact). RTL, pins, outline, keep-out, abstract, register map,
+resets and constraints are those of release 1.7.
+
+========================  =====================================================
+View                      Change from release 1.7
+========================  =====================================================
+netlist                   new: 65,752 cells (full), 64,912 cells (compact); of
+                          the hold cells, 4,710 (full) and 4,351 (compact) are
+                          ``HB1xp67_ASAP7_75t_R`` to ``HB4xp67_ASAP7_75t_R``
+                          from the kit's RVT buffer library, which the top's
+                          netlist, timing and power must read
+GDS, SPEF                 new layouts, sign-off's extraction
+Liberty                   the same arcs with the new layouts' values
+clock tree                ``clk`` 334.6 ps mean and 345.7 ps latest at SS
+                          (full), 329.7 and 344.1 ps (compact)
+timing                    setup at SS +2.1 ps (full) and +4.5 ps (compact),
+                          hold at FF +9.4 and +8.9 ps, at sign-off
+power and drop            80.0 mW (both) at the workload; drop 1.83% and
+                          1.54% (full), 1.48% and 1.16% (compact); at the
+                          dense activity 1.87% and 1.58% (full), 1.51% and
+                          1.25% (compact)
 ========================  =====================================================
 
 Release 1.7, the framing kept through a compute reset
@@ -707,13 +738,15 @@ Scan
 Every flip-flop but the eight of the four reset synchronizers is on one of
 nine scan chains, stitched by placement:
 
-======  ========  ==========  ================================  ==================================
-Chains  Clock     Flip-flops  Scan inputs                       Scan outputs
-======  ========  ==========  ================================  ==================================
-0 to 7  ``clk``   1,171 or    ``scan_in[0]`` to ``scan_in[7]``  ``scan_out[0]`` to ``scan_out[7]``
-                  1,172
-8       ``hclk``  116         ``scan_in[8]``                    ``scan_out[8]``
-======  ========  ==========  ================================  ==================================
+======  ========  ==================  ================================  ==================================
+Chains  Clock     Flip-flops          Scan inputs                       Scan outputs
+======  ========  ==================  ================================  ==================================
+0 to 7  ``clk``   1,170 or 1,171      ``scan_in[0]`` to ``scan_in[7]``  ``scan_out[0]`` to ``scan_out[7]``
+                  (full), 1,168 or
+                  1,169 (compact)
+8       ``hclk``  116 (full), 112     ``scan_in[8]``                    ``scan_out[8]``
+                  (compact)
+======  ========  ==================  ================================  ==================================
 
 To shift, the tester holds ``test_mode`` high, which bypasses the reset
 synchronizers, keeps ``rst_n`` and ``hresetn`` high, raises ``scan_en``, and
@@ -723,8 +756,8 @@ its complement in turn. Each chain of odd length ends in an inverter, so after
 as many shifts as it has flip-flops a chain gives back at its output exactly
 the bits that entered it. ``scan_en`` low returns every flip-flop to its
 functional input for the capture cycle. The project's scan shift check
-simulates this on the routed netlist (run 15). The chains include the 224
-spare flip-flops.
+simulates this on the routed netlist of each outline (run 21). The chains
+include the spare flip-flops, 216 (full) and 192 (compact).
 
 Spare cells and metal-only ECOs
 -------------------------------

@@ -629,6 +629,14 @@ inside an ASAP7 block 4 to 6 ps worse than the block alone, so the block keeps
 at least 5 ps at sign-off, and the layout's own timing reads about 0.4 ps less
 than sign-off's.
 
+Hold repair adds the kit's RVT delay cells, ``HB1xp67`` to ``HB4xp67``, as
+well as buffers. Every other repair keeps to the drives above the weakest,
+which also bars the delay cells, so hold repair alone may use them. For a like
+delay, ``HB1xp67`` takes less than half the internal energy of ``BUFx2`` a
+transition and has a smaller input, so the hold cells of the full outline draw
+half the power over the workload's walk that its hold buffers drew with
+buffers alone (release 1.8, run 21).
+
 Every flip-flop but the eight of the four reset synchronizers is a scan flop.
 The chains are stitched by placement after a first global placement: chains 0
 to 7 in the ``clk`` domain, balanced within 5%, and chain 8 in the ``hclk``

@@ -177,3 +177,32 @@ the strongest buffer at every leaf and 20 delay buffers ahead of its early
 leaves, takes 0.85 mW more, and brought the latest register from 357.0 to
 346.8 ps at SS, within the plan's 350 ps.
 
+
+Release 1.8
+-----------
+
+Releases 1.5 to 1.7 were measured with the same check and windows; their
+figures stand in the run records. Over the workload's walk release 1.7's full
+outline drew 6.198 pJ per update, 0.8% over the grade's 6.15 pJ, and its hold
+buffers had grown to 5,122 ``BUFx2`` and ``BUFx4`` cells. Release 1.8 lets hold
+repair add the kit's RVT delay cells, which give a like delay for less than
+half the internal energy of a ``BUFx2`` (run 21). Over the workload's walk,
+from ``make power-walk`` on releases 1.6 and 1.7 rebuilt from their commits and
+from the same check on release 1.8's layout, at TT:
+
+=======================================  ===========  ===========  ===========
+Full outline                             Release 1.6  Release 1.7  Release 1.8
+=======================================  ===========  ===========  ===========
+standard cells (mW)                      27.094       27.588       27.083
+energy per update (pJ)                   6.087        6.198        6.085
+lanes (mW)                               11.750       11.982       11.878
+column geometry (mW)                     2.935        3.058        3.020
+clock tree (mW)                          6.303        6.313        6.305
+hold cells                               4,366        5,122        4,811
+hold cells (mW)                          0.532        0.696        0.340
+=======================================  ===========  ===========  ===========
+
+The compact outline's walk falls from 6.137 to 6.079 pJ per update, with its
+hold cells at 0.259 mW, and its ``twotiles`` walk from 6.300 to 6.250 pJ. The
+full outline's ``twotiles`` walk reads 6.262 pJ. The macros' figures
+are estimates, as above.

@@ -29,6 +29,7 @@ Run  Commit   Stage reached  Setup (ps)  TNS (ps)  Hold (ps)   Overflow  DRC  Ar
 18   d810c6d  release        +4.0 s/o    0         +9.0 s/o    0         0    9,561     ``18_release_1_5.rst``
 19   0fce810  release        +2.3 s/o    0         +8.2 s/o    0         0    9,528     ``19_release_1_6.rst``
 20   14f8858  release        +2.4 s/o    0         +8.5 s/o    0         0    9,684     ``20_release_1_7.rst``
+21   365cb69  release        +2.1 s/o    0         +9.4 s/o    0         0    9,548     ``21_release_1_8.rst``
 ===  =======  =============  ==========  ========  ==========  ========  ===  ========  ====================================
 
 "s/o" marks the sign-off command's figure. The DRC column counts markers in
@@ -56,8 +57,12 @@ main figures of run 19 for both configurations, and those of runs 15 and 18
 stand in the history at 9463c14. Run 20 is release 1.7, both outlines; its row
 gives the full outline, and the compact one (at f8b4217) read +1.5 and +8.8 ps
 with 9,518 um2. ``signoff.csv`` now holds the main figures of run 20 for both
-configurations, and those of run 19 stand in the history at 70c681b.
+configurations, and those of run 19 stand in the history at 70c681b. Run 21
+is release 1.8, both outlines; its row gives the full outline, and the compact
+one read +4.5 and +8.9 ps with 9,448 um2. ``signoff.csv`` now holds the main
+figures of run 21 for both configurations, and those of run 20 stand in the
+history at 0b9ba42.
 ``layout_compact_routed.png`` and ``layout_routed.png`` are the routed views
-of run 20's layouts.
+of run 21's layouts.
 ``layout_saturation.png`` is the routed view of release 1.2 with the ECO's new
 nets highlighted.

@@ -7,41 +7,42 @@ bilinearly interpolated detector sample to each voxel inside the Pi-window.
 Finished tiles leave on a voxel stream, and configuration sits behind AHB-Lite.
 The block is one flat ASAP7 macro of about 65,000 standard cells, about 1,600
 of them spare cells for metal-only changes, and ten SRAM macros, with `clk` at
-832 ps at the SS corner (the 1.2 GHz grade). **Release 1.7** keeps the
-slice's place in the projection stream through a compute reset and delivers
-both outlines of the grade from one commit: the compact outline (209.952 x
+832 ps at the SS corner (the 1.2 GHz grade). **Release 1.8** lays out the
+design of release 1.7 again with hold repair that adds the kit's delay cells,
+which brings the standard cells' energy per update under its goal on both
+outlines, and delivers both outlines of the grade from one commit: the compact outline (209.952 x
 149.850 um, the cell `bp_slice_compact`, first released as 1.5) and the full
 outline (227.448 x 162.540 um, the cell `bp_slice`, first released as 1.4).
 
 ![bp_slice_compact floorplan: eight row banks, two accumulator banks with the adders' channel between them, the keep-out at the north-east corner and the spare-cell clusters in yellow](doc/layout.png)
 
-The figures are those of release 1.7, run 20 at commit 0b9ba42, for both
+The figures are those of release 1.8, run 21 at commit 19359fb, for both
 outlines.
 
 | Target (the specification's) | Limit | Compact outline | Full outline | Source |
 |---|---|---|---|---|
-| Compute clock, setup at SS, mode func | 832 ps (limit 0.833 ns), slack >= 0 | +1.5 ps | +2.4 ps | sign-off |
-| Hold at FF, modes func and shift | slack >= 0, and 5 ps at every endpoint (plan) | +8.8 ps | +8.5 ps | sign-off |
+| Compute clock, setup at SS, mode func | 832 ps (limit 0.833 ns), slack >= 0 | +4.5 ps | +2.1 ps | sign-off |
+| Hold at FF, modes func and shift | slack >= 0, and 5 ps at every endpoint (plan) | +8.9 ps | +9.4 ps | sign-off |
 | Fabric clock and port budgets | 500 MHz; 500, 400 and 900 ps | met | met | sign-off slack, clocks and sdc |
 | Cycle for cycle with release 1.3 | every output port in every cycle, but where the repairs act; 19,243 workload cycles exactly | the same RTL | equal to release 1.3 with the repairs in all 36 lockstep runs; 19,243 cycles | `make lockstep`; sign-off goal |
 | Outline | compact: 1.4:1, at most 31,500 um2; full: 1.4:1, at most 36,970 um2 | 209.952 x 149.850 um, 31,461 um2 | 227.448 x 162.540 um, 36,969 um2 | sign-off goal |
 | Pins and pin order | edges, order, layers and widths of release 1.2 | 373 pins equal to `flow/pins_compact.tsv`, no M4 pin beside a macro | 373 pins equal to `flow/pins.tsv` | `check-pins` |
 | Keep-out, north-east | 25 x 25 um, no cells, no M1 to M7; open in the abstract | empty, open on M1 to M7 in the LEF | the same | floorplan check; `check-abstract` |
 | No shape past the outline | GDS inside the die (compact outline) | none | rails 0.023 um past the south and north edges | `check-gds-outline` |
-| Static IR drop, each rail | at most 3%; compact at most 1.87% (VDD) and 1.58% (VSS) at the dense activity | VDD 1.48%, VSS 1.16% at the workload; 1.51%, 1.25% dense | VDD 1.83%, VSS 1.55% at the workload; 1.88%, 1.58% dense | sign-off; `check-dense-drop` |
-| Vt mix | SLVT at most 35%, RVT at least 30% | 9.1% and 31.0% | 9.4% and 31.0% | `scripts/vt_mix.tcl` |
+| Static IR drop, each rail | at most 3%; compact at most 1.87% (VDD) and 1.58% (VSS) at the dense activity | VDD 1.48%, VSS 1.16% at the workload; 1.51%, 1.25% dense | VDD 1.83%, VSS 1.54% at the workload; 1.87%, 1.58% dense | sign-off; `check-dense-drop` |
+| Vt mix | SLVT at most 35%, RVT at least 30% | 9.1% and 31.0% | 9.1% and 31.0% | `scripts/vt_mix.tcl` |
 | Sustained throughput | at least 0.7 updates per lane per cycle | 0.8514 | 0.8514 | sign-off goal |
-| Standard-cell energy per update, workload walk | 6.15 pJ | 6.137 pJ | 6.198 pJ, over the goal (pending) | goal of the walk configuration |
-| Second run, `twotiles` walk | reported | 6.300 pJ | not measured | power over the walk |
-| Standard-cell leakage at TT, workload activity | reported before and after Vt recovery | 108.2 uW (setup +1.0, hold +7.5 ps) before, 90.2 uW (+1.5, +8.8 ps) after | 145.2 uW (+2.3, +7.2 ps) before, 98.1 uW (+2.4, +8.5 ps) after | Vt and leakage report |
-| Clock insertion delay (plan) | 350 ps at the latest register at SS | 347.5 ps (331.6 ps mean) | 345.1 ps (333.7 ps mean) | `scripts/clock_tree.tcl` |
-| Clock skew (plan) | 40 ps at SS | 34.2 ps | 34.6 ps | `scripts/clock_tree.tcl` |
-| Spare cells (plan) | about 2% of the cells, every cell within 25 um of a cluster, a `clk` cluster by the register block | 1,488 cells (2.3%) in 48 clusters, farthest 20.6 um | 1,674 cells (2.5%) in 54 clusters, farthest 20.2 um | `scripts/check_spares.tcl` |
-| Cells | at most 100,000 | 56,726 synthesized, 64,739 placed | 56,726 synthesized, 66,104 placed | sign-off |
+| Standard-cell energy per update, workload walk | 6.15 pJ | 6.079 pJ | 6.085 pJ | goal of the walk configuration |
+| Second run, `twotiles` walk | reported | 6.250 pJ | 6.262 pJ | power over the walk |
+| Standard-cell leakage at TT, workload activity | reported before and after Vt recovery | 104.0 uW (setup +7.2, hold +8.9 ps) before, 90.3 uW (+4.5, +8.9 ps) after | 129.0 uW (+2.1, +9.4 ps) before, 92.3 uW (+2.1, +9.4 ps) after | Vt and leakage report |
+| Clock insertion delay (plan) | 350 ps at the latest register at SS | 344.1 ps (329.7 ps mean) | 345.7 ps (334.6 ps mean) | `scripts/clock_tree.tcl` |
+| Clock skew (plan) | 40 ps at SS | 33.2 ps | 34.0 ps | `scripts/clock_tree.tcl` |
+| Spare cells (plan) | about 2% of the cells, every cell within 25 um of a cluster, a `clk` cluster by the register block | 1,488 cells (2.3%) in 48 clusters, farthest 20.6 um | 1,674 cells (2.5%) in 54 clusters, farthest 20.3 um | `scripts/check_spares.tcl` |
+| Cells | at most 100,000 | 56,726 synthesized, 64,912 placed | 56,726 synthesized, 65,752 placed | sign-off |
 | Coverage, mutants, DRC and LVS | as in release 1.4 | pass | pass | sign-off |
 
-Power of the whole workload run is 80.2 mW at TT for the compact outline
-and 80.4 mW for the full one, of which about 58.5 mW is the SRAMs' at the
+Power of the whole workload run is 80.0 mW at TT for each outline (79.96
+and 80.02 mW), of which about 58.4 mW is the SRAMs' at the
 locked 1.8 and 4.8 mW a macro. Figures that rest on the SRAMs' typical-only
 timing and power views are estimates: power, IR drop, leakage of the SRAMs and
 the paths through them. [doc/power.rst](doc/power.rst) gives the method and
@@ -59,6 +60,7 @@ the split.
 | 1.5 | 9463c14 | run 18 | the compact outline, 14.8% less area: release 1.4's RTL, clock, macros, pins in their edges and order, register map and keep-out in 209.952 x 149.850 um, as the cell `bp_slice_compact`; the core inset one row, so that no shape lies past the outline; a denser supply mesh for the dense drop; the walk's energy goal open, 1.0% over |
 | 1.6 | 70c681b | run 19 | both outlines from one commit with two repairs of the tile logic: TILE_OPEN stays set while any closed tile waits for its drain, and a clear of ENABLE inside a used packet abandons the tile even if ENABLE is set again before the packet ends; new clock tree settings for the plan's 350 ps on both layouts; the walk's energy goal met on both |
 | 1.7 | 0b9ba42 | run 20 | both outlines from one commit: a compute reset alone inside a packet skips the rest of that packet, and a system reset asserts both resets, through a fourth reset synchronizer; the full outline's tree at 40 sinks within 60 um, with its late clock buffers and gates in LVT after routing |
+| 1.8 | 19359fb | run 21 | release 1.7's design laid out again on both outlines with hold repair that adds the kit's delay cells: the walk's energy goal met on both, 6.085 pJ (full) and 6.079 pJ (compact) |
 
 Each release is rebuilt from its commit. The main line builds and signs off
 both outlines of the 1.2 GHz grade from one flow: `make signoff` builds the
@@ -69,8 +71,8 @@ compact outline in `build/bp_slice-compact/` and signs it off with
 (`signoff/bp_slice-1g2.limits.toml`, `signoff/bp_slice-compact.limits.toml`)
 and the shared tables of `signoff/bp_slice-common.toml`; what differs between
 the outlines is in `flow/outline_full.tcl` and `flow/outline_compact.tcl`.
-Releases 1.4 to 1.6 are rebuilt from their commits, 5ca65bc, 9463c14 and
-70c681b, as are the 1.0 GHz releases, whose limits
+Releases 1.4 to 1.7 are rebuilt from their commits, 5ca65bc, 9463c14,
+70c681b and 0b9ba42, as are the 1.0 GHz releases, whose limits
 `signoff/bp_slice.limits.toml` stay in the project:
 
     git worktree add ../rimbey-bp-1.3 446e89c
@@ -83,6 +85,66 @@ saturation ECO, release 1.2, and signs off both; at 74a149e it builds release
 stand as they were written. No ECO or metal change of an earlier release was
 retired: the metal-only ECO rehearsal runs on every new layout, and the
 saturation ECO's patch and gates stand at 12ae5d3.
+
+## Release 1.8, hold repair with the kit's delay cells
+
+Release 1.8 is the layouts of `build/bp_slice/` and `build/bp_slice-compact/`
+at commit 19359fb, judged by run 21 in
+[runs/21_release_1_8.rst](runs/21_release_1_8.rst). Its RTL, constraints,
+floorplans, pins and clock tree settings are release 1.7's. From clean
+checkouts with `build/` empty, `make signoff SIGNOFF_ARGS=--record` and `make
+signoff OUTLINE=compact SIGNOFF_ARGS=--record` at 365cb69 gave **SIGNOFF
+PASS** for `bp_slice-1g2` and `bp_slice-compact` (28 checks each). The compact
+outline passed all 23 of its own checks. The full outline passed 18 of its 19.
+Its walk's goal passed at 6.085 pJ, but the check failed because
+`signoff/pending` still listed that goal. The figures of both runs, and the
+pending list emptied of that row, were committed as 19359fb. In fresh clean
+checkouts of 19359fb, `make signoff SIGNOFF_ARGS=--release` and `make signoff
+OUTLINE=compact SIGNOFF_ARGS=--release` gave **SIGNOFF PASS** on 29 checks
+for each configuration, the record of 17 items included, and every own check
+passed (19 of 19 full, 23 of 23 compact).
+[signoff/pending](signoff/pending) is empty.
+
+Release 1.7's full outline drew 6.198 pJ per update over the workload's walk,
+0.8% over the grade's 6.15 pJ. Of its standard cells' 0.49 mW more than
+release 1.6, the hold buffers took 0.16 mW (5,122 against 4,366 cells), all of
+them `BUFx2` and `BUFx4`. The flow bars the platform's weakest drives from
+every repair, and that pattern also bars the kit's delay cells `HB1xp67` to
+`HB4xp67`. For a like delay, a delay cell takes less than half the internal
+energy of a `BUFx2` a transition, and its input load is smaller. Hold repair
+alone may now add the RVT delay cells. This setting is `hold_cells` in
+`flow/settings.tcl`, and every hold repair goes through `repair_hold` in
+`flow/corners.tcl`. Over the walk, the full outline's hold cells draw 0.340 mW
+against 0.696 mW, and the energy per update falls to 6.085 pJ (6.079 pJ
+compact, from 6.137). The variant was laid out and judged on both outlines
+before it was taken (`runs/21_variants`).
+
+### What changed for the top-level team
+
+| View | Change from release 1.7 |
+|---|---|
+| Register map, pins, outline, keep-out, LEF abstract, resets, stream | none |
+| Netlist | new: 65,752 cells (full) and 64,912 cells (compact). Of the hold cells, 4,710 and 4,351 are the kit's RVT delay cells `HB1xp67` to `HB4xp67`, from its RVT buffer library, which the top's netlist and timing must read |
+| GDS, SPEF | new layouts, sign-off's extraction |
+| Liberty | the same arcs with the new layouts' values; `clk` insertion 334.6 ps (full) and 329.7 ps (compact) mean at SS |
+| SDC | the same constraints, with the budgets resolved against each new tree |
+| Power and drop | 80.0 mW (both) at the workload; drop 1.83% and 1.54% (full), 1.48% and 1.16% (compact); at the dense activity 1.87% and 1.58% (full), 1.51% and 1.25% (compact) |
+
+### Known limits of release 1.8
+
+- Margins are thin:
+  - setup at SS: +2.1 ps (full) and +4.5 ps (compact);
+  - the latest register: 4.3 ps (full) and 5.9 ps (compact) under the plan's 350 ps;
+  - the full outline's dense drop on VDD: 1.873%, against release 1.4's 1.87%. The full outline has no dense-drop limit of its own.
+- The ECO stage still adds about 2,200 hold cells a layout to pad hold at FF to 6 ps, the margin that a top's flat timing needs (plan, Clock tree).
+- Over the walk, the lanes' and the column geometry's own power stays above release 1.6's: 11.88 against 11.75 mW and 3.02 against 2.94 mW on the full outline. The cause was not taken apart.
+- The lockstep check compares against release 1.3 with the repairs patched in. The repaired lines are therefore not compared with an independent design there. The bench runs `gaps`, `malformed` and `reset_compute` check them.
+- Two resets that do not overlap may be taken as a system reset when they come close together, in either order:
+  - `rst_n` asserted less than three `clk` cycles after `hresetn` rises;
+  - `hresetn` asserted less than three `clk` cycles after `rst_n` rises.
+
+  A packet that the compute reset interrupted is then read from its next beat as a header instead of being skipped. No run of the bench places the two so close.
+- The limits of releases 1.4 to 1.6 below still hold for release 1.8: the SRAM views, DRC windows, mutants, proofs, lockstep and the flow's reading against sign-off.
 
 ## Release 1.7, the framing kept through a compute reset
 
@@ -99,7 +161,8 @@ ca32385 mends (EQUIVALENT on the same layout), and the walk's energy goal is
 open (below). The figures of both runs were committed as 0b9ba42, where
 `signoff run ... --release` gave **SIGNOFF PASS** on 29 checks for each
 configuration, the record of 17 items included.
-[signoff/pending](signoff/pending) holds the full outline's walk energy.
+[signoff/pending](signoff/pending) then held the full outline's walk energy,
+which release 1.8 meets.
 
 A system reset asserts `rst_n` and `hresetn` together. A compute reset alone,
 `rst_n` without `hresetn`, keeps the loader's place in the projection stream:
@@ -146,34 +209,16 @@ sequential library of every flavour, so that an LVT clock gate is timed as one.
 
 ### Known limits of release 1.7
 
-- The full outline's energy per update over the workload's walk is 6.198 pJ,
-  0.8% over the 6.15 pJ goal, and stands in [signoff/pending](signoff/pending).
-  Its standard cells draw 0.49 mW more over the walk than release 1.6's: hold
-  buffers 0.16 mW (5,122 against 4,366), other logic 0.17 mW and flip-flops
-  0.14 mW. Its `twotiles` walk was not measured, because the power step stops
-  at the failed goal.
-- Margins are thin: setup at SS +1.5 ps (compact) and +2.4 ps (full); the
-  compact walk 0.013 pJ under its goal; the latest register 2.5 ps (compact)
-  and 4.9 ps (full) under the plan's 350 ps; the full outline's dense drop on
-  VDD 1.875% against release 1.4's 1.87%.
-- Leakage at TT after recovery rose to 98.1 uW (full, 86.2 in release 1.6) and
-  90.2 uW (compact, 83.9).
+- The full outline's energy per update over the workload's walk was 6.198 pJ,
+  0.8% over the 6.15 pJ goal, and stood in `signoff/pending`; its `twotiles`
+  walk was not measured. Release 1.8 meets the goal.
 - The two records were made at two commits, f8b4217 (compact) and 14f8858
   (full). The commits between change the full outline's recovery setting
   alone, and the compact layout is the same at both (DEF SHA-256
   7d88412390e03944...).
-- The lockstep check compares against release 1.3 with the repairs patched
-  into it, so the repaired lines are not compared with an independent design
-  there; the bench runs `gaps`, `malformed` and `reset_compute` check them.
-- Two resets that do not overlap may be taken as a system reset when they come
-  close together, in either order: `rst_n` asserted less than three `clk`
-  cycles after `hresetn` rises, or `hresetn` asserted less than three `clk`
-  cycles after `rst_n` rises. A packet that the compute reset interrupted is
-  then read from its next beat as a header instead of being skipped. No run of
-  the bench places the two so close.
-- The limits of releases 1.4 to 1.6 below on the SRAM views, DRC windows,
-  mutants, proofs, lockstep and the flow's reading against sign-off hold for
-  release 1.7 as well.
+- Its other limits, and their figures, are in
+  [runs/20_release_1_7.rst](runs/20_release_1_7.rst); those that still hold
+  are listed under release 1.8.
 
 ## Release 1.6, the repaired tile logic
 
