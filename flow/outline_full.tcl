@@ -1,6 +1,7 @@
-# The full outline of releases 1.0 to 1.4: the settings that the compact
-# outline sets otherwise, at the values that release 1.4 (run 15) was built
-# with, so that its layout stays as released.
+# The full outline, first released as 1.4 (run 15): the settings that the
+# compact outline sets otherwise. Its outline, floorplan, pins and margins are
+# release 1.4's; its clock tree settings changed in releases 1.6 and 1.7 and
+# its recovery in release 1.7, as noted at each.
 
 # the outline followed synthesis until RTL freeze, which fixed it at the size
 # that 52% of the core less the keep-out gave then. Core and die are one.

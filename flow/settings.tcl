@@ -146,8 +146,8 @@ set recovery_cushion 0.01
 # none (set by the outline)
 set recovery_path_margin 0
 
-# what differs between the outlines: outline_full.tcl for the full outline of
-# releases 1.0 to 1.4, outline_compact.tcl for the compact one. The make
+# what differs between the outlines: outline_full.tcl for the full outline,
+# outline_compact.tcl for the compact one. The make
 # variable OUTLINE sets FLOW_OUTLINE, and a script that reads the settings
 # without it stops, so that no stage or check takes one outline for the other.
 if {![info exists ::env(FLOW_OUTLINE)] || $::env(FLOW_OUTLINE) ni {full compact}} {
