@@ -280,6 +280,19 @@ shift  SS      +516.4, +516.4         +30.0, +30.0
 shift  FF      +769.4, +769.4         +9.4, +9.4
 =====  ======  =====================  =====================
 
+In run 21, release 1.8, it read on both outlines, each against its own
+sign-off run:
+
+=====  ======  ==========================  ==========================  ==========================  ==========================
+Mode   Corner  Setup (ps), sign-off, full  Hold (ps), sign-off, full   Setup (ps), sign-off,       Hold (ps), sign-off,
+                                                                       compact                     compact
+=====  ======  ==========================  ==========================  ==========================  ==========================
+func   SS      +2.1, +2.1                  +17.0, +17.0                +4.5, +4.5                  +25.5, +25.5
+func   FF      +64.8, +64.8                +9.4, +9.4                  +63.4, +63.4                +8.9, +8.9
+shift  SS      +539.4, +539.4              +17.0, +17.0                +529.6, +529.6              +25.5, +25.5
+shift  FF      +764.5, +764.5              +9.4, +9.4                  +774.2, +774.2              +8.9, +8.9
+=====  ======  ==========================  ==========================  ==========================  ==========================
+
 The same target then holds each port arc of the timing views to the flat
 timing of its corner (SS, TT and FF), port by port. A flat session reads the
 netlist, the SPEF, the kit's Liberty of the corner and the constraints that the
@@ -309,28 +322,34 @@ by the mode or left unconnected (``scan_en``, ``test_mode``,
 ``s_ahb_htrans[0]``) has no arc on either side. The combinational arcs from the
 resets to the outputs and the clock tree's insertion delays are not compared.
 It read on the views of release 1.1 (run 11), on views written the same way
-from the folded base and its sign-off run (run 12), on release 1.3, and on
-release 1.4 in runs 14 and 15:
+from the folded base and its sign-off run (run 12), on release 1.3, on
+release 1.4 in runs 14 and 15, and on both outlines of release 1.8 (run 21):
 
-===========  ======  ============  ===========  ======================  ================================
-Layout       Corner  Setup values  Hold values  Clock-to-output values  Worst difference
-===========  ======  ============  ===========  ======================  ================================
-release 1.1  SS      386           382          350                     +0.001 ps, ``s_ahb_haddr[5]``
-release 1.1  TT      386           382          350                     -0.001 ps, ``s_ahb_hsize[1]``
-release 1.1  FF      386           382          350                     -0.001 ps, ``s_ahb_hwdata[23]``
-folded base  SS      386           382          350                     -0.001 ps, ``s_ahb_hwdata[17]``
-folded base  TT      386           382          350                     -0.001 ps, ``s_ahb_hwdata[12]``
-folded base  FF      386           382          350                     -0.001 ps, ``s_ahb_haddr[8]``
-release 1.3  SS      386           382          350                     -0.000 ps, ``s_ahb_haddr[6]``
-release 1.3  TT      386           382          350                     +0.001 ps, ``s_proj_tdata[80]``
-release 1.3  FF      386           382          350                     -0.000 ps, ``s_ahb_hwdata[31]``
-run 14       SS      386           382          350                     -0.001 ps, ``s_ahb_hwdata[7]``
-run 14       TT      386           382          350                     -0.001 ps, ``s_ahb_hwdata[1]``
-run 14       FF      386           382          350                     +0.001 ps, ``s_proj_tdata[64]``
-run 15       SS      386           382          350                     -0.001 ps, ``s_ahb_hwdata[16]``
-run 15       TT      386           382          350                     -0.001 ps, ``s_ahb_hwdata[23]``
-run 15       FF      386           382          350                     -0.001 ps, ``s_ahb_hsize[1]``
-===========  ======  ============  ===========  ======================  ================================
+================  ======  ============  ===========  ======================  ================================
+Layout            Corner  Setup values  Hold values  Clock-to-output values  Worst difference
+================  ======  ============  ===========  ======================  ================================
+release 1.1       SS      386           382          350                     +0.001 ps, ``s_ahb_haddr[5]``
+release 1.1       TT      386           382          350                     -0.001 ps, ``s_ahb_hsize[1]``
+release 1.1       FF      386           382          350                     -0.001 ps, ``s_ahb_hwdata[23]``
+folded base       SS      386           382          350                     -0.001 ps, ``s_ahb_hwdata[17]``
+folded base       TT      386           382          350                     -0.001 ps, ``s_ahb_hwdata[12]``
+folded base       FF      386           382          350                     -0.001 ps, ``s_ahb_haddr[8]``
+release 1.3       SS      386           382          350                     -0.000 ps, ``s_ahb_haddr[6]``
+release 1.3       TT      386           382          350                     +0.001 ps, ``s_proj_tdata[80]``
+release 1.3       FF      386           382          350                     -0.000 ps, ``s_ahb_hwdata[31]``
+run 14            SS      386           382          350                     -0.001 ps, ``s_ahb_hwdata[7]``
+run 14            TT      386           382          350                     -0.001 ps, ``s_ahb_hwdata[1]``
+run 14            FF      386           382          350                     +0.001 ps, ``s_proj_tdata[64]``
+run 15            SS      386           382          350                     -0.001 ps, ``s_ahb_hwdata[16]``
+run 15            TT      386           382          350                     -0.001 ps, ``s_ahb_hwdata[23]``
+run 15            FF      386           382          350                     -0.001 ps, ``s_ahb_hsize[1]``
+run 21 full       SS      387           382          350                     -0.000 ps, ``s_ahb_hwdata[7]``
+run 21 full       TT      387           382          350                     -0.000 ps, ``s_ahb_haddr[7]``
+run 21 full       FF      387           382          350                     -0.001 ps, ``s_ahb_haddr[9]``
+run 21 compact    SS      387           382          350                     +0.000 ps, ``s_ahb_hwdata[29]``
+run 21 compact    TT      387           382          350                     -0.001 ps, ``s_ahb_hwdata[25]``
+run 21 compact    FF      387           382          350                     -0.000 ps, ``s_ahb_haddr[0]``
+================  ======  ============  ===========  ======================  ================================
 
 A value is one edge of one arc, so each arc gives two. Because each corner's
 view is compared with flat timing at that corner alone, a fast view that held

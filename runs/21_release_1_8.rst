@@ -32,9 +32,9 @@ The hold buffers grew most for their size: 5,122 cells against 4,366. By stage,
 release 1.6 added 2,067 after the tree, 634 at global route and 1,576 in the
 ECO stage, which pads hold at FF to 6 ps; release 1.7 added 3,282, none and
 1,719, because its new tree left 963 endpoints under the margin after the tree
-against 744. Every one of them was a ``BUFx2`` or a ``BUFx4`` (2,042
-``BUFx2`` LVT, 1,843 ``BUFx2`` RVT, 778 ``BUFx4`` LVT, 435 ``BUFx4`` RVT and
-24 others in release 1.7): the flow bars the platform's weakest drives
+against 744. All of them were buffers: in release 1.7, 2,042 ``BUFx2`` LVT,
+1,843 ``BUFx2`` RVT, 778 ``BUFx4`` LVT, 435 ``BUFx4`` RVT, and 24 ``BUFx2``,
+``BUFx3`` and ``BUFx6f`` in SLVT or RVT. The flow bars the platform's weakest drives
 (``*xp*``) from every repair, and the kit's delay cells, ``HB1xp67`` to
 ``HB4xp67``, fall under that pattern.
 
@@ -54,8 +54,8 @@ Cell (RVT)          Delay ps   Internal energy fJ  Input capacitance
 
 A delay cell gives a like delay for less than half the internal energy of a
 ``BUFx2`` and a quarter of a ``BUFx4``'s, and loads its driver less. The
-lanes' and the column geometry's other power moved with their own repairs and
-was left as it is.
+lanes' and the column geometry's own power rose as well; its cause was not
+taken apart.
 
 Change
 ------
@@ -123,8 +123,8 @@ outline's walk check read::
     power split: PASS, ...: standard cells 22.165 mW, 6.262 pJ per update over the walk of twotiles
 
 The final DEFs have SHA-256 0e1f9571f93d51ec... (full) and
-7f8ff0b99526499c... (compact) in the record checkouts, the same as the
-variants' at 52692b3 and the development builds.
+7f8ff0b99526499c... (compact) in the record and the release checkouts, the
+same as the variants' at 52692b3 and the development builds.
 
 Lines of the own checks of the records::
 
@@ -160,6 +160,15 @@ drop VDD, VSS dense                1.875%, 1.58%           1.873%, 1.58%        
 The full outline's walk energy, 6.085 pJ, is that of the walk run on the
 record's layout (``bp_slice-walk``, 6.0848 pJ), the same layout as the
 variant's.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 29f0008 with an empty HOME passed all 51 steps
+(``ci: 51 passed, 0 failed``) in 31 minutes on 14 cores. The commits after
+29f0008 change documents and comments only; at the commit that changes the
+flow's comments, ``make`` redid every stage of both outlines and gave the same
+final DEFs.
 
 Not checked or left open
 ------------------------

@@ -28,7 +28,7 @@ outlines.
 | Outline | compact: 1.4:1, at most 31,500 um2; full: 1.4:1, at most 36,970 um2 | 209.952 x 149.850 um, 31,461 um2 | 227.448 x 162.540 um, 36,969 um2 | sign-off goal |
 | Pins and pin order | edges, order, layers and widths of release 1.2 | 373 pins equal to `flow/pins_compact.tsv`, no M4 pin beside a macro | 373 pins equal to `flow/pins.tsv` | `check-pins` |
 | Keep-out, north-east | 25 x 25 um, no cells, no M1 to M7; open in the abstract | empty, open on M1 to M7 in the LEF | the same | floorplan check; `check-abstract` |
-| No shape past the outline | GDS inside the die (compact outline) | none | rails 0.023 um past the south and north edges | `check-gds-outline` |
+| No shape past the outline | GDS inside the die (compact outline) | none | M5 straps 0.023 um and cell shapes up to 0.022 um past the south and north edges, kit P_SUB labels up to 0.044 um (the full outline's core is not inset) | `check-gds-outline` |
 | Static IR drop, each rail | at most 3%; compact at most 1.87% (VDD) and 1.58% (VSS) at the dense activity | VDD 1.48%, VSS 1.16% at the workload; 1.51%, 1.25% dense | VDD 1.83%, VSS 1.54% at the workload; 1.87%, 1.58% dense | sign-off; `check-dense-drop` |
 | Vt mix | SLVT at most 35%, RVT at least 30% | 9.1% and 31.0% | 9.1% and 31.0% | `scripts/vt_mix.tcl` |
 | Sustained throughput | at least 0.7 updates per lane per cycle | 0.8514 | 0.8514 | sign-off goal |
@@ -108,7 +108,7 @@ passed (19 of 19 full, 23 of 23 compact).
 Release 1.7's full outline drew 6.198 pJ per update over the workload's walk,
 0.8% over the grade's 6.15 pJ. Of its standard cells' 0.49 mW more than
 release 1.6, the hold buffers took 0.16 mW (5,122 against 4,366 cells), all of
-them `BUFx2` and `BUFx4`. The flow bars the platform's weakest drives from
+them buffers, 5,104 of them `BUFx2` and `BUFx4`. The flow bars the platform's weakest drives from
 every repair, and that pattern also bars the kit's delay cells `HB1xp67` to
 `HB4xp67`. For a like delay, a delay cell takes less than half the internal
 energy of a `BUFx2` a transition, and its input load is smaller. Hold repair
