@@ -501,27 +501,32 @@ asynchronous to each other. Each has its own tree of RVT buffers inside the
 block, and the latest ``clk`` branches have LVT cells: buffers in the compact
 outline from release 1.6, and buffers and clock gates in the full outline from
 release 1.7. The insertion delay from the clock pin to the registers, read from the
-Liberty views (rising edges), is:
+Liberty views of release 1.8 (run 21, rising edges), is:
 
-========  ======  =============  ===========
-Clock     Corner  Earliest (ps)  Latest (ps)
-========  ======  =============  ===========
-``clk``   SS      209.5          314.6
-``clk``   TT      152.8          228.8
-``clk``   FF      120.1          180.8
-``hclk``  SS      79.2           96.7
-``hclk``  TT      57.1           68.1
-``hclk``  FF      44.6           52.3
-========  ======  =============  ===========
+========  ======  ==========================  ==========================
+Clock     Corner  Full, earliest-latest (ps)  Compact, earliest-latest
+                                              (ps)
+========  ======  ==========================  ==========================
+``clk``   SS      230.4 to 315.4              231.3 to 315.8
+``clk``   TT      166.6 to 231.6              165.8 to 230.5
+``clk``   FF      129.9 to 184.6              128.6 to 183.4
+``hclk``  SS      78.8 to 95.1                77.0 to 93.5
+``hclk``  TT      56.7 to 67.5                55.5 to 66.3
+``hclk``  FF      44.1 to 52.2                43.3 to 51.4
+========  ======  ==========================  ==========================
 
 These views are written without derates. Sign-off, with 5% derates, measures
 the mean arrival at the registers, from which the port budgets count, at
-321.1 ps (SS), 230.0 ps (TT) and 179.2 ps (FF) for ``clk``, and at 110.7, 76.9
-and 58.1 ps for ``hclk``. The project's clock check reads the latest ``clk``
-register at 346.8 ps at SS, within the plan's 350 ps, with 36.9 ps of skew
-(run record). The tree ends in ``BUFx16f`` leaf buffers, and 20 leaves whose
-registers came early carry one more ``BUFx16f`` ahead of them, 7 of them
-behind a clock gate. The top
+324.6 ps (SS), 233.6 ps (TT) and 182.6 ps (FF) for ``clk`` on the full
+outline and 326.3, 232.6 and 180.4 ps on the compact one, and at 107.2, 74.9
+and 56.9 ps (full) and 106.7, 74.5 and 56.4 ps (compact) for ``hclk``. The
+project's clock check reads the latest ``clk`` register at 345.7 ps (full) and
+344.1 ps (compact) at SS, within the plan's 350 ps, with 34.0 and 33.2 ps of
+skew (run record). The tree ends in ``BUFx16f`` leaf buffers; on these layouts
+no leaf came early enough to get the extra ``BUFx16f`` that the clock tree
+stage puts ahead of an early leaf. The tree stage gave 20 (full) and 21
+(compact) buffers of the late branches the LVT twin, and on the full outline
+the ECO stage gave it to 129 clock buffers and gates. The top
 balances its own tree to the block's clock pins so that the arrival at the
 block's registers (the arrival at its pin plus the figures above) matches the
 arrival at the top registers that talk to the block.
@@ -749,6 +754,29 @@ workload run. Release 1.3 drew 74.30 mW at the dense activity at 1.0 GHz
 scaled power raise both. The worst drop lies at row bank 0 (8.4, 141.7) um on
 VDD and at row bank 1 (40.1, 141.3) um on VSS in both runs. The top should
 plan its grid for the dense column. The SRAMs' views are typical only, so both
+columns are estimates.
+
+The same figures of release 1.8 (run 21), from each outline's full sign-off
+run (workload) and its ``--only power,ir`` run at the dense activity, at TT:
+
+==========================  ===============  ===============  ===============  ===============
+Figure                      Full, workload   Full, dense      Compact,         Compact, dense
+                                                              workload
+==========================  ===============  ===============  ===============  ===============
+Power                       80.02 mW         91.84 mW         79.96 mW         91.76 mW
+Clock network               5.45 mW          7.21 mW          5.46 mW          7.29 mW
+Sequential                  7.84 mW          12.12 mW         7.76 mW          11.97 mW
+Combinational               8.29 mW          13.39 mW         8.32 mW          13.44 mW
+SRAMs                       58.45 mW         59.12 mW         58.42 mW         59.06 mW
+Leakage, of all the above   1.38 mW          1.38 mW          1.38 mW          1.38 mW
+VDD drop                    1.83% (12.8 mV)  1.87% (13.1 mV)  1.48% (10.3 mV)  1.51% (10.5 mV)
+VSS drop                    1.54% (10.8 mV)  1.58% (11.1 mV)  1.16% (8.1 mV)   1.25% (8.8 mV)
+==========================  ===============  ===============  ===============  ===============
+
+The full outline's worst drop lies where release 1.4's did. The compact
+outline's worst VDD drop lies at row bank 4 (8.4, 21.5) um, and its worst VSS
+drop at the north edge (76.7, 149.3) um at the workload and in lane 2 (76.9,
+41.9) um at the dense activity. The SRAMs' views are typical only, so all
 columns are estimates.
 
 Scan
