@@ -165,10 +165,11 @@ CI
 --
 
 ``.ci/run`` on a clean clone of 29f0008 with an empty HOME passed all 51 steps
-(``ci: 51 passed, 0 failed``) in 31 minutes on 14 cores. The commits after
-29f0008 change documents and comments only; at the commit that changes the
-flow's comments, ``make`` redid every stage of both outlines and gave the same
-final DEFs.
+(``ci: 51 passed, 0 failed``) in 31 minutes on 14 cores, and again on a clean
+clone of 31aa607, after the flow's comments changed, in 33 minutes. At the
+commit that changes the flow's comments, ``make`` redid every stage of both
+outlines and gave the same final DEFs. The commits after 31aa607 change
+documents only.
 
 Not checked or left open
 ------------------------
