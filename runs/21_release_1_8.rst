@@ -181,7 +181,7 @@ Not checked or left open
 - The full outline's dense VDD drop is 1.873%, against the 1.87% that release
   1.4 gave the chip; the full outline has no dense-drop limit of its own.
 - The ECO stage still adds about 2,200 hold cells to pad hold at FF to 6 ps;
-  the margin, which the flat timing of a top needs (plan, Clock tree), was not
+  the margin, which the flat timing of a top needs (specification, Clocks and test), was not
   changed.
 - The lanes' and the column geometry's own power over the walk stays above
   release 1.6's (11.88 against 11.75 mW and 3.02 against 2.94 mW on the full

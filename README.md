@@ -136,7 +136,7 @@ before it was taken (`runs/21_variants`).
   - setup at SS: +2.1 ps (full) and +4.5 ps (compact);
   - the latest register: 4.3 ps (full) and 5.9 ps (compact) under the plan's 350 ps;
   - the full outline's dense drop on VDD: 1.873%, against release 1.4's 1.87%. The full outline has no dense-drop limit of its own.
-- The ECO stage still adds about 2,200 hold cells a layout to pad hold at FF to 6 ps, the margin that a top's flat timing needs (plan, Clock tree).
+- The ECO stage still adds about 2,200 hold cells a layout to pad hold at FF to 6 ps, the margin that a top's flat timing needs (specification, Clocks and test).
 - Over the walk, the lanes' and the column geometry's own power stays above release 1.6's: 11.88 against 11.75 mW and 3.02 against 2.94 mW on the full outline. The cause was not taken apart.
 - The lockstep check compares against release 1.3 with the repairs patched in. The repaired lines are therefore not compared with an independent design there. The bench runs `gaps`, `malformed` and `reset_compute` check them.
 - Two resets that do not overlap may be taken as a system reset when they come close together, in either order:
