@@ -10,8 +10,8 @@ Measure first
 -------------
 
 Release 1.6 (70c681b) and release 1.7 (0b9ba42) were rebuilt on one machine
-at seven threads, with the same final DEFs as their records (release 1.7 full:
-SHA-256 5f448f8c9b39941d...), and ``make power-walk`` ran sign-off's power
+at seven threads, with the same final DEFs as their records (full outline,
+SHA-256 a580692d643ed575... and 5f448f8c9b39941d...), and ``make power-walk`` ran sign-off's power
 check over the same walk on each. Standard-cell power over the walk, in mW,
 from ``scripts/power_split.py``:
 
